@@ -1,0 +1,26 @@
+// simulation model: a read returns the word as it was before a write in the same cycle
+module fakeregfile_32x46 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [4:0]  raddr_in,
+  output logic [45:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in
+);
+
+  logic [45:0] mem [32];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+module rbe_bi_tracker
+  import rbe_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic                  port_open,
+  input  logic [19:0]           host_base,
+  input  logic [BI_EPOCH_W-1:0] epoch,
+  input  logic                  dev_bisnp_valid,
+  output logic                  dev_bisnp_ready,
+  input  logic [BISNP_W-1:0]    dev_bisnp_data,
+  output logic                  host_bisnp_valid,
+  input  logic                  host_bisnp_ready,
+  output logic [BISNP_W-1:0]    host_bisnp_data,
+  input  logic                  host_birsp_valid,
+  output logic                  host_birsp_ready,
+  input  logic [BIRSP_W-1:0]    host_birsp_data,
+  output logic                  dev_birsp_valid,
+  input  logic                  dev_birsp_ready,
+  output logic [BIRSP_W-1:0]    dev_birsp_data,
+  output logic [SLICE_W-1:0]    rmap_slice,
+  input  logic                  rmap_valid,
+  input  logic [3:0]            rmap_host,
+  input  logic [3:0]            rmap_window,
+  input  logic                  cmp_valid,
+  input  logic [3:0]            cmp_host,
+  input  logic [45:0]           cmp_addr,
+  output logic                  bi_hit,
+  output logic [SLICE_W-1:0]    bi_hit_slice,
+  output logic [16:0]           bi_hit_dpa_offset,
+  input  logic                  fence_capture,
+  input  logic [SLICE_W-1:0]    fence_capture_slice,
+  output logic                  flushed,
+  output logic [BI_ENTRIES-1:0] live,
+  output logic                  ev_birsp_drop,
+  output logic                  ev_bi_no_owner
+);
+
+endmodule
