@@ -49,10 +49,35 @@ ring_clk           south  in        1      100 MHz, asynchronous to ``core_clk``
 core_rst_n         south  in        1      asynchronous assertion, active low
 ring_rst_n         south  in        1      asynchronous assertion, active low
 scan_en            south  in        1      scan shift enable
-test_mode          south  in        1      holds the synchronized resets released and enables clock gates
+test_mode          south  in        1      holds the synchronized resets released and the SRAM enables low
 scan_in            south  in        72     scan chain inputs, 8 of the top's and 8 of each partition
 scan_out           south  out       72
 ================== ====== ========= ====== =========================================================
+
+Partition ports
+---------------
+
+``rbe_port`` has the top's channel ports one port wide (``host_req_valid`` and so on), and these.
+
+=================== ========= ====== ===================================================================
+port                direction width  meaning
+=================== ========= ====== ===================================================================
+core_rst_n          in        1      core reset, synchronous to ``core_clk``, from the top's reset pipeline
+ring_rst_n          in        1      ring reset, synchronous to ``ring_clk``
+core_rst_ring_n     in        1      core reset synchronized into the ring domain
+ring_rst_core_n     in        1      ring reset synchronized into the core domain
+coord_gen           in        1      generation, from the top's single flip flop through buffers only
+coord_cmd_valid     in        1      one coordinator command (``coord_cmd_t``)
+coord_cmd_data      in        48
+coord_ack           out       1      pulse: a command has taken effect in the request check
+coord_drained       out       1      every fenced slice is idle
+coord_flushed       out       1      the captured flush mask is empty
+coord_old_clear     out       1      no request that read the previous generation's table is ahead of its fence check
+coord_open          out       1      the port is open
+scan_in, scan_out   in, out   8      the partition's scan chains; bits ``8 + 8p`` to ``15 + 8p`` of the top's
+=================== ========= ====== ===================================================================
+
+Every partition output comes from a flip flop.
 
 Header formats
 --------------
@@ -112,58 +137,61 @@ A host line address is decoded by its host field and by address bits 25 to 22 (t
 Opcodes and expected completions
 --------------------------------
 
-======= ====== ============== =========================== =====================
-channel opcode name           completions expected        tag pool
-======= ====== ============== =========================== =====================
-Req     0      MemInv         NDR                         Req (0 to 255)
-Req     1      MemRd          DRS, and NDR if snp_type≠0  Req
-Req     2      MemRdData      DRS                         Req
-Req     3      MemRdFwd       none                        none
-Req     4      BIConflict     NDR (BIConflictAck)         Req
-Req     5      MemWrFwd       none                        none
-Req     8      MemSpecRd      none                        none
-Req     9      MemInvNT       NDR                         Req
-Req     10     MemClnEvct     NDR                         Req
-Req     other  reserved       NDR                         Req
-RwD     any    MemWr, MemWrPtl NDR                        RwD (256 to 383)
-======= ====== ============== =========================== =====================
+======= ====== =============== ============================ ==================
+channel opcode name            completions expected         tag pool
+======= ====== =============== ============================ ==================
+Req     0      MemInv          NDR                          Req (0 to 255)
+Req     1      MemRd           DRS, and NDR if snp_type≠0   Req
+Req     2      MemRdData       DRS                          Req
+Req     3      MemRdFwd        none                         none
+Req     4      BIConflict      NDR (BIConflictAck)          Req
+Req     5      MemWrFwd        none                         none
+Req     8      MemSpecRd       none                         none
+Req     9      MemInvNT        NDR                          Req
+Req     10     MemClnEvct      NDR                          Req
+Req     other  reserved        NDR                          Req
+RwD     any    MemWr, MemWrPtl NDR                          RwD (256 to 383)
+======= ====== =============== ============================ ==================
 
 The device tag of a tracked request is ``{epoch[6:0], index[8:0]}``, where index 0 to 255 is a Req tag and 256 to 383 an RwD tag. A request without completions is forwarded with its host tag unchanged, takes no tag and is not counted.
 
 Request outcomes
 ----------------
 
-Every header accepted on ``host_req_`` has exactly one of these outcomes.
+Every header accepted on ``host_req_`` has exactly one of these outcomes, checked in this order.
 
-============================================== ==========================================================================
-case                                           outcome
-============================================== ==========================================================================
-owner of a live BI entry, same host and address forwarded with the entry's slice and DPA, conflict set, whatever the fence, generation or decoder entry; counted in BI_MATCHES
-BIConflict, window valid                       forwarded, never fenced
-window valid, slice not fenced                 forwarded with a device tag (when it expects completions) and counted against its slice
-window invalid                                 completed locally with an error; counted in LOCAL_CPLS
-slice fenced                                   completed locally with an error; counted in LOCAL_CPLS
-============================================== ==========================================================================
+======================================= ==========================================================================
+case                                    outcome
+======================================= ==========================================================================
+same host and line as a live BI entry   forwarded with the entry's slice and DPA offset and with ``conflict`` set, whatever the fence, the generation or the decoder entry; tagged and counted when it expects completions; counted in BI_MATCHES
+window invalid                          completed locally with an error; counted in LOCAL_CPLS
+BIConflict                              forwarded, never fenced
+slice fenced                            completed locally with an error; counted in LOCAL_CPLS
+otherwise                               forwarded; tagged and counted against its slice when it expects completions
+======================================= ==========================================================================
 
-A local completion sends exactly the responses that the opcode expects, with ``error`` set and ``host_rsp_local`` high: a DRS with ``poison`` set for a read, and an NDR (Cmp) for the rest. A local RwD also sends one beat with ``dev_req_drop`` high on ``dev_req_``. A local request that expects no completion is discarded and only counted. Local completions and device responses share ``host_rsp_``, and their order is free.
+The BI compare uses the host and all 46 bits of the host line address, so a request whose bits 45 to 26 differ from HOST_BASE does not match. Forwarded requests and drop beats leave on ``dev_req_`` in the order in which their headers were accepted.
+
+A local completion sends exactly the responses that the opcode expects, with ``error`` set and ``host_rsp_local`` high: a DRS with ``poison`` set for a read, and an NDR with opcode Cmp for the rest. A BIConflict to an invalid window therefore ends with Cmp and ``error`` set, which the host takes as the end of that conflict. A local RwD also sends one beat with ``dev_req_drop`` high on ``dev_req_``, carrying the host's header. A local request that expects no completion is discarded and only counted. Local completions and device responses share ``host_rsp_``, and their order is free.
 
 A fenced slice is the fence of the generation that the request read. A request that read the table of the previous generation is checked against the fence bits as they were before the flip.
 
 Response outcomes
 -----------------
 
-============================================ ===================================================================
-case                                         outcome
-============================================ ===================================================================
-tag allocated, epoch current, kind expected  header restored (host tag, host) and sent on ``host_rsp_``; tag freed and slice decremented on the last expected response
-stale epoch, tag not allocated, or kind not  dropped and counted in RSP_DROPS; a dropped DRS sends one beat with ``host_rsp_drop`` high
-expected
-============================================ ===================================================================
+============================================= ===================================================================
+case                                          outcome
+============================================= ===================================================================
+tag allocated, epoch current, kind awaited    header restored (host tag, host) and sent on ``host_rsp_``; tag freed and slice decremented on the last expected response
+stale epoch, tag free, or kind not awaited    dropped and counted in RSP_DROPS; a dropped DRS sends one beat with ``host_rsp_drop`` high and the device's header
+============================================= ===================================================================
+
+Device responses leave on ``host_rsp_`` in the order in which they were accepted on ``dev_rsp_``.
 
 Back-invalidate
 ---------------
 
-A BISnp takes a free entry (``dev_bisnp_ready`` is low while all 32 are live), is translated through the reverse map, and goes to the owner on ``host_bisnp_`` with ``bi_tag = {host, epoch[2:0], entry}``. A BISnp for a slice with no owner takes no entry: it is answered at once with a BIRspI carrying the device's tag on ``dev_birsp_`` and counted in BI_NO_OWNER. A BIRsp whose entry is live, whose epoch is current and whose host is the entry's owner retires the entry and goes to the device with the device's tag. Any other BIRsp is dropped and counted in BIRSP_DROPS. Every request is compared against the entries live when it enters the compare stage, and is never held by a match.
+A BISnp whose slice (DPA bits 28 to 22) is below ``SLICES`` and has an owner takes a free entry (``dev_bisnp_ready`` is low while all 32 are live), is translated through the reverse map, and goes to the owner on ``host_bisnp_`` with ``bi_tag = {host, epoch[2:0], entry}``. A BISnp for a slice with no owner, or at or above ``SLICES``, takes no entry: it is answered at once with a BIRspI carrying the device's tag on ``dev_birsp_`` and counted in BI_NO_OWNER. A BIRsp whose entry is live, whose epoch is current and whose host is the entry's owner retires the entry and goes to the device with the device's tag. Any other BIRsp is dropped and counted in BIRSP_DROPS. The device must never have two snoops live to one line. ``host_bisnp_`` carries the owned snoops in the order in which they were accepted, and the order on ``dev_birsp_`` is free. Every request is compared against the entries live when it enters the compare stage, and is never held by a match.
 
 Resets
 ------
@@ -173,15 +201,15 @@ reset                         effect
 ============================= ===================================================================================================
 ``core_rst_n`` alone          every core channel not ready while held and until the port opens; tables cleared to invalid (256 cycles), reverse map to no owner, fences and counters cleared, BI entries and tags freed, batch reported aborted, epoch advanced; ``dev_flush_req`` raised until ``dev_flush_ack``
 ``ring_rst_n`` alone          ring nodes and both halves of every crossing reset; traffic continues; core registers keep their values
-both together                 as both, and the epoch returns to zero
+both together                 as both, and the epoch returns to zero; this is a power-on reset and must come with the devices' reset
 ============================= ===================================================================================================
 
-A port opens when its clear sequence is done, its flush has been acknowledged, and PORT_CTRL.enable is set. Software must reload the tables and cancel or reissue every snoop that the device had outstanding before it sets the enable.
+A port opens when its clear sequence is done, its flush has been acknowledged, and PORT_CTRL.enable is set. The flush is a four-phase handshake: ``dev_flush_req`` rises after the reset, stays high until ``dev_flush_ack`` is high, and then falls, and ``dev_flush_ack`` must fall before the next request. A reset must be held for at least four cycles of each clock. Every register resets to zero. Software must reload the tables and cancel or reissue every snoop that the device had outstanding before it sets the enable.
 
 Register ring
 -------------
 
-A frame (``ring_frame_t``) enters on ``ring_in_`` and visits the top's node (number 0) and then ``u_port0`` to ``u_port7`` (numbers 1 to 8). Each node passes a frame on with ``node`` one less, and serves the frame that arrives with ``node`` zero and status PENDING. Only one frame may be on the ring at a time. The serving node holds the frame until the core-domain access ends and then sends it on with status DONE, with the read data in ``data``, or ERROR for an unknown address or while the core domain is in reset. A frame that arrives while a node holds another passes with status BUSY.
+A frame (``ring_frame_t``) enters on ``ring_in_`` and visits the top's node (number 0) and then ``u_port0`` to ``u_port7`` (numbers 1 to 8). Each node passes a frame on with ``node`` one less, and serves the frame that arrives with ``node`` zero and status PENDING. Only one frame may be on the ring at a time. The serving node holds the frame until the core-domain access ends and then sends it on with status DONE, with the read data in ``data``, or ERROR for an unknown address or while the core domain is in reset. A frame that arrives while a node holds another passes with status BUSY. A frame for a node number above 8 returns with status PENDING.
 
 Partition registers (nodes 1 to 8)
 
@@ -214,4 +242,4 @@ address         name         access fields
 0x041           LOAD_B       RW     [16:0] DPA offset; a write issues the load into both tables and the reverse map
 =============== ============ ====== ===================================================================
 
-A load is refused with status ERROR while the device's port is open or a batch is busy. A start is refused while a batch is busy.
+A load is refused with status ERROR while the device's port is open or a batch is busy. A start is refused while a batch is busy. Software must name only open ports in a batch, with the old host and window that own the slice. BATCH_CTRL.done clears at the next start. BATCH_CTRL.aborted is set by a core reset during a batch, survives the core reset, and clears by a write or a ring reset.

@@ -1,80 +1,523 @@
 Kingaroy-RBE specification
 ==========================
 
-Kingaroy-RBE is the logical-device rebinding engine of a pooled CXL memory switch. Eight memory devices, each cut into ``SLICES`` capacity slices, are shared among 16 hosts. The engine decodes every host request to a device slice, tracks it until the device answers, forwards back-invalidate snoops to the owning host, and moves a slice from one host to another while traffic runs. Only CXL.mem headers pass through it. Data takes a separate path that follows the header order on each device port. The ports, formats, registers and outcomes are defined in the Kingaroy-RBE interface document.
+Kingaroy-RBE is the logical-device rebinding engine of a pooled CXL memory switch. Eight memory devices, each cut into ``SLICES`` capacity slices, are shared among 16 hosts. The engine decodes every host request to a device slice, tracks it until the device answers, forwards back-invalidate snoops to the owning host, and moves a slice from one host to another while traffic runs. Only CXL.mem headers pass through it. Data takes a separate path that follows the header order on each device port. The block is built in ASAP7 as a top level holding eight placements of one hardened partition, one per device port. The ports, formats, registers and outcomes are defined in the Kingaroy-RBE interface document.
+
+Targets
+-------
+
+These are the specification's limits. Those that sign-off checks are also held in ``signoff/rbe_port.limits.toml`` and ``signoff/rbe_top.limits.toml``, and the project's scripts check the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - value
+   * - core clock
+     - ``core_clk`` 909 ps (1.1 GHz) in func, 10 ns in shift
+   * - ring clock
+     - ``ring_clk`` 10 ns (100 MHz), asynchronous to ``core_clk``
+   * - corner
+     - SS, 0.63 V, 100 C, with setup and hold checked at the slow and fast corners
+   * - clock uncertainty
+     - 27 ps setup, 8 ps hold, on every clock
+   * - derates
+     - 5% on cells and nets, 10% on the SRAM macros, which have a typical view only
+   * - host-side ports
+     - 590 ps input delay, 590 ps output delay
+   * - device-side ports
+     - 360 ps input delay, 410 ps output delay
+   * - ring ports, and every port in shift
+     - 4 ns input delay, 4 ns output delay
+   * - port registers
+     - within 45 ps of the mean clock arrival
+   * - SLVT share
+     - at most 25% of the cells of each level
+   * - partition utilization
+     - 52% in the routed partition (cells, taps and macros over the core area)
+   * - channel between partitions
+     - at most 12 um
+   * - static IR drop
+     - at most 3% per rail at 1.25 times power-virus power
+   * - request latency
+     - at most 8 cycles from a host-side input to the device-side output, without contention
+   * - throughput
+     - one request and one response per device port per cycle (at least 0.99 of each in the power-virus run)
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 20 20
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros
+   * - partition
+     - ``rbe_port``
+     - ``u_port0`` to ``u_port7``
+     - 26,000
+     - six
+   * - top
+     - ``rbe_top``
+     - one
+     - 14,000 of its own
+     - the eight partitions
+
+Each partition holds two ``fakeram_256x64`` (decoder tables), three ``fakeregfile_128x64`` (tag trackers) and one ``fakeregfile_32x46`` (back-invalidate payload), 48 macros in the block. They are reached through the wrappers ``rbe_sram_256x64``, ``rbe_rf_128x64`` and ``rbe_rf_32x46``. Clock gates and synchronizers also stand behind wrappers (``rbe_sync``, ``rbe_reset_sync``). The top's own modules are the port registers (``rbe_skid_in``, ``rbe_skid_out``), the coordinator (``rbe_coordinator``), the reset controller (``rbe_reset_ctrl``) and its ring node (``rbe_ring_node``). Shared constants and header types are in the package ``rbe_pkg``.
+
+Instance ``u_portN`` serves device port N and is ring node N+1. Signals on a partition keep the top's channel names, one port wide.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - clock
+     - period
+     - contents
+   * - ``core_clk``
+     - 909 ps in func, 10 ns in shift
+     - all traffic logic, the coordinator, the generation flop and every SRAM
+   * - ``ring_clk``
+     - 10 ns, asynchronous
+     - the ring side of the register-ring nodes
+
+The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. In func, ``scan_en`` and ``test_mode`` are held low by case analysis, and ``scan_out`` is given a false path because it is sampled only in shift.
+
+Each reset port (``core_rst_n``, ``ring_rst_n``) is asserted asynchronously into a two-flop synchronizer of its own domain and of the other domain, and released synchronously. Every other flop takes a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset controller synchronizes each reset once and sends it through a pipelined reset tree of equal depth to every partition, so all eight partitions leave reset on the same edge. The flops of every synchronizer, for resets and for the ring crossing, stay out of the scan chains.
+
+``test_mode`` is held high for the whole scan test. It forces every reset synchronizer output to the released state, so the scan flops are controlled from the chains alone, and it holds the enable inputs of every SRAM low, so the macros are neither written nor read during scan and their contents and outputs stay unchanged.
 
 Partition microarchitecture
 ---------------------------
 
-Each ``rbe_port`` partition serves one device port. It contains these units, all on ``core_clk`` but the ring node.
+Each ``rbe_port`` partition serves one device port. It contains these units, all on ``core_clk`` except the ring side of the ring node.
 
-=================== ======================================================================================
-unit                function
-=================== ======================================================================================
-rbe_req_pipe        request pipeline, both decoder tables, fence check, local completions, dev_req output
-rbe_bi_tracker      BI entries in flops, request compare, payload in ``fakeregfile_32x46``, flush mask
-rbe_tag_tracker     tag state in flops, three ``fakeregfile_128x64``, free-tag selection, response lookup
-rbe_rsp_pipe        response pipeline, header restore, local completion queue, host_rsp output
-rbe_slice_counters  outstanding count per slice and drain status
-rbe_port_ctrl       generation, fence bits, reverse map, coordinator commands, clear sequencer, registers
-rbe_ring_node       register-ring node on ``ring_clk`` and its crossing to ``core_clk``
-=================== ======================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``rbe_req_pipe``
+     - request pipeline, both decoder tables, fence check, local completions, ``dev_req_`` output
+   * - ``rbe_bi_tracker``
+     - BI entries in flops, request compare, payload in ``fakeregfile_32x46``, flush mask
+   * - ``rbe_tag_tracker``
+     - tag state in flops, three ``fakeregfile_128x64``, free-tag selection, response lookup
+   * - ``rbe_rsp_pipe``
+     - response pipeline, header restore, local completion queue, ``host_rsp_`` output
+   * - ``rbe_slice_counters``
+     - outstanding count per slice and the idle status
+   * - ``rbe_port_ctrl``
+     - generation, fence bits, reverse map, coordinator commands, clear sequencer, epoch, registers
+   * - ``rbe_ring_node``
+     - register-ring node on ``ring_clk`` and its crossing to ``core_clk``
 
 Request pipeline
 ~~~~~~~~~~~~~~~~
 
 Edges are counted from the acceptance of a header at the top's host port register.
 
-==== ===================================================================================================
-edge stage
-==== ===================================================================================================
-0    top host port register
-1    partition input register; BI compare starts
-2    both decoder tables sample the index ``{host, window}``; 32 registered BI match bits
-3    both tables' read data registered from the SRAM outputs; matched entry's hit, slice and DPA offset registered
-4    entry chosen by the request's generation, BI override, fence check, DPA formed; tag taken and tracker written; the request is counted from this edge
-5    partition output register (head of the output queue); one-hot counter increment registered
-6    top device port register, header valid at ``dev_req_``
-==== ===================================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
 
-The uncontended latency is six cycles, within the limit of eight. The pipeline between edges 1 and 5 never stalls. A header is accepted into the partition input register only if the output queue, the local completion queue and the tag pool that its opcode needs all have room for every request already between edges 1 and 5. Back-pressure from ``dev_req_ready`` therefore fills the output queue and then closes ``host_req_ready``, and never holds a request between its table read and its fence check.
+   * - edge
+     - stage
+   * - 0
+     - top host port register
+   * - 1
+     - partition input register, BI compare starts
+   * - 2
+     - both decoder tables sample the index ``{host, window}``, 32 registered BI match bits
+   * - 3
+     - both tables' read data registered from the SRAM outputs, matched entry's hit, slice and DPA offset registered
+   * - 4
+     - entry chosen by the request's generation, owner forwarding, fence check, DPA formed, tag taken and tracker written, the request counted from this edge
+   * - 5
+     - partition output register (head of the output queue), one-hot counter increment registered
+   * - 6
+     - top device port register, header valid at ``dev_req_``
+
+The pipeline between edges 1 and 5 never stalls. A header is accepted into the partition input register only if the output queue, the local completion queue and the tag pool that its opcode needs all have room for every request already between edges 1 and 5. Back-pressure from ``dev_req_ready`` therefore fills the output queue and then closes ``host_req_ready``, and never holds a request between its table read and its fence check. The output queue and the local completion queue are deep enough that the admission rule never closes the input while the device side takes one request a cycle.
+
+Both tables are read for every request. The table whose number equals the request's generation is the active one, and the other is the shadow. A coordinator write to the shadow takes the shadow's cycle and leaves the active table's read alone. Forwarded requests, including drop beats, leave on ``dev_req_`` in the order in which they were accepted.
 
 Response pipeline
 ~~~~~~~~~~~~~~~~~
 
-==== ==========================================================================================
-edge stage
-==== ==========================================================================================
-0    top device port register
-1    partition input register; tag state checked (allocated, epoch, kind expected) and updated
-2    all three tracker memories read at the tag's low seven bits; data at the outputs
-3    header restored from the selected memory; one-hot counter decrement registered
-4    partition output register (head of the response queue, merged with local completions)
-5    top host port register
-==== ==========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - edge
+     - stage
+   * - 0
+     - top device port register
+   * - 1
+     - partition input register, tag state checked (allocated, epoch, kind expected) and updated
+   * - 2
+     - all three tracker memories read at the tag's low seven bits, data at the outputs
+   * - 3
+     - header restored from the selected memory, one-hot counter decrement registered
+   * - 4
+     - partition output register (head of the response queue, merged with local completions)
+   * - 5
+     - top host port register
 
 A tag is freed when its last expected response is looked up, at edge 2, and can be allocated again from edge 3.
+
+Tag trackers
+~~~~~~~~~~~~
+
+A request that expects a completion takes a device tag ``{epoch, index}``. Req headers draw from the Req pool (indices 0 to 255), held in two ``fakeregfile_128x64`` selected by index bit 7, and RwD headers from the RwD pool (256 to 383) in the third. The memory entry (``tag_entry_t``) keeps the host tag, the host, the slice and the kinds of response expected. The flops keep, for each index, an allocated bit and the kinds still outstanding. Each pool has a free tag picked one cycle ahead from its free vector, so edge 4 only takes it.
+
+The kinds expected follow the opcode (``expects_drs`` and ``expects_ndr`` in ``rbe_pkg``): a DRS for MemRd and MemRdData, both a DRS and an NDR for a MemRd with a snoop type, and an NDR for every other tracked Req opcode and every RwD. The tag is freed and the slice decremented only on the last of them. An opcode with no completion takes no tag and no count.
+
+The epoch is seven bits. It advances at every core reset, so a response to a tag issued before the reset fails the epoch check even when its index has been allocated again. A response that fails any of the three checks leaves the tag state unchanged.
+
+All three memories are read at every response's index and the entry is selected after the read. This keeps each of them accessed every cycle under a full response stream, which the power-virus run relies on.
 
 Slice counters
 ~~~~~~~~~~~~~~
 
-Each slice has a 9-bit count of forwarded requests that still expect a completion. The array takes registered one-hot increment and decrement vectors and applies both in one cycle. A slice is idle when its count is zero and no increment for it is registered or in the stage between the fence check and the vector. The fence check's edge is the edge from which a request counts, so a request that passes the check is always seen by the drain.
+Each slice has a 9-bit count of forwarded requests that still expect a completion, enough for all 384 tags. The array takes registered one-hot increment and decrement vectors and applies both in one cycle, so the decode of the slice number is one stage ahead of the add. A slice is idle when its count is zero and no increment for it is registered or in the stage between the fence check and the vector. The fence check's edge is the edge from which a request counts, so a request that passes the check is always seen by the drain.
+
+Back-invalidate tracker
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker has 32 entries. An entry keeps in flops the owner host, the host line address, the slice and the DPA offset of its snoop. Its payload (the device's BI tag and opcode, ``bi_payload_t``) is kept in the ``fakeregfile_32x46``. A BISnp looks up the reverse map by its slice (DPA bits 28 to 22), takes a free entry, and goes to the owner with ``bi_tag = {host, epoch[2:0], entry}``. A matching BIRsp reads the payload, restores the device's tag and retires the entry. A BISnp for a slice with no owner takes no entry and is answered at once with BIRspI on ``dev_birsp_``.
+
+Because an entry holds the host-side address and host, a request is compared without any decode. The compare runs beside the decoder read. The request's host and address enter the compare at edge 1, the 32 match bits are registered at edge 2, and the matched entry's slice and DPA offset are registered at edge 3 with the SRAM data. A request is compared against the entries live when it enters the compare stage, and a match never holds it.
+
+The flush mask is captured when a FENCE command takes effect. It holds the entries live for the fenced slice at that edge, loses a bit as each of those entries retires, and never gains one. ``coord_flushed`` is high while the mask is empty.
+
+Owner forwarding
+~~~~~~~~~~~~~~~~
+
+A request from the recorded owner of a live BI entry, to that entry's host line address, is forwarded through the entry's slice and DPA offset whatever the fence, the generation or the decoder entry, with the conflict bit set. It takes a tag and is counted against the entry's slice like any forwarded request. The owner's dirty writeback and its BIConflict during a flush therefore reach the device, before the flip and after it, and the rebinding never discards data that a live snoop asks for.
+
+Local completions and data-path marks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request to a window with no valid entry, or to a fenced slice, is completed by the partition. It is written at edge 4 into the local completion queue with the responses its opcode expects, and leaves on ``host_rsp_`` with ``error`` and ``host_rsp_local`` set. A local DRS also has ``poison`` set. The response output alternates between the local queue and the device response pipeline when both are waiting.
+
+The marks keep the data path, which follows header order on each port, paired with its headers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - mark
+     - meaning to the data path
+   * - ``host_rsp_local``
+     - the beat is a local completion, and for a DRS the data path supplies a poisoned beat and takes no device data
+   * - ``host_rsp_drop``
+     - a device DRS was dropped, so one device data beat is discarded
+   * - ``dev_req_drop``
+     - an RwD was completed locally, so its data is discarded
 
 Rebinding
 ~~~~~~~~~
 
-The coordinator in ``rbe_top`` runs a batch of at most one move per device. A move names the slice, its old host and window, its new host and window, and the new DPA offset. The coordinator sends each affected partition these commands over ``coord_cmd_``.
+The coordinator in ``rbe_top`` runs a batch of at most one move per device. A move names the slice, its old host and window, its new host and window, and the new DPA offset. The coordinator sends each affected partition these commands over ``coord_cmd_`` and runs the steps for all moves of the batch together.
 
-#. SHADOW commands write the new entry and invalidate the old window in the shadow table, the table of the other generation.
-#. A FENCE command sets the slice's fence bit, captures the BI flush mask (entries live for that slice), and stores the new owner as the pending move. The partition acknowledges on ``coord_ack`` once the fence bit is used by the check.
-#. Drain. From the acknowledge on, the coordinator waits a fixed four cycles and then samples ``coord_drained`` of every affected partition until all are high.
-#. Flush. The coordinator waits until ``coord_flushed`` and ``coord_drained`` are high together in every affected partition. The mask never grows, and later snoops go to the current owner and stay live across the flip.
-#. Flip. The generation flop toggles. On the edge at which each partition's ``coord_gen`` flop changes, the fence bits move to the old-fence copy and clear, and the reverse map takes the pending owner.
-#. Resync. The same SHADOW commands write the new shadow table. The batch is reported done once every partition reports ``coord_old_clear``, so no request that read the old table remains ahead of its fence check, and the old-fence copy is then cleared.
+#. SHADOW commands write the new entry and invalidate the old window in the shadow table.
+#. A FENCE command sets the slice's fence bit, captures the flush mask, and stores the new owner as the pending move. The partition acknowledges on ``coord_ack`` once the fence bit is used by the check.
+#. Drain. From the acknowledge on, the coordinator waits a fixed four cycles and then samples ``coord_drained`` of every affected partition.
+#. Flush. The coordinator waits until ``coord_flushed`` and ``coord_drained`` are high together in every affected partition. Snoops that arrive after the fence still go to the current owner and stay live across the flip, so a stream of snoops cannot hold off the flip.
+#. Flip. The generation flop toggles. On the edge at which each partition's captured ``coord_gen`` changes, the fence bits move to the old-fence copy and clear, and the reverse map takes the pending owner.
+#. Resync. The same SHADOW commands write the new shadow table. The batch is reported done once every affected partition reports ``coord_old_clear``, and the old-fence copy is then cleared.
 
-A request from the recorded owner of a live BI entry, to that entry's host line address, is forwarded with the entry's slice and DPA offset whatever the fence, the generation or the decoder entry. The owner's writeback and BIConflict during a flush therefore reach the device, before and after the flip.
+A request carries the generation of the table it read. A request of the previous generation is checked against the old-fence copy, so a request that read the old table just before the flip still finds its slice fenced. ``coord_old_clear`` is high when no request of the previous generation is between edges 1 and 4. Because that stretch never stalls, it goes high a few cycles after the flip, and no request can see two flips before its fence check.
+
+Coordinator interface
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 60
+
+   * - signal
+     - direction
+     - width
+     - meaning
+   * - ``coord_gen``
+     - in
+     - 1
+     - generation, from the top's generation flop through buffers only, captured in one flop at the pin
+   * - ``coord_cmd_valid``
+     - in
+     - 1
+     - a command is present for one cycle
+   * - ``coord_cmd_data``
+     - in
+     - 48
+     - ``coord_cmd_t``: op, host, window, entry valid, slice, DPA offset
+   * - ``coord_ack``
+     - out
+     - 1
+     - one-cycle pulse when a command has taken effect
+   * - ``coord_drained``
+     - out
+     - 1
+     - every fenced slice is idle
+   * - ``coord_flushed``
+     - out
+     - 1
+     - the flush mask is empty
+   * - ``coord_old_clear``
+     - out
+     - 1
+     - no request of the previous generation is ahead of its fence check
+   * - ``coord_open``
+     - out
+     - 1
+     - the port is open (clear done, flush acknowledged, PORT_CTRL.enable set)
+
+The coordinator sends a partition its next command only after the acknowledge of the previous one. The status outputs are registered, and their path to the coordinator has a fixed latency that the drain wait counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - command
+     - effect
+   * - LOAD
+     - writes the entry into both tables and, for a valid entry, sets the slice's owner in the reverse map
+   * - SHADOW
+     - writes the entry into the shadow table only
+   * - FENCE
+     - sets the slice's fence bit, captures the flush mask and stores the pending owner
+   * - ABORT
+     - clears the fence bits and the pending owner without a flip. The coordinator does not send it, because no case in the interface ends a batch that way short of a core reset
+
+Table clear sequencer
+~~~~~~~~~~~~~~~~~~~~~
+
+The decoder tables have no reset. After a core reset the sequencer writes an invalid entry into all 256 words of both tables in parallel, one word a cycle, so the clear takes 256 cycles when no command intervenes. A coordinator write takes precedence over the clear for its cycle, and a word loaded before the clear passes it is cleared again, so software loads the tables only after clear done. Every request input stays closed during the clear. PORT_STATUS reports clear done when the last word is written.
+
+Ring node and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring side of the node registers every frame on ``ring_clk`` and passes it on one cycle later, decrementing ``node``. A frame that arrives with ``node`` zero and status PENDING is held, and its access is handed to the core side by a four-phase request and acknowledge. Each handshake signal crosses through a two-flop ``rbe_sync``. The address and data are held stable by the sending side while its request is high, so they cross without synchronizers under a bounded maximum delay. The core side acts only on a request that it sees rise after both sides were idle, so a half-finished handshake left by a reset cannot start an access.
+
+Both halves of the crossing reset when either domain resets. The partition receives ``core_rst_ring_n`` (the core reset in the ring domain) and ``ring_rst_core_n`` (the ring reset in the core domain) from the reset controller for this. While the core domain is in reset, the ring side answers frames for core registers with status ERROR and passes the ring on.
 
 Resets
 ~~~~~~
 
-Each reset port is asserted asynchronously into a two-flop synchronizer of its own domain and of the other domain, and released synchronously. The top sends each synchronized reset through an equal pipeline to every partition. After a core reset the clear sequencer writes an invalid entry into all 256 words of both tables, the port raises ``dev_flush_req`` until the data path acknowledges, and the port opens only when software sets PORT_CTRL.enable. The epoch advances by one at the end of every core reset, so responses and BIRsps to tags from before the reset are dropped.
+A core reset frees every tag and BI entry, clears the fence bits, counters and flush mask, sets every reverse-map entry to no owner and clears PORT_CTRL.enable. When the reset ends, the clear sequencer runs, the epoch advances by one, and the port raises ``dev_flush_req`` until the data path acknowledges on ``dev_flush_ack``. The port opens only when the clear is done, the flush is acknowledged and software sets PORT_CTRL.enable again. Responses and BIRsps to tags from before the reset fail the epoch check and are dropped.
+
+The epoch takes no core reset. It returns to zero only when both resets are asserted at once, which is the power-on case. A ring reset alone resets the ring nodes and both halves of every crossing, and leaves every core register and all traffic as they are.
+
+Top
+---
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every top input goes straight into a port register with no logic in front of it, and every output leaves from a register, because the host side leaves only 292 ps in the block. The port registers of both sides are two-entry skid buffers. On an input channel (``rbe_skid_in``) the outgoing ready is a flop. On an output channel (``rbe_skid_out``) the incoming ready decides the transfer in the same cycle, and registering it would show a header twice or lose one under back-pressure. The incoming ready therefore drives only the head register's hold select and the channel's two state flops (head full and skid full), and the skid entry loads whenever the head is full, whatever ready is. The four ready inputs that work this way are ``host_rsp_ready``, ``host_bisnp_ready``, ``dev_req_ready`` and ``dev_birsp_ready``. The widest is ``host_bisnp_ready`` with about 130 select loads. Each channel's registers are placed as one cluster at its pins.
+
+Coordinator and generation flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coordinator holds the MOVE, LOAD and BATCH_CTRL registers of ring node 0, runs the batch steps above and routes LOAD commands to the partition named by LOAD_A. It refuses a load while that partition's ``coord_open`` is high or a batch is busy. A single generation flop feeds ``coord_gen`` of all eight partitions through buffers alone, so every partition captures the flip on the same edge. A core reset during a batch sets BATCH_CTRL aborted and clears busy.
+
+Reset controller and ring
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset controller holds the four synchronizers (each reset into each domain) and the equal-depth reset pipelines to the top's flops and the eight partitions. The ring enters at the top's node 0, runs through ``u_port0`` to ``u_port7`` and returns to ``ring_out_``.
+
+Timing budgets
+--------------
+
+Each budget is the period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - time inside the block
+   * - host-side input
+     - 909 - 590 - 27 = 292 ps
+   * - host-side output
+     - 909 - 590 - 27 = 292 ps
+   * - device-side input
+     - 909 - 360 - 27 = 522 ps
+   * - device-side output
+     - 909 - 410 - 27 = 472 ps
+   * - ``host_rsp_ready``, ``host_bisnp_ready``
+     - about 205 ps after the flop setup and the port-register offset
+   * - ``dev_req_ready``, ``dev_birsp_ready``
+     - about 435 ps on the same terms
+   * - SRAM output to register
+     - 909 - 240 - 27 = 642 ps less setup, with 218 ps clock to output plus the 10% derate
+
+A host-side path therefore holds only the wire and buffers between the pin and its port register. The ready inputs carry a buffer tree to their selects and state flops, which fits 205 ps because the skid entry's load does not depend on ready. Every decoder and tracker read is registered straight from the SRAM outputs, and the entry choice, fence check and header restore take the following stage.
+
+The request latency is the six edges of the request pipeline, two cycles under the target.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is planned at about 105 um tall and 111 to 121 um wide, the width being set by the utilization derivation below. Macros are placed from the data flow. The two decoder SRAMs stand at the west half's north and south edges, next to the host-side request input, and the three tag-tracker register files at the east half's north and south edges, next to the device-side response input. The BI payload memory stands near the east edge, where BISnp arrives. Every macro is flush with the core edge. The kit's macros have all their signal pins on one vertical side, so each is oriented with that side toward the middle of the partition. The counter array and the BI compare flops sit in the middle, away from the SRAMs, because they are the densest and hottest logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - pins
+   * - west
+     - host-side channels (218 pins), ``coord_`` (55 pins), clocks, resets, scan and test controls
+   * - east
+     - device-side channels and the flush handshake (219 pins)
+   * - south
+     - ``ring_in_``
+   * - north
+     - ``ring_out_``
+
+About 300 pins on the 105 um west edge take one pin every 0.35 um, against a 0.048 um M4 pitch. Every partition is placed in the same orientation (R0), so one abstract serves all eight and their pins line up with the top's port registers.
+
+Top outline
+~~~~~~~~~~~
+
+The eight partitions stand in one column, ``u_port0`` at the south, with a 10 um channel below, between and above them. The top is therefore 8 x 105 + 9 x 10 = 930 um tall and about 160 um wide, of which 39 to 49 um is left beside the partitions for the top's strips. The west strip holds the host port registers beside their partition, the coordinator and generation flop at mid-height, and the ring node and reset controller at the south end. A narrower east strip holds the device port registers. The ring runs through the channels from ``u_port0`` to ``u_port7`` and returns down the west strip.
+
+Host-side pins are on the top's west edge (8 x 218 pins and ``core_clk`` at mid-height), device-side pins on the east edge (8 x 219), and ring, ``ring_clk``, resets, scan and test pins on the south edge.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6, with power straps up to M6 and their supply pins on M6. The top routes signals on M1 to M7, with M7 running over the partitions, and carries its grid on M7 to M9. M8 and M9 carry power only. Bumps stand on a 50 um grid over the whole block, VDD and VSS in a checkerboard, so each rail's bumps are 100 um apart along a row, and sign-off feeds each rail only at its own bumps.
+
+Utilization
+-----------
+
+The partition must hold 52% utilization (cells, taps and macros over the core) in the routed partition, after the clock tree, timing repair and hold fixing have added their cells. The outline is fixed at RTL freeze, so it is sized from the scan-inserted netlist plus that growth. The macro footprints come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area (um2)
+   * - two ``fakeram_256x64``, 16.72 x 42.0 um
+     - 1,404
+   * - three ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 843
+   * - one ``fakeregfile_32x46``, 6.08 x 16.8 um
+     - 102
+   * - scan-inserted netlist with taps, planning figure (26,000 cells at about 0.128 um2)
+     - 3,330
+   * - clock tree and timing repair, 8 to 24% of the netlist
+     - 266 to 799
+   * - hold buffers on the SRAM inputs, about five on each of some 450 inputs (``HB1xp67``, 0.058 um2)
+     - 131
+   * - total
+     - 6,076 to 6,609
+   * - core at 52%
+     - 11,685 to 12,710
+   * - width at 105 um height
+     - 111 to 121 um
+
+The SRAM inputs are the address, enable and data pins of the six macros, with the register files' write masks tied. A 105 um square core would hold the netlist and macros at 52% only before the growth, and 55 to 60% after it. The first synthesis at the frozen ``SLICES`` value replaces the planning figure for the netlist, and the outline is then set from it by the same sum.
+
+Power and IR drop
+-----------------
+
+The limit is 3% per rail at 1.25 times the virus power. A static drop is linear in current, so the limit holds the drop at the virus power to 3 / 1.25 = 2.4% (15.1 mV of 0.63 V). It is shared between the levels, whose drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - share at virus power
+     - from
+   * - partition
+     - 0.4% (2.5 mV)
+     - the points where the top's M7 straps cross its M6 pins, to its cells and macros
+   * - top
+     - 2.0% (12.6 mV)
+     - the bumps to the partition pins and the top's cells
+
+The partition's IR run is fed where the top's M7 straps cross its M6 supply pins, not over whole pins, so the drop along its M6 straps is counted. M7, M8 and M9 are sized from an early top IR run on estimated partition currents before the outlines freeze.
+
+The SRAM power is the specification's, spread over each footprint: 2.0 mW per ``fakeram_256x64``, 1.4 mW per ``fakeregfile_128x64`` and 0.5 mW per ``fakeregfile_32x46``, 8.7 mW a partition. The kit's fake SRAM views carry one placeholder energy for every size, so the flow and sign-off read run-time copies of those views with the power groups removed, and the limits add these figures. The first estimate is 27 mW a partition and about 240 mW for the block (about 380 mA at 0.63 V). These are planning estimates. The power that sign-off uses comes from the power-virus run's activity on the routed netlist.
+
+Power-virus workload
+--------------------
+
+The power virus is the testbench run ``+test=power_virus``, with nothing else on its plusargs line. Every port takes a request and returns a response in every cycle, with alternating address and tag patterns. Every SRAM is accessed in every cycle: both decoder tables on each request, all three trackers on each response, and the request's tracker written. All 32 BI entries of every partition stay live, and all eight ports rebind during the run. Its request addresses never match a live BI entry. An assertion checks that every SRAM is enabled in every cycle of the run's window.
+
+It is also the sustained workload that measures throughput and gives the activity for power. It prints these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - line
+     - meaning
+   * - ``FIGURE requests_per_port_cycle``
+     - requests accepted per port per cycle over the window
+   * - ``FIGURE responses_per_port_cycle``
+     - responses delivered per port per cycle over the window
+   * - ``FIGURE request_latency_cycles``
+     - the longest host-side input to device-side output latency of an uncontended request
+
+Verification
+------------
+
+A reference model (``model/rbe_model.sv``) written from this document and the interface document predicts every header, mark and register value at the ports. The self-checking testbench compares the design against it in these runs, on RTL and on the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - stimulus and checks
+   * - ``+test=latency``
+     - single requests on idle ports, each opcode class, prints ``FIGURE request_latency_cycles``
+   * - ``+test=opcodes``
+     - every opcode, forwarded and local, with the completions and tag pool of each
+   * - ``+test=backpressure``
+     - random ready on all four output channels, no header repeated or lost
+   * - ``+test=tag_exhaustion``
+     - device responses held until both tag pools are empty, the input closes and reopens
+   * - ``+test=bi_snoop``
+     - snoops, the owner's requests racing their own snoop, BIConflict, snoops to unowned slices, stale and foreign BIRsps, a full tracker
+   * - ``+test=rebind``
+     - one move under traffic on every edge around the fence, the owner's writeback during the flush, a continuous snoop stream on the moving slice
+   * - ``+test=batch``
+     - batches of up to eight moves, back-to-back batches, requests that read the old table at the flip
+   * - ``+test=local``
+     - unmapped and fenced requests of every class, data-beat alignment after local completions and drops
+   * - ``+test=core_reset``
+     - a core reset alone in mid-traffic and mid-rebind, late responses and BIRsps, the flush handshake, an access in the first cycle after
+   * - ``+test=ring_reset``
+     - a ring reset alone in mid-access, traffic running, an access in the first cycle after
+   * - ``+test=power_virus``
+     - the power-virus workload above
+
+The ordering and ownership rules of rebinding and back-invalidate are model-checked in Murphi before their RTL is written, in a message model and a cycle-by-cycle pipeline model. What they check and what they leave out is in the Kingaroy-RBE model checking document, and each counterexample they found is a case in one of the runs above. Sign-off runs coverage and mutants on the testbench. The project's own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, flat timing across the nine netlists, the SLVT count and the utilization of the routed partition.
+
+No run has produced a figure yet. The latency, throughput, power, utilization and IR figures will come from the runs named above.
+
+Sizing parameter
+----------------
+
+``SLICES`` (slices per device) changes the size most: the fence bits, the reverse map, the counter array and the counter decodes all scale with it. It is planned at 64, and 32 to 96 are accepted. It is a package constant in ``rbe_pkg``, not a module parameter, because the testbench must not override parameters. ``SLICE_W`` is 7 bits for any accepted value. The value is set at the first synthesis to the one whose partition comes nearest 26,000 cells, and the RTL freeze fixes it. Until then it stays at 64.

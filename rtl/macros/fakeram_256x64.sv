@@ -10,6 +10,13 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
+  always @(posedge clk) begin
+    if (ce_in)
+      rbe_macro_activity::enabled_cycles = rbe_macro_activity::enabled_cycles + 1;
+    else
+      rbe_macro_activity::idle_cycles = rbe_macro_activity::idle_cycles + 1;
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in && we_in)
       mem[addr_in] <= wd_in;

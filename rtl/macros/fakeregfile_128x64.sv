@@ -13,6 +13,13 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
+  always @(posedge rclk) begin
+    if (ren_in || wen_in)
+      rbe_macro_activity::enabled_cycles = rbe_macro_activity::enabled_cycles + 1;
+    else
+      rbe_macro_activity::idle_cycles = rbe_macro_activity::idle_cycles + 1;
+  end
+
   always_ff @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];

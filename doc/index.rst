@@ -1,0 +1,10 @@
+Kingaroy-RBE
+============
+
+Kingaroy-RBE is the slice-rebinding engine of a pooled CXL memory switch, built in ASAP7 for 1.1 GHz. Its documents are these:
+
+- `Kingaroy-RBE specification <specification.html>`_, the microarchitecture, clocking, floorplan and budgets
+- `Kingaroy-RBE interface <interface.html>`_, the ports, formats, outcomes and registers
+- `Kingaroy-RBE model checking <model_checking.html>`_, the Murphi models of rebinding and back-invalidate
+- `Kingaroy-RBE design review <design_review.html>`_, the faults found in the plan and their coverage
+- `Kingaroy-RBE integration <integration.html>`_, notes for the chip team
