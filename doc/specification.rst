@@ -239,6 +239,11 @@ The coordinator in ``rbe_top`` runs a batch of at most one move per device. A mo
 
 A request carries the generation of the table it read. A request of the previous generation is checked against the old-fence copy, so a request that read the old table just before the flip still finds its slice fenced. ``coord_old_clear`` is high when no request of the previous generation is between edges 1 and 4. Because that stretch never stalls, it goes high a few cycles after the flip, and no request can see two flips before its fence check.
 
+The engine moves a slice safely only if the hosts and software keep two rules, which the message model of the Kingaroy-RBE model checking document showed to be needed.
+
+* Before software starts a batch, the old owner holds no line of the slice and has no request to it outstanding, except lines for which the device has a snoop outstanding at that host. In practice the host flushes the slice, or the device back-invalidates the range, first.
+* A host answers a BISnp for a line only when none of its own requests to that line is outstanding. A read that races its snoop is resolved with BIConflict instead.
+
 Coordinator interface
 ~~~~~~~~~~~~~~~~~~~~~
 
