@@ -1,0 +1,72 @@
+module rbe_reset_ctrl (
+  input  logic core_clk,
+  input  logic ring_clk,
+  input  logic core_rst_async_n,
+  input  logic ring_rst_async_n,
+  input  logic test_mode,
+  output logic core_rst_n,
+  output logic ring_rst_core_n,
+  output logic ring_rst_n,
+  output logic core_rst_ring_n
+);
+
+  // every consumer taps the last stage, so all partitions leave reset on one edge
+  localparam int STAGES = 3;
+
+  logic core_sync_n;
+  logic ring_core_sync_n;
+  logic ring_sync_n;
+  logic core_ring_sync_n;
+
+  logic [STAGES-1:0] core_pipe;
+  logic [STAGES-1:0] ring_core_pipe;
+  logic [STAGES-1:0] ring_pipe;
+  logic [STAGES-1:0] core_ring_pipe;
+
+  // synchronizers
+  rbe_reset_sync u_core_core (
+    .clk         (core_clk),
+    .rst_async_n (core_rst_async_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_sync_n)
+  );
+
+  rbe_reset_sync u_ring_core (
+    .clk         (core_clk),
+    .rst_async_n (ring_rst_async_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (ring_core_sync_n)
+  );
+
+  rbe_reset_sync u_ring_ring (
+    .clk         (ring_clk),
+    .rst_async_n (ring_rst_async_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (ring_sync_n)
+  );
+
+  rbe_reset_sync u_core_ring (
+    .clk         (ring_clk),
+    .rst_async_n (core_rst_async_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_ring_sync_n)
+  );
+
+  // core domain pipeline
+  always_ff @(posedge core_clk) begin
+    core_pipe      <= {core_pipe[STAGES-2:0], core_sync_n};
+    ring_core_pipe <= {ring_core_pipe[STAGES-2:0], ring_core_sync_n};
+  end
+
+  // ring domain pipeline
+  always_ff @(posedge ring_clk) begin
+    ring_pipe      <= {ring_pipe[STAGES-2:0], ring_sync_n};
+    core_ring_pipe <= {core_ring_pipe[STAGES-2:0], core_ring_sync_n};
+  end
+
+  assign core_rst_n      = core_pipe[STAGES-1];
+  assign ring_rst_core_n = ring_core_pipe[STAGES-1];
+  assign ring_rst_n      = ring_pipe[STAGES-1];
+  assign core_rst_ring_n = core_ring_pipe[STAGES-1];
+
+endmodule
