@@ -1,0 +1,30 @@
+set design rbe_port
+set design_json designs/rbe_port.json
+set build_dir build/rbe_port
+set threads 4
+
+# synthesis
+set vt_list {LVT RVT SLVT}
+set sram_macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
+set blackbox_modules {}
+set clock_period_ps 909
+set clock_gate_min_flops 4
+
+# scan: SDFH mapped at synthesis with SE on scan_en and SI open; chains are stitched after global
+# placement, one clock domain to a chain
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 8
+set no_scan_modules {rbe_sync rbe_reset_sync}
+
+# results read by the later stages and by sign-off
+set synth_netlist $build_dir/1_synth.v
+set final_odb $build_dir/6_final.odb
+set final_gds $build_dir/6_final.gds
+set sdc_file constraints/rbe_port.sdc
+set sdc_modes {func shift}
+
+# abstract read by the top
+set abstract_lef $build_dir/rbe_port.lef
+set abstract_libs {slow build/rbe_port/rbe_port_slow.lib typical build/rbe_port/rbe_port_typical.lib fast build/rbe_port/rbe_port_fast.lib}
