@@ -53,9 +53,12 @@ module rbe_port
   output logic                        ring_out_valid,
   output logic [RING_W-1:0]           ring_out_data,
 
+  // scan ports are connected when the chains are stitched
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        scan_en,
   input  logic                        test_mode,
   input  logic [PORT_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PORT_SCAN_CHAINS-1:0] scan_out
 );
 
