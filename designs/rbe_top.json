@@ -50,13 +50,25 @@
   "bench": {
     "top": "rbe_tb",
     "files": [
+      "model/rbe_model.sv",
+      "tb/rbe_bench_pkg.sv",
       "tb/rbe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=latency",
+      "+test=opcodes +ring_ns=2.5",
+      "+test=backpressure +ring_ns=2.5",
+      "+test=tag_exhaustion +ring_ns=2.5",
+      "+test=bi_snoop +ring_ns=2.5",
+      "+test=rebind +ring_ns=2.5",
+      "+test=batch +ring_ns=2.5",
+      "+test=local +ring_ns=2.5",
+      "+test=core_reset",
+      "+test=ring_reset",
       "+test=power_virus"
     ]
   },
