@@ -201,10 +201,10 @@ reset                         effect
 ============================= ===================================================================================================
 ``core_rst_n`` alone          every core channel not ready while held and until the port opens; tables cleared to invalid (256 cycles), reverse map to no owner, fences and counters cleared, BI entries and tags freed, batch reported aborted, epoch advanced; ``dev_flush_req`` raised until ``dev_flush_ack``
 ``ring_rst_n`` alone          ring nodes and both halves of every crossing reset; traffic continues; core registers keep their values
-both together                 as both, and the epoch returns to zero; this is a power-on reset and must come with the devices' reset
+both together                 as both, but the epoch is set to zero and advanced to one as the core reset ends; this is a power-on reset and must come with the devices' reset
 ============================= ===================================================================================================
 
-A port opens when its clear sequence is done, its flush has been acknowledged, and PORT_CTRL.enable is set. The flush is a four-phase handshake: ``dev_flush_req`` rises after the reset, stays high until ``dev_flush_ack`` is high, and then falls, and ``dev_flush_ack`` must fall before the next request. A reset must be held for at least four cycles of each clock. Every register resets to zero. Software must reload the tables and cancel or reissue every snoop that the device had outstanding before it sets the enable.
+A port opens when its clear sequence is done, its flush has been acknowledged, and PORT_CTRL.enable is set. The flush is a four-phase handshake: ``dev_flush_req`` rises after the reset, stays high until ``dev_flush_ack`` is high, and then falls, and ``dev_flush_ack`` must fall before the next request. A reset must be held for at least four cycles of each clock. Each domain leaves reset on the sixth rising edge of its clock after its reset port rises (two synchronizer stages and three pipeline stages), so the first ring frame may be sampled on that edge of ``ring_clk``. The core channels stay not ready until their port opens. Every register resets to zero. Software must reload the tables and cancel or reissue every snoop that the device had outstanding before it sets the enable.
 
 Register ring
 -------------

@@ -147,7 +147,7 @@ Edges are counted from the acceptance of a header at the top's host port registe
    * - 6
      - top device port register, header valid at ``dev_req_``
 
-The pipeline between edges 1 and 5 never stalls. A header is accepted into the partition input register only if the output queue, the local completion queue and the tag pool that its opcode needs all have room for every request already between edges 1 and 5. Back-pressure from ``dev_req_ready`` therefore fills the output queue and then closes ``host_req_ready``, and never holds a request between its table read and its fence check. The output queue and the local completion queue are deep enough that the admission rule never closes the input while the device side takes one request a cycle.
+The pipeline from the table read at edge 2 to edge 5 never stalls. The partition input register holds its header until the output queue, the local completion queue and the tag pool that its opcode needs have room for it and for every request already between edges 2 and 4, and only then issues the table read and the BI compare. A skid entry behind the input register takes the header that arrives while it waits, so ``host_req_ready`` stays a flop and a request of one tag pool is never held back by the other pool running out. Back-pressure from ``dev_req_ready`` therefore fills the output queue and then closes ``host_req_ready``, and never holds a request between its table read and its fence check. The output queue and the local completion queue are deep enough that the admission rule never closes the input while the device side takes one request a cycle.
 
 Both tables are read for every request. The table whose number equals the request's generation is the active one, and the other is the shadow. A coordinator write to the shadow takes the shadow's cycle and leaves the active table's read alone. Forwarded requests, including drop beats, leave on ``dev_req_`` in the order in which they were accepted.
 
@@ -203,7 +203,7 @@ The flush mask is captured when a FENCE command takes effect. It holds the entri
 Owner forwarding
 ~~~~~~~~~~~~~~~~
 
-A request from the recorded owner of a live BI entry, to that entry's host line address, is forwarded through the entry's slice and DPA offset whatever the fence, the generation or the decoder entry, with the conflict bit set. It takes a tag and is counted against the entry's slice like any forwarded request. The owner's dirty writeback and its BIConflict during a flush therefore reach the device, before the flip and after it, and the rebinding never discards data that a live snoop asks for.
+A request from the recorded owner of a live BI entry, to that entry's host line address, is forwarded through the entry's slice and DPA offset whatever the fence, the generation or the decoder entry, with the conflict bit set. It takes a tag like any forwarded request. It is counted against the entry's slice only when the entry is in the captured flush mask, so the old owner's requests for snoops that arrived after the fence never hold off the flip. The tag entry records whether the request was counted, and its last response decrements the slice only then. The owner's dirty writeback and its BIConflict during a flush therefore reach the device, before the flip and after it, and the rebinding never discards data that a live snoop asks for.
 
 Local completions and data-path marks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,7 +237,7 @@ The coordinator in ``rbe_top`` runs a batch of at most one move per device. A mo
 #. Flip. The generation flop toggles. On the edge at which each partition's captured ``coord_gen`` changes, the fence bits move to the old-fence copy and clear, and the reverse map takes the pending owner.
 #. Resync. The same SHADOW commands write the new shadow table. The batch is reported done once every affected partition reports ``coord_old_clear``, and the old-fence copy is then cleared.
 
-A request carries the generation of the table it read. A request of the previous generation is checked against the old-fence copy, so a request that read the old table just before the flip still finds its slice fenced. ``coord_old_clear`` is high when no request of the previous generation is between edges 1 and 4. Because that stretch never stalls, it goes high a few cycles after the flip, and no request can see two flips before its fence check.
+A request carries the generation of the table it read. A request of the previous generation is checked against the old-fence copy, so a request that read the old table just before the flip still finds its slice fenced. ``coord_old_clear`` is high when no request of the previous generation is between edges 2 and 4. Because that stretch never stalls, it goes high a few cycles after the flip, and no request can see two flips before its fence check.
 
 The engine moves a slice safely only if the hosts and software keep two rules, which the message model of the Kingaroy-RBE model checking document showed to be needed.
 

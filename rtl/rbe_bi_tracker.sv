@@ -29,6 +29,7 @@ module rbe_bi_tracker
   output logic                  bi_hit,
   output logic [SLICE_W-1:0]    bi_hit_slice,
   output logic [16:0]           bi_hit_dpa_offset,
+  output logic                  bi_hit_masked,
   input  logic                  fence_capture,
   input  logic [SLICE_W-1:0]    fence_capture_slice,
   output logic                  flushed,
@@ -208,6 +209,9 @@ module rbe_bi_tracker
   end
 
   assign bi_hit = |match;
+
+  // an owner request for a snoop taken after the fence does not hold off the flip
+  assign bi_hit_masked = |(match & flush_mask);
 
   // snoop payload, written on allocation and read on every host BIRsp
   bi_payload_t snoop_payload;

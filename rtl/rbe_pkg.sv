@@ -79,7 +79,8 @@ package rbe_pkg;
 
   // tag tracker entry
   typedef struct packed {
-    logic [34:0]        reserved;
+    logic [33:0]        reserved;
+    logic               counted;
     logic               expect_ndr;
     logic               expect_drs;
     logic [SLICE_W-1:0] slice;

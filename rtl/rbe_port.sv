@@ -95,6 +95,7 @@ module rbe_port
   logic                 bi_hit;
   logic [SLICE_W-1:0]   bi_hit_slice;
   logic [16:0]          bi_hit_dpa_offset;
+  logic                 bi_hit_masked;
 
   // tag allocation
   logic                 alloc_valid;
@@ -217,6 +218,7 @@ module rbe_port
     .bi_hit            (bi_hit),
     .bi_hit_slice      (bi_hit_slice),
     .bi_hit_dpa_offset (bi_hit_dpa_offset),
+    .bi_hit_masked     (bi_hit_masked),
     .alloc_valid       (alloc_valid),
     .alloc_rwd         (alloc_rwd),
     .alloc_entry       (alloc_entry),
@@ -266,6 +268,7 @@ module rbe_port
     .bi_hit              (bi_hit),
     .bi_hit_slice        (bi_hit_slice),
     .bi_hit_dpa_offset   (bi_hit_dpa_offset),
+    .bi_hit_masked       (bi_hit_masked),
     .fence_capture       (fence_capture),
     .fence_capture_slice (fence_capture_slice),
     .flushed             (bi_flushed),

@@ -25,6 +25,7 @@ module rbe_req_pipe
   input  logic                  bi_hit,
   input  logic [SLICE_W-1:0]    bi_hit_slice,
   input  logic [16:0]           bi_hit_dpa_offset,
+  input  logic                  bi_hit_masked,
   output logic                  alloc_valid,
   output logic                  alloc_rwd,
   output tag_entry_t            alloc_entry,
@@ -46,7 +47,7 @@ module rbe_req_pipe
 );
 
   // Seven entries let one request per cycle flow when the device is ready: the
-  // head, four requests between edges 1 and 4, the one accepted now and the next.
+  // head, the requests between edges 2 and 4, the one entering now and the next.
   localparam int QUEUE_DEPTH = 7;
   localparam int QUEUE_CW = $clog2(QUEUE_DEPTH + 1);
 
@@ -54,12 +55,18 @@ module rbe_req_pipe
   logic     accept;
   logic     in_drs;
   logic     in_ndr;
-  logic     in_tracked;
+
+  req_hdr_t skid_hdr;
+  logic     skid_valid;
+  logic     skid_drs;
+  logic     skid_ndr;
 
   req_hdr_t s1_hdr;
   logic     s1_valid;
   logic     s1_drs;
   logic     s1_ndr;
+  logic     s1_go;
+  logic     s1_load;
 
   req_hdr_t s2_hdr;
   logic     s2_valid;
@@ -73,6 +80,7 @@ module rbe_req_pipe
   logic               s3_ndr;
   logic               s3_gen;
   logic               s3_hit;
+  logic               s3_hit_masked;
   logic [SLICE_W-1:0] s3_hit_slice;
   logic [16:0]        s3_hit_dpa;
   logic               s3_entry_valid [2];
@@ -101,6 +109,7 @@ module rbe_req_pipe
   logic                  fenced;
   logic                  biconflict;
   logic                  tracked;
+  logic                  counted;
   logic                  local_cpl;
   logic [SLICE_W-1:0]    fwd_slice;
   logic [16:0]           fwd_dpa;
@@ -111,60 +120,74 @@ module rbe_req_pipe
   logic [3:0]          local_need;
   logic [3:0]          req_tag_need;
   logic [3:0]          rwd_tag_need;
-  logic                ready_next;
+  logic                s1_tracked;
+  logic                room;
+  logic                skid_valid_next;
 
-  // edge 1: partition input register
-  assign in_hdr     = req_hdr_t'(host_req_data);
-  assign accept     = host_req_valid && host_req_ready;
-  assign in_drs     = expects_drs(in_hdr.rwd, in_hdr.opcode);
-  assign in_ndr     = expects_ndr(in_hdr.rwd, in_hdr.opcode, in_hdr.snp_type);
-  assign in_tracked = in_drs || in_ndr;
+  // edge 1: partition input register, with a skid entry behind it
+  assign in_hdr = req_hdr_t'(host_req_data);
+  assign accept = host_req_valid && host_req_ready;
+  assign in_drs = expects_drs(in_hdr.rwd, in_hdr.opcode);
+  assign in_ndr = expects_ndr(in_hdr.rwd, in_hdr.opcode, in_hdr.snp_type);
+
+  // The head waits only for room for itself, so a request of one tag pool is
+  // never held back by the other pool running out.
+  assign queue_need   = 4'(queue_count) + 4'(s2_valid) + 4'(s3_valid) + 4'(s4_push) + 4'd1;
+  assign local_need   = 4'(s2_valid) + 4'(s3_valid) + 4'(local_valid) + 4'd1;
+  assign s1_tracked   = s1_drs || s1_ndr;
+  assign req_tag_need = 4'(s2_valid && !s2_hdr.rwd && (s2_drs || s2_ndr))
+                        + 4'(s3_valid && !s3_hdr.rwd && (s3_drs || s3_ndr)) + 4'd1;
+  assign rwd_tag_need = 4'(s2_valid && s2_hdr.rwd) + 4'(s3_valid && s3_hdr.rwd) + 4'd1;
+  assign room = queue_need <= 4'(QUEUE_DEPTH)
+                && local_need <= local_space
+                && (!s1_tracked || (s1_hdr.rwd ? 8'(rwd_tag_need) <= tags_free_rwd
+                                               : 9'(req_tag_need) <= tags_free_req));
+  assign s1_go   = s1_valid && room;
+  assign s1_load = !s1_valid || s1_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       s1_valid <= 1'b0;
-    else
-      s1_valid <= accept;
+    else if (s1_load)
+      s1_valid <= skid_valid || accept;
   end
 
   always_ff @(posedge clk) begin
-    s1_hdr <= in_hdr;
-    s1_drs <= in_drs;
-    s1_ndr <= in_ndr;
+    if (s1_load) begin
+      s1_hdr <= skid_valid ? skid_hdr : in_hdr;
+      s1_drs <= skid_valid ? skid_drs : in_drs;
+      s1_ndr <= skid_valid ? skid_ndr : in_ndr;
+    end
   end
 
-  assign cmp_valid = s1_valid;
-  assign cmp_host  = s1_hdr.host;
-  assign cmp_addr  = s1_hdr.address;
+  // the skid entry takes a header that arrives while the head waits
+  assign skid_valid_next = skid_valid ? !s1_load : accept && !s1_load;
 
-  // admission, decided a cycle ahead
-  // every request between edges 1 and 4, the one accepted now and the next one
-  // must fit, because nothing between edges 1 and 5 can stall
-  assign queue_need = 4'(queue_count) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)
-                      + 4'(s4_push) + 4'(accept) + 4'd1;
-  assign local_need = 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid) + 4'(local_valid)
-                      + 4'(accept) + 4'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= skid_valid_next;
+  end
 
-  // the tracker counts already exclude tags taken before this cycle
-  assign req_tag_need = 4'(s1_valid && !s1_hdr.rwd && (s1_drs || s1_ndr))
-                        + 4'(s2_valid && !s2_hdr.rwd && (s2_drs || s2_ndr))
-                        + 4'(s3_valid && !s3_hdr.rwd && (s3_drs || s3_ndr))
-                        + 4'(accept && !in_hdr.rwd && in_tracked) + 4'd1;
-  assign rwd_tag_need = 4'(s1_valid && s1_hdr.rwd) + 4'(s2_valid && s2_hdr.rwd)
-                        + 4'(s3_valid && s3_hdr.rwd) + 4'(accept && in_hdr.rwd) + 4'd1;
-
-  assign ready_next = port_open
-                      && queue_need <= 4'(QUEUE_DEPTH)
-                      && local_need <= local_space
-                      && 9'(req_tag_need) <= tags_free_req
-                      && 8'(rwd_tag_need) <= tags_free_rwd;
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_hdr <= in_hdr;
+      skid_drs <= in_drs;
+      skid_ndr <= in_ndr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       host_req_ready <= 1'b0;
     else
-      host_req_ready <= ready_next;
+      host_req_ready <= port_open && !skid_valid_next;
   end
+
+  assign cmp_valid = s1_go;
+  assign cmp_host  = s1_hdr.host;
+  assign cmp_addr  = s1_hdr.address;
 
   // edge 2: both decoder tables read at {host, window}
   // a write takes the port of its table, which is never the one a request needs
@@ -173,8 +196,8 @@ module rbe_req_pipe
   assign table_write[1] = tbl_wr_valid && (tbl_wr_both || !gen);
 
   // both tables read on every request
-  assign table_enable[0] = s1_valid || table_write[0];
-  assign table_enable[1] = s1_valid || table_write[1];
+  assign table_enable[0] = s1_go || table_write[0];
+  assign table_enable[1] = s1_go || table_write[1];
 
   rbe_sram_256x64 u_table0 (
     .clk       (clk),
@@ -200,7 +223,7 @@ module rbe_req_pipe
     if (!rst_n)
       s2_valid <= 1'b0;
     else
-      s2_valid <= s1_valid;
+      s2_valid <= s1_go;
   end
 
   always_ff @(posedge clk) begin
@@ -224,6 +247,7 @@ module rbe_req_pipe
     s3_ndr       <= s2_ndr;
     s3_gen       <= s2_gen;
     s3_hit       <= bi_hit;
+    s3_hit_masked <= bi_hit_masked;
     s3_hit_slice <= bi_hit_slice;
     s3_hit_dpa   <= bi_hit_dpa_offset;
     for (int t = 0; t < 2; t++) begin
@@ -251,6 +275,7 @@ module rbe_req_pipe
   // outcome
   assign biconflict = !s3_hdr.rwd && s3_hdr.opcode == OP_BI_CONFLICT;
   assign tracked    = s3_drs || s3_ndr;
+  assign counted    = !s3_hit || s3_hit_masked;
   assign local_cpl  = !s3_hit && (!entry_valid || (!biconflict && fenced));
   assign fwd_slice  = s3_hit ? s3_hit_slice : entry_slice;
   assign fwd_dpa    = s3_hit ? s3_hit_dpa : entry_dpa;
@@ -261,6 +286,7 @@ module rbe_req_pipe
 
   always_comb begin
     alloc_entry            = '0;
+    alloc_entry.counted    = counted;
     alloc_entry.expect_ndr = s3_ndr;
     alloc_entry.expect_drs = s3_drs;
     alloc_entry.slice      = fwd_slice;
@@ -289,7 +315,7 @@ module rbe_req_pipe
     end else begin
       s4_push      <= s3_valid && (!local_cpl || s3_hdr.rwd);
       local_valid  <= s3_valid && local_cpl && tracked;
-      inc_valid    <= alloc_valid;
+      inc_valid    <= alloc_valid && counted;
       ev_bi_match  <= s3_valid && s3_hit;
       ev_local_cpl <= s3_valid && local_cpl;
     end

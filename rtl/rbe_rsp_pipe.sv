@@ -103,7 +103,7 @@ module rbe_rsp_pipe
       dec_valid   <= 1'b0;
       ev_rsp_drop <= 1'b0;
     end else begin
-      dec_valid   <= lookup_last;
+      dec_valid   <= lookup_last && lookup_entry.counted;
       ev_rsp_drop <= miss;
     end
   end

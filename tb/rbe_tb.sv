@@ -6,6 +6,8 @@ module rbe_tb;
   // core cycles from a reset pin edge until every port register follows it
   localparam int RESET_LAG = 12;
   localparam int QUIET_CYCLES = 120;
+  // the ring domain acts from this ring_clk edge after ring_rst_n rises
+  localparam int RING_RESET_EDGES = 6;
 
   // run control
   string  test;
@@ -2172,7 +2174,7 @@ module rbe_tb;
     repeat (6)
       @(posedge ring_clk);
 
-    // release and send a frame in the same ring cycle
+    // release, then send a frame for the first ring edge out of reset
     while (ring_lock)
       @(posedge ring_clk);
     ring_lock = 1;
@@ -2182,6 +2184,9 @@ module rbe_tb;
       fail("traffic stopped during the ring reset");
     ring_rst_n = 1'b1;
     ring_abort = 0;
+    repeat (RING_RESET_EDGES - 1)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_frame = f;
     ring_sent(f);
