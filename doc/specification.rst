@@ -525,4 +525,4 @@ No run has produced a figure yet. The latency, throughput, power, utilization an
 Sizing parameter
 ----------------
 
-``SLICES`` (slices per device) changes the size most: the fence bits, the reverse map, the counter array and the counter decodes all scale with it. It is planned at 64, and 32 to 96 are accepted. It is a package constant in ``rbe_pkg``, not a module parameter, because the testbench must not override parameters. ``SLICE_W`` is 7 bits for any accepted value. The value is set at the first synthesis to the one whose partition comes nearest 26,000 cells, and the RTL freeze fixes it. Until then it stays at 64.
+``SLICES`` (slices per device) changes the size most: the fence bits, the reverse map, the counter array and the counter decodes all scale with it. It is planned at 64, and 32 to 96 are accepted. It is a package constant in ``rbe_pkg``, not a module parameter, because the testbench must not override parameters. ``SLICE_W`` is 7 bits for any accepted value. The value is set at the first synthesis to the one whose partition comes nearest 26,000 cells, and the RTL freeze fixes it. The first synthesis counted about 120 cells per slice (buffers and ties aside: 26,027 cells at 32, 30,042 at 64 and 33,759 at 96), so ``SLICES`` is 32. A value near 25 would come nearer but lies outside the accepted range. Software must never load an entry whose slice is ``SLICES`` or more.

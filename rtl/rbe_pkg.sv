@@ -1,7 +1,7 @@
 package rbe_pkg;
 
   // sizing
-  localparam int SLICES = 64;
+  localparam int SLICES = 32;
   localparam int SLICE_W = 7;
   localparam int PORTS = 8;
   localparam int HOSTS = 16;

@@ -2234,7 +2234,7 @@ module rbe_tb;
     power_on();
     wait_clear();
     for (int p = 0; p < PORTS; p++) begin
-      // unused slices 21 and 42 carry the alternating traffic; the moving slice carries none
+      // unused slices 21 and 10 carry the alternating traffic; the moving slice carries none
       pm[p].host_base = '0;
       host_a[p] = 4'h3;
       win_a[p] = 4'h3;
@@ -2244,7 +2244,7 @@ module rbe_tb;
       win_c[p] = 4'hC;
       off_c[p] = 17'h15555;
       load(p, 4'h5, 4'h5, 7'h15, 17'h15555);
-      load(p, 4'hA, 4'hA, 7'h2A, 17'h0AAAA);
+      load(p, 4'hA, 4'hA, 7'h0A, 17'h0AAAA);
       load(p, host_a[p], win_a[p], slice_a[p], off_a[p]);
       ring_write(p + 1, 12'h000, 32'h1);
       moves.push_back(make_move(p));
@@ -2252,7 +2252,7 @@ module rbe_tb;
       snp_offset[p].delete();
       snp_slice[p].push_back(7'h15);
       snp_offset[p].push_back(17'h15555);
-      snp_slice[p].push_back(7'h2A);
+      snp_slice[p].push_back(7'h0A);
       snp_offset[p].push_back(17'h0AAAA);
     end
     for (int p = 0; p < PORTS; p++)
@@ -2364,13 +2364,13 @@ module rbe_tb;
       off_a[p] = 17'h100 + 17'(p);
       host_b[p] = 4'(p + 8);
       win_b[p] = 4'(p + 5);
-      slice_b[p] = 7'(40 + p);
+      slice_b[p] = 7'(16 + p);
       off_b[p] = 17'h1A0 + 17'(p);
       win_u[p] = 4'(p + 9);
       host_c[p] = 4'((p + 3) % 8 + 8);
       win_c[p] = 4'(p + 13);
       off_c[p] = 17'h0C40 + 17'(p);
-      slice_none[p] = 7'(60 - p);
+      slice_none[p] = 7'(31 - p);
       base_of[p] = 20'h3C0A0 + 20'(p * 17);
       rdy_dev_req[p] = 100;
       rdy_host_rsp[p] = 100;
