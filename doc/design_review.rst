@@ -3,7 +3,7 @@ Kingaroy-RBE design review
 
 Before design work began, the plan of the block was checked against its requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case, and the Kingaroy-RBE specification and interface document carry its fix. R13 to R17 were found later by reading the plan, and each held for the plan as it was then written.
 
-Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. None of this coverage has run yet, so every row is marked planned. The results column is filled in as the runs land.
+Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. The result column gives what has run on the design as it stands in this repository: every testbench run passes (the run table in runs/ names the commit), and both Murphi models pass. Checks that need a routed layout have not run.
 
 .. list-table::
    :header-rows: 1
@@ -20,100 +20,100 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - high
      - No request waits on a BI match. It is forwarded in order with the conflict bit set and counted in BI_MATCHES. BIConflict is never fenced and is tracked until its ack.
      - message model (host holds BIRsp until ack), ``+test=bi_snoop``
-     - planned
+     - bench runs pass, models pass
    * - R2
      - A write passes the fence check on the edge at which the fence bit lands, but the counter increments two edges later. The coordinator samples zero and flips with the write still at the device.
      - high
      - A request counts from its fence-check edge, and increments in flight keep the slice busy. Each fence change is acknowledged, and the drain status has a fixed latency that the coordinator counts.
      - pipeline model, ``+test=rebind``
-     - planned
+     - bench runs pass, models pass
    * - R3
      - The device snoops the moving slice every cycle and the owner answers each snoop some 20 cycles later. Some entry of the slice is always live, so a flush that waits for none never ends.
      - high
      - The flush waits only for the entries live when the fence took effect, held in a mask that never grows. Later snoops keep their recorded owner across the flip.
      - message model (liveness with a continuous snoop stream), ``+test=rebind``
-     - planned
+     - bench runs pass, models pass
    * - R4
      - A MemSpecRd takes a tag and a count but never completes, so the tag leaks and the slice never drains. A MemInv and a MemWr with equal host tags collide, and a snooping read frees its tag on the first of its two responses.
      - high
      - Separate Req (0 to 255) and RwD (256 to 383) pools. Each entry records the responses its opcode expects and is released on the last. Opcodes without a completion take no tag or count. Local completions follow the same table.
      - ``+test=opcodes``, message model
-     - planned
+     - bench runs pass, models pass
    * - R5
      - A local poisoned DRS for an unmapped read is paired by the data path with the next device data beat, and every later read on the port returns the previous read's data. A dropped stale DRS shifts the data the same way.
      - high
      - ``host_rsp_local`` marks a local completion (the data path supplies a poisoned beat) and ``host_rsp_drop`` marks a dropped DRS (the data path discards one beat).
      - ``+test=local``, ``+test=core_reset``
-     - planned
+     - bench runs pass
    * - R6
      - An output channel's incoming ready decides the transfer in the same cycle. Registering it repeats or loses a header under back-pressure, and driving the whole skid buffer from it does not fit 292 ps with about 130 loads on ``host_bisnp_ready``.
      - high
      - Ready drives only the head register's hold select and two state flops, and the skid entry loads whenever the head is full. Each channel is one cluster at its pins, and the four ready inputs are budgeted by name.
      - ``+test=backpressure``, placement timing of the ready ports
-     - planned
+     - bench run passes; ready ports timed at placement only
    * - R7
      - A core reset alone resets the generation, fences and reverse map but not the decoder SRAMs. A half-written shadow can become active, snoops go to reset owners, and the first request after power-up reads an unknown valid bit.
      - high
      - A core reset clears both tables (256 cycles), sets every owner to none, aborts the batch and keeps every core port closed until software reloads the tables and sets PORT_CTRL.enable.
      - ``+test=core_reset``, four-state simulation
-     - planned
+     - bench run passes; four-state simulation not run
    * - R8
      - After a core reset the tags are free while the device still holds some 200 old ones. Tag 0 is reused at once, and the late response to the old tag 0 completes the new request with the wrong data and decrements the wrong slice.
      - high
      - A reset epoch in the upper bits of the device tag advances at every core reset. Stale responses are dropped, a stale DRS with a drop beat.
      - ``+test=core_reset``
-     - planned
+     - bench runs pass
    * - R9
      - A core reset in the middle of a ring write leaves the ring side's request raised while the core side's handshake restarts, so the write repeats or is lost. A ring reset alone makes a phantom write, and frames reach core registers held in reset.
      - high
      - Each reset is synchronized into both domains and resets both halves of every crossing. Core-register frames get ERROR during a core reset, and the core side acts only on a request that rises after both sides were idle.
      - ``+test=core_reset``, ``+test=ring_reset``, crossings check at sign-off
-     - planned
+     - bench runs pass; crossings passed on the synthesized partition only
    * - R10
      - A 105 um square core sized from the first synthesis holds the netlist and six macros at 52%, but the clock tree, timing repair and about 2,200 SRAM hold buffers take the routed partition to 55 to 60% after the outline is frozen.
      - high
      - The outline is sized from the scan-inserted netlist plus that growth at the frozen ``SLICES`` value, about 105 um by 111 to 121 um, and the top is about 160 um wide.
      - utilization script on the routed partition
-     - planned
+     - not run; the placed partition is measured by the floorplan check
    * - R11
      - A request writes one tracker, a response reads one, and the shadow table is written only during a rebind. At most four of the six SRAMs are accessed in a cycle, so the power virus cannot access every SRAM every cycle.
      - high
      - Both decoder tables are read on every request and chosen by generation afterwards. All three trackers are read at every response's index and selected afterwards.
      - ``+test=power_virus`` with its SRAM-enable assertion
-     - planned
+     - bench runs pass
    * - R12
      - With 0.8% of the drop kept for the partition and 1.6% for the top, the M8 and M9 mesh alone uses about 11 mV of the top's share at 1.25 times power. A partition fed over whole M6 pins shows under 1 mV, and the drop along its M6 straps falls in neither run.
      - medium
      - The drop at virus power is split 0.4% to the partition and 2.0% to the top. The partition's run is fed where the top's M7 straps cross its M6 pins, and the upper grid is sized from an early top IR run.
      - IR runs at both levels
-     - planned
+     - not run
    * - R13
      - During a flush the owner answers a snoop for a dirty line with its writeback. The slice is fenced, so the writeback is completed locally and its data discarded, and the line is lost when the slice changes hands.
      - high
      - A request from the recorded owner of a live BI entry to that entry's line is forwarded through the entry's slice and DPA offset whatever the fence, generation or decoder entry. The flip waits for drain and flush to hold together.
      - message model, ``+test=rebind``
-     - planned
+     - bench runs pass, models pass
    * - R14
      - A request stalls under back-pressure between its table read and its fence check while two batches flip. It is then checked against a fence it never read, passes, and reaches a slice its host has lost.
      - high
      - The stretch between table read and fence check never stalls, and back-pressure closes the input instead. A request of the previous generation is checked against the fence bits from before the flip, and a batch is done only when every partition reports ``coord_old_clear``.
      - pipeline model, ``+test=batch``, ``+test=tag_exhaustion``
-     - planned
+     - bench runs pass, models pass
    * - R15
      - After a core reset the data path still holds write data and read beats of headers from before the reset, so it pairs the first new headers with old data.
      - high
      - Each port raises ``dev_flush_req`` as part of a core reset and stays closed until ``dev_flush_ack``.
      - ``+test=core_reset``
-     - planned
+     - bench runs pass
    * - R16
      - Snoops outstanding at a core reset lose their entries. A late BIRsp then retires a new snoop that reused the entry, or the device waits for BIRsps that never come.
      - high
      - The reset epoch is carried in the host-side BI tag, and stale BIRsps are dropped and counted in BIRSP_DROPS. Software must cancel or reissue every snoop the device had outstanding before it enables the port.
      - ``+test=core_reset``, ``+test=bi_snoop``
-     - planned
+     - bench runs pass
    * - R17
      - A snoop to a slice with no owner, as after a reset or before a load, has no defined outcome and would hold a tracker entry with nobody to answer it.
      - medium
      - It is answered at once with BIRspI on ``dev_birsp_``, takes no entry, and is counted in BI_NO_OWNER.
      - ``+test=bi_snoop``
-     - planned
+     - bench runs pass
