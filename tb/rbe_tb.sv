@@ -9,6 +9,10 @@ module rbe_tb;
   // the ring domain acts from this ring_clk edge after ring_rst_n rises
   localparam int RING_RESET_EDGES = 6;
 
+  // every bit of the slice number is 0 on some ports and 1 on others
+  localparam logic [6:0] MOVING_SLICE [PORTS] = '{7'd1, 7'd6, 7'd19, 7'd25, 7'd10, 7'd12, 7'd21, 7'd30};
+  localparam logic [6:0] OTHER_SLICE [PORTS]  = '{7'd20, 7'd9, 7'd30, 7'd2, 7'd17, 7'd8, 7'd14, 7'd5};
+
   // run control
   string  test;
   real    period_ns;
@@ -170,6 +174,9 @@ module rbe_tb;
   int         rsp_data [PORTS][$];
   longint     uid_accept [int];
   bit         uid_done [int];
+  longint     uid_finish [int];
+  int         dev_mem [PORTS][logic [45:0]];
+  int         read_value [int];
   rbe_request uid_request [int];
   int         next_uid;
   int         next_tag [PORTS][16];
@@ -342,14 +349,17 @@ module rbe_tb;
     hreq_q[p].push_back(it);
   endfunction
 
-  function automatic bisnp_item make_snoop(int p, logic [6:0] slice, logic [16:0] offset);
+  function automatic bisnp_item make_snoop(int p, logic [6:0] slice, logic [16:0] offset, int line = -1);
     bisnp_item it;
     logic [21:0] low;
     logic [11:0] tag;
     it = new;
-    do
-      low = 22'($urandom);
-    while (snoop_low_busy[p].exists(low));
+    if (line >= 0)
+      low = 22'(line);
+    else
+      do
+        low = 22'($urandom);
+      while (snoop_low_busy[p].exists(low));
     do begin
       tag = 12'(next_snoop_tag[p]);
       next_snoop_tag[p]++;
@@ -421,6 +431,7 @@ module rbe_tb;
     if (done) begin
       by_key[r.port].delete({r.hdr.host, r.hdr.tag});
       uid_done[r.uid] = 1;
+      uid_finish[r.uid] = now;
     end
   endfunction
 
@@ -588,6 +599,12 @@ module rbe_tb;
           r.t_dev = now;
           r.dev_hdr = got;
           n_fwd[p]++;
+
+          // device memory keeps the uid of the last write to each line
+          if (r.hdr.rwd)
+            dev_mem[p][got.address] = r.uid;
+          else if (r.expect_drs)
+            read_value[r.uid] = dev_mem[p].exists(got.address) ? dev_mem[p][got.address] : 0;
           if (bi) begin
             pm[p].bi_matches++;
             n_bi_fwd[p]++;
@@ -751,7 +768,7 @@ module rbe_tb;
     b.not_before = now + $urandom_range(snoop_lat_max, snoop_lat_min);
     b.held = hold_snoops[p] || s.dev_hdr.bi_tag == hold_dev_tag[p];
     b.tag = h.bi_tag;
-    k = $urandom_range(99);
+    k = s.dev_hdr.bi_tag == hold_dev_tag[p] ? 100 : $urandom_range(99);
     if (k < wb_pct) begin
       it = make_at(p, s.host, s.host_address, 1'b1, OP_MEM_WR);
       send(p, it);
@@ -1241,9 +1258,14 @@ module rbe_tb;
       fail($sformatf("clear sequence never reported done (status %0d, PORT_STATUS %h)", status, value));
   endtask
 
+  logic [31:0] load_a_value;
+  logic [31:0] load_b_value;
+
   task automatic load(int p, logic [3:0] host, logic [3:0] window, logic [6:0] slice, logic [16:0] offset);
-    ring_write(0, 12'h040, {13'h0, slice, 1'b1, window, host, 3'(p)});
-    ring_write(0, 12'h041, {15'h0, offset});
+    load_a_value = {13'h0, slice, 1'b1, window, host, 3'(p)};
+    load_b_value = {15'h0, offset};
+    ring_write(0, 12'h040, load_a_value);
+    ring_write(0, 12'h041, load_b_value);
     pm[p].load(host, window, slice, offset);
   endtask
 
@@ -1468,6 +1490,35 @@ module rbe_tb;
              pm[p].birsp_drops, pm[p].bi_no_owner);
   endtask
 
+  // any write clears an event counter
+  task automatic clear_counters(int p);
+    logic [31:0] value;
+    for (int i = 0; i < 5; i++) begin
+      ring_write(p + 1, 12'h003 + i, 32'h1);
+      ring_read(p + 1, 12'h003 + i, value);
+      if (value[15:0] != 0)
+        fail($sformatf("port %0d event counter %h reads %0d after a write", p, 12'h003 + i, value[15:0]));
+    end
+    pm[p].rsp_drops = 0;
+    pm[p].birsp_drops = 0;
+    pm[p].bi_matches = 0;
+    pm[p].bi_no_owner = 0;
+    pm[p].local_cpls = 0;
+  endtask
+
+  task automatic check_move_registers(rbe_move moves[$], bit valid);
+    logic [31:0] value;
+    foreach (moves[i]) begin
+      rbe_move m = moves[i];
+      ring_read(0, 12'h010 + 2 * m.device, value);
+      if (value != {8'h0, m.new_window, m.new_host, m.old_window, m.old_host, m.slice, valid})
+        fail($sformatf("MOVE_A(%0d) reads %h", m.device, value));
+      ring_read(0, 12'h011 + 2 * m.device, value);
+      if (value != {15'h0, m.new_offset})
+        fail($sformatf("MOVE_B(%0d) reads %h, expected %h", m.device, value, m.new_offset));
+    end
+  endtask
+
   task automatic wait_uid_done(int uid, int limit = 3000);
     longint start;
     start = now;
@@ -1609,48 +1660,68 @@ module rbe_tb;
   endtask
 
   task automatic test_tag_exhaustion();
-    longint forwarded;
-    host_req_item it;
-    setup(8'h01, 1'b1, 1'b0);
-    dev_hold[0] = 1;
-    for (int i = 0; i < RWD_TAGS; i++)
-      send(0, make_req(0, host_b[0], win_b[0], 1'b1, OP_MEM_WR, 3'd0));
-    for (int i = 0; i < REQ_TAGS; i++)
-      send(0, make_req(0, host_a[0], win_a[0], 1'b0, OP_MEM_RD_DATA, 3'd0));
+    longint       forwarded [PORTS];
+    host_req_item waiting [PORTS];
+    setup(8'hFF, 1'b1, 1'b0);
+    for (int p = 0; p < PORTS; p++) begin
+      dev_hold[p] = 1;
+      for (int i = 0; i < RWD_TAGS; i++)
+        send(p, make_req(p, host_b[p], win_b[p], 1'b1, OP_MEM_WR, 3'd0));
+      for (int i = 0; i < REQ_TAGS; i++)
+        send(p, make_req(p, host_a[p], win_a[p], 1'b0, OP_MEM_RD_DATA, 3'd0));
+    end
     cycles(REQ_TAGS + RWD_TAGS + 100);
-    if (dev_live[0].size() != REQ_TAGS + RWD_TAGS)
-      fail($sformatf("%0d device tags outstanding, expected %0d", dev_live[0].size(), REQ_TAGS + RWD_TAGS));
+    for (int p = 0; p < PORTS; p++)
+      if (dev_live[p].size() != REQ_TAGS + RWD_TAGS)
+        fail($sformatf("port %0d: %0d device tags outstanding, expected %0d", p, dev_live[p].size(),
+                       REQ_TAGS + RWD_TAGS));
 
     // no tag needed
-    forwarded = n_fwd[0];
-    send(0, make_req(0, host_a[0], win_a[0], 1'b0, OP_MEM_SPEC_RD, 3'd0));
+    for (int p = 0; p < PORTS; p++) begin
+      forwarded[p] = n_fwd[p];
+      send(p, make_req(p, host_a[p], win_a[p], 1'b0, OP_MEM_SPEC_RD, 3'd0));
+    end
     cycles(60);
-    if (n_fwd[0] != forwarded + 1)
-      fail("MemSpecRd held while only the tag pools were empty");
+    for (int p = 0; p < PORTS; p++)
+      if (n_fwd[p] != forwarded[p] + 1)
+        fail($sformatf("port %0d: MemSpecRd held while only the tag pools were empty", p));
 
     // Req pool empty
-    forwarded = n_fwd[0];
-    it = make_req(0, host_a[0], win_a[0], 1'b0, OP_MEM_INV, 3'd0);
-    send(0, it);
+    for (int p = 0; p < PORTS; p++) begin
+      forwarded[p] = n_fwd[p];
+      waiting[p] = make_req(p, host_a[p], win_a[p], 1'b0, OP_MEM_INV, 3'd0);
+      send(p, waiting[p]);
+    end
     cycles(200);
-    if (n_fwd[0] != forwarded)
-      fail("a Req passed with no Req tag free");
-    release_rsp(0, 1, 1);
-    wait_resolved(it.uid, 300);
+    for (int p = 0; p < PORTS; p++) begin
+      if (n_fwd[p] != forwarded[p])
+        fail($sformatf("port %0d: a Req passed with no Req tag free", p));
+      release_rsp(p, 1, 1);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_resolved(waiting[p].uid, 300);
 
     // RwD pool empty
-    forwarded = n_fwd[0];
-    it = make_req(0, host_b[0], win_b[0], 1'b1, OP_MEM_WR_PTL, 3'd0);
-    send(0, it);
+    for (int p = 0; p < PORTS; p++) begin
+      forwarded[p] = n_fwd[p];
+      waiting[p] = make_req(p, host_b[p], win_b[p], 1'b1, OP_MEM_WR_PTL, 3'd0);
+      send(p, waiting[p]);
+    end
     cycles(200);
-    if (n_fwd[0] != forwarded)
-      fail("an RwD passed with no RwD tag free");
-    release_rsp(0, 1, 2);
-    wait_resolved(it.uid, 300);
+    for (int p = 0; p < PORTS; p++) begin
+      if (n_fwd[p] != forwarded[p])
+        fail($sformatf("port %0d: an RwD passed with no RwD tag free", p));
+      release_rsp(p, 1, 2);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_resolved(waiting[p].uid, 300);
 
-    release_all(0);
+    // responses in random order with every tag taken
+    for (int p = 0; p < PORTS; p++)
+      release_all(p);
     drain();
-    check_counters(0);
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
   endtask
 
   // wait until the host has seen a snoop with the given device tag
@@ -1675,31 +1746,18 @@ module rbe_tb;
     return null;
   endfunction
 
-  task automatic test_bi_snoop();
+  int directed_running;
+
+  task automatic bi_directed(int p);
     bisnp_item    sn;
     rbe_snoop     s;
     rbe_snoop     held [$];
     birsp_item    b;
     birsp_item    bad;
     host_req_item it;
+    host_req_item later [$];
     logic [31:0]  value;
     logic [11:0]  tags [$];
-    int           p;
-    p = 1;
-    setup(8'h0E, 1'b1, 1'b1);
-    dev_lat_min = 3;
-    dev_lat_max = 40;
-    snoop_lat_min = 3;
-    snoop_lat_max = 30;
-    for (int q = 2; q < 4; q++) begin
-      targets(q, 1, 1, 1, 0);
-      gen_rate[q] = 500;
-      snoop_slices(q, 1, 1, 1);
-      snp_rate[q] = 80;
-      back_pressure(q, 50, 100);
-    end
-    wb_pct = 0;
-    bic_pct = 0;
 
     // snoop held by its owner, then requests racing it
     hold_snoops[p] = 1;
@@ -1708,25 +1766,25 @@ module rbe_tb;
     wait_snoop(p, sn.hdr.bi_tag, s);
     ring_read(p + 1, 12'h008, value);
     if (s != null && value != 32'h1 << s.entry)
-      fail($sformatf("BI_LIVE reads %h with entry %0d live", value, s.entry));
+      fail($sformatf("port %0d: BI_LIVE reads %h with entry %0d live", p, value, s.entry));
     if (s != null) begin
       it = make_at(p, s.host, s.host_address, 1'b0, OP_MEM_RD);
       send(p, it);
       wait_resolved(it.uid);
       if (!uid_request[it.uid].bi)
-        fail("a read racing its own snoop was not forwarded with the conflict bit");
+        fail($sformatf("port %0d: a read racing its own snoop was not forwarded with the conflict bit", p));
       it = make_at(p, s.host, s.host_address, 1'b1, OP_MEM_WR);
       send(p, it);
       wait_resolved(it.uid);
       if (!uid_request[it.uid].bi)
-        fail("a writeback to a snooped line was not forwarded with the conflict bit");
+        fail($sformatf("port %0d: a writeback to a snooped line was not forwarded with the conflict bit", p));
 
       // BIConflict while the BIRsp is held, then the BIRsp
       it = make_at(p, s.host, s.host_address, 1'b0, OP_BI_CONFLICT);
       send(p, it);
       wait_uid_done(it.uid);
       if (!uid_request[it.uid].bi)
-        fail("BIConflict was not forwarded with the conflict bit");
+        fail($sformatf("port %0d: BIConflict was not forwarded with the conflict bit", p));
       release_snoops(p);
     end
     cycles(100);
@@ -1745,12 +1803,12 @@ module rbe_tb;
       send(p, it);
       wait_resolved(it.uid);
       if (uid_request[it.uid].dev_hdr.address[45:29] != (off_b[p] ^ 17'h1F0F0))
-        fail("writeback to a snooped line did not take the snoop's DPA offset");
+        fail($sformatf("port %0d: writeback to a snooped line did not take the snoop's DPA offset", p));
 
       // wrong host, wrong epoch, then the right BIRsp
       b = held_birsp(p, {s.host, 3'(pm[p].epoch), s.entry});
       if (b == null) begin
-        fail("no held BIRsp for the snoop");
+        fail($sformatf("port %0d: no held BIRsp for the snoop", p));
         b = new;
       end
       bad = new;
@@ -1766,7 +1824,7 @@ module rbe_tb;
       cycles(40);
       ring_read(p + 1, 12'h008, value);
       if (value != 32'h1 << s.entry)
-        fail($sformatf("BI_LIVE reads %h after BIRsps with a wrong host and epoch", value));
+        fail($sformatf("port %0d: BI_LIVE reads %h after BIRsps with a wrong host and epoch", p, value));
       release_snoops(p);
       cycles(60);
 
@@ -1778,6 +1836,21 @@ module rbe_tb;
       cycles(40);
     end
 
+    // every event counter past 32: BIRsps to free entries, unowned snoops, local requests and stale responses
+    for (int i = 0; i < 34; i++) begin
+      bad = new;
+      bad.hdr.opcode = 4'($urandom);
+      bad.hdr.bi_tag = {host_a[p], 3'(pm[p].epoch), 5'(i)};
+      bad.hdr.low_addr = 2'($urandom);
+      bad.hdr.reserved = '0;
+      bad.not_before = now;
+      hbirsp_pool[p].push_back(bad);
+      dbisnp_q[p].push_back(make_snoop(p, slice_none[p], 17'(i)));
+      send(p, make_req(p, host_a[p], win_u[p], 1'($urandom), OP_MEM_RD_DATA, 3'd0));
+      add_bad_rsp(p, {7'(pm[p].epoch + 1 + i % 3), 9'(i * 11)}, 1'(i));
+    end
+    cycles(150);
+
     // all entries live; one more snoop waits for a free entry
     hold_snoops[p] = 1;
     for (int i = 0; i <= BI_ENTRIES; i++) begin
@@ -1788,14 +1861,30 @@ module rbe_tb;
     end
     cycles(200);
     if (bisnp_expect[p].size() != 0 && n_bisnp[p] == 0)
-      fail("no snoop reached the host");
+      fail($sformatf("port %0d: no snoop reached the host", p));
     ring_read(p + 1, 12'h008, value);
     if (value != 32'hFFFF_FFFF)
-      fail($sformatf("BI_LIVE reads %h with every entry taken", value));
+      fail($sformatf("port %0d: BI_LIVE reads %h with every entry taken", p, value));
     if (!dev_snoops[p].exists(tags[BI_ENTRIES]) || dev_snoops[p][tags[BI_ENTRIES]].forwarded)
-      fail("a snoop was taken with all entries live");
-    if (dbisnp_on[p] == 0 && !dev_snoops[p].exists(tags[BI_ENTRIES]))
-      fail("the extra snoop was neither held nor taken");
+      fail($sformatf("port %0d: a snoop was taken with all entries live", p));
+
+    // each owner reads its snooped line; a host that does not own an entry never matches it
+    for (int i = 0; i < BI_ENTRIES; i++)
+      if (dev_snoops[p].exists(tags[i]) && dev_snoops[p][tags[i]].forwarded) begin
+        s = dev_snoops[p][tags[i]];
+        held.push_back(s);
+        send(p, make_at(p, s.host, s.host_address, 1'b0, OP_MEM_RD_DATA));
+      end
+    if (held.size() > 0) begin
+      it = make_at(p, host_b[p] ^ 4'h1, held[0].host_address, 1'b0, OP_MEM_RD_DATA);
+      send(p, it);
+      wait_resolved(it.uid);
+      if (uid_request.exists(it.uid) && uid_request[it.uid].bi)
+        fail($sformatf("port %0d: request from host %0d matched the BI entry of host %0d", p,
+                       it.hdr.host, held[0].host));
+    end
+    cycles(100);
+
     for (int i = 0; i < hbirsp_pool[p].size(); i++)
       if (hbirsp_pool[p][i].held) begin
         hbirsp_pool[p][i].held = 0;
@@ -1803,22 +1892,70 @@ module rbe_tb;
       end
     cycles(100);
     if (!(dev_snoops[p].exists(tags[BI_ENTRIES]) && dev_snoops[p][tags[BI_ENTRIES]].forwarded))
-      fail("the waiting snoop did not take the freed entry");
+      fail($sformatf("port %0d: the waiting snoop did not take the freed entry", p));
     release_snoops(p);
+    cycles(100);
+
+    // a retired entry matches no later request to its line
+    foreach (held[i]) begin
+      it = make_at(p, held[i].host, held[i].host_address, 1'($urandom), OP_MEM_RD_DATA);
+      later.push_back(it);
+      send(p, it);
+    end
+    foreach (later[i]) begin
+      wait_resolved(later[i].uid);
+      if (uid_request.exists(later[i].uid) && uid_request[later[i].uid].bi)
+        fail($sformatf("port %0d: request to the line of retired BI entry %0d forwarded with the conflict bit",
+                       p, held[i].entry));
+    end
+  endtask
+
+  task automatic test_bi_snoop();
+    setup(8'hFF, 1'b1, 1'b1);
+    dev_lat_min = 3;
+    dev_lat_max = 40;
+    snoop_lat_min = 3;
+    snoop_lat_max = 30;
+    wb_pct = 0;
+    bic_pct = 0;
+    directed_running = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      back_pressure(p, 50, 100);
+      fork
+        automatic int port = p;
+        begin
+          bi_directed(port);
+          directed_running--;
+        end
+      join_none
+    end
+    while (directed_running > 0)
+      cycles(1);
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      if (pm[p].rsp_drops < 33 || pm[p].birsp_drops < 33 || pm[p].bi_matches < 33 || pm[p].bi_no_owner < 33
+          || pm[p].local_cpls < 33)
+        fail($sformatf("port %0d: an event counter stayed below 33", p));
+      check_counters(p);
+      clear_counters(p);
+    end
 
     // random snoops with writebacks and BIConflicts on every port
     wb_pct = 30;
     bic_pct = 20;
-    targets(p, 1, 1, 1, 0);
-    gen_rate[p] = 400;
-    snoop_slices(p, 1, 1, 1);
-    snp_rate[p] = 100;
-    cycles(2500);
+    for (int p = 0; p < PORTS; p++) begin
+      targets(p, 1, 1, 1, 0);
+      gen_rate[p] = 400;
+      snoop_slices(p, 1, 1, 1);
+      snp_rate[p] = 100;
+    end
+    cycles(1500);
     drain();
-    for (int q = 1; q < 4; q++)
-      check_counters(q);
-    if (pm[p].bi_no_owner == 0 || pm[p].birsp_drops < 3 || n_bi_fwd[p] < 4)
-      fail("snoop cases not all exercised");
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p);
+      if (pm[p].bi_no_owner == 0 || n_bi_fwd[p] < 40)
+        fail($sformatf("port %0d: snoop cases not all exercised", p));
+    end
   endtask
 
   // request to the old window seen completed locally: the fence is in effect
@@ -1839,87 +1976,220 @@ module rbe_tb;
     fail($sformatf("port %0d: the fence never took effect", p));
   endtask
 
+  // hold reads on every moving slice, release all ports but the last, and check that the
+  // batch waits for the last port's drain before the flip
+  task automatic release_drains(rbe_move moves[$], int last);
+    logic [31:0] value;
+    foreach (moves[i])
+      if (moves[i].device != last)
+        release_all(moves[i].device);
+    cycles(250);
+    ring_read(0, 12'h000, value);
+    if (!value[0])
+      fail($sformatf("batch done while port %0d still has reads open on its moving slice", last));
+    ring_read(0, 12'h001, value);
+    if (value[0] != generation)
+      fail($sformatf("generation flipped while port %0d still has reads open on its moving slice", last));
+    release_all(last);
+  endtask
+
   task automatic test_rebind();
     rbe_move      moves [$];
-    rbe_move      second [$];
+    rbe_move      back [$];
+    rbe_move      m;
     longint       fence_cycle;
     bisnp_item    sn;
     rbe_snoop     s;
+    rbe_snoop     raced [PORTS];
+    host_req_item written [PORTS];
+    host_req_item queued [PORTS];
+    host_req_item reads [PORTS];
     host_req_item it;
-    longint       bi_before;
-    int           p;
-    int           q;
-    p = 2;
-    q = 3;
-    setup(8'h0C, 1'b1, 1'b1);
+    birsp_item    b;
+    logic [21:0]  line;
+    logic [11:0]  moved_tag [PORTS];
+    logic [11:0]  kept_tag [PORTS];
+    longint       bi_before [PORTS];
+    logic [31:0]  value;
+    setup(8'hFF, 1'b1, 1'b1);
     dev_lat_min = 4;
     dev_lat_max = 50;
     snoop_lat_min = 6;
     snoop_lat_max = 40;
     wb_pct = 35;
     bic_pct = 10;
-    for (int k = p; k <= q; k++) begin
-      targets(k, 1, 1, 1, 1);
-      gen_rate[k] = 950;
-      snoop_slices(k, 1, 0, 0);
-      snp_rate[k] = 250;
-      back_pressure(k, 80, 100);
+    for (int p = 0; p < PORTS; p++) begin
+      // the slice keeps its device memory, so the new owner reads what the old one wrote
+      off_c[p] = off_a[p];
+      targets(p, 1, 1, 1, 1);
+      gen_rate[p] = 600;
+      snoop_slices(p, 1, 1, 0);
+      snp_rate[p] = 150;
+      back_pressure(p, 80, 100);
+      moves.push_back(make_move(p));
+      write_move(moves[p], 1'b1);
     end
     gap_pct = 5;
-    moves.push_back(make_move(p));
-    write_move(moves[0], 1'b1);
     cycles(200);
 
-    // fence with the old owner's reads still open on the slice
-    bi_before = n_bi_fwd[p];
-    hold_slice[p] = slice_a[p];
-    hold_slice_on[p] = 1;
-    start_batch(moves);
-    wait_fence(p, fence_cycle);
-
-    // snoop taken after the fence, held by the old owner across the flip
-    snp_rate[p] = 0;
-    cycles(20);
-    sn = make_snoop(p, slice_a[p], off_a[p]);
-    hold_dev_tag[p] = sn.hdr.bi_tag;
-    dbisnp_q[p].push_back(sn);
-    wait_snoop(p, sn.hdr.bi_tag, s);
-    snp_rate[p] = 250;
-    cycles(100);
-    release_all(p);
-    wait_batch(moves);
-    if (n_bi_fwd[p] == bi_before)
-      fail("no snooped line was written back during the rebind");
-    if (s != null) begin
-      if (s.host != host_a[p])
-        fail("the snoop taken before the flip did not go to the old owner");
-      it = make_at(p, s.host, s.host_address, 1'b1, OP_MEM_WR);
-      send(p, it);
-      wait_resolved(it.uid);
-      if (!uid_request[it.uid].bi || uid_request[it.uid].dev_hdr.address[45:22] != {off_a[p], slice_a[p]})
-        fail("the old owner's writeback after the flip did not reach the device with the entry's DPA");
-      release_snoops(p);
+    // the old owner writes back its modified line and sees the completion before the batch
+    for (int p = 0; p < PORTS; p++) begin
+      written[p] = make_at(p, host_a[p], {base_of[p], win_a[p], 22'($urandom)}, 1'b1, OP_MEM_WR);
+      send(p, written[p]);
     end
-    cycles(300);
+    for (int p = 0; p < PORTS; p++)
+      wait_uid_done(written[p].uid);
 
-    // second batch on another device while the moved slice's port is held
-    hold_dev_req[p] = 1;
-    targets(p, 1, 0, 0, 1);
-    write_move(moves[0], 1'b0);
-    second.push_back(make_move(q));
-    write_move(second[0], 1'b1);
-    start_batch(second);
-    wait_batch(second);
+    // fence with the old owner's reads still open on the slice
+    for (int p = 0; p < PORTS; p++) begin
+      bi_before[p] = n_bi_fwd[p];
+      hold_slice[p] = slice_a[p];
+      hold_slice_on[p] = 1;
+    end
+    start_batch(moves);
+    for (int p = 0; p < PORTS; p++)
+      wait_fence(p, fence_cycle);
+
+    // a write to line L waits at the old owner while the device snoops L after the fence; the
+    // host answers only once the write has completed, which is after the flip
+    for (int p = 0; p < PORTS; p++) begin
+      snp_rate[p] = 0;
+      hold_snoops[p] = 0;
+    end
+    cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      sn = make_snoop(p, slice_a[p], off_a[p]);
+      line = sn.hdr.address[21:0];
+      queued[p] = make_at(p, host_a[p], {base_of[p], win_a[p], line}, 1'b1, OP_MEM_WR);
+      hold_dev_tag[p] = sn.hdr.bi_tag;
+      dbisnp_q[p].push_back(sn);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_snoop(p, 12'(hold_dev_tag[p]), raced[p]);
+      if (raced[p] == null)
+        continue;
+      if (raced[p].host != host_a[p] || raced[p].window != win_a[p])
+        fail($sformatf("port %0d: snoop taken after the fence went to host %0d window %0d, not the old owner",
+                       p, raced[p].host, raced[p].window));
+      b = held_birsp(p, {raced[p].host, 3'(pm[p].epoch), raced[p].entry});
+      if (b == null) begin
+        fail($sformatf("port %0d: no BIRsp waiting for the snoop after the fence", p));
+        continue;
+      end
+      b.wait_uid = queued[p].uid;
+      b.wait_done = 1;
+      b.held = 0;
+      hold_dev_tag[p] = -1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      snp_rate[p] = 150;
+    cycles(100);
+    release_drains(moves, 0);
+    wait_batch(moves);
+    for (int p = 0; p < PORTS; p++)
+      if (n_bi_fwd[p] == bi_before[p])
+        fail($sformatf("port %0d: no snooped line was written back during the rebind", p));
+
+    // the queued write reaches the device through the live entry, then the BIRsp follows
+    for (int p = 0; p < PORTS; p++) begin
+      if (raced[p] != null && raced[p].retired)
+        fail($sformatf("port %0d: BIRsp sent before the host's own write to the line", p));
+      send(p, queued[p]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_uid_done(queued[p].uid);
+      if (!uid_request[queued[p].uid].bi || uid_request[queued[p].uid].dev_hdr.address[45:22] != {off_a[p], slice_a[p]})
+        fail($sformatf("port %0d: the old owner's write after the flip did not reach the device with the entry's DPA", p));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      longint start = now;
+      while (raced[p] != null && !raced[p].answered && now - start < 1000)
+        cycles(1);
+      if (raced[p] != null && !(raced[p].answered && raced[p].t_rsp > uid_finish[queued[p].uid]))
+        fail($sformatf("port %0d: BIRsp for the raced line not sent after the write completed", p));
+    end
+
+    // snoops after the flip go to the new owner, and the other slice keeps its owner
+    for (int p = 0; p < PORTS; p++) begin
+      sn = make_snoop(p, slice_a[p], off_a[p]);
+      moved_tag[p] = sn.hdr.bi_tag;
+      dbisnp_q[p].push_back(sn);
+      sn = make_snoop(p, slice_b[p], off_b[p]);
+      kept_tag[p] = sn.hdr.bi_tag;
+      dbisnp_q[p].push_back(sn);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_snoop(p, moved_tag[p], s);
+      if (s != null && (s.host != host_c[p] || s.window != win_c[p]))
+        fail($sformatf("port %0d: snoop after the flip went to host %0d window %0d, not the new owner", p,
+                       s.host, s.window));
+      wait_snoop(p, kept_tag[p], s);
+      if (s != null && (s.host != host_b[p] || s.window != win_b[p]))
+        fail($sformatf("port %0d: snoop to slice %0d went to host %0d window %0d after another slice moved", p,
+                       slice_b[p], s.host, s.window));
+    end
+
+    // the new owner reads the line written back before the batch
+    for (int p = 0; p < PORTS; p++) begin
+      reads[p] = make_at(p, host_c[p], {base_of[p], win_c[p], written[p].hdr.address[21:0]}, 1'b0, OP_MEM_RD_DATA);
+      send(p, reads[p]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_uid_done(reads[p].uid);
+      if (!read_value.exists(reads[p].uid) || read_value[reads[p].uid] != written[p].uid)
+        fail($sformatf("port %0d: the new owner read a stale line (data of uid %0d, written by uid %0d)", p,
+                       read_value.exists(reads[p].uid) ? read_value[reads[p].uid] : -1, written[p].uid));
+    end
+    cycles(200);
+
+    // odd ports move the slice back while even ports hold their device requests
+    for (int p = 0; p < PORTS; p++) begin
+      write_move(moves[p], 1'b0);
+      targets(p, 1, 1, 0, 1);
+      if (p % 2 == 0) begin
+        hold_dev_req[p] = 1;
+        continue;
+      end
+      m = new;
+      m.device = p;
+      m.slice = slice_a[p];
+      m.old_host = host_c[p];
+      m.old_window = win_c[p];
+      m.new_host = host_a[p];
+      m.new_window = win_a[p];
+      m.new_offset = off_a[p] ^ 17'h15A5A;
+      write_move(m, 1'b1);
+      back.push_back(m);
+      hold_slice[p] = slice_a[p];
+      hold_slice_on[p] = 1;
+    end
+    cycles(100);
+    start_batch(back);
+    cycles(100);
+    release_drains(back, 7);
+    wait_batch(back);
     cycles(50);
-    hold_dev_req[p] = 0;
-    cycles(600);
+    for (int p = 0; p < PORTS; p += 2)
+      hold_dev_req[p] = 0;
+    for (int p = 1; p < PORTS; p += 2) begin
+      sn = make_snoop(p, slice_a[p], off_a[p] ^ 17'h15A5A);
+      moved_tag[p] = sn.hdr.bi_tag;
+      dbisnp_q[p].push_back(sn);
+    end
+    for (int p = 1; p < PORTS; p += 2) begin
+      wait_snoop(p, moved_tag[p], s);
+      if (s != null && s.host != host_a[p])
+        fail($sformatf("port %0d: snoop after the second flip went to host %0d", p, s.host));
+    end
+    cycles(400);
     drain();
-    check_counters(p);
-    check_counters(q);
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
   endtask
 
   task automatic test_batch();
-    rbe_move moves [$];
+    rbe_move     moves [$];
+    logic [31:0] value;
     setup(8'hFF, 1'b1, 1'b1);
     dev_lat_min = 4;
     dev_lat_max = 40;
@@ -1932,6 +2202,29 @@ module rbe_tb;
       moves.push_back(make_move(p));
       write_move(moves[p], 1'b1);
     end
+
+    // top registers read back before and after the batch
+    check_move_registers(moves, 1'b1);
+    ring_read(0, 12'h040, value);
+    if (value != load_a_value)
+      fail($sformatf("LOAD_A reads %h, expected %h", value, load_a_value));
+    ring_read(0, 12'h041, value);
+    if (value != load_b_value)
+      fail($sformatf("LOAD_B reads %h, expected %h", value, load_b_value));
+    ring_read(0, 12'h001, value);
+    if (value != 32'(generation))
+      fail($sformatf("GENERATION reads %h before the batch", value));
+    ring_read(0, 12'h000, value);
+    if (value != 0)
+      fail($sformatf("BATCH_CTRL reads %h before the first batch", value));
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read(p + 1, 12'h002, value);
+      if (value != {12'h0, base_of[p]})
+        fail($sformatf("port %0d HOST_BASE reads %h", p, value));
+      ring_read(p + 1, 12'h000, value);
+      if (value != 32'h1)
+        fail($sformatf("port %0d PORT_CTRL reads %h", p, value));
+    end
     for (int p = 0; p < PORTS; p++) begin
       targets(p, 1, 1, 0, 1);
       gen_rate[p] = 800;
@@ -1942,6 +2235,10 @@ module rbe_tb;
     cycles(300);
     start_batch(moves);
     wait_batch(moves);
+    ring_read(0, 12'h000, value);
+    if (value != 32'h2)
+      fail($sformatf("BATCH_CTRL reads %h after the batch, done expected", value));
+    check_move_registers(moves, 1'b1);
     cycles(800);
     drain();
     check_counters(0);
@@ -2042,7 +2339,8 @@ module rbe_tb;
     logic [31:0]  data;
     bit           lost;
     host_req_item first;
-    setup(8'h0F, 1'b1, 1'b1);
+    bisnp_item    sn;
+    setup(8'h8F, 1'b1, 1'b1);
     dev_lat_min = 20;
     dev_lat_max = 90;
     snoop_lat_min = 5;
@@ -2059,7 +2357,9 @@ module rbe_tb;
       snp_rate[p] = 100;
     end
     moves.push_back(make_move(2));
-    write_move(moves[0], 1'b1);
+    moves.push_back(make_move(7));
+    foreach (moves[i])
+      write_move(moves[i], 1'b1);
     hold_slice[2] = slice_a[2];
     hold_slice_on[2] = 1;
     start_batch(moves);
@@ -2105,10 +2405,13 @@ module rbe_tb;
       load(p, host_a[p], win_a[p], slice_a[p], off_a[p]);
       load(p, host_b[p], win_b[p], slice_b[p], off_b[p]);
     end
+    set_base(7);
+    load(7, host_b[7], win_b[7], slice_b[7], off_b[7]);
     first = make_req(0, host_a[0], win_a[0], 1'b0, OP_MEM_RD, 3'd1);
     send(0, first);
     for (int p = 0; p < 4; p++)
       ring_write(p + 1, 12'h000, 32'h1);
+    ring_write(8, 12'h000, 32'h1);
     cycles(150);
     for (int p = 0; p < 4; p++)
       if (!dev_flush_req[p])
@@ -2116,6 +2419,14 @@ module rbe_tb;
     flush_hold = 0;
     for (int p = 0; p < 4; p++)
       wait_open(p);
+    wait_open(7);
+
+    // the slice fenced at the reset and not loaded again has no owner
+    sn = make_snoop(7, slice_a[7], off_a[7]);
+    dbisnp_q[7].push_back(sn);
+    cycles(60);
+    if (dev_snoops[7].exists(sn.hdr.bi_tag) || pm[7].bi_no_owner != 1)
+      fail("port 7: snoop to a slice not loaded since the core reset was not answered as unowned");
     if (first_accept[0] < 0 || first_accept[0] != first_ready[0])
       fail("the request waiting at the closed port was not taken in the first open cycle");
 
@@ -2137,6 +2448,7 @@ module rbe_tb;
     drain();
     for (int p = 0; p < 4; p++)
       check_counters(p);
+    check_counters(7);
     if (pm[0].rsp_drops == 0 || pm[0].birsp_drops == 0)
       fail("no stale response or BIRsp crossed the reset");
   endtask
@@ -2360,11 +2672,11 @@ module rbe_tb;
       pm[p] = new(p);
       host_a[p] = 4'(p);
       win_a[p] = 4'(p + 1);
-      slice_a[p] = 7'(8 + p);
+      slice_a[p] = MOVING_SLICE[p];
       off_a[p] = 17'h100 + 17'(p);
       host_b[p] = 4'(p + 8);
       win_b[p] = 4'(p + 5);
-      slice_b[p] = 7'(16 + p);
+      slice_b[p] = OTHER_SLICE[p];
       off_b[p] = 17'h1A0 + 17'(p);
       win_u[p] = 4'(p + 9);
       host_c[p] = 4'((p + 3) % 8 + 8);
