@@ -1,0 +1,33 @@
+source flow/pnr_setup.tcl
+
+# One corner a session: with several corners loaded, every view gets the slow corner's clock to
+# output, which hides hold misses at the top.
+set corner slow
+if { [info exists ::env(CORNER)] } {
+  set corner $::env(CORNER)
+}
+
+read_db $build_dir/3_place.odb
+foreach lib [concat $lib_files($corner) $sram_libs] {
+  read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+
+# constraints without port drivers
+# write_timing_model would count the driving cell of the clock port into every arc, so the
+# SDC's set_driving_cell is skipped while the views are written.
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell { args } {}
+foreach sdc $sdc_file {
+  read_sdc $sdc
+}
+rename set_driving_cell {}
+rename set_driving_cell_skipped set_driving_cell
+
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}

@@ -1,0 +1,68 @@
+# outline
+# Both sides are multiples of 2.16 um, the common step of the rows (0.27) and the M4 and M5
+# tracks (0.048), so that all eight copies keep the same pin and row alignment in the top.
+set die_width 151.2
+set die_height 105.84
+set core_margin 0.54
+
+# macro rows and keep-outs
+set macro_row_halo {1.08 0.54}
+set tap_distance 25
+
+# memories, as {instance pattern} master anchor x orientation
+# The decoder tables face the request logic from the west half and the Req tag trackers (banks 0
+# and 1) face it from the east half. The RwD tracker (bank 2) and the BI payload stand back to
+# back with them and face the device strip.
+set device_strip 12.0
+set host_strip 12.0
+set macro_plan [list \
+  [list u_req.u_table0.* fakeram_256x64 north $host_strip MY] \
+  [list u_req.u_table1.* fakeram_256x64 south $host_strip MY] \
+  [list u_bi.u_payload.* fakeregfile_32x46 north [expr {$die_width - $device_strip - 6.08}] MY] \
+  [list u_tags.g_bank*0*.u_rf.* fakeregfile_128x64 north [expr {$die_width - $device_strip - 6.08 - 8.36}] R0] \
+  [list u_tags.g_bank*1*.u_rf.* fakeregfile_128x64 south [expr {$die_width - $device_strip - 2 * 8.36}] R0] \
+  [list u_tags.g_bank*2*.u_rf.* fakeregfile_128x64 south [expr {$die_width - $device_strip - 8.36}] MY]]
+
+# pins
+set pin_pitch 0.288
+set ring_pin_pitch 0.384
+set ring_pin_start [expr { $die_width / 2 - 10 }]
+set west_pins {
+  {core_rst_n ring_rst_core_n scan_en test_mode scan_in scan_out}
+  {host_rsp_valid host_rsp_ready host_rsp_local host_rsp_drop host_rsp_data}
+  {host_req_valid host_req_ready host_req_data}
+  {host_birsp_valid host_birsp_ready host_birsp_data}
+  {host_bisnp_valid host_bisnp_ready host_bisnp_data}
+  {coord_gen coord_cmd_valid coord_ack coord_drained coord_flushed coord_old_clear coord_open coord_cmd_data}
+}
+set east_pins {
+  {dev_flush_req dev_flush_ack}
+  {dev_rsp_valid dev_rsp_ready dev_rsp_data}
+  {dev_req_valid dev_req_ready dev_req_drop dev_req_data}
+  {dev_bisnp_valid dev_bisnp_ready dev_bisnp_data}
+  {dev_birsp_valid dev_birsp_ready dev_birsp_data}
+}
+set south_pins {ring_clk ring_rst_n core_rst_ring_n ring_in_valid ring_in_data}
+set north_pins {ring_out_valid ring_out_data}
+set clock_pin core_clk
+set pin_group_gap 1.152
+
+# power grid, straps as {layer width spacing pitch offset}
+# The supply pins are the M6 straps themselves, where the top's M7 straps land.
+set grid_pin_layer M6
+set grid_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set memory_grid_connects {{M4 M5}}
+
+# placement
+set top_routing_layer M6
+set port_buffering 1
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.62
+set place_padding 0
+set place_routability_driven 0
+set worst_slack_target -45
+set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
