@@ -5,6 +5,7 @@
     "rtl/rbe_fifo.sv",
     "rtl/rbe_sync.sv",
     "rtl/rbe_reset_sync.sv",
+    "rtl/rbe_reset_stage.sv",
     "rtl/rbe_sram_256x64.sv",
     "rtl/rbe_rf_128x64.sv",
     "rtl/rbe_rf_32x46.sv",

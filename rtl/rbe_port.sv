@@ -62,6 +62,15 @@ module rbe_port
   output logic [PORT_SCAN_CHAINS-1:0] scan_out
 );
 
+  // core-domain resets, registered at the pins
+  logic                 core_reset_n;
+  logic                 ring_reset_core_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n      <= core_rst_n;
+    ring_reset_core_n <= ring_rst_core_n;
+  end
+
   // port state
   logic                 port_open;
   logic                 gen;
@@ -147,8 +156,8 @@ module rbe_port
 
   rbe_port_ctrl u_ctrl (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
-    .ring_rst_n          (ring_rst_core_n),
+    .rst_n               (core_reset_n),
+    .ring_rst_n          (ring_reset_core_n),
     .coord_gen           (coord_gen),
     .coord_cmd_valid     (coord_cmd_valid),
     .coord_cmd_data      (coord_cmd_data),
@@ -195,7 +204,7 @@ module rbe_port
 
   rbe_req_pipe u_req (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_reset_n),
     .test_mode         (test_mode),
     .host_req_valid    (host_req_valid),
     .host_req_ready    (host_req_ready),
@@ -241,7 +250,7 @@ module rbe_port
 
   rbe_bi_tracker u_bi (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_reset_n),
     .test_mode           (test_mode),
     .port_open           (port_open),
     .host_base           (host_base),
@@ -279,7 +288,7 @@ module rbe_port
 
   rbe_tag_tracker u_tags (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .test_mode     (test_mode),
     .epoch         (epoch),
     .alloc_valid   (alloc_valid),
@@ -298,7 +307,7 @@ module rbe_port
 
   rbe_rsp_pipe u_rsp (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .port_open      (port_open),
     .dev_rsp_valid  (dev_rsp_valid),
     .dev_rsp_ready  (dev_rsp_ready),
@@ -327,7 +336,7 @@ module rbe_port
 
   rbe_slice_counters u_counters (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_reset_n),
     .inc_valid  (inc_valid),
     .inc_slice  (inc_slice),
     .dec_valid  (dec_valid),
@@ -340,8 +349,8 @@ module rbe_port
     .core_clk        (core_clk),
     .ring_rst_n      (ring_rst_n),
     .core_rst_ring_n (core_rst_ring_n),
-    .core_rst_n      (core_rst_n),
-    .ring_rst_core_n (ring_rst_core_n),
+    .core_rst_n      (core_reset_n),
+    .ring_rst_core_n (ring_reset_core_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),

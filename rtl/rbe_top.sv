@@ -90,10 +90,10 @@ module rbe_top
   logic [PORTS-1:0]         coord_open;
 
   // resets
-  logic                     core_reset_n;
+  logic [PORTS:0]           core_reset_n;
   logic                     ring_reset_n;
   logic                     core_reset_ring_n;
-  logic                     ring_reset_core_n;
+  logic [PORTS:0]           ring_reset_core_n;
 
   // register ring, node 0 then the partitions in order
   logic [PORTS:0]           ring_valid;
@@ -126,7 +126,7 @@ module rbe_top
   for (genvar p = 0; p < PORTS; p++) begin : g_port_regs
     rbe_skid_in #(.W(REQ_W)) u_host_req (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (host_req_valid[p]),
       .in_ready  (host_req_ready[p]),
       .in_data   (host_req_data[p*REQ_W +: REQ_W]),
@@ -137,7 +137,7 @@ module rbe_top
 
     rbe_skid_out #(.W(RSP_W + 2)) u_host_rsp (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (part_host_rsp_valid[p]),
       .in_ready  (part_host_rsp_ready[p]),
       .in_data   ({part_host_rsp_local[p], part_host_rsp_drop[p], part_host_rsp_data[p*RSP_W +: RSP_W]}),
@@ -148,7 +148,7 @@ module rbe_top
 
     rbe_skid_out #(.W(BISNP_W)) u_host_bisnp (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (part_host_bisnp_valid[p]),
       .in_ready  (part_host_bisnp_ready[p]),
       .in_data   (part_host_bisnp_data[p*BISNP_W +: BISNP_W]),
@@ -159,7 +159,7 @@ module rbe_top
 
     rbe_skid_in #(.W(BIRSP_W)) u_host_birsp (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (host_birsp_valid[p]),
       .in_ready  (host_birsp_ready[p]),
       .in_data   (host_birsp_data[p*BIRSP_W +: BIRSP_W]),
@@ -170,7 +170,7 @@ module rbe_top
 
     rbe_skid_out #(.W(REQ_W + 1)) u_dev_req (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (part_dev_req_valid[p]),
       .in_ready  (part_dev_req_ready[p]),
       .in_data   ({part_dev_req_drop[p], part_dev_req_data[p*REQ_W +: REQ_W]}),
@@ -181,7 +181,7 @@ module rbe_top
 
     rbe_skid_in #(.W(RSP_W)) u_dev_rsp (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (dev_rsp_valid[p]),
       .in_ready  (dev_rsp_ready[p]),
       .in_data   (dev_rsp_data[p*RSP_W +: RSP_W]),
@@ -192,7 +192,7 @@ module rbe_top
 
     rbe_skid_in #(.W(BISNP_W)) u_dev_bisnp (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (dev_bisnp_valid[p]),
       .in_ready  (dev_bisnp_ready[p]),
       .in_data   (dev_bisnp_data[p*BISNP_W +: BISNP_W]),
@@ -203,7 +203,7 @@ module rbe_top
 
     rbe_skid_out #(.W(BIRSP_W)) u_dev_birsp (
       .clk       (core_clk),
-      .rst_n     (core_reset_n),
+      .rst_n     (core_reset_n[p]),
       .in_valid  (part_dev_birsp_valid[p]),
       .in_ready  (part_dev_birsp_ready[p]),
       .in_data   (part_dev_birsp_data[p*BIRSP_W +: BIRSP_W]),
@@ -224,8 +224,8 @@ module rbe_top
     .core_clk        (core_clk),
     .ring_rst_n      (ring_reset_n),
     .core_rst_ring_n (core_reset_ring_n),
-    .core_rst_n      (core_reset_n),
-    .ring_rst_core_n (ring_reset_core_n),
+    .core_rst_n      (core_reset_n[PORTS]),
+    .ring_rst_core_n (ring_reset_core_n[PORTS]),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_valid[0]),
@@ -241,8 +241,8 @@ module rbe_top
 
   rbe_coordinator u_coord (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .ring_rst_n      (ring_reset_core_n),
+    .rst_n           (core_reset_n[PORTS]),
+    .ring_rst_n      (ring_reset_core_n[PORTS]),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -263,10 +263,10 @@ module rbe_top
   rbe_port u_port0 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[0]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[0]),
     .host_req_valid   (part_host_req_valid[0]),
     .host_req_ready   (part_host_req_ready[0]),
     .host_req_data    (part_host_req_data[0*REQ_W +: REQ_W]),
@@ -317,10 +317,10 @@ module rbe_top
   rbe_port u_port1 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[1]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[1]),
     .host_req_valid   (part_host_req_valid[1]),
     .host_req_ready   (part_host_req_ready[1]),
     .host_req_data    (part_host_req_data[1*REQ_W +: REQ_W]),
@@ -371,10 +371,10 @@ module rbe_top
   rbe_port u_port2 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[2]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[2]),
     .host_req_valid   (part_host_req_valid[2]),
     .host_req_ready   (part_host_req_ready[2]),
     .host_req_data    (part_host_req_data[2*REQ_W +: REQ_W]),
@@ -425,10 +425,10 @@ module rbe_top
   rbe_port u_port3 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[3]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[3]),
     .host_req_valid   (part_host_req_valid[3]),
     .host_req_ready   (part_host_req_ready[3]),
     .host_req_data    (part_host_req_data[3*REQ_W +: REQ_W]),
@@ -479,10 +479,10 @@ module rbe_top
   rbe_port u_port4 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[4]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[4]),
     .host_req_valid   (part_host_req_valid[4]),
     .host_req_ready   (part_host_req_ready[4]),
     .host_req_data    (part_host_req_data[4*REQ_W +: REQ_W]),
@@ -533,10 +533,10 @@ module rbe_top
   rbe_port u_port5 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[5]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[5]),
     .host_req_valid   (part_host_req_valid[5]),
     .host_req_ready   (part_host_req_ready[5]),
     .host_req_data    (part_host_req_data[5*REQ_W +: REQ_W]),
@@ -587,10 +587,10 @@ module rbe_top
   rbe_port u_port6 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[6]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[6]),
     .host_req_valid   (part_host_req_valid[6]),
     .host_req_ready   (part_host_req_ready[6]),
     .host_req_data    (part_host_req_data[6*REQ_W +: REQ_W]),
@@ -641,10 +641,10 @@ module rbe_top
   rbe_port u_port7 (
     .core_clk         (core_clk),
     .ring_clk         (ring_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (core_reset_n[7]),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n),
-    .ring_rst_core_n  (ring_reset_core_n),
+    .ring_rst_core_n  (ring_reset_core_n[7]),
     .host_req_valid   (part_host_req_valid[7]),
     .host_req_ready   (part_host_req_ready[7]),
     .host_req_data    (part_host_req_data[7*REQ_W +: REQ_W]),

@@ -16,7 +16,7 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 8
-set no_scan_modules {rbe_sync rbe_reset_sync}
+set no_scan_modules {rbe_sync rbe_reset_sync rbe_reset_stage}
 
 # results read by the later stages and by sign-off
 set synth_netlist $build_dir/1_synth.v

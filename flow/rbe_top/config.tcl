@@ -16,7 +16,7 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 8
-set no_scan_modules {rbe_sync rbe_reset_sync}
+set no_scan_modules {rbe_sync rbe_reset_sync rbe_reset_stage}
 
 # hardened partition views
 set partition_lef build/rbe_port/rbe_port.lef
