@@ -1,5 +1,5 @@
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-lock-design-bench ci-flow-port ci-early ci-floorplan-check
+CI_STEPS := ci-function ci-mutants ci-flow-port ci-floorplan-negative ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -8,15 +8,40 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
 	  else \
-	    echo "FAIL $$step (tail of $(CI_OUT)/$$step.log)"; tail -n 40 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
+	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), end of $(CI_OUT)/$$step.log:"; tail -n 40 $(CI_OUT)/$$step.log; \
+	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-lock-design-bench:
+# lock, design.json and every testbench run, at both levels
+ci-function:
 	signoff run signoff/rbe_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
 	signoff run signoff/rbe_port.toml --only lock,design,bench --out $(CI_OUT)/port_function
+
+ci-mutants:
+	signoff run signoff/rbe_top.toml --only mutants --out $(CI_OUT)/top_mutants
+
+# the partition through global placement; the place step fails on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an unconnected supply
+ci-flow-port:
+	$(MAKE) --no-print-directory place-port check-port
+
+# the floorplan check must fail on a placed partition with a turned macro and a pin on the wrong edge
+ci-floorplan-negative:
+	LEVEL=rbe_port OUT_DB=$(CI_OUT)/bad_floorplan.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit tests/cases/bad_floorplan.tcl \
+	  > $(CI_OUT)/bad_floorplan.log 2>&1
+	if LEVEL=rbe_port CHECK_DB=$(CI_OUT)/bad_floorplan.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(CI_OUT)/check_bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep -E "FAIL" $(CI_OUT)/check_bad_floorplan.log
+
+ci-early:
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/rbe_port.toml --early $(BUILD)/rbe_port/3_place.odb --out $(CI_OUT)/port_early
+	signoff run signoff/rbe_top.toml --early $(BUILD)/rbe_top/1_synth.v --out $(CI_OUT)/top_early

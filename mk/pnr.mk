@@ -37,7 +37,10 @@ $(BUILD)/%/.place.hash: $(BUILD)/%/.pdn.hash pnr_always
 
 # one session a corner, so that each view keeps its own clock to output
 $(BUILD)/%/.abstract.hash: $(BUILD)/%/.place.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/abstract.tcl constraints/$*.sdc $<,$(BUILD)/$*/$*_slow.lib,$(call run_openroad,$*,flow/abstract.tcl,abstract_slow))
+	$(call run_stage,$@,$(call pnr_common,$*) flow/abstract.tcl constraints/$*.sdc $<,$(BUILD)/$*/$*_fast.lib,\
+	  $(call run_openroad,$*,flow/abstract.tcl,abstract_slow) && \
+	  CORNER=typical $(call run_openroad,$*,flow/abstract.tcl,abstract_typical) && \
+	  CORNER=fast $(call run_openroad,$*,flow/abstract.tcl,abstract_fast))
 
 # the check runs on every call
 check-%: $(BUILD)/%/.place.hash

@@ -9,7 +9,7 @@ set top_supply_layer M9
 set macro_flush_tolerance 0.048
 set clock_pin_tolerance 1.0
 # The reset synchronizers have asynchronous resets, which no scan flop of the kit has.
-set scan_exempt {*_sync.* u_reset.u_*.stage*}
+set scan_exempt {*_sync.* u_reset.u_*.stage* u_reset.g_branch*}
 set pin_sides {
   {host_* west} {core_clk west}
   {dev_* east}

@@ -32,7 +32,6 @@ for { set index 0 } { $index < $partition_count } { incr index } {
 # pins
 # Host and device pins face the partition pins that their port registers feed, at the same
 # height, so each channel crosses its strip in straight wires.
-set pin_pitch 0.288
 set south_pin_pitch 0.288
 set south_pin_start 1.08
 set south_pins {
