@@ -1,0 +1,118 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup slack at SS in ``func`` with ideal clocks, since no level has a clock tree yet, taken from the flow's own report at the end of placement. Hold, global-route overflow and DRC need a clock tree or routing, and none has been measured. Area is the placed cell and macro area, with its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area or result
+     - record
+   * - rbe_port synthesis, SLICES 64
+     - 3596a4b
+     - synthesis
+     - -19.6
+     - -119.5
+     - not measured
+     - not measured
+     - not measured
+     - 33,412 cells
+     - port_synth_first
+   * - rbe_port synthesis, SLICES 32
+     - c443512
+     - synthesis
+     - not timed
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 30,406 cells
+     - port_synth_first
+   * - rbe_port placement
+     - c443512
+     - placement
+     - -30.7
+     - -751
+     - not measured
+     - not measured
+     - not measured
+     - 7,278 um2 (46%)
+     - placement_first
+   * - rbe_top placement
+     - c443512
+     - placement
+     - -61.6
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 132,646 um2 (76%)
+     - placement_first
+   * - rbe_port placement
+     - 501e509
+     - placement
+     - +58.2
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 7,273 um2 (46.2%)
+     - placement_first
+   * - rbe_top placement
+     - 501e509
+     - placement
+     - +127.5
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 132,649 um2 (76.2%)
+     - placement_first
+   * - testbench, first
+     - 90acdc1
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 9 of 11 runs pass
+     - bench_first
+   * - testbench
+     - f328877
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 11 of 11 runs pass
+     - bench_first
+   * - mutants, first
+     - c443512
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 21 of 30 caught
+     - mutants_first
+   * - mutants
+     - 1795afe
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 29 of 30, control 19 of 20
+     - mutants_first
