@@ -441,6 +441,8 @@ The partition must hold 52% utilization (cells, taps and macros over the core) i
 
 The SRAM inputs are the address, enable and data pins of the six macros, with the register files' write masks tied. A 105 um square core would hold the netlist and macros at 52% only before the growth, and 55 to 60% after it. The first synthesis at the frozen ``SLICES`` value replaces the planning figure for the netlist, and the outline is then set from it by the same sum.
 
+At ``SLICES`` = 32 the synthesized partition has 30,450 cells, and its placed cells, taps and macros take 7,273 um2, well above the planning figure. The flow therefore places it in a 151.2 um by 105.84 um die, where it holds 46.2% after placement. The floorplan check of the flow predicts 49.3 to 54.2% after the tree, repair and five hold buffers on each of the 246 SRAM inputs that logic drives. The top grows to match, to 185.76 um by 943.92 um with 10.8 um channels. Both outlines are set at RTL freeze from the routed partition.
+
 Power and IR drop
 -----------------
 
