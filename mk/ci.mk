@@ -1,5 +1,5 @@
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-function ci-mutants ci-flow-port ci-floorplan-negative ci-early
+CI_STEPS := ci-function ci-coverage ci-mutants ci-flow-port ci-floorplan-negative ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -23,6 +23,10 @@ ci:
 ci-function:
 	signoff run signoff/rbe_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
 	signoff run signoff/rbe_port.toml --only lock,design,bench --out $(CI_OUT)/port_function
+
+ci-coverage:
+	signoff run signoff/rbe_top.toml --only coverage --out $(CI_OUT)/top_coverage
+	signoff run signoff/rbe_port.toml --only coverage --out $(CI_OUT)/port_coverage
 
 ci-mutants:
 	signoff run signoff/rbe_top.toml --only mutants --out $(CI_OUT)/top_mutants
