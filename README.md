@@ -28,6 +28,7 @@ Figures are from commit 501e509 unless the run table in `runs/index.rst` says ot
 | back-invalidate entries live in the virus | all 32 | at least 29, 30 in steady state | `+test=power_virus` |
 | testbench | every run passes | 11 of 11 at both levels | `signoff run --only lock,design,bench` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/rbe_top.toml --only mutants` |
+| coverage | 90% of lines and branches | 99.8% and 98.9% at `rbe_top`, 100% and 99.6% at `rbe_port`, no exclusion | `signoff run --only coverage` (commit 1c87a3e) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` |
 | static IR drop | 3% per rail at 1.25 times virus power | not run | |
 | sign-off | SIGNOFF PASS at every level | not run: nothing is routed | |
@@ -41,13 +42,13 @@ Closed:
 - the reference model, the testbench with its eleven runs, and the mutant score above;
 - the Murphi models of the rebinding protocol and of the partition pipeline, with the two host and software rules they showed to be needed;
 - synthesis, constraints for `func` and `shift`, floorplan, power grid to M6 in the partition and to M9 at the top, and placement of both levels, with the partition's abstract and timing views;
-- CI: lock, design and bench at both levels, mutants, the partition's flow through placement, the floorplan check (and its failure on a bad floorplan), and `signoff run --early` of both levels.
+- CI: lock, design and bench at both levels, coverage, mutants, the partition's flow through placement, the floorplan check (and its failure on a bad floorplan), and `signoff run --early` of both levels. From a clean clone of commit 501e509 with an empty HOME, `bash .ci/run` passed every step in 33 minutes and placed the partition at the same +58.2 ps; coverage was added after that run and has passed on its own.
 
 Open:
 - scan stitching, clock trees, hold repair, routing, GDS, and every sign-off check that needs them (`signoff run` of either level in full has not been made);
 - power and IR drop, with the bumps on a 50 um grid as sources, at both levels;
 - the project's own scripts for flat timing, the scan-shift simulation and the four-state simulation;
-- coverage, and the RTL freeze with the outlines;
+- the RTL freeze with the outlines;
 - the power virus keeps 30 of the 32 back-invalidate entries of each partition live, not all 32, because a retired entry takes two cycles to be taken again while one snoop arrives each cycle;
 - two mutants survive (both in the partition's pending-owner bit, which no sequence that the interface allows can expose);
 - the top's own logic is 1.51 times its cell estimate, mostly the flops of the two-entry port registers.
@@ -74,7 +75,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (lock, design and bench at both levels, mutants, the partition's flow through global placement, `signoff run --early` of both levels, the floorplan check) |
+| `bash .ci/run` | the test command: `make ci` (lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through global placement, the floorplan check and its failure on a bad floorplan, `signoff run --early` of both levels); it prints `ci: N passed, N failed` |
 | `make synth-port`, `make synth-top` | synthesis of a level into `build/LEVEL/1_synth.v` |
 | `make place-port`, `make place-top` | floorplan, power grid and placement; the top needs `make abstract-port` first |
 | `make check-port` | the floorplan and scan check of the placed partition |
