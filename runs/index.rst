@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup slack at SS in ``func`` with ideal clocks, since no level has a clock tree yet, taken from the flow's own report at the end of placement. Hold, global-route overflow and DRC need a clock tree or routing, and none has been measured. Area is the placed cell and macro area, with its share of the core.
+One row for each run that decided something. Slack at placement is setup slack at SS in ``func`` with ideal clocks, from the flow's own report. The clock-tree and global-route trial of the partition gives setup at SS and hold at SS and FF with propagated clocks and global-route parasitics. DRC needs detailed routing and has not been measured. Area is the placed cell and macro area, with its share of the core.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +116,23 @@ One row for each run that decided something. Slack is setup slack at SS in ``fun
      - not measured
      - 29 of 30, control 19 of 20
      - mutants_first
+   * - rbe_port clock tree and global route, first
+     - 1c87a3e
+     - global route
+     - -22.9
+     - -170.9
+     - +22.1 SS, -1.6 FF
+     - 0
+     - not measured
+     - 5,299 um2 of cells (+7.6%)
+     - port_cts_grt_trial
+   * - rbe_port clock tree and global route
+     - 1c87a3e
+     - global route
+     - +10.9
+     - 0
+     - +25.4 SS, +13.6 FF
+     - 0
+     - not measured
+     - 5,352 um2 of cells (+8.7%, 49%)
+     - port_cts_grt_trial

@@ -12,9 +12,9 @@ STYLE = {
     "die": (1, 0x404040, 1),
     "cell": (2, 0xb8b8b8, 0),
     "macro": (3, 0x3b6fd6, 0),
-    "M5": (4, 0xe0a040, 0),
-    "M6": (5, 0xc84040, 0),
-    "M7": (6, 0x8040c0, 0),
+    "M5": (4, 0xe0a040, 1),
+    "M6": (5, 0xc84040, 1),
+    "M7": (6, 0x8040c0, 1),
     "pin": (7, 0x109030, 0),
 }
 
@@ -37,14 +37,14 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--macro", action="append", default=[],
                         help="master drawn as a macro")
-    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--size", type=int, default=900, help="longer side in pixels")
     args = parser.parse_args()
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = args.lef
     config.read_lef_with_def = False
-    config.produce_via_geometry = False
+    config.produce_via_geometry = True
     config.produce_labels = False
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -91,8 +91,8 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_box(die.to_dtype(picture.dbu).enlarged(1.0, 1.0))
-    height = int(args.width * die.height() / die.width())
-    view.save_image(args.png, args.width, height)
+    scale = args.size / max(die.width(), die.height())
+    view.save_image(args.png, max(1, int(die.width() * scale)), max(1, int(die.height() * scale)))
 
 
 if __name__ == "__main__":

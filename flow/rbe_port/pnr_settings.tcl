@@ -66,3 +66,19 @@ set place_padding 0
 set place_routability_driven 0
 set worst_slack_target -45
 set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
+
+# clock tree
+# Tree wires are estimated on M5, where they route, in place of the platform's clock RC of
+# 51 ohm/um.
+set cts_buffer BUFx12_ASAP7_75t_$flop_tag
+set cts_wire_layer M5
+
+# timing repair after the tree, in ps
+# Global-route parasitics took 33 ps of setup and 9 ps of hold from the slacks estimated after the
+# tree, and hold inside a block reads another 4 to 6 ps worse in flat timing of the top.
+set setup_margin 40
+set hold_margin 20
+
+# global route
+set clock_routing_layers M4-$top_routing_layer
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}

@@ -1,0 +1,58 @@
+source flow/pnr_setup.tcl
+
+read_db $build_dir/4_cts.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# slow and fast corners
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $lib_files($corner) $sram_libs $extra_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+source $platform_dir/setRC.tcl
+
+# constraints against the built tree
+set ::clock_tree_built 1
+foreach sdc $sdc_file {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# routing layers
+# M1 carries the cells' pins and rails only, so signals start on M2.
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -congestion_iterations 50 -verbose
+write_guides $build_dir/route.guide
+
+# timing on routed wires
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+  set setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]]
+  puts [format "global route %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" \
+    $corner $setup $setup_total $hold $hold_total]
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/5_1_grt_hold_$corner.rpt
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner
+  report_clock_latency -scenes $corner
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_stage_db 5_1_grt.odb
