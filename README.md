@@ -10,12 +10,13 @@ The picture is the placed partition of commit 501e509 (`make picture-port`): the
 
 ## Targets and measured figures
 
-Figures are from commit 501e509 unless the run table in `runs/index.rst` says otherwise. Placement timing uses ideal clocks and placement-estimated wires, and the SRAMs have only a typical view, so placement figures are estimates. Nothing has been routed.
+Figures are from commit 501e509 unless the run table in `runs/index.rst` says otherwise. Placement timing uses ideal clocks and placement-estimated wires, and the SRAMs have only a typical view, so placement figures are estimates. The partition has been taken through the clock tree and global routing once, as a trial; nothing has been routed in detail.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 909 ps at SS (1.1 GHz) | rbe_port +58.2 ps, rbe_top +127.5 ps worst setup slack at placement | `make place-port`, `make place-top` |
 | placed timing before the clock tree | within 5% of the period (-45 ps) | met at both levels, TNS 0 | same |
+| partition after clock tree and global route | setup and hold met at SS and FF | setup +10.9 ps at SS, hold +25.4 ps at SS and +13.6 ps at FF, overflow 0, cells +8.7% (commit 1c87a3e, trial) | `make groute-port` |
 | four ready inputs at the top | about 205 ps inside the block | +200.6 ps worst slack at placement | `make place-top` |
 | partition size | about 26,000 cells | 30,450 cells, 28,519 without buffers and ties (1.10 times), at `SLICES` = 32 | `make synth-port` |
 | top's own size | about 14,000 cells | 22,253 cells, 21,193 without buffers and ties (1.51 times) | `make synth-top` |
@@ -45,7 +46,9 @@ Closed:
 - CI: lock, design and bench at both levels, coverage, mutants, the partition's flow through placement, the floorplan check (and its failure on a bad floorplan), and `signoff run --early` of both levels. From a clean clone of commit 501e509 with an empty HOME, `bash .ci/run` passed every step in 33 minutes and placed the partition at the same +58.2 ps; coverage was added after that run and has passed on its own.
 
 Open:
-- scan stitching, clock trees, hold repair, routing, GDS, and every sign-off check that needs them (`signoff run` of either level in full has not been made);
+- scan stitching, the top's clock tree, detailed routing, GDS, and every sign-off check that needs them (`signoff run` of either level in full has not been made); the partition's clock-tree and global-route stages exist and ran once on a copy, but are not yet part of a complete run;
+- `scan_en` drives some 7,200 pins of the partition without buffers, because `func` holds it constant; placement must buffer it before `shift` can pass (73.9 ns of slew at global route);
+- the place step's checks for an illegal macro and an unconnected supply exist but were never seen to fail on a bad input (the unconstrained-endpoint and unmatched-constraint checks were);
 - power and IR drop, with the bumps on a 50 um grid as sources, at both levels;
 - the project's own scripts for flat timing, the scan-shift simulation and the four-state simulation;
 - the RTL freeze with the outlines;
