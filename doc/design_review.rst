@@ -3,7 +3,7 @@ Kingaroy-RBE design review
 
 Before design work began, the plan of the block was checked against its requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case, and the Kingaroy-RBE specification and interface document carry its fix. R13 to R17 were found later by reading the plan, and each held for the plan as it was then written.
 
-Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. The result column gives what has run on the design as it stands in this repository: every testbench run passes (the run table in runs/ names the commit), and both Murphi models pass. Checks that need a routed layout have not run.
+Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. The result column gives what has run on the design as it stands in this repository: every testbench run passes (the run table in runs/ names the commit), and both Murphi models pass. Checks that need a routed layout have not run, and the power and IR runs have not been made.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - high
      - The outline is sized from the scan-inserted netlist plus that growth at the frozen ``SLICES`` value, about 105 um by 111 to 121 um, and the top is about 160 um wide.
      - utilization script on the routed partition
-     - not run; the placed partition is measured by the floorplan check
+     - not run on a routed partition; 46.2% placed and 49% after the clock tree and global route (trial)
    * - R11
      - A request writes one tracker, a response reads one, and the shadow table is written only during a rebind. At most four of the six SRAMs are accessed in a cycle, so the power virus cannot access every SRAM every cycle.
      - high
