@@ -136,3 +136,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 5,352 um2 of cells (+8.7%, 49%)
      - port_cts_grt_trial
+   * - place step on bad floorplans
+     - 1c87a3e
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - overlap and out-of-core macros fail the step; a disconnected supply pin is healed
+     - place_checks_negative

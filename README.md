@@ -48,7 +48,7 @@ Closed:
 Open:
 - scan stitching, the top's clock tree, detailed routing, GDS, and every sign-off check that needs them (`signoff run` of either level in full has not been made); the partition's clock-tree and global-route stages exist and ran once on a copy, but are not yet part of a complete run;
 - `scan_en` drives some 7,200 pins of the partition without buffers, because `func` holds it constant; placement must buffer it before `shift` can pass (73.9 ns of slew at global route);
-- the place step's checks for an illegal macro and an unconnected supply exist but were never seen to fail on a bad input (the unconstrained-endpoint and unmatched-constraint checks were);
+- the place step's unconnected-supply check has not been seen to fail on a bad input, because the step's own `global_connect` heals a disconnected pin first (the unconstrained-endpoint, unmatched-constraint and illegal-macro checks were seen to fail: `runs/place_checks_negative.rst`);
 - power and IR drop, with the bumps on a 50 um grid as sources, at both levels;
 - the project's own scripts for flat timing, the scan-shift simulation and the four-state simulation;
 - the RTL freeze with the outlines;
