@@ -66,7 +66,7 @@ Open:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | `mk/` | make rules, included by the `Makefile` |
 | `scripts/` | the project's own checks (SLVT share, floorplan and scan targets) and the layout picture |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits; no full sign-off run has been made, so there is no pending list yet |
 | `doc/` | specification, interface, design review, integration notes, model checking |
 | `runs/` | table of decisive runs and a record of each |
 
@@ -82,6 +82,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make synth-port`, `make synth-top` | synthesis of a level into `build/LEVEL/1_synth.v` |
 | `make place-port`, `make place-top` | floorplan, power grid and placement; the top needs `make abstract-port` first |
 | `make check-port` | the floorplan and scan check of the placed partition |
+| `make cts-port`, `make groute-port` | clock tree with setup and hold repair, and global route, of the partition |
 | `make model` | both Murphi models (outside CI) |
 
 `build/` is made by the flow; keep it as a link to a folder outside the checkout.
