@@ -146,3 +146,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - overlap and out-of-core macros fail the step; a disconnected supply pin is healed
      - place_checks_negative
+   * - CI from a clean clone
+     - 75fe6fe
+     - placement
+     - +58.2
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - 6 of 6 steps pass in 42 minutes
+     - none

@@ -43,7 +43,7 @@ Closed:
 - the reference model, the testbench with its eleven runs, and the mutant score above;
 - the Murphi models of the rebinding protocol and of the partition pipeline, with the two host and software rules they showed to be needed;
 - synthesis, constraints for `func` and `shift`, floorplan, power grid to M6 in the partition and to M9 at the top, and placement of both levels, with the partition's abstract and timing views;
-- CI: lock, design and bench at both levels, coverage, mutants, the partition's flow through placement, the floorplan check (and its failure on a bad floorplan), and `signoff run --early` of both levels. From a clean clone of commit 501e509 with an empty HOME, `bash .ci/run` passed every step in 33 minutes and placed the partition at the same +58.2 ps; coverage was added after that run and has passed on its own.
+- CI: lock, design and bench at both levels, coverage, mutants, the partition's flow through placement, the floorplan check (and its failure on a bad floorplan), and `signoff run --early` of both levels. From a clean clone of commit 75fe6fe, run with no environment but `PATH` and `CI=true`, `bash .ci/run` printed `ci: 6 passed, 0 failed` in 42 minutes and placed the partition at the same +58.2 ps; later commits change only documents.
 
 Open:
 - scan stitching, the top's clock tree, detailed routing, GDS, and every sign-off check that needs them (`signoff run` of either level in full has not been made); the partition's clock-tree and global-route stages exist and ran once on a copy, but are not yet part of a complete run;
