@@ -36,7 +36,7 @@ Figures are from commit 501e509 unless the run table in `runs/index.rst` says ot
 
 ## Status
 
-The block is not signed off. Both levels are synthesized and placed at full size and at 1.1 GHz, with scan flops and clock gates in, and the testbench, the reference model and both Murphi models pass. The RTL is not frozen.
+The block is not signed off. Every known miss stands in `signoff/pending` with its figure. Both levels are synthesized and placed at full size and at 1.1 GHz, with scan flops and clock gates in, and the testbench, the reference model and both Murphi models pass. The RTL is not frozen.
 
 Closed:
 - the specification, the interface document, the design review (R1 to R17) and the integration notes, in `doc/`;
@@ -66,7 +66,7 @@ Open:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | `mk/` | make rules, included by the `Makefile` |
 | `scripts/` | the project's own checks (SLVT share, floorplan and scan targets) and the layout picture |
-| `signoff/` | sign-off configurations and the locked limits; no full sign-off run has been made, so there is no pending list yet |
+| `signoff/` | sign-off configurations, the locked limits, and `signoff/pending`: every check that cannot pass before routing, and the project's own open items, each with its figure or reason |
 | `doc/` | specification, interface, design review, integration notes, model checking |
 | `runs/` | table of decisive runs and a record of each |
 
