@@ -1,18 +1,21 @@
 # ps and fF; the mode comes from sign-off (SIGNOFF_MODE) or the flow (SDC_MODE), func by default
+# The flow's own mode, flow, is func with the test ports free and timed at the core period, so that
+# placement buffers scan_en and the chain links and scan ports get hold repair. Sign-off times func
+# and shift only.
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)]} {
   set sdc_mode $::env(SDC_MODE)
 }
-if {$sdc_mode ni {func shift}} {
+if {$sdc_mode ni {func shift flow}} {
   error "rbe_top.sdc: unknown mode $sdc_mode"
 }
 
 # clocks
 # In shift the tester pulses both clocks in phase, so paths between them are timed as synchronous
 # there, and the crossing bounds below apply to func only.
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func flow}} {
   create_clock -name core_clk -period 909 [get_ports core_clk]
 } else {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -35,9 +38,12 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_in*]
   # test_mode only bypasses the reset synchronizers and SRAM enables for scan test
   set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$sdc_mode eq "shift"} {
   # test_mode is static through scan test; scan_en switches between shift and capture and stays timed
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # test_mode is static in every mode, and each of its values is timed by func or shift
+  set_false_path -from [get_ports test_mode]
 }
 
 # environment
@@ -55,7 +61,7 @@ set device_outputs [get_ports -filter "direction == output" dev_*]
 set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
 
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func flow}} {
   # host interface
   set_input_delay {*}$core_outside -max 590 $host_inputs
   set_input_delay {*}$core_outside -min 0 $host_inputs
@@ -73,17 +79,52 @@ if {$sdc_mode eq "func"} {
   set_input_delay {*}$ring_outside -min 0 $ring_inputs
   set_output_delay {*}$ring_outside -max 4000 $ring_outputs
   set_output_delay {*}$ring_outside -min 0 $ring_outputs
+}
 
+# scan ports
+# The top and each partition have twelve chains. The first of each twelve holds the ring_clk flops
+# and the others the core_clk flops, so each chain's pins are timed against its own clock.
+set core_scan_inputs {}
+set core_scan_outputs {}
+set ring_scan_inputs {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain % 12 == 0} {
+    lappend ring_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend ring_scan_outputs [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+  }
+}
+if {$sdc_mode eq "func"} {
   # scan_out is sampled by the tester in shift only
   set_false_path -to [get_ports scan_out*]
+} elseif {$sdc_mode eq "flow"} {
+  # shift is timed at 100 MHz by sign-off, so the flow keeps only the hold checks of the scan ports
+  set_false_path -setup -from [get_ports {scan_en scan_in*}]
+  # the same for the chain ends
+  set_false_path -setup -to [get_ports scan_out*]
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+  set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+  set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+  set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+  set_input_delay {*}$ring_outside -max 0 $ring_scan_inputs
+  set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+  set_output_delay {*}$ring_outside -max 0 $ring_scan_outputs
+  set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 } else {
   # every port at 100 MHz scan shift
-  set core_inputs [get_ports -filter "direction == input" {host_* dev_* scan_in* scan_en}]
-  set core_outputs [get_ports -filter "direction == output" {host_* dev_* scan_out*}]
+  set core_inputs [concat [get_ports -filter "direction == input" {host_* dev_* scan_en}] $core_scan_inputs]
+  set core_outputs [concat [get_ports -filter "direction == output" {host_* dev_*}] $core_scan_outputs]
   set_input_delay {*}$core_outside -max 4000 $core_inputs
   set_input_delay {*}$core_outside -min 0 $core_inputs
   set_output_delay {*}$core_outside -max 4000 $core_outputs
   set_output_delay {*}$core_outside -min 0 $core_outputs
+  set ring_inputs [concat $ring_inputs $ring_scan_inputs]
+  set ring_outputs [concat $ring_outputs $ring_scan_outputs]
   set_input_delay {*}$ring_outside -max 4000 $ring_inputs
   set_input_delay {*}$ring_outside -min 0 $ring_inputs
   set_output_delay {*}$ring_outside -max 4000 $ring_outputs
@@ -91,7 +132,7 @@ if {$sdc_mode eq "func"} {
 }
 
 # clock crossings
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func flow}} {
   # ring_clk and core_clk are asynchronous. Every path between them ends in a two-flop synchronizer or
   # in a register that a synchronized handshake holds stable, so it keeps a bound of one core period.
   set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

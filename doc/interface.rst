@@ -50,8 +50,8 @@ core_rst_n         south  in        1      asynchronous assertion, active low
 ring_rst_n         south  in        1      asynchronous assertion, active low
 scan_en            south  in        1      scan shift enable
 test_mode          south  in        1      holds the synchronized resets released and the SRAM enables low
-scan_in            south  in        72     scan chain inputs, 8 of the top's and 8 of each partition
-scan_out           south  out       72
+scan_in            south  in        108    scan chain inputs, 12 of the top's and 12 of each partition
+scan_out           south  out       108
 ================== ====== ========= ====== =========================================================
 
 Partition ports
@@ -74,7 +74,7 @@ coord_drained       out       1      every fenced slice is idle
 coord_flushed       out       1      the captured flush mask is empty
 coord_old_clear     out       1      no request that read the previous generation's table is ahead of its fence check
 coord_open          out       1      the port is open
-scan_in, scan_out   in, out   8      the partition's scan chains; bits ``8 + 8p`` to ``15 + 8p`` of the top's
+scan_in, scan_out   in, out   12     the partition's scan chains; bits ``12 + 12p`` to ``23 + 12p`` of the top's
 =================== ========= ====== ===================================================================
 
 Every partition output comes from a flip flop.

@@ -89,7 +89,7 @@ Clocks, modes and resets
      - 10 ns, asynchronous
      - the ring side of the register-ring nodes
 
-The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. In func, ``scan_en`` and ``test_mode`` are held low by case analysis, and ``scan_out`` is given a false path because it is sampled only in shift.
+The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. The top and each partition have twelve chains of at most 800 flops, stitched by location after placement. The first chain of each level holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so no chain crosses a clock domain and none ends on a synchronizer. In func, ``scan_en`` and ``test_mode`` are held low by case analysis, and ``scan_out`` is given a false path because it is sampled only in shift.
 
 Each reset port (``core_rst_n``, ``ring_rst_n``) is asserted asynchronously into a two-flop synchronizer of its own domain and of the other domain, and released synchronously. Every other flop takes a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset controller synchronizes each reset once and sends it through a pipelined reset tree of equal depth to every partition, so all eight partitions leave reset on the same edge. The flops of every synchronizer, for resets and for the ring crossing, stay out of the scan chains.
 

@@ -6,8 +6,13 @@ set corner slow
 if { [info exists ::env(CORNER)] } {
   set corner $::env(CORNER)
 }
+set source_db 6_final.odb
+if { [info exists ::env(ABSTRACT_SOURCE)] } {
+  set source_db $::env(ABSTRACT_SOURCE)
+}
+set routed [expr { $source_db eq "6_final.odb" }]
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/$source_db
 foreach lib [concat $lib_files($corner) $sram_libs] {
   read_liberty $lib
 }
@@ -16,6 +21,9 @@ source $platform_dir/setRC.tcl
 # constraints without port drivers
 # write_timing_model would count the driving cell of the clock port into every arc, so the
 # SDC's set_driving_cell is skipped while the views are written.
+if { $routed } {
+  set ::clock_tree_built 1
+}
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell { args } {}
 foreach sdc $sdc_file {
@@ -24,8 +32,15 @@ foreach sdc $sdc_file {
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# parasitics
+# The routed partition's arcs include its clock tree, so the clock is propagated from the pin.
+if { $routed } {
+  read_spef $build_dir/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if { $corner == "slow" } {

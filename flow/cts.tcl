@@ -51,6 +51,8 @@ set_dont_use $dont_use_cells
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the
 # registers. Their clock pins are taken off the root nets here and hung on the register tree below.
+# A hardened partition stays on the tree, which balances its pin against the insertion delay that
+# its timing view gives.
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -59,7 +61,7 @@ foreach clock [all_clocks] {
 }
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { ![string match fake* [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -184,6 +186,15 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 report_cts
+
+# scan chains by clock arrival
+# The chain links are timed in the flow's mode, so a link launched ahead of its capturing flop's
+# clock would take hold buffers. The new links get their slew repaired before timing repair.
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+report_corners reordered
 
 # setup and hold repair at both corners
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose

@@ -2,6 +2,10 @@ source flow/pnr_setup.tcl
 
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
+
+# buffers left without loads when the scan chains were reordered
+source flow/scan_common.tcl
+puts "unloaded buffers removed: [remove_unloaded_drivers $block]"
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -71,6 +71,9 @@ if { $place_routability_driven } {
 }
 global_placement {*}$placement_modes -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
+
+# scan chains
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # electrical repair

@@ -8,6 +8,9 @@ if { [info exists ::env(SDC_FILES)] } {
   set sdc_file $::env(SDC_FILES)
 }
 set_thread_count $::env(THREADS)
+if { ![info exists ::env(SDC_MODE)] } {
+  set ::env(SDC_MODE) flow
+}
 
 set extra_lefs {}
 set extra_libs {}
@@ -44,3 +47,4 @@ proc open_supply_pins { block } {
 proc write_stage_db { name } {
   write_db $::build_dir/$name
 }
+

@@ -32,12 +32,18 @@ $(BUILD)/%/.pdn.hash: $(BUILD)/%/.floorplan.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/pdn.tcl $(wildcard flow/$*/grid.tcl) $<,$(BUILD)/$*/2_floorplan.odb,$(call run_openroad,$*,flow/pdn.tcl,2_2_pdn))
 
 $(BUILD)/%/.place.hash: $(BUILD)/%/.pdn.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/place.tcl constraints/$*.sdc $<,$(BUILD)/$*/3_place.odb,$(call run_openroad,$*,flow/place.tcl,3_place))
+	$(call run_stage,$@,$(call pnr_common,$*) flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/3_place.odb,$(call run_openroad,$*,flow/place.tcl,3_place))
 	@grep -E "^worst slack at placement|^Design area" $(BUILD)/$*/3_place.log
 
-# one session a corner, so that each view keeps its own clock to output
-$(BUILD)/%/.abstract.hash: $(BUILD)/%/.place.hash pnr_always
+# One session a corner, so that each view keeps its own clock to output. The views come from the
+# routed partition; VIEWS_FROM=place writes them from the placed one, so that the top can be placed
+# ahead of the partition's routing.
+VIEWS_FROM ?= final
+views_db_final := 6_final.odb
+views_db_place := 3_place.odb
+$(BUILD)/%/.abstract.hash: $(BUILD)/%/.$(VIEWS_FROM).hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/abstract.tcl constraints/$*.sdc $<,$(BUILD)/$*/$*_fast.lib,\
+	  export ABSTRACT_SOURCE=$(views_db_$(VIEWS_FROM)) && \
 	  $(call run_openroad,$*,flow/abstract.tcl,abstract_slow) && \
 	  CORNER=typical $(call run_openroad,$*,flow/abstract.tcl,abstract_typical) && \
 	  CORNER=fast $(call run_openroad,$*,flow/abstract.tcl,abstract_fast))

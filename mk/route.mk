@@ -1,24 +1,63 @@
-# A trial on a copy of the placed database points PORT_ROUTE_DIR at its own folder and PORT_PLACED
-# at the copied 3_place.odb, so that nothing upstream is rebuilt.
-PORT_ROUTE_DIR ?= $(BUILD)/rbe_port
-PORT_PLACED ?= $(BUILD)/rbe_port/.place.hash
+# Clock tree, routing and finishing of both levels. Each stage keeps the hash of its inputs, the
+# stage before it among them, as in pnr.mk.
 
-route_openroad = LEVEL=rbe_port BUILD_DIR=$(PORT_ROUTE_DIR) THREADS=$(THREADS) \
-  openroad -no_init -no_splash -exit $(1) > $(PORT_ROUTE_DIR)/$(2).log 2>&1 \
-  || { tail -n 40 $(PORT_ROUTE_DIR)/$(2).log; exit 1; }
+KLAYOUT_TEMPLATE := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+ASAP7_GDS := $(FLOW_HOME)/platforms/asap7/gds
+cell_lefs_all := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+cell_gds_all := $(foreach vt,R L SL,$(ASAP7_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
+sram_lefs_all = $(foreach macro,$(SRAM_MACROS),$(ASAP7_LEF)/$(macro).lef)
 
-.PRECIOUS: $(PORT_ROUTE_DIR)/.cts.hash $(PORT_ROUTE_DIR)/.grt.hash
+# the top merges the partition's layout
+stream_lefs_rbe_port :=
+stream_lefs_rbe_top := $(BUILD)/rbe_port/rbe_port.lef
+stream_gds_rbe_port :=
+stream_gds_rbe_top := $(BUILD)/rbe_port/6_final.gds
+stream_upstream_rbe_port :=
+stream_upstream_rbe_top := $(BUILD)/rbe_port/.gds.hash
 
-$(PORT_ROUTE_DIR)/.cts.hash: $(PORT_PLACED) pnr_always
-	$(call run_stage,$@,$(call pnr_common,rbe_port) flow/cts.tcl constraints/rbe_port.sdc $(PORT_PLACED),\
-	  $(PORT_ROUTE_DIR)/4_cts.odb,$(call route_openroad,flow/cts.tcl,4_cts))
-	@grep -E "^(placement|tree|repaired) |^standard cell area" $(PORT_ROUTE_DIR)/4_cts.log
+.PRECIOUS: $(BUILD)/%/.cts.hash $(BUILD)/%/.grt.hash $(BUILD)/%/.drt.hash $(BUILD)/%/.final.hash $(BUILD)/%/.gds.hash
 
-$(PORT_ROUTE_DIR)/.grt.hash: $(PORT_ROUTE_DIR)/.cts.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,rbe_port) flow/global_route.tcl constraints/rbe_port.sdc $<,\
-	  $(PORT_ROUTE_DIR)/5_1_grt.odb,$(call route_openroad,flow/global_route.tcl,5_1_grt))
-	@grep -E "^global route |^Total +[0-9]" $(PORT_ROUTE_DIR)/5_1_grt.log
+$(BUILD)/%/.cts.hash: $(BUILD)/%/.place.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/4_cts.odb,$(call run_openroad,$*,flow/cts.tcl,4_cts))
+	@grep -E "^(placement|tree|repaired) |^standard cell area" $(BUILD)/$*/4_cts.log
 
-.PHONY: cts-port groute-port
-cts-port: $(PORT_ROUTE_DIR)/.cts.hash
-groute-port: $(PORT_ROUTE_DIR)/.grt.hash
+$(BUILD)/%/.grt.hash: $(BUILD)/%/.cts.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/global_route.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_1_grt.odb,$(call run_openroad,$*,flow/global_route.tcl,5_1_grt))
+	@grep -E "^global route |^Total +[0-9]" $(BUILD)/$*/5_1_grt.log
+
+$(BUILD)/%/.drt.hash: $(BUILD)/%/.grt.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/detail_route.tcl $<,$(BUILD)/$*/5_2_route.odb,$(call run_openroad,$*,flow/detail_route.tcl,5_2_route))
+	@grep -E "^detailed route" $(BUILD)/$*/5_2_route.log
+
+$(BUILD)/%/.final.hash: $(BUILD)/%/.drt.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/finish.tcl constraints/$*.sdc $<,$(BUILD)/$*/6_final.odb,$(call run_openroad,$*,flow/finish.tcl,6_final))
+	@grep -E "^final " $(BUILD)/$*/6_final.log
+
+# GDS: the kit's cell layouts merged into the DEF by the flow's own stream script. The SRAM models
+# have no layout, so their cells stay empty.
+$(BUILD)/%/.gds.hash: $(BUILD)/%/.final.hash $$(stream_upstream_$$*) pnr_always
+	$(call run_stage,$@,$< $(stream_upstream_$*) $(KLAYOUT_TEMPLATE) mk/route.mk,$(BUILD)/$*/6_final.gds,\
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
+	    --output $(BUILD)/$*/klayout.lyt --lef-files $(cell_lefs_all) $(sram_lefs_all) $(stream_lefs_$*) \
+	    --reference-dir $(BUILD)/$* > $(BUILD)/$*/6_gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/6_final.def \
+	    -rd in_files="$(cell_gds_all) $(stream_gds_$*)" -rd seal_file="" -rd out_file=$(BUILD)/$*/6_final.gds \
+	    -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/6_gds.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/6_gds.log; exit 1; })
+	@grep -E "ERROR|All LEF cells|No orphan" $(BUILD)/$*/6_gds.log || true
+
+.PHONY: cts-port groute-port route-port final-port gds-port
+.PHONY: cts-top groute-top route-top final-top gds-top
+
+cts-port: $(BUILD)/rbe_port/.cts.hash
+groute-port: $(BUILD)/rbe_port/.grt.hash
+route-port: $(BUILD)/rbe_port/.drt.hash
+final-port: $(BUILD)/rbe_port/.final.hash
+gds-port: $(BUILD)/rbe_port/.gds.hash
+
+cts-top: $(BUILD)/rbe_top/.cts.hash
+groute-top: $(BUILD)/rbe_top/.grt.hash
+route-top: $(BUILD)/rbe_top/.drt.hash
+final-top: $(BUILD)/rbe_top/.final.hash
+gds-top: $(BUILD)/rbe_top/.gds.hash

@@ -11,8 +11,8 @@ package rbe_pkg;
   localparam int RWD_TAGS = 128;
   localparam int EPOCH_W = 7;
   localparam int BI_EPOCH_W = 3;
-  localparam int PORT_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int PORT_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int ALL_SCAN_CHAINS = TOP_SCAN_CHAINS + PORTS * PORT_SCAN_CHAINS;
 
   // channel widths

@@ -274,6 +274,36 @@ foreach inst $cells {
 check scan [expr { $scan_flops > 0 && $plain == {} && $loose_enables == 0 }] \
   "$scan_flops of $flops flops are scan flops, [llength $plain] plain flops outside synchronizers, $loose_enables scan enables off $scan_enable_port"
 
+# chains
+# Each chain is traced from its scan_in pin through SI and QN, and through the buffers of repair,
+# to its scan_out pin.
+source flow/scan_common.tcl
+set chain_faults {}
+set chained 0
+set longest 0
+set chain_count [llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] "${scan_in_port}\\\[*"]]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  lassign [scan_chain_flops $block $chain $chain_limit] ended flops
+  set length [llength $flops]
+  set clocks [lsort -unique [lmap inst $flops { scan_clock_port [$inst findITerm CLK] }]]
+  if { !$ended } {
+    lappend chain_faults "chain $chain breaks after $length flops"
+  }
+  if { $length > $chain_limit } {
+    lappend chain_faults "chain $chain holds $length flops"
+  }
+  if { [llength $clocks] > 1 } {
+    lappend chain_faults "chain $chain mixes $clocks"
+  }
+  incr chained $length
+  set longest [expr { max($longest, $length) }]
+}
+if { $chained != $scan_flops } {
+  lappend chain_faults "$chained of $scan_flops scan flops on chains"
+}
+check chains [expr { $chain_count > 0 && $chain_faults == {} }] \
+  [expr { $chain_faults == {} ? "$chain_count chains, $chained flops, longest $longest (limit $chain_limit), one clock each" : [join [lrange $chain_faults 0 4] "; "] }]
+
 # report
 set failed 0
 foreach result $results {

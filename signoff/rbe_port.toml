@@ -1,4 +1,4 @@
-include = "signoff/rbe_port.limits.toml"
+include = ["signoff/rbe_port.limits.toml", "signoff/rbe_port.sources.toml"]
 design = "designs/rbe_port.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/rbe_top.limits.toml"
+include = ["signoff/rbe_top.limits.toml", "signoff/rbe_top.sources.toml"]
 design = "designs/rbe_top.json"
 
 [files]

@@ -16,3 +16,4 @@ set pin_sides {
   {ring_in_* south} {ring_clk south} {ring_rst_n south} {core_rst_ring_n south}
   {ring_out_* north}
 }
+set chain_limit 800

@@ -15,7 +15,7 @@ set clock_gate_min_flops 4
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_chains 8
+set scan_chains 12
 set no_scan_modules {rbe_sync rbe_reset_sync rbe_reset_stage}
 
 # results read by the later stages and by sign-off

@@ -15,3 +15,4 @@ set pin_sides {
   {dev_* east}
   {ring_* south} {core_rst_n south} {scan_* south} {test_mode south}
 }
+set chain_limit 800

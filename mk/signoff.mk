@@ -1,0 +1,72 @@
+SIGNOFF_STEPS := signoff-port signoff-top slvt-final utilization-port channels-top \
+  flat-timing scan-shift-port scan-shift-top four-state-port four-state-top
+OWN_NEGATIVE_STEPS := utilization-negative channels-negative flat-timing-negative scan-shift-negative \
+  four-state-negative
+
+.PHONY: signoff own-negative signoff-port signoff-top slvt-final utilization-port channels-top
+.PHONY: utilization-negative channels-negative
+
+# every level from its sources to GDS and sign-off, then the project's own scripts; every step
+# runs, and the summary line counts them
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), end of $(BUILD)/signoff/$$step.log:"; \
+	    tail -n 20 $(BUILD)/signoff/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# each of the project's own scripts must fail on its bad input
+own-negative:
+	@passed=0; failed=0; \
+	for step in $(OWN_NEGATIVE_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; tail -n 20 $(BUILD)/signoff/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "own-negative: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The verdict is the last line; OPEN exits 0 and leaves the misses in signoff/pending.
+signoff-port: $(BUILD)/rbe_port/.gds.hash $(BUILD)/rbe_port/.abstract.hash
+	signoff run signoff/rbe_port.toml
+
+signoff-top: $(BUILD)/rbe_top/.gds.hash
+	signoff run signoff/rbe_top.toml
+
+slvt-final: $(BUILD)/rbe_port/.final.hash $(BUILD)/rbe_top/.final.hash
+	tclsh scripts/slvt_share.tcl $(BUILD)/rbe_port/6_final.v 0.25 $(BUILD)/rbe_port/slvt_share_final.txt
+	tclsh scripts/slvt_share.tcl $(BUILD)/rbe_top/6_final.v 0.25 $(BUILD)/rbe_top/slvt_share_final.txt
+
+utilization-port: $(BUILD)/rbe_port/.final.hash
+	LEVEL=rbe_port THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/routed_utilization.tcl
+
+channels-top: $(BUILD)/rbe_top/.final.hash
+	LEVEL=rbe_top THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/channel_widths.tcl
+
+# bad inputs: the placed partition has no fill and too little area, and a partition moved north
+# widens one channel
+utilization-negative: $(BUILD)/rbe_port/.place.hash
+	@mkdir -p $(BUILD)/negative
+	if LEVEL=rbe_port CHECK_DB=$(BUILD)/rbe_port/3_place.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	  scripts/routed_utilization.tcl > $(BUILD)/negative/utilization.log 2>&1; then \
+	  echo "routed_utilization passed a placed database"; exit 1; fi
+	grep "routed_utilization FAIL" $(BUILD)/negative/utilization.log
+
+channels-negative: $(BUILD)/rbe_top/.place.hash
+	@mkdir -p $(BUILD)/negative
+	LEVEL=rbe_top OUT_DB=$(BUILD)/negative/bad_channels.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	  tests/cases/bad_channels.tcl > $(BUILD)/negative/bad_channels.log 2>&1
+	if LEVEL=rbe_top CHECK_DB=$(BUILD)/negative/bad_channels.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	  scripts/channel_widths.tcl > $(BUILD)/negative/channels.log 2>&1; then \
+	  echo "channel_widths passed a moved partition"; exit 1; fi
+	grep "channel_widths FAIL" $(BUILD)/negative/channels.log
