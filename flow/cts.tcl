@@ -48,11 +48,10 @@ set placed_area [standard_cell_area $block]
 report_corners placement
 set_dont_use $dont_use_cells
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the
-# registers. Their clock pins are taken off the root nets here and hung on the register tree below.
-# A hardened partition stays on the tree, which balances its pin against the insertion delay that
-# its timing view gives.
+# macro clock pins off the tree
+# The tree builder would put the SRAMs and partitions on a macro tree of their own, balanced apart
+# from the registers. Their clock pins are taken off the root nets here and hung on the register
+# tree below.
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -61,7 +60,8 @@ foreach clock [all_clocks] {
 }
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if { ![string match fake* [[$inst getMaster] getName]] } {
+  set master_name [[$inst getMaster] getName]
+  if { [lsearch -glob $clock_detached_masters $master_name] < 0 } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "SRAM clock pins taken off the root: [llength $macro_clock_pins]"
+puts "macro clock pins taken off the root: [llength $macro_clock_pins]"
 
 # clock tree
 # The tree builder finds no physical master for its dummy load cell here (CTS-0118), so the
@@ -126,7 +126,9 @@ foreach inst [$block getInsts] {
 set macro_pins {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
-  dict lappend macro_pins [list [$iterm getInst] $root] $iterm
+  if { [string match fake* [[[$iterm getInst] getMaster] getName]] } {
+    dict lappend macro_pins [list [$iterm getInst] $root] $iterm
+  }
 }
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $cts_buffer]
@@ -171,6 +173,13 @@ dict for {key iterms} $macro_pins {
   incr index
 }
 estimate_parasitics -placement
+
+# partition clock pins
+# A level with hardened partitions feeds their clock pins ahead of its own registers, by the
+# insertion delay that each partition's timing view gives.
+foreach script [glob -nocomplain flow/$level/clock_*.tcl] {
+  source $script
+}
 
 # constraints against the built tree
 # The port budgets count from the registers' mean clock arrival once ::clock_tree_built is set.

@@ -7,11 +7,11 @@ file mkdir $report_dir
 
 # fill
 # Filler and decap cells go in ahead of the router, which then sees every row closed. Decaps take
-# the larger gaps.
+# the larger gaps. Each threshold flavour has an implant of its own, so each needs its own fill.
 set filler_masters {}
-foreach vt [list $flop_tag] {
+foreach vt $vt_list {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend filler_masters ${name}_ASAP7_75t_$vt
+    lappend filler_masters ${name}_ASAP7_75t_[vt_tag $vt]
   }
 }
 filler_placement $filler_masters
@@ -25,9 +25,8 @@ if { $unconnected > 0 } {
 if { ![grt::have_routes] } {
   utl::error FLW 503 "5_1_grt.odb holds no global route"
 }
+set_routing_layers -signal M2-$top_routing_layer
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $top_routing_layer \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

@@ -16,9 +16,12 @@ run_openroad = LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit 
 
 pnr_common = flow/pnr_setup.tcl flow/scripts/platform.tcl flow/$(1)/config.tcl flow/$(1)/pnr_settings.tcl
 
-# the top is placed around the partition's abstract
+# The top is placed around the partition's abstract. Its stages hash the views themselves, so that
+# a partition rebuilt to the same views leaves the top as it is.
 upstream_rbe_port :=
 upstream_rbe_top := $(BUILD)/rbe_port/.abstract.hash
+upstream_files_rbe_port :=
+upstream_files_rbe_top := $(BUILD)/rbe_port/rbe_port.lef $(foreach corner,slow typical fast,$(BUILD)/rbe_port/rbe_port_$(corner).lib)
 
 .SECONDEXPANSION:
 .PHONY: pnr_always
@@ -26,7 +29,7 @@ upstream_rbe_top := $(BUILD)/rbe_port/.abstract.hash
 
 $(BUILD)/%/.floorplan.hash: $$($$*_SYNTH_STAMP) $$(upstream_$$*) pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/floorplan.tcl flow/$*/macros.tcl flow/$*/pins.tcl \
-	  $(BUILD)/$*/1_synth.v $(upstream_$*),$(BUILD)/$*/2_1_floorplan.odb,$(call run_openroad,$*,flow/floorplan.tcl,2_1_floorplan))
+	  $(BUILD)/$*/1_synth.v $(upstream_files_$*),$(BUILD)/$*/2_1_floorplan.odb,$(call run_openroad,$*,flow/floorplan.tcl,2_1_floorplan))
 
 $(BUILD)/%/.pdn.hash: $(BUILD)/%/.floorplan.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/pdn.tcl $(wildcard flow/$*/grid.tcl) $<,$(BUILD)/$*/2_floorplan.odb,$(call run_openroad,$*,flow/pdn.tcl,2_2_pdn))

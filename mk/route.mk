@@ -18,7 +18,7 @@ stream_upstream_rbe_top := $(BUILD)/rbe_port/.gds.hash
 .PRECIOUS: $(BUILD)/%/.cts.hash $(BUILD)/%/.grt.hash $(BUILD)/%/.drt.hash $(BUILD)/%/.final.hash $(BUILD)/%/.gds.hash
 
 $(BUILD)/%/.cts.hash: $(BUILD)/%/.place.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/4_cts.odb,$(call run_openroad,$*,flow/cts.tcl,4_cts))
+	$(call run_stage,$@,$(call pnr_common,$*) flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(wildcard flow/$*/clock_*.tcl) constraints/$*.sdc $<,$(BUILD)/$*/4_cts.odb,$(call run_openroad,$*,flow/cts.tcl,4_cts))
 	@grep -E "^(placement|tree|repaired) |^standard cell area" $(BUILD)/$*/4_cts.log
 
 $(BUILD)/%/.grt.hash: $(BUILD)/%/.cts.hash pnr_always
@@ -36,7 +36,7 @@ $(BUILD)/%/.final.hash: $(BUILD)/%/.drt.hash pnr_always
 # GDS: the kit's cell layouts merged into the DEF by the flow's own stream script. The SRAM models
 # have no layout, so their cells stay empty.
 $(BUILD)/%/.gds.hash: $(BUILD)/%/.final.hash $$(stream_upstream_$$*) pnr_always
-	$(call run_stage,$@,$< $(stream_upstream_$*) $(KLAYOUT_TEMPLATE) mk/route.mk,$(BUILD)/$*/6_final.gds,\
+	$(call run_stage,$@,$< $(stream_gds_$*) $(KLAYOUT_TEMPLATE) mk/route.mk,$(BUILD)/$*/6_final.gds,\
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
 	    --output $(BUILD)/$*/klayout.lyt --lef-files $(cell_lefs_all) $(sram_lefs_all) $(stream_lefs_$*) \
 	    --reference-dir $(BUILD)/$* > $(BUILD)/$*/6_gds.log 2>&1 && \

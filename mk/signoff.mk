@@ -53,13 +53,15 @@ utilization-port: $(BUILD)/rbe_port/.final.hash
 channels-top: $(BUILD)/rbe_top/.final.hash
 	LEVEL=rbe_top THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/channel_widths.tcl
 
-# bad inputs: the placed partition has no fill and too little area, and a partition moved north
-# widens one channel
-utilization-negative: $(BUILD)/rbe_port/.place.hash
+# bad inputs: buffers removed from the routed partition, and a partition moved north, which widens
+# one channel
+utilization-negative: $(BUILD)/rbe_port/.final.hash
 	@mkdir -p $(BUILD)/negative
-	if LEVEL=rbe_port CHECK_DB=$(BUILD)/rbe_port/3_place.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	LEVEL=rbe_port OUT_DB=$(BUILD)/negative/bad_utilization.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	  tests/cases/bad_utilization.tcl > $(BUILD)/negative/bad_utilization.log 2>&1
+	if LEVEL=rbe_port CHECK_DB=$(BUILD)/negative/bad_utilization.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
 	  scripts/routed_utilization.tcl > $(BUILD)/negative/utilization.log 2>&1; then \
-	  echo "routed_utilization passed a placed database"; exit 1; fi
+	  echo "routed_utilization passed a partition with a tenth of its core freed"; exit 1; fi
 	grep "routed_utilization FAIL" $(BUILD)/negative/utilization.log
 
 channels-negative: $(BUILD)/rbe_top/.place.hash

@@ -72,6 +72,8 @@ set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
 # 51 ohm/um.
 set cts_buffer BUFx12_ASAP7_75t_$flop_tag
 set cts_wire_layer M5
+set clock_detached_masters {fake*}
+set scan_reorder_window 50.0
 
 # timing repair after the tree, in ps
 # Global-route parasitics took 33 ps of setup and 9 ps of hold from the slacks estimated after the

@@ -69,3 +69,19 @@ set place_padding 0
 set place_routability_driven 0
 set worst_slack_target -45
 set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
+
+# clock tree
+# The partitions stay on the tree as macro sinks, balanced against the insertion delay of their
+# timing views. Tree wires are estimated on M5, where they route.
+set cts_buffer BUFx12_ASAP7_75t_$flop_tag
+set cts_wire_layer M5
+set clock_detached_masters {rbe_port}
+set scan_reorder_window 50.0
+
+# timing repair after the tree, in ps
+set setup_margin 40
+set hold_margin 20
+
+# global route
+set clock_routing_layers M4-$top_routing_layer
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -1,0 +1,152 @@
+Kingaroy-RBE test scripts
+=========================
+
+Two of the project's own checks simulate the gate netlists of ``rbe_port`` and ``rbe_top``. The scan shift simulation shifts a random sequence through every scan chain and compares each chain's delay with the flops found on it in the netlist. The four-state simulation takes a level through reset and requires every control output to be 0 or 1 afterwards. Both are run by make and write only under ``build/checks``.
+
+Cell models
+-----------
+
+Both simulations read the cell functions from the kit's Liberty files (SS corner, RVT, LVT and SLVT). ``scripts/scan_shift/cell_models.py`` converts them with Yosys ``read_liberty`` into ``build/checks/cells/cells.v`` at run time. Yosys leaves out the integrated clock gates, whose function is given as a statetable, and the script adds a model for each ICG cell. It is a latch that is open while ``CLK`` is low and holds ``ENA | SE``, and ``GCLK`` is ``CLK`` and the latch. Taps, fillers and decaps have no Liberty view and are given empty modules. The SRAM macros are simulated with the models in ``rtl/macros``.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift/scan_shift.py`` reads the netlist of a level, and at the top also the partition's netlist. The number of chains is the width of ``scan_out``. Each chain is traced backward from its ``scan_out`` bit through buffers (``BUF``, ``HB``), inverters (``INV``), scan flops from ``QN`` or ``Q`` to ``SI``, and partition instances from a ``scan_out`` pin to the ``scan_in`` pin of the same chain, until it reaches an input port. Any other cell, a tie cell, an undriven net or a loop marks the chain as broken. The clock of each flop is traced from ``CLK`` through buffers, inverters and clock gates to a port.
+
+The simulation is built by Verilator from the netlists, the cell models and the SRAM models. A generated harness ties every functional input low, holds ``test_mode`` and ``scan_en`` high, and pulses ``core_clk`` and ``ring_clk`` in phase. Every ``scan_in`` bit takes a new pseudo-random bit each cycle, and every ``scan_out`` bit is sampled before the rising edge. The run lasts 2L + 16 cycles, where L is the larger of 800 and the longest traced chain, and then 512 more. Over those last 512 cycles ``scan_out`` is compared with ``scan_in`` at every delay from 0 to 2L + 16, both inverted and not. A chain's delay and polarity are found when exactly one pair matches in every cycle.
+
+A chain passes when all of these rules hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - rule
+     - detail
+   * - start
+     - the chain on ``scan_out[k]`` begins at ``scan_in[k]``
+   * - delay
+     - the simulated delay equals the number of scan flops traced on the chain
+   * - polarity
+     - the simulated inversion equals the parity of the inversions traced (each ``QN`` stage and each inverter)
+   * - clock
+     - every flop of the chain is clocked from the same port, ``core_clk`` or ``ring_clk``
+   * - length
+     - at most 800 flops
+   * - partition chains
+     - at the top, chain T + W p + j passes through chain j of ``u_port<p>``, where T is the number of the top's own chains and W the partition's chain count, and the top's own chains pass through no partition
+
+Apart from the chains, every scan flop (cell ``SDF*``) of each module must be on exactly one chain, and every chain of each partition instance on exactly one chain of the top. Flops of other types, which are the synchronizers, are not checked here.
+
+The Verilator model runs on one thread, its C++ is compiled with four jobs (``CHECK_JOBS``), and the flops start from values drawn from a fixed seed. A run therefore repeats exactly.
+
+The script prints one line per chain with the traced flop count and inversion, the simulated delay and inversion, and PASS or FAIL with the reasons, then ``scan_shift LEVEL: PASS`` or ``FAIL``. It exits with 1 on any failure. A missing or unreadable netlist, a cell without a model, a Verilator error, a crash and a time-out (``--timeout``, 5400 s for the build and for the run) are failures too.
+
+Four-state simulation
+---------------------
+
+``scripts/four_state/four_state.py`` simulates a level with Icarus Verilog 13 in four-state mode. It runs on the synthesized netlists and the cell models, because Icarus cannot read the RTL. Elaboration stops on a failed internal assertion at the member selects of arrays of packed structures in ``rbe_req_pipe`` (``table_rdata[t].valid``). It also rejects the assignment of whole unpacked arrays in ``rbe_coordinator`` and cannot find the package constant ``CMD_SHADOW`` inside a loop there. The SRAM models assign the package variables of ``rbe_macro_activity``, which Icarus does not accept either. The script simulates copies of them with those counts removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - input
+     - stimulus
+   * - ``core_clk``
+     - 909 ps period
+   * - ``ring_clk``
+     - 10 ns period, started 1.234 ns after ``core_clk``
+   * - resets
+     - every reset input of the level is asserted from time zero for eight ``ring_clk`` cycles. The ring-domain resets are released on a falling edge of ``ring_clk``, and the core-domain resets on the next falling edge of ``core_clk``
+   * - ``host_rsp_ready``, ``host_bisnp_ready``, ``dev_req_ready``, ``dev_birsp_ready``
+     - high, as an idle sink
+   * - every other input, with ``test_mode``, ``scan_en`` and ``scan_in``
+     - low
+
+From the release of the core reset, every bit of the control outputs is sampled on each falling edge of ``core_clk`` for 400 cycles and must be 0 or 1. The clear of the decoder tables (256 cycles) ends within that window.
+
+The control outputs are those outputs in the port tables of the Kingaroy-RBE interface document that a neighbour acts on without a valid to qualify them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - output
+     - level
+   * - ``host_req_ready``, ``host_birsp_ready``, ``dev_rsp_ready``, ``dev_bisnp_ready``
+     - both
+   * - ``host_rsp_valid``, ``host_bisnp_valid``, ``dev_req_valid``, ``dev_birsp_valid``
+     - both
+   * - ``dev_flush_req``, ``ring_out_valid``
+     - both
+   * - ``coord_ack``, ``coord_drained``, ``coord_flushed``, ``coord_old_clear``, ``coord_open``
+     - ``rbe_port``
+
+The data buses and the beat marks ``host_rsp_local``, ``host_rsp_drop`` and ``dev_req_drop`` are read only with their channel's valid, and ``scan_out`` only in shift. They are not checked.
+
+The script prints one line per control output with its width, the number of its bits seen unknown during reset (column ``x early``), its value at the end, and PASS or FAIL with the first cycle at which each failing bit was unknown. The ``x early`` column shows that the flops really started unknown. The last line is ``four_state LEVEL: PASS`` or ``FAIL``, and any failure, a missing file, a compile error, a crash or a time-out exits with 1.
+
+Running the checks
+------------------
+
+The targets read existing netlists and never run synthesis or place and route. Each netlist is a make variable, and before routing the partition's checks are given a placed netlist instead (``SCAN_PORT_NETLIST=build/rbe_port/3_place.v``). The scan shift simulation needs a stitched netlist, and every netlist must be written without supply pins, which the cell models do not have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - target
+     - netlists (variable and default)
+     - run time
+   * - ``scan-shift-port``
+     - ``SCAN_PORT_NETLIST``, ``build/rbe_port/6_final.v``
+     - 2 minutes, most of it the Verilator build
+   * - ``scan-shift-top``
+     - ``SCAN_TOP_NETLIST``, ``build/rbe_top/6_final.v``, with ``SCAN_PORT_NETLIST``
+     - 8 minutes, 7.5 of them the Verilator build
+   * - ``scan-shift-negative``
+     - ``SCAN_NEGATIVE_NETLIST``, the same as ``SCAN_PORT_NETLIST``
+     - 4 minutes
+   * - ``four-state-port``
+     - ``FOUR_STATE_PORT_NETLIST``, ``build/rbe_port/1_synth.v``
+     - 25 s
+   * - ``four-state-top``
+     - ``FOUR_STATE_TOP_NETLIST``, ``build/rbe_top/1_synth.v``, with ``FOUR_STATE_PORT_NETLIST``
+     - 13 minutes, 11 of them Icarus elaboration
+   * - ``four-state-negative``
+     - ``FOUR_STATE_PORT_NETLIST``
+     - 30 s
+
+Icarus takes far longer to elaborate the top than eight times the 10 s it needs for one partition, for a reason not found. The cell models are remade by ``make cell-models`` when their script changes.
+
+Negative cases
+--------------
+
+Each negative target corrupts a copy of a good netlist and requires the check to fail with the expected line. A crash or a missing file therefore cannot pass for a detection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - fault
+     - expected line
+   * - ``tests/cases/scan_corrupt.py skip``
+     - the SI connections of two neighbouring flops are swapped, and the first of them shifts into itself
+     - ``FAIL rbe_port: 1 of N scan flops are on no chain``
+   * - ``tests/cases/scan_corrupt.py enable``
+     - SE of one flop in the middle of a chain is tied low, which the trace does not see
+     - ``scan_out[k] ... FAIL scan_out does not follow scan_in``
+   * - ``tests/cases/four_state_lost_reset.py``
+     - the register behind ``dev_flush_req`` takes its own output as D and loses its reset
+     - ``dev_flush_req ... FAIL unknown after release``
+
+Limits
+------
+
+The scan shift simulation is two-state and has no delays. It checks the connection of the chains, not their timing, which the shift mode of the timing constraints covers. No capture cycle is run, and the D paths and the release of ``scan_en`` are not exercised. The scan enable and ``test_mode`` nets are not traced, and a fault on them is seen only when it breaks the shift. A lockup latch or any other cell on a chain is reported as a broken chain.
+
+The four-state simulation checks the netlist, not the RTL, and X-optimism of RTL statements is not examined. Gate models can be pessimistic where logic reconverges, which would show an X that the silicon does not have. Only one reset sequence with idle inputs is run, and outputs other than the control outputs are not checked.
+
+Both simulations depend on the hand-written clock-gate model and on the Yosys reading of the Liberty functions.
