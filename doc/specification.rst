@@ -89,7 +89,11 @@ Clocks, modes and resets
      - 10 ns, asynchronous
      - the ring side of the register-ring nodes
 
-The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. The top and each partition have twelve chains of at most 800 flops, stitched by location after placement. The first chain of each level holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so no chain crosses a clock domain and none ends on a synchronizer. In func, ``scan_en`` and ``test_mode`` are held low by case analysis, and ``scan_out`` is given a false path because it is sampled only in shift.
+Each level builds its own clock trees. In the partition the SRAM clock pins are taken off the tree before it is built, and each is then fed by a buffer of its own from the net that feeds the nearest leaf buffer of ungated registers, so that the SRAMs are clocked with the registers around them. At the top the partitions' clock pins are taken off the tree in the same way. A partition's registers are clocked its insertion delay after its pin, as its timing view gives it, so each pin is fed from the tree net whose arrival leads the top's registers in the partition's row by that delay. The top's port registers and the partition's registers facing them are then clocked together, which the port budgets assume.
+
+The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. The top and each partition have twelve chains of at most 800 flops, stitched by location after placement. The first chain of each level holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so no chain crosses a clock domain and none ends on a synchronizer. In func, ``scan_en`` and ``test_mode`` are held low by case analysis. ``scan_out`` follows the last flop of its chain in every mode but is sampled only in shift, so in func it is timed to the pin with no budget.
+
+The flow times a third mode of its own, which is func with the scan ports free. Placement then buffers ``scan_en`` like any other net, and hold repair sees the chain links and the scan ports. Once the clock tree is built, each chain keeps its flops and is threaded again from the latest clock arrival to the earliest, leaf net by leaf net within windows of 50 um, so that a link is rarely launched before its capturing flop is clocked.
 
 Each reset port (``core_rst_n``, ``ring_rst_n``) is asserted asynchronously into a two-flop synchronizer of its own domain and of the other domain, and released synchronously. Every other flop takes a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset controller synchronizes each reset once and sends it through a pipelined reset tree of equal depth to every partition, so all eight partitions leave reset on the same edge. The flops of every synchronizer, for resets and for the ring crossing, stay out of the scan chains.
 

@@ -11,6 +11,7 @@ if { [info exists ::env(ABSTRACT_SOURCE)] } {
   set source_db $::env(ABSTRACT_SOURCE)
 }
 set routed [expr { $source_db eq "6_final.odb" }]
+set clocked [expr { $source_db ne "3_place.odb" }]
 
 read_db $build_dir/$source_db
 foreach lib [concat $lib_files($corner) $sram_libs] {
@@ -21,7 +22,7 @@ source $platform_dir/setRC.tcl
 # constraints without port drivers
 # write_timing_model would count the driving cell of the clock port into every arc, so the
 # SDC's set_driving_cell is skipped while the views are written.
-if { $routed } {
+if { $clocked } {
   set ::clock_tree_built 1
 }
 rename set_driving_cell set_driving_cell_skipped
@@ -33,12 +34,16 @@ rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 
 # parasitics
-# The routed partition's arcs include its clock tree, so the clock is propagated from the pin.
+# Once the tree is built the arcs include it, so the clock is propagated from the pin. Views from
+# the global-route database estimate the wires from placement.
 if { $routed } {
   read_spef $build_dir/6_final.spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+if { $clocked } {
+  set_propagated_clock [all_clocks]
+} else {
   set_clock_latency -source 0 [all_clocks]
 }
 

@@ -39,10 +39,11 @@ $(BUILD)/%/.place.hash: $(BUILD)/%/.pdn.hash pnr_always
 	@grep -E "^worst slack at placement|^Design area" $(BUILD)/$*/3_place.log
 
 # One session a corner, so that each view keeps its own clock to output. The views come from the
-# routed partition; VIEWS_FROM=place writes them from the placed one, so that the top can be placed
-# ahead of the partition's routing.
+# routed partition; VIEWS_FROM=grt or place writes them from its global-route or placed database,
+# so that the top can be built ahead of the partition's detailed routing.
 VIEWS_FROM ?= final
 views_db_final := 6_final.odb
+views_db_grt := 5_1_grt.odb
 views_db_place := 3_place.odb
 $(BUILD)/%/.abstract.hash: $(BUILD)/%/.$(VIEWS_FROM).hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/abstract.tcl constraints/$*.sdc $<,$(BUILD)/$*/$*_fast.lib,\

@@ -1,10 +1,10 @@
 SIGNOFF_STEPS := signoff-port signoff-top slvt-final utilization-port channels-top \
   flat-timing scan-shift-port scan-shift-top four-state-port four-state-top
-OWN_NEGATIVE_STEPS := utilization-negative channels-negative flat-timing-negative scan-shift-negative \
+OWN_NEGATIVE_STEPS := supply-negative utilization-negative channels-negative flat-timing-negative scan-shift-negative \
   four-state-negative
 
 .PHONY: signoff own-negative signoff-port signoff-top slvt-final utilization-port channels-top
-.PHONY: utilization-negative channels-negative
+.PHONY: supply-negative utilization-negative channels-negative
 
 # every level from its sources to GDS and sign-off, then the project's own scripts; every step
 # runs, and the summary line counts them
@@ -72,3 +72,13 @@ channels-negative: $(BUILD)/rbe_top/.place.hash
 	  scripts/channel_widths.tcl > $(BUILD)/negative/channels.log 2>&1; then \
 	  echo "channel_widths passed a moved partition"; exit 1; fi
 	grep "channel_widths FAIL" $(BUILD)/negative/channels.log
+
+# the place step must fail on a floorplan whose supply rules leave out one macro's VDD pin
+supply-negative: $(BUILD)/rbe_port/.pdn.hash
+	@mkdir -p $(BUILD)/negative/supply
+	LEVEL=rbe_port OUT_DB=$(BUILD)/negative/supply/2_floorplan.odb THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	  tests/cases/bad_supply.tcl > $(BUILD)/negative/supply/bad_supply.log 2>&1
+	if LEVEL=rbe_port BUILD_DIR=$(BUILD)/negative/supply THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	  flow/place.tcl > $(BUILD)/negative/supply/3_place.log 2>&1; then \
+	  echo "the place step passed a disconnected supply pin"; exit 1; fi
+	grep "placement check failed: 1 supply pins unconnected" $(BUILD)/negative/supply/3_place.log

@@ -15,4 +15,9 @@ VDD pin of the BI payload memory disconnected    nothing: the step passed       
 
 The first two rows were run while the flow was written; the others on the commit above.
 
-The last row shows that the unconnected-supply check cannot be reached this way, because the step runs ``global_connect`` just before the check and reconnects the pin. The check therefore has not been seen to fail on a bad input. A supply pin that no connection rule names would reach it; no such input has been built.
+The last row shows that the unconnected-supply check cannot be reached this way, because the step runs ``global_connect`` just before the check and reconnects the pin. A supply pin that no connection rule names does reach it. On commit 8812f25, ``tests/cases/bad_supply.tcl`` narrowed the floorplan's VDD rule to every instance but the BI payload memory and disconnected that memory's VDD pin, and the place step failed as it should (``make supply-negative``):
+
+.. code-block:: text
+
+   placement check failed: 1 supply pins unconnected
+   [ERROR FLW-0301] 1 placement checks failed

@@ -39,6 +39,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "build/views/fakeregfile_32x46.lib" }
 model = ["rtl/macros/rbe_macro_activity.sv", "rtl/macros/fakeregfile_32x46.sv"]
 
+# scan_out is read only in shift; outside it the chain end is timed against the pin with no budget
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
