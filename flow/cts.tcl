@@ -206,7 +206,11 @@ estimate_parasitics -placement
 report_corners reordered
 
 # setup and hold repair at both corners
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+set repair_options {}
+if { [info exists max_buffer_percent] } {
+  lappend repair_options -max_buffer_percent $max_buffer_percent
+}
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options -verbose
 
 # legalization
 set_placement_padding -global -left 0 -right 0

@@ -2,10 +2,13 @@
 # Sourced by the clock tree step after the register tree is built, with the partitions' clock pins
 # off the tree. The partition's registers are clocked its insertion delay after its pin, so each
 # pin is fed from the tree net whose arrival lies that far ahead of the top registers in the
-# partition's row. The nets are searched near the pin first, so that the new wire stays short.
+# partition's row, counting the buffers and wire of the feed itself.
 
-set partition_search_radius 40.0
-set partition_buffer_delay 30e-12
+# The feed is estimated as a chain of tree buffers, one for every feed_segment of distance, each
+# with its own delay and the Elmore delay of its wire on M5 (19 ohm and about 0.2 fF a micron).
+set feed_segment 120.0
+set feed_buffer_delay 25e-12
+set feed_wire_rc [expr { 19.0 * 0.2e-15 }]
 
 proc view_insertion { lib_file pin_name } {
   set file [open $lib_file]
@@ -76,43 +79,49 @@ foreach entry $macro_clock_pins {
   }
   set row_arrival [expr { $total / $count }]
   set insertion [view_insertion [dict get $partition_libs slow] $pin_name]
-  set target [expr { $row_arrival - $insertion - $partition_buffer_delay }]
+  set target [expr { $row_arrival - $insertion }]
 
-  # the tree net nearest in arrival, searched outward from the pin
+  # the tree net whose arrival, plus the feed to the pin, comes nearest the target
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best "NULL"
-  for { set radius $partition_search_radius } { $best == "NULL" } { set radius [expr { 2 * $radius }] } {
-    foreach candidate [dict get $tree_nets $clock] {
-      lassign $candidate net time x y
-      set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
-      if { $distance > $radius } {
-        continue
-      }
-      set error [expr { abs($time - $target) }]
-      if { $best == "NULL" || $error < $best_error } {
-        set best $net
-        set best_error $error
-        set best_time $time
-        set best_x $x
-        set best_y $y
-      }
-    }
-    if { $radius > 2000 } {
-      utl::error FLW 422 "no $clock tree net for [$partition getName]"
+  foreach candidate [dict get $tree_nets $clock] {
+    lassign $candidate net time x y
+    set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+    set segments [expr { max(1, int(ceil($distance / $feed_segment))) }]
+    set length [expr { $distance / $segments }]
+    set feed [expr { $segments * ($feed_buffer_delay + 0.5 * $feed_wire_rc * $length * $length) }]
+    set error [expr { abs($time + $feed - $target) }]
+    if { $best == "NULL" || $error < $best_error } {
+      set best $net
+      set best_error $error
+      set best_time $time
+      set best_feed $feed
+      set best_segments $segments
+      set best_x $x
+      set best_y $y
     }
   }
+  if { $best == "NULL" } {
+    utl::error FLW 422 "no $clock tree net for [$partition getName]"
+  }
 
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_$index]
-  set net [odb::dbNet_create $block clknet_partition_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
+  # a chain of buffers from that net to the pin, spaced evenly
+  set net $best
+  for { set segment 1 } { $segment <= $best_segments } { incr segment } {
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_partition_${index}_$segment]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_partition_${index}_$segment]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set fraction [expr { ($segment - 0.5) / $best_segments }]
+    $buffer setLocation [expr { round($best_x + $fraction * ($pin_x - $best_x)) }] \
+      [expr { round($best_y + $fraction * ($pin_y - $best_y)) }]
+    $buffer setPlacementStatus PLACED
+  }
   $iterm connect $net
-  $buffer setLocation [expr { round(($best_x + $pin_x) / 2) }] [expr { round(($best_y + $pin_y) / 2) }]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s: row registers %.1f ps, insertion %.1f ps, fed from %s at %.1f ps (target %.1f)" \
+  puts [format "%s/%s: row registers %.1f ps, insertion %.1f ps, fed from %s at %.1f ps through %d buffers, about %.1f ps (target %.1f)" \
     [$partition getName] $pin_name [expr { $row_arrival * 1e12 }] [expr { $insertion * 1e12 }] \
-    [$best getName] [expr { $best_time * 1e12 }] [expr { $target * 1e12 }]]
+    [$best getName] [expr { $best_time * 1e12 }] $best_segments [expr { ($best_time + $best_feed) * 1e12 }] [expr { $target * 1e12 }]]
   incr index
 }
 estimate_parasitics -placement

@@ -79,8 +79,11 @@ set clock_detached_masters {rbe_port}
 set scan_reorder_window 50.0
 
 # timing repair after the tree, in ps
+# The top's tree spreads its registers over about 150 ps, so every input register clocked after
+# the mean takes hold buffers; the repair may add as many buffers as the top has cells.
 set setup_margin 40
 set hold_margin 20
+set max_buffer_percent 100
 
 # global route
 set clock_routing_layers M4-$top_routing_layer
