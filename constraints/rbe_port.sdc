@@ -99,10 +99,14 @@ for {set chain 1} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-if {$sdc_mode eq "func"} {
-  # scan_out is sampled by the tester in shift only
-  set_false_path -to [get_ports scan_out*]
-} elseif {$sdc_mode eq "flow"} {
+if {$sdc_mode in {func flow}} {
+  # scan_out follows the last flop of its chain in every mode, so it keeps a small budget outside shift
+  set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+  set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+  set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[0]}]
+  set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[0]}]
+}
+if {$sdc_mode eq "flow"} {
   # shift is timed at 100 MHz by sign-off, so the flow keeps only the hold checks of the scan ports
   set_false_path -setup -from [get_ports {scan_en scan_in*}]
   # the same for the chain ends
@@ -111,13 +115,9 @@ if {$sdc_mode eq "func"} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max 0 $core_scan_inputs
   set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-  set_output_delay {*}$core_outside -max 0 $core_scan_outputs
-  set_output_delay {*}$core_outside -min 0 $core_scan_outputs
   set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[0]}]
   set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[0]}]
-  set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[0]}]
-  set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[0]}]
-} else {
+} elseif {$sdc_mode eq "shift"} {
   set core_inputs [get_ports -filter "direction == input" {host_* dev_* coord_* core_rst_n ring_rst_core_n scan_en}]
   set core_inputs [concat $core_inputs $core_scan_inputs]
   set core_outputs [get_ports -filter "direction == output" {host_* dev_* coord_*}]

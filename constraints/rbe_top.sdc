@@ -101,10 +101,10 @@ for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   }
 }
 if {$sdc_mode in {func flow}} {
-  # scan_out follows the last flop of its chain in every mode, so it keeps a budget outside shift
-  set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+  # scan_out follows the last flop of its chain in every mode, so it keeps a small budget outside shift
+  set_output_delay {*}$core_outside -max 100 $core_scan_outputs
   set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-  set_output_delay {*}$ring_outside -max 0 $ring_scan_outputs
+  set_output_delay {*}$ring_outside -max 100 $ring_scan_outputs
   set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 }
 if {$sdc_mode eq "flow"} {

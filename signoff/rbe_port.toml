@@ -57,6 +57,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# scan_out is read only in shift; outside it the chain end keeps a small budget
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -39,11 +39,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "build/views/fakeregfile_32x46.lib" }
 model = ["rtl/macros/rbe_macro_activity.sv", "rtl/macros/fakeregfile_32x46.sv"]
 
-# scan_out is read only in shift; outside it the chain end is timed against the pin with no budget
+# scan_out is read only in shift; outside it the chain end keeps a small budget
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
