@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack at placement is setup slack at SS in ``func`` with ideal clocks, from the flow's own report. The clock-tree and global-route trial of the partition gives setup at SS and hold at SS and FF with propagated clocks and global-route parasitics. DRC needs detailed routing and has not been measured. Area is the placed cell and macro area, with its share of the core.
+One row for each run that decided something. Slack at placement is setup slack at SS with ideal clocks, from the flow's own report. After the clock tree, setup is at SS and hold at SS and FF with propagated clocks, on placement-estimated wires after the tree and on global-route parasitics after global route. From commit 2ed0642 on, the flow's stages time its own mode (func with the scan ports free). DRC is the router's count of markers. Area is the placed cell and macro area, with its share of the core, or the cell area after the tree and repair.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,53 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 42 minutes
      - none
+   * - rbe_port placement, 12 scan chains stitched
+     - 2ed0642
+     - placement
+     - +46.5
+     - 0
+     - +13.1 SS, -7.7 FF
+     - not routed
+     - not measured
+     - 7,290 um2 (46%)
+     - scan_tree_first
+   * - rbe_port clock tree, chains in place order
+     - 2ed0642
+     - clock tree
+     - -83.3 before repair
+     - -489.5
+     - -65.3 FF before repair
+     - not routed
+     - not measured
+     - hold repair stopped at 6,964 buffers (RSZ-0060)
+     - scan_tree_first
+   * - rbe_port clock tree, chains reordered by arrival
+     - 8812f25
+     - global route
+     - +7.6
+     - 0
+     - +21.8 SS, +4.4 FF
+     - 0
+     - not measured
+     - 5,656 um2 of cells (+14.5%), 4,956 hold buffers
+     - scan_tree_first
+   * - rbe_top clock tree, partitions on the stock tree
+     - 2ed0642
+     - clock tree
+     - -2,070.4
+     - -1,647,839
+     - -2,122.5 SS
+     - not routed
+     - not measured
+     - 4.2 ns of latency, 1,233 delay buffers
+     - scan_tree_first
+   * - rbe_top clock tree, partitions fed by insertion delay
+     - b6bcf9f
+     - global route
+     - -157.4
+     - -6,332.1
+     - -405.1 SS, -330.8 FF
+     - 0
+     - not measured
+     - 6,446 um2 of cells (+35.2%), 11,296 hold buffers
+     - scan_tree_first
