@@ -13,7 +13,7 @@ if {$sdc_mode ni {func shift flow}} {
 }
 
 # clocks
-# In shift the tester pulses both clocks in phase, so paths between them are timed as synchronous
+# In shift the tester pulses both clocks in phase, so setup between them is timed as synchronous
 # there, and the crossing bounds below apply to func only.
 if {$sdc_mode in {func flow}} {
   create_clock -name core_clk -period 909 [get_ports core_clk]
@@ -144,6 +144,12 @@ if {$sdc_mode in {func flow}} {
   # the same bound in the core to ring direction
   set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # hold has no meaning between asynchronous clocks
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+} else {
+  # Scan capture pulses one clock at a time and no chain crosses between the clocks, so no capture
+  # edge of one clock comes near the other's. Setup between them stays timed at the shift period.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  # the same in the core to ring direction
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 }
 

@@ -128,7 +128,7 @@ From the fence until the flip, requests to a moving slice are completed locally 
 Scan
 ----
 
-The block has 108 scan chains, twelve in the top and twelve in each partition, on ``scan_in`` and ``scan_out``. Every flop except the synchronizers is a mux-D scan flop on its own functional clock. The first chain of each twelve (bits 0 and ``12 + 12p``) holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so each chain shifts on one clock. No chain holds more than 800 flops. The scan flop has only an inverted output, so a chain inverts at every stage, and the chains are stitched by location after placement, so their order changes with every layout. The tester reads the order from the scan chain report of the placed database. The tester drives both clocks at 100 MHz, holds ``test_mode`` high for the whole test and raises ``scan_en`` to shift. ``test_mode`` releases the internal resets and holds every SRAM disabled, so the SRAM contents are neither tested nor disturbed. After scan test both resets must be asserted together before functional use. In functional operation ``scan_en`` and ``test_mode`` must be tied low.
+The block has 108 scan chains, twelve in the top and twelve in each partition, on ``scan_in`` and ``scan_out``. Every flop except the synchronizers is a mux-D scan flop on its own functional clock. The first chain of each twelve (bits 0 and ``12 + 12p``) holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so each chain shifts on one clock. No chain holds more than 800 flops. The scan flop has only an inverted output, so a chain inverts at every stage, and the chains are stitched by location after placement, so their order changes with every layout. The tester reads the order from the scan chain report of the placed database. The tester drives both clocks at 100 MHz in phase during shift, holds ``test_mode`` high for the whole test and raises ``scan_en`` to shift. Each capture pulses one clock only, because hold between ``ring_clk`` and ``core_clk`` is not closed (the clocks are asynchronous in functional operation). ``test_mode`` releases the internal resets and holds every SRAM disabled, so the SRAM contents are neither tested nor disturbed. After scan test both resets must be asserted together before functional use. In functional operation ``scan_en`` and ``test_mode`` must be tied low.
 
 Hand-off views
 --------------

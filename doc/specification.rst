@@ -445,7 +445,26 @@ The partition must hold 52% utilization (cells, taps and macros over the core) i
 
 The SRAM inputs are the address, enable and data pins of the six macros, with the register files' write masks tied. A 105 um square core would hold the netlist and macros at 52% only before the growth, and 55 to 60% after it. The first synthesis at the frozen ``SLICES`` value replaces the planning figure for the netlist, and the outline is then set from it by the same sum.
 
-At ``SLICES`` = 32 the synthesized partition has 30,450 cells, and its placed cells, taps and macros take 7,273 um2, well above the planning figure. The flow therefore places it in a 151.2 um by 105.84 um die, where it holds 46.2% after placement. The floorplan check of the flow predicts 49.3 to 54.2% after the tree, repair and five hold buffers on each of the 246 SRAM inputs that logic drives. The top grows to match, to 185.76 um by 943.92 um with 10.8 um channels. Both outlines are set at RTL freeze from the routed partition.
+At ``SLICES`` = 32 the synthesized partition has 30,454 cells, and its placed cells, taps and macros take 7,290 um2, well above the planning figure. The flow therefore places it in a 151.2 um by 105.84 um die, where it holds 46% after placement. The clock tree, the scan links' and SRAM inputs' hold buffers and timing repair add 14.5% to the cell area, and the routed partition holds 50.9% (``scripts/routed_utilization.tcl``, fill and decap cells left out), within two points of 52%. The top grows to match, to 185.76 um by 943.92 um with 10.8 um channels.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ``SLICES`` = 32 with these outlines. Later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - die (um)
+     - core margin (um)
+   * - ``rbe_port``
+     - 151.2 x 105.84
+     - 0.54
+   * - ``rbe_top``
+     - 185.76 x 943.92
+     - 0.54
 
 Power and IR drop
 -----------------

@@ -15,7 +15,7 @@ stream_gds_rbe_top := $(BUILD)/rbe_port/6_final.gds
 stream_upstream_rbe_port :=
 stream_upstream_rbe_top := $(BUILD)/rbe_port/.gds.hash
 
-.PRECIOUS: $(BUILD)/%/.cts.hash $(BUILD)/%/.grt.hash $(BUILD)/%/.drt.hash $(BUILD)/%/.final.hash $(BUILD)/%/.gds.hash
+.PRECIOUS: $(BUILD)/%/.cts.hash $(BUILD)/%/.grt.hash $(BUILD)/%/.drt.hash $(BUILD)/%/.eco.hash $(BUILD)/%/.final.hash $(BUILD)/%/.gds.hash
 
 $(BUILD)/%/.cts.hash: $(BUILD)/%/.place.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(wildcard flow/$*/clock_*.tcl) constraints/$*.sdc $<,$(BUILD)/$*/4_cts.odb,$(call run_openroad,$*,flow/cts.tcl,4_cts))
@@ -28,6 +28,12 @@ $(BUILD)/%/.grt.hash: $(BUILD)/%/.cts.hash pnr_always
 $(BUILD)/%/.drt.hash: $(BUILD)/%/.grt.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/detail_route.tcl $<,$(BUILD)/$*/5_2_route.odb,$(call run_openroad,$*,flow/detail_route.tcl,5_2_route))
 	@grep -E "^detailed route" $(BUILD)/$*/5_2_route.log
+
+# The nets of the router's last markers are routed again. It is kept out of the chain: on the
+# partition the router restarted its full passes, and a run of it was stopped after 24 minutes.
+$(BUILD)/%/.eco.hash: $(BUILD)/%/.drt.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_route.tcl $<,$(BUILD)/$*/5_3_eco.odb,$(call run_openroad,$*,flow/eco_route.tcl,5_3_eco))
+	@grep -E "^routing ECO" $(BUILD)/$*/5_3_eco.log
 
 $(BUILD)/%/.final.hash: $(BUILD)/%/.drt.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/finish.tcl constraints/$*.sdc $<,$(BUILD)/$*/6_final.odb,$(call run_openroad,$*,flow/finish.tcl,6_final))
@@ -47,17 +53,19 @@ $(BUILD)/%/.gds.hash: $(BUILD)/%/.final.hash $$(stream_upstream_$$*) pnr_always
 	  || { tail -n 30 $(BUILD)/$*/6_gds.log; exit 1; })
 	@grep -E "ERROR|All LEF cells|No orphan" $(BUILD)/$*/6_gds.log || true
 
-.PHONY: cts-port groute-port route-port final-port gds-port
-.PHONY: cts-top groute-top route-top final-top gds-top
+.PHONY: cts-port groute-port route-port eco-port final-port gds-port
+.PHONY: cts-top groute-top route-top eco-top final-top gds-top
 
 cts-port: $(BUILD)/rbe_port/.cts.hash
 groute-port: $(BUILD)/rbe_port/.grt.hash
 route-port: $(BUILD)/rbe_port/.drt.hash
+eco-port: $(BUILD)/rbe_port/.eco.hash
 final-port: $(BUILD)/rbe_port/.final.hash
 gds-port: $(BUILD)/rbe_port/.gds.hash
 
 cts-top: $(BUILD)/rbe_top/.cts.hash
 groute-top: $(BUILD)/rbe_top/.grt.hash
 route-top: $(BUILD)/rbe_top/.drt.hash
+eco-top: $(BUILD)/rbe_top/.eco.hash
 final-top: $(BUILD)/rbe_top/.final.hash
 gds-top: $(BUILD)/rbe_top/.gds.hash

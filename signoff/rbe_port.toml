@@ -78,11 +78,21 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+[[allow]]
+what = "unread_input"
+names = ["coord_cmd_data[0]", "coord_cmd_data[1]", "coord_cmd_data[2]", "coord_cmd_data[3]", "coord_cmd_data[4]", "coord_cmd_data[5]", "coord_cmd_data[6]", "coord_cmd_data[7]", "coord_cmd_data[8]", "coord_cmd_data[9]", "coord_cmd_data[10]", "coord_cmd_data[11]", "dev_bisnp_data[0]", "dev_bisnp_data[1]", "host_birsp_data[0]", "host_birsp_data[1]", "host_birsp_data[2]", "host_birsp_data[3]", "host_birsp_data[4]", "host_birsp_data[5]"]
+reason = "reserved fields of the coordinator command, the device's BISnp and the host's BIRsp, which the interface document defines as ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["dev_birsp_data[0]", "dev_birsp_data[1]", "dev_birsp_data[2]", "dev_birsp_data[3]", "dev_birsp_data[4]", "dev_birsp_data[5]", "host_bisnp_data[0]", "host_bisnp_data[1]"]
+reason = "the reserved fields of the BIRsp to the device and of the BISnp to the host, which the partition sends as zero"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every functional flop to a scan flop and drives the clock gates' test enables from scan_en; the chains are stitched after placement"
+stage = "layout"
+reason = "synthesis maps every functional flop to a scan flop and drives the clock gates' test enables from scan_en; the chains are stitched after placement and threaded again after the clock tree"
 
 [[crossing]]
 scheme = "synchroniser"

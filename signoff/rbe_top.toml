@@ -50,8 +50,8 @@ load_ff = 5.0
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every functional flop to a scan flop and drives the clock gates' test enables from scan_en; the chains are stitched after placement"
+stage = "layout"
+reason = "synthesis maps every functional flop to a scan flop and drives the clock gates' test enables from scan_en; the chains are stitched after placement and threaded again after the clock tree"
 
 [[crossing]]
 scheme = "reset"

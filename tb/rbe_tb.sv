@@ -1074,8 +1074,9 @@ module rbe_tb;
   int          ring_pending;
   ring_frame_t ring_last;
 
+  // the ring registers may hold their power-up state until the ring reset has reached them
   always @(posedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
+    if (ring_rst_n === 1'b1 && ring_out_valid === 1'b1) begin
       if (ring_pending == 0) begin
         fail($sformatf("ring frame out with none on the ring: %h", ring_out_data));
       end else begin

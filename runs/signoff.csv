@@ -1,0 +1,18 @@
+name,figure,value
+rbe_port,bench_birsps_per_port_cycle,1
+rbe_port,bench_request_latency_cycles,6
+rbe_port,bench_requests_per_port_cycle,1
+rbe_port,bench_responses_per_port_cycle,1
+rbe_port,cell_area_um2,5574.21
+rbe_port,core_area_um2,15726.6
+rbe_port,die_area_um2,16003
+rbe_port,excepted_endpoints,349
+rbe_port,exceptions,8
+rbe_port,hold_slack_ns,-0.110638
+rbe_port,max_delays_ns,0.909
+rbe_port,period_ns,0.909
+rbe_port,power_mw,16.3352
+rbe_port,setup_slack_ns,0.022638
+rbe_port,synth_cells,30454
+rbe_port,timed_endpoints,36548
+rbe_port,wire_length_um,235500

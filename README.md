@@ -4,9 +4,9 @@ Kingaroy-RBE is the slice-rebinding engine of a pooled CXL memory switch. Eight 
 
 It is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) as a top level, `rbe_top`, holding eight placements of one hardened partition, `rbe_port`, one per device port. Each partition holds six SRAM macros: two decoder tables, three tag trackers and the back-invalidate payload.
 
-![rbe_port placed](runs/rbe_port_place.png)
+![rbe_port routed](runs/rbe_port_routed.png)
 
-The picture is the placed partition of commit 501e509 (`make picture-port`): the decoder tables at the west edge, the tag trackers and the back-invalidate payload at the east edge, logic in grey, M5 and M6 straps. `runs/rbe_top_place.png` shows the top with its eight partitions.
+The picture is the routed partition (`runs/port_route_first.rst`, `scripts/layout_picture.py` on `build/rbe_port/6_final.def`): the decoder tables at the west edge, the tag trackers and the back-invalidate payload at the east edge in blue, cells and fill in grey, M5 wires in orange and M6 in red. `runs/rbe_top_place.png` shows the placed top with its eight partitions.
 
 ## Targets and measured figures
 
@@ -14,14 +14,14 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 909 ps at SS (1.1 GHz) | partition +7.6 ps setup at global route; top -157.4 ps setup at global route | `make groute-port`, `make groute-top` (commits 8812f25, b6bcf9f) |
-| hold at SS and FF | met | partition +21.8 ps at SS, +4.4 ps at FF; top -405.1 ps at SS, -330.8 ps at FF, with the top's stock clock tree | same |
-| routing overflow | none | 0 at both levels | same |
+| clock | 909 ps at SS (1.1 GHz) | partition +22.6 ps setup at SS after extraction (sign-off); top -157.4 ps at global route | `signoff run signoff/rbe_port.toml` (configuration of fbdd840), `make groute-top` (b6bcf9f) |
+| hold at SS and FF | met | partition -5.7 ps at FF on two SRAM address inputs, -110.6 ps in shift across the ring crossing; top -405.1 ps at SS and -330.8 ps at FF at global route, with the top's stock clock tree | same |
+| routing | no overflow, no marker | partition: overflow 0, one marker (M4 end-of-line keep-out between two SRAM pins); top: overflow 0, 0 markers | `make route-port`, `make route-top` |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` |
 | partition size | about 26,000 cells | 30,454 cells at `SLICES` = 32 | `make synth-port` |
 | top's own size | about 14,000 cells | 22,257 cells (1.51 times) | `make synth-top` |
 | SLVT share | at most 25% | 15.5% partition, 7.3% top, in synthesis | `scripts/slvt_share.tcl` |
-| partition utilization | 52% routed | 46% placed; 5,656 um2 of cells after the tree and repair (+14.5%) | `make check-port` |
+| partition utilization | 52% routed | 50.9% routed (fill and decap cells left out) | `scripts/routed_utilization.tcl` |
 | channel between partitions | at most 12 um | 10.8 um | `scripts/channel_widths.tcl` on the placed top |
 | request latency | at most 8 cycles | 6 cycles | `+test=latency`, `+test=power_virus` |
 | throughput | 0.99 request and response per port and cycle | 1.0 and 1.0 | `+test=power_virus` |
@@ -29,29 +29,32 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | back-invalidate entries live in the virus | all 32 | at least 29, 30 in steady state | `+test=power_virus` |
 | testbench | every run passes | 11 of 11 at both levels (15 items of the top's bench check) | `signoff run --only lock,design,bench` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/rbe_top.toml --only mutants` |
-| coverage | 90% of lines and branches | 99.8% and 98.9% at `rbe_top`, 100% and 99.6% at `rbe_port`, no exclusion | `signoff run --only coverage` (commit 1c87a3e) |
+| coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port` (full run of fbdd840), 99.8% and 98.9% at `rbe_top` (commit 1c87a3e), no exclusion | `signoff run --only coverage`, in CI |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` |
-| static IR drop | 3% per rail at 1.25 times virus power | not run | |
-| sign-off | SIGNOFF PASS at every level | not run in full | |
+| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.551% on VDD and 0.586% on VSS, fed at the top's M7 straps; top not run | `signoff run` (ir) |
+| power under the virus | none | partition 16.3 mW | `signoff run` (power) |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in its first full run, misses in `signoff/pending` (`runs/port_signoff_first.rst`); top not run | `signoff run` |
+| scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops | `make scan-shift-port` |
 
 ## Status
 
-The block is not signed off, and its RTL is not frozen. Every known miss stands in `signoff/pending` with its figure.
+The block is not signed off. Every known miss stands in `signoff/pending` with its figure. The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um, since the routed partition holds 50.9% against the 52% target; later RTL changes need a reason from a report, a review or a failing test. The figures of the routed partition come from its database built at commit 8812f25 (routing) and finished by the recipes' commands at fbdd840 (`runs/port_route_first.rst`); later commits change shared flow scripts in ways that leave the partition as it is, but `make` will rebuild it from placement because their hashes changed.
 
 Closed:
 - the specification, the interface document, the design review (R1 to R17), the integration notes and the test-script reference, in `doc/`;
 - the reference model, the testbench with its eleven runs, the mutant score above, and both Murphi models;
-- synthesis, constraints for `func` and `shift` (and the flow's own mode), floorplan, power grid to M6 in the partition and to M9 at the top, placement, scan stitching and the clock trees of both levels, and global route with no overflow;
-- twelve scan chains a level, stitched by location at placement and threaded again by clock arrival after the tree, with the chain check in CI;
-- the project's own scripts, each seen to fail on its bad input: the scan shift simulation, the four-state simulation, flat timing across the nine netlists, routed utilization, channel widths and the SLVT share; the place step's unconnected-supply check now fails on a floorplan whose supply rule leaves a macro out;
+- synthesis, constraints for `func` and `shift` (and the flow's own mode), floorplan, power grid to M6 in the partition and to M9 at the top, placement, scan stitching, clock trees and routing of both levels, and the partition's GDS and views from its routed database;
+- twelve scan chains a level, stitched by location at placement and threaded again by clock arrival after the tree, with the chain check in CI and the scan shift simulation passing on the partition's final netlist;
+- the first full sign-off run of the partition (`runs/port_signoff_first.rst`);
+- the project's own scripts, each seen to fail on its bad input: the scan shift simulation, the four-state simulation, flat timing across the nine netlists, routed utilization (50.9%, passes), channel widths (10.8 um, passes) and the SLVT share; the place step's unconnected-supply check now fails on a floorplan whose supply rule leaves a macro out;
 - the bump and strap feed points for IR at both levels (`scripts/power_sources.tcl`, written into `signoff/*.sources.toml`);
-- CI: lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through placement with the floorplan and chain check (and its failure on a bad floorplan), and `signoff run --early` of both levels.
+- CI: lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through placement with the floorplan and chain check (and its failure on a bad floorplan), and `signoff run --early` of both levels, which pass on the current constraints.
 
 Open:
+- the partition's misses in its first sign-off run: hold at FF (-5.7 ps on two SRAM address inputs), port skew (49.5 ps against 45.45 ps), IR drop (0.586% against 0.4%), one routing marker between two SRAM pins, a port without a buffer (`scan_in[10]`), and the comparison with the RTL; the fixes for the shift hold, equivalence, the reserved ports and the bench's ring monitor are in, and the run that judges them has not finished;
 - the top's clock tree: the stock tree reaches the ungated registers of the 944 um column 330 ps after those behind clock gates, so hold at the top misses by up to 405 ps at global route even after 11,296 hold buffers (`runs/scan_tree_first.rst`); the top needs a trunk of its own;
-- detailed routing, GDS, the hand-off views from the routed partition, power, IR and the full sign-off runs of both levels, which are under way;
-- the RTL freeze with the outlines, which waits for the routed partition's utilization;
+- the top's GDS, its sign-off run, its IR run, and flat timing, which are under way;
 - the power virus keeps 30 of the 32 back-invalidate entries of each partition live, not all 32, because a retired entry takes two cycles to be taken again while one snoop arrives each cycle;
 - two mutants survive (both in the partition's pending-owner bit, which no sequence that the interface allows can expose);
 - the top's own logic is 1.51 times its cell estimate, mostly the flops of the two-entry port registers.
