@@ -206,3 +206,33 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6,446 um2 of cells (+35.2%), 11,296 hold buffers
      - scan_tree_first
+   * - rbe_port detailed route and extraction
+     - 8812f25, fbdd840
+     - GDS
+     - +22.6
+     - 0
+     - +12.9 SS, -5.7 FF
+     - 0
+     - 1
+     - 50.9% routed
+     - port_route_first
+   * - rbe_port first full sign-off
+     - fbdd840
+     - sign-off
+     - +22.6
+     - 0
+     - -5.7 FF, -110.6 shift SS
+     - 0
+     - 1 (routing)
+     - SIGNOFF FAIL, 16.3 mW, IR 0.586%
+     - port_signoff_first
+   * - rbe_top detailed route and extraction
+     - b6bcf9f, fbdd840
+     - GDS
+     - -131.2
+     - -20,119.2
+     - -319.4 SS, -294.6 FF
+     - 0
+     - 0
+     - 134,409 um2 design area (77%)
+     - top_route_first

@@ -1,5 +1,7 @@
 include = ["signoff/rbe_top.limits.toml", "signoff/rbe_top.sources.toml"]
 design = "designs/rbe_top.json"
+# the top reads eight partitions flat, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/rbe_top/1_synth.v"

@@ -4,9 +4,9 @@ Kingaroy-RBE is the slice-rebinding engine of a pooled CXL memory switch. Eight 
 
 It is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) as a top level, `rbe_top`, holding eight placements of one hardened partition, `rbe_port`, one per device port. Each partition holds six SRAM macros: two decoder tables, three tag trackers and the back-invalidate payload.
 
-![rbe_port routed](runs/rbe_port_routed.png)
+<img src="runs/rbe_top_routed.png" alt="rbe_top routed" height="500">
 
-The picture is the routed partition (`runs/port_route_first.rst`, `scripts/layout_picture.py` on `build/rbe_port/6_final.def`): the decoder tables at the west edge, the tag trackers and the back-invalidate payload at the east edge in blue, cells and fill in grey, M5 wires in orange and M6 in red. `runs/rbe_top_place.png` shows the placed top with its eight partitions.
+The picture is the routed top (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`): the eight partitions in blue in one column, the host port registers, the coordinator and the reset controller in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple. `runs/rbe_port_routed.png` shows the routed partition.
 
 ## Targets and measured figures
 
