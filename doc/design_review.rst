@@ -3,7 +3,7 @@ Kingaroy-RBE design review
 
 Before design work began, the plan of the block was checked against its requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case, and the Kingaroy-RBE specification and interface document carry its fix. R13 to R17 were found later by reading the plan, and each held for the plan as it was then written.
 
-Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. The result column gives what has run on the design as it stands in this repository: every testbench run passes (the run table in runs/ names the commit), and both Murphi models pass. Checks that need a routed layout have not run, and the power and IR runs have not been made.
+Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. The result column gives what has run on the design as it stands in this repository: every testbench run passes (the run table in runs/ names the commit), and both Murphi models pass. Both levels are routed, and the partition has had its first full sign-off run, whose misses stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - high
      - The outline is sized from the scan-inserted netlist plus that growth at the frozen ``SLICES`` value, about 105 um by 111 to 121 um, and the top is about 160 um wide.
      - utilization script on the routed partition
-     - not run on a routed partition; 46.2% placed and 49% after the clock tree and global route (trial)
+     - 50.9% in the routed partition (``scripts/routed_utilization.tcl``), within two points of 52%
    * - R11
      - A request writes one tracker, a response reads one, and the shadow table is written only during a rebind. At most four of the six SRAMs are accessed in a cycle, so the power virus cannot access every SRAM every cycle.
      - high
@@ -86,7 +86,7 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - medium
      - The drop at virus power is split 0.4% to the partition and 2.0% to the top. The partition's run is fed where the top's M7 straps cross its M6 pins, and the upper grid is sized from an early top IR run.
      - IR runs at both levels
-     - not run
+     - partition 0.551% on VDD and 0.586% on VSS, above its 0.4%; the top's run has not finished
    * - R13
      - During a flush the owner answers a snoop for a dirty line with its writeback. The slice is fenced, so the writeback is completed locally and its data discarded, and the line is lost when the slice changes hands.
      - high

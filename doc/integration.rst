@@ -133,7 +133,7 @@ The block has 108 scan chains, twelve in the top and twelve in each partition, o
 Hand-off views
 --------------
 
-The flow builds these views from the routed databases of both levels. None has been built yet.
+The flow builds these views from the routed databases of both levels (``make gds-port``, ``make abstract-port``, ``make final-top``, ``make gds-top``). All of them below have been built once, except the top's own LEF and Liberty, which no level above the top reads. The views are not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +144,13 @@ The flow builds these views from the routed databases of both levels. None has b
    * - GDS
      - ``rbe_top`` with its eight partitions, and ``rbe_port``
    * - LEF
-     - abstracts of ``rbe_port`` (used by the top) and ``rbe_top``
+     - the abstract of ``rbe_port``, used by the top (``build/rbe_port/rbe_port.lef``)
    * - Liberty
-     - timing models of ``rbe_top`` and ``rbe_port`` at the slow and fast corners
+     - timing models of ``rbe_port`` at SS, TT and FF, each written in an OpenROAD session with that corner alone and with the clock port's driving cell left out
    * - netlist
-     - scan-inserted Verilog of both levels
+     - scan-inserted Verilog of both levels without fill, decap and tap cells (``6_final.v``)
    * - SPEF
-     - parasitics of both levels at each extraction corner
+     - parasitics of both levels from the kit's one set of extraction rules (``6_final.spef``)
    * - SDC
      - constraints of both levels in the func and shift modes
 

@@ -28,3 +28,12 @@ Causes and what followed:
 - The hold misses at FF in func (-5.7 ps) are two SRAM address inputs that lost 10 ps to extraction against a 20 ps margin. The port skew, the IR drop and the RTL comparison have not been examined further.
 
 The figures were written to ``runs/signoff.csv`` with ``--record``. The fixes above change the configuration, the SDC and the bench, and the run that judges them had not finished when this record was written.
+
+IR maps
+-------
+
+``scripts/ir_map.py`` draws each rail's drop from sign-off's ``ir/NET.voltage.csv``, blue for none and red for the worst (3.85 mV on VDD, 4.10 mV on VSS). The SRAMs are white. The drop gathers in the dense logic between the memories and peaks at the tree's buffers near the east memories, between the rows of feed points.
+
+.. image:: rbe_port_ir_VDD.png
+
+.. image:: rbe_port_ir_VSS.png
