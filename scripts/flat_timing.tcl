@@ -59,8 +59,9 @@ proc read_parasitics {spef_files} {
   }
 }
 
+# sign-off names its parasitics by the kit's corner code
 proc corner_path {pattern} {
-  return [string map [list CORNER $::corner] $pattern]
+  return [string map [list CORNER [dict get {slow SS fast FF} $::corner]] $pattern]
 }
 
 set ::sta_continue_on_error 0
