@@ -67,6 +67,12 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode holds the synchronized resets released through scan test, so the synchronizers are bypassed"
 
+# the partition's view gives constant outputs no clock
+[[crossing]]
+scheme = "static"
+from = ["u_port*.dev_birsp_data[0]", "u_port*.dev_birsp_data[1]", "u_port*.dev_birsp_data[2]", "u_port*.dev_birsp_data[3]", "u_port*.dev_birsp_data[4]", "u_port*.dev_birsp_data[5]", "u_port*.host_bisnp_data[0]", "u_port*.host_bisnp_data[1]"]
+reason = "reserved fields of the BIRsp to the device and the BISnp to the host, which every partition drives constant zero"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.acknowledge"]

@@ -32,10 +32,10 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port` (full run of fbdd840), 99.8% and 98.9% at `rbe_top` (commit 1c87a3e), no exclusion | `signoff run --only coverage`, in CI |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` |
-| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.551% on VDD and 0.586% on VSS, fed at the top's M7 straps; top not run | `signoff run` (ir) |
+| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.551% on VDD and 0.586% on VSS, fed at the top's M7 straps; top 3.46% on VDD and 18.3% on VSS, fed at 76 bumps (the channels' rows reach the grid only through the strips) | `signoff run` (ir) |
 | power under the virus | none | partition 16.3 mW | `signoff run` (power) |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in its first full run, misses in `signoff/pending` (`runs/port_signoff_first.rst`); top not run | `signoff run` |
-| scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops | `make scan-shift-port` |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in its first full run, misses in `signoff/pending` (`runs/port_signoff_first.rst`); top: first full run under way, its misses so far in `signoff/pending` | `signoff run` |
+| scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` |
 
 ## Status
 
@@ -44,7 +44,7 @@ The block is not signed off. Every known miss stands in `signoff/pending` with i
 Closed:
 - the specification, the interface document, the design review (R1 to R17), the integration notes and the test-script reference, in `doc/`;
 - the reference model, the testbench with its eleven runs, the mutant score above, and both Murphi models;
-- synthesis, constraints for `func` and `shift` (and the flow's own mode), floorplan, power grid to M6 in the partition and to M9 at the top, placement, scan stitching, clock trees and routing of both levels, and the partition's GDS and views from its routed database;
+- synthesis, constraints for `func` and `shift` (and the flow's own mode), floorplan, power grid to M6 in the partition and to M9 at the top, placement, scan stitching, clock trees, routing and GDS of both levels (the top with the partitions' GDS merged), and the partition's views from its routed database;
 - twelve scan chains a level, stitched by location at placement and threaded again by clock arrival after the tree, with the chain check in CI and the scan shift simulation passing on the partition's final netlist;
 - the first full sign-off run of the partition (`runs/port_signoff_first.rst`);
 - the project's own scripts, each seen to fail on its bad input: the scan shift simulation, the four-state simulation, flat timing across the nine netlists, routed utilization (50.9%, passes), channel widths (10.8 um, passes) and the SLVT share; the place step's unconnected-supply check now fails on a floorplan whose supply rule leaves a macro out;
@@ -54,7 +54,7 @@ Closed:
 Open:
 - the partition's misses in its first sign-off run: hold at FF (-5.7 ps on two SRAM address inputs), port skew (49.5 ps against 45.45 ps), IR drop (0.586% against 0.4%), one routing marker between two SRAM pins, a port without a buffer (`scan_in[10]`), and the comparison with the RTL; the fixes for the shift hold, equivalence, the reserved ports and the bench's ring monitor are in, and the run that judges them has not finished;
 - the top's clock tree: the stock tree reaches the ungated registers of the 944 um column 330 ps after those behind clock gates, so hold at the top misses by up to 405 ps at global route even after 11,296 hold buffers (`runs/scan_tree_first.rst`); the top needs a trunk of its own;
-- the top's GDS, its sign-off run, its IR run, and flat timing, which are under way;
+- the top's first full sign-off run and flat timing, which are under way; the top's misses seen so far (setup -143.3 ps and hold -319.4 ps at SS, slew, IR drop of 18.3% on VSS in the channels) stand in `signoff/pending`;
 - the power virus keeps 30 of the 32 back-invalidate entries of each partition live, not all 32, because a retired entry takes two cycles to be taken again while one snoop arrives each cycle;
 - two mutants survive (both in the partition's pending-owner bit, which no sequence that the interface allows can expose);
 - the top's own logic is 1.51 times its cell estimate, mostly the flops of the two-entry port registers.
