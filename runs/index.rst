@@ -236,3 +236,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - 134,409 um2 design area (77%)
      - top_route_first
+   * - flat timing of the nine netlists
+     - 04628b2
+     - sign-off outputs
+     - -857.4 func SS, -3,728.5 shift SS
+     - -53,537.3 func SS
+     - -319.4 SS, -294.6 FF
+     - 0
+     - not measured
+     - 4 of 4 sessions fail
+     - flat_timing_first
