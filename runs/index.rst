@@ -246,3 +246,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 4 of 4 sessions fail
      - flat_timing_first
+   * - rbe_top first full sign-off
+     - 04628b2
+     - sign-off
+     - -143.3 func SS, -2,994.8 shift SS
+     - -25,610 func SS
+     - -319.4 SS, -294.6 FF
+     - 0
+     - 0 (routing)
+     - SIGNOFF FAIL, IR 18.3% on VSS, port skew 179.2 ps
+     - top_signoff_first
