@@ -24,3 +24,12 @@ Causes:
 - The VSS drop peaks at a tree buffer in the channel between ``u_port3`` and ``u_port4``. The channels' rows reach the M7 grid only through the strips at their ends, so the channels need straps of their own up to M7.
 
 The partition's own run is SIGNOFF FAIL, so the top's ``levels`` check cannot pass.
+
+IR maps
+-------
+
+``scripts/ir_map.py`` draws each rail's drop from sign-off's voltage table, counted from the highest node of the rail, blue for none and red for the worst (20.6 mV on VDD and 128.4 mV on VSS by that count). The partitions are white. The VSS drop sits in the channels, worst in the middle ones, farthest from the strips.
+
+.. image:: rbe_top_ir_VDD.png
+
+.. image:: rbe_top_ir_VSS.png
