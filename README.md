@@ -34,7 +34,7 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` |
 | static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.551% on VDD and 0.586% on VSS, fed at the top's M7 straps; top 3.46% on VDD and 18.3% on VSS, fed at 76 bumps (the channels' rows reach the grid only through the strips) | `signoff run` (ir) |
 | power under the virus | none | partition 16.3 mW | `signoff run` (power) |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in its first full run, misses in `signoff/pending` (`runs/port_signoff_first.rst`); top: first full run under way, its misses so far in `signoff/pending` | `signoff run` |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in its first full run, misses in `signoff/pending` (`runs/port_signoff_first.rst`); top: SIGNOFF FAIL in its first full run (`runs/top_signoff_first.rst`), misses in `signoff/pending` | `signoff run` |
 | flat timing | met in every mode and corner | fails in all four sessions: setup -857.4 ps (func SS), hold -319.4 ps (SS) and -294.6 ps (FF), boundary hold down to -196.0 ps | `make flat-timing` (`runs/flat_timing_first.rst`) |
 | scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` |
 
@@ -47,7 +47,7 @@ Closed:
 - the reference model, the testbench with its eleven runs, the mutant score above, and both Murphi models;
 - synthesis, constraints for `func` and `shift` (and the flow's own mode), floorplan, power grid to M6 in the partition and to M9 at the top, placement, scan stitching, clock trees, routing and GDS of both levels (the top with the partitions' GDS merged), and the partition's views from its routed database;
 - twelve scan chains a level, stitched by location at placement and threaded again by clock arrival after the tree, with the chain check in CI and the scan shift simulation passing on the partition's final netlist;
-- the first full sign-off run of the partition (`runs/port_signoff_first.rst`) and the first flat timing run across the nine netlists (`runs/flat_timing_first.rst`), both with misses;
+- the first full sign-off runs of both levels (`runs/port_signoff_first.rst`, `runs/top_signoff_first.rst`) and the first flat timing run across the nine netlists (`runs/flat_timing_first.rst`), all with misses;
 - the project's own scripts, each seen to fail on its bad input: the scan shift simulation, the four-state simulation, flat timing across the nine netlists, routed utilization (50.9%, passes), channel widths (10.8 um, passes) and the SLVT share; the place step's unconnected-supply check now fails on a floorplan whose supply rule leaves a macro out;
 - the bump and strap feed points for IR at both levels (`scripts/power_sources.tcl`, written into `signoff/*.sources.toml`);
 - CI: lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through placement with the floorplan and chain check (and its failure on a bad floorplan), and `signoff run --early` of both levels, which pass on the current constraints.
@@ -55,7 +55,7 @@ Closed:
 Open:
 - the partition's misses in its first sign-off run: hold at FF (-5.7 ps on two SRAM address inputs), port skew (49.5 ps against 45.45 ps), IR drop (0.586% against 0.4%), one routing marker between two SRAM pins, a port without a buffer (`scan_in[10]`), and the comparison with the RTL; the fixes for the shift hold, equivalence, the reserved ports and the bench's ring monitor are in, and the run that judges them has not finished;
 - the top's clock tree: the stock tree reaches the ungated registers of the 944 um column 330 ps after those behind clock gates, so hold at the top misses by up to 405 ps at global route even after 11,296 hold buffers (`runs/scan_tree_first.rst`); the top needs a trunk of its own;
-- the top's first full sign-off run, which is under way; the top's misses seen so far (setup -143.3 ps and hold -319.4 ps at SS, slew, IR drop of 18.3% on VSS in the channels) stand in `signoff/pending`;
+- the top's misses in its first full sign-off run (`runs/top_signoff_first.rst`): setup -143.3 ps and hold -319.4 ps at SS, port skew 179.2 ps, 205 slew violations, and IR drop of 3.46% on VDD and 18.3% on VSS, whose channels need straps of their own up to M7;
 - the power virus keeps 30 of the 32 back-invalidate entries of each partition live, not all 32, because a retired entry takes two cycles to be taken again while one snoop arrives each cycle;
 - two mutants survive (both in the partition's pending-owner bit, which no sequence that the interface allows can expose);
 - the top's own logic is 1.51 times its cell estimate, mostly the flops of the two-entry port registers.
