@@ -16,3 +16,20 @@ rbe_port,setup_slack_ns,0.022638
 rbe_port,synth_cells,30454
 rbe_port,timed_endpoints,36548
 rbe_port,wire_length_um,235500
+rbe_top,bench_birsps_per_port_cycle,1
+rbe_top,bench_request_latency_cycles,6
+rbe_top,bench_requests_per_port_cycle,1
+rbe_top,bench_responses_per_port_cycle,1
+rbe_top,cell_area_um2,5961.67
+rbe_top,core_area_um2,174124
+rbe_top,die_area_um2,175343
+rbe_top,excepted_endpoints,436
+rbe_top,exceptions,12
+rbe_top,hold_slack_ns,-0.319417
+rbe_top,max_delays_ns,0.909
+rbe_top,period_ns,0.909
+rbe_top,power_mw,152.961
+rbe_top,setup_slack_ns,-2.9948
+rbe_top,synth_cells,22257
+rbe_top,timed_endpoints,50064
+rbe_top,wire_length_um,496970

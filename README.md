@@ -29,11 +29,11 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | back-invalidate entries live in the virus | all 32 | at least 29, 30 in steady state | `+test=power_virus` |
 | testbench | every run passes | 11 of 11 at both levels (15 items of the top's bench check) | `signoff run --only lock,design,bench` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/rbe_top.toml --only mutants` |
-| coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port` (full run of fbdd840), 99.8% and 98.9% at `rbe_top` (commit 1c87a3e), no exclusion | `signoff run --only coverage`, in CI |
+| coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port`, 99.8% and 98.9% at `rbe_top`, in the first full runs, no exclusion | `signoff run --only coverage`, in CI |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` |
 | static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.551% on VDD and 0.586% on VSS, fed at the top's M7 straps; top 3.46% on VDD and 18.3% on VSS, fed at 76 bumps (the channels' rows reach the grid only through the strips) | `signoff run` (ir) |
-| power under the virus | none | partition 16.3 mW | `signoff run` (power) |
+| power under the virus | none | partition 16.3 mW; top 153.0 mW with its eight partitions | `signoff run` (power) |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in its first full run, misses in `signoff/pending` (`runs/port_signoff_first.rst`); top: SIGNOFF FAIL in its first full run (`runs/top_signoff_first.rst`), misses in `signoff/pending` | `signoff run` |
 | flat timing | met in every mode and corner | fails in all four sessions: setup -857.4 ps (func SS), hold -319.4 ps (SS) and -294.6 ps (FF), boundary hold down to -196.0 ps | `make flat-timing` (`runs/flat_timing_first.rst`) |
 | scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` |
