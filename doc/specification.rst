@@ -545,7 +545,7 @@ A reference model (``model/rbe_model.sv``) written from this document and the in
 
 The ordering and ownership rules of rebinding and back-invalidate are model-checked in Murphi, in a message model and a cycle-by-cycle pipeline model. What they check and what they leave out is in the Kingaroy-RBE model checking document, and each counterexample they found is a case in one of the runs above. Sign-off runs coverage and mutants on the testbench. The project's own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, flat timing across the nine netlists, the SLVT count and the utilization of the routed partition.
 
-The measured figures, each with the run and commit that produced it, are kept in the repository's README and its run table, not here. The scan-shift simulation, the four-state simulation, flat timing, power and IR have not been run.
+The measured figures, each with the run and commit that produced it, are kept in the repository's README and its run table, not here. Every one of these checks has run at least once on the routed levels, and the misses stand in ``signoff/pending``.
 
 Sizing parameter
 ----------------

@@ -17,3 +17,5 @@ All four sessions fail. The worst setup paths in func run from registers deep in
 The hold misses inside the top agree with the top's sign-off (-319.4 ps at SS, -294.6 ps at FF). Flat timing shows, in addition, the boundary paths that the top's sign-off times against the partition's Liberty view.
 
 Not checked here: slew, capacitance and fanout, pulse width, and the typical corner.
+
+Both bad inputs failed as they must on these inputs (``make flat-timing-negative``): without the parasitics of ``u_port5``, 38,198 loaded nets had none and the script failed on annotation, and with a 400 ps setup uncertainty the func session at SS failed on setup (-1,230.4 ps).
