@@ -53,7 +53,7 @@ Closed:
 - CI: lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through placement with the floorplan and chain check (and its failure on a bad floorplan), and `signoff run --early` of both levels, which pass on the current constraints.
 
 Open:
-- the partition's misses in its first sign-off run: hold at FF (-5.7 ps on two SRAM address inputs), port skew (49.5 ps against 45.45 ps), IR drop (0.586% against 0.4%), one routing marker between two SRAM pins, a port without a buffer (`scan_in[10]`), and the comparison with the RTL; the fixes for the shift hold, equivalence, the reserved ports and the bench's ring monitor are in, and the run that judges them has not finished;
+- the partition's misses in its first sign-off run: hold at FF (-5.7 ps on two SRAM address inputs), port skew (49.5 ps against 45.45 ps), IR drop (0.586% against 0.4%), one routing marker between two SRAM pins, a port without a buffer (`scan_in[10]`), and the comparison with the RTL (8 outputs and 1,063 registers differ, not yet examined); the shift hold, equivalence, the reserved ports and the gate-level runs pass in reruns of those checks after their fixes;
 - the top's clock tree: the stock tree reaches the ungated registers of the 944 um column 330 ps after those behind clock gates, so hold at the top misses by up to 405 ps at global route even after 11,296 hold buffers (`runs/scan_tree_first.rst`); the top needs a trunk of its own;
 - the top's misses in its first full sign-off run (`runs/top_signoff_first.rst`): setup -143.3 ps and hold -319.4 ps at SS, port skew 179.2 ps, 205 slew violations, and IR drop of 3.46% on VDD and 18.3% on VSS, whose channels need straps of their own up to M7;
 - the power virus keeps 30 of the 32 back-invalidate entries of each partition live, not all 32, because a retired entry takes two cycles to be taken again while one snoop arrives each cycle;
