@@ -14,8 +14,8 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 909 ps at SS (1.1 GHz) | partition +22.6 ps setup at SS after extraction (sign-off); top -157.4 ps at global route | `signoff run signoff/rbe_port.toml` (configuration of fbdd840), `make groute-top` (b6bcf9f) |
-| hold at SS and FF | met | partition -5.7 ps at FF on two SRAM address inputs, -110.6 ps in shift across the ring crossing; top -405.1 ps at SS and -330.8 ps at FF at global route, with the top's stock clock tree | same |
+| clock | 909 ps at SS (1.1 GHz) | partition +22.6 ps setup at SS in func; top -143.3 ps in func and -2.99 ns in shift (from `scan_en`) at SS | first full `signoff run` of each level (`runs/port_signoff_first.rst`, `runs/top_signoff_first.rst`) |
+| hold at SS and FF | met | partition -5.7 ps at FF on two SRAM address inputs; top -319.4 ps at SS and -294.6 ps at FF, with the top's stock clock tree | same |
 | routing | no overflow, no marker | partition: overflow 0, one marker (M4 end-of-line keep-out between two SRAM pins); top: overflow 0, 0 markers | `make route-port`, `make route-top` |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` |
 | partition size | about 26,000 cells | 30,454 cells at `SLICES` = 32 | `make synth-port` |
