@@ -50,7 +50,7 @@ Closed:
 - the first full sign-off runs of both levels (`runs/port_signoff_first.rst`, `runs/top_signoff_first.rst`) and the first flat timing run across the nine netlists (`runs/flat_timing_first.rst`), all with misses;
 - the project's own scripts, each seen to fail on its bad input: the scan shift simulation, the four-state simulation, flat timing across the nine netlists, routed utilization (50.9%, passes), channel widths (10.8 um, passes) and the SLVT share; the place step's unconnected-supply check now fails on a floorplan whose supply rule leaves a macro out;
 - the bump and strap feed points for IR at both levels (`scripts/power_sources.tcl`, written into `signoff/*.sources.toml`);
-- CI: lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through placement with the floorplan and chain check (and its failure on a bad floorplan), and `signoff run --early` of both levels, which pass on the current constraints.
+- CI: lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through placement with the floorplan and chain check (and its failure on a bad floorplan), and `signoff run --early` of both levels. From a clean clone of commit 6a8c597, run with no environment but `PATH`, `HOME` and `CI=true`, `bash .ci/run` printed `ci: 6 passed, 0 failed` in 39 minutes; later commits change only documents, run records and `signoff/pending`.
 
 Open:
 - the partition's misses in its first sign-off run: hold at FF (-5.7 ps on two SRAM address inputs), port skew (49.5 ps against 45.45 ps), IR drop (0.586% against 0.4%), one routing marker between two SRAM pins, a port without a buffer (`scan_in[10]`), and the comparison with the RTL (8 outputs and 1,063 registers differ, not yet examined); the shift hold, equivalence, the reserved ports and the gate-level runs pass in reruns of those checks after their fixes;
