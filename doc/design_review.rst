@@ -50,13 +50,13 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - high
      - Ready drives only the head register's hold select and two state flops, and the skid entry loads whenever the head is full. Each channel is one cluster at its pins, and the four ready inputs are budgeted by name.
      - ``+test=backpressure``, placement timing of the ready ports
-     - bench run passes; ready ports timed at placement only
+     - bench run passes; ready ports timed after extraction in the first full sign-off runs, where the top misses setup by 143.3 ps at host_rsp_ready[0]
    * - R7
      - A core reset alone resets the generation, fences and reverse map but not the decoder SRAMs. A half-written shadow can become active, snoops go to reset owners, and the first request after power-up reads an unknown valid bit.
      - high
      - A core reset clears both tables (256 cycles), sets every owner to none, aborts the batch and keeps every core port closed until software reloads the tables and sets PORT_CTRL.enable.
      - ``+test=core_reset``, four-state simulation
-     - bench run passes; four-state simulation not run
+     - bench run passes; four-state simulation passes on both synthesized netlists
    * - R8
      - After a core reset the tags are free while the device still holds some 200 old ones. Tag 0 is reused at once, and the late response to the old tag 0 completes the new request with the wrong data and decrements the wrong slice.
      - high
@@ -86,7 +86,7 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - medium
      - The drop at virus power is split 0.4% to the partition and 2.0% to the top. The partition's run is fed where the top's M7 straps cross its M6 pins, and the upper grid is sized from an early top IR run.
      - IR runs at both levels
-     - partition 0.551% on VDD and 0.586% on VSS, above its 0.4%; the top's run has not finished
+     - partition 0.551% on VDD and 0.586% on VSS, above its 0.4%; top 3.46% on VDD and 18.3% on VSS, above its 2.0%, with the drop in the channels between partitions
    * - R13
      - During a flush the owner answers a snoop for a dirty line with its writeback. The slice is fenced, so the writeback is completed locally and its data discarded, and the line is lost when the slice changes hands.
      - high

@@ -247,7 +247,7 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 4 of 4 sessions fail
      - flat_timing_first
    * - rbe_top first full sign-off
-     - 04628b2
+     - b7ba90c
      - sign-off
      - -143.3 func SS, -2,994.8 shift SS
      - -25,610 func SS
@@ -256,3 +256,63 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0 (routing)
      - SIGNOFF FAIL, IR 18.3% on VSS, port skew 179.2 ps
      - top_signoff_first
+   * - rbe_port and rbe_top synthesis, 12 scan chains
+     - 2ed0642
+     - synthesis
+     - not timed
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 30,454 and 22,257 cells, SLVT 15.5% and 7.3%
+     - scan_tree_first
+   * - rbe_port routing ECO on the one marker
+     - fbdd840
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 527 after 70% of pass 0
+     - stopped after 24 minutes; router restarted its full passes
+     - port_route_first
+   * - place step on a floorplan with a macro's VDD left out
+     - 8812f25
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - fails: 1 supply pins unconnected
+     - place_checks_negative
+   * - four-state simulation of both levels
+     - 8812f25
+     - synthesis netlists
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 15 and 10 control outputs known after reset; lost reset seen failing
+     - none (doc/test_scripts.rst)
+   * - scan shift simulation on the final netlists
+     - 04628b2
+     - final netlists
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - 12 and 108 chains pass; skipped and disabled flops seen failing
+     - port_route_first, top_route_first
+   * - CI from a clean clone
+     - 6a8c597
+     - placement
+     - +46.5
+     - 0
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 39 minutes
+     - none

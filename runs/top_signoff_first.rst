@@ -1,7 +1,7 @@
 First full sign-off of the top
 ==============================
 
-``signoff run signoff/rbe_top.toml --record`` ran on the routed top of ``runs/top_route_first.rst``, with the partition's views, GDS and RTL (configuration of commit 04628b2, ``patience = 3``). Checks that failed only because ``signoff/pending`` still named them as not runnable were routing, RTL comparison, LVS, equivalence, exceptions, constrained, sdc, placement, grid, macros, parasitics, corners, power and antennas, and their rows were removed. The bench (15 items), coverage, mutants and the gate-level runs passed. The misses are these.
+``signoff run signoff/rbe_top.toml --record`` ran on the routed top of ``runs/top_route_first.rst``, with the partition's views, GDS and RTL (configuration of commit b7ba90c, ``patience = 3``). Checks that failed only because ``signoff/pending`` still named them as not runnable were routing, RTL comparison, LVS, equivalence, exceptions, constrained, sdc, placement, grid, macros, parasitics, corners, power and antennas, and their rows were removed. The bench (15 items), coverage, mutants and the gate-level runs passed. The misses are these.
 
 .. code-block:: text
 
