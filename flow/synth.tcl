@@ -43,11 +43,29 @@ dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFF_P??_} 01 -ce
   -cell {$_DFF_P??_} 01 -cell {$_DLATCH_?_} 01
 opt_merge
 opt_clean
+
+# Registers that a named ready input reaches within the cycle stay off the clock gates and keep their
+# hold mux, because a gate's enable is set up against the early clock at the gate. clockgate converts
+# nothing in a module that is only partly selected, so their enables are turned into muxes ahead of it.
+if {[info exists clock_gate_free_inputs] && [llength $clock_gate_free_inputs]} {
+  set ready_inputs {}
+  foreach port $clock_gate_free_inputs {
+    select -assert-any i:$port
+    lappend ready_inputs i:$port
+  }
+  select -set ready_cone {*}$ready_inputs {*}[lrepeat [expr {[llength $ready_inputs] - 1}] %u] %coe*
+  select -set ready_registers @ready_cone %co1 t:\$_*DFF* %i
+  select -assert-any @ready_registers
+  set ready_count [llength [split [string trim [tee -q -s result.string select -list @ready_registers]] "\n"]]
+  log "synth: $ready_count registers reached by $clock_gate_free_inputs kept off the clock gates"
+  dffunmap -ce-only @ready_registers
+}
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
-# flops keep the names of their registers
+# Flops keep the names of their registers. opt must not fold the hold muxes above back into enables,
+# which dfflibmap would then rebuild as new cells under private names.
 yosys rename -wire t:\$_*DFF*
-opt -purge
+opt -purge -nodffe
 
 # flops in the first flavour
 set dont_use_args {}

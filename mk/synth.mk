@@ -16,7 +16,7 @@ VIEWS_STAMP := $(VIEWS_DIR)/.views-$(call content_hash,$(VIEWS_INPUTS))
 
 synth_inputs = $(call design_files,$(1)) designs/$(1).json flow/synth.tcl flow/$(1)/config.tcl \
   flow/scripts/platform.tcl flow/scripts/abc_delay.script flow/scripts/cell_count.tcl \
-  flow/scripts/synth_timing.tcl scripts/slvt_share.tcl $(VIEWS_INPUTS)
+  flow/scripts/synth_timing.tcl scripts/slvt_share.tcl scripts/clock_gate_inputs.tcl $(VIEWS_INPUTS)
 early_inputs = $(call synth_inputs,$(1)) constraints/$(1).sdc signoff/$(1).toml signoff/$(1).limits.toml
 
 .PHONY: views synth-port synth-top early-port early-top
@@ -28,8 +28,11 @@ $(VIEWS_STAMP):
 	tclsh flow/scripts/sram_views.tcl $(VIEWS_DIR) $(SRAM_MACROS)
 	touch $@
 
+# levels whose config names ready inputs that must not reach a clock gate's enable
+GATE_FREE_LEVELS := rbe_top
+
 # synthesis, then the cell-count and SLVT-share reports, which fail the stage when over their limits,
-# and a first timing report
+# the clock-gate check of the ready inputs, and a first timing report
 define level_rules
 $(1)_SYNTH_STAMP := $(BUILD)/$(1)/.synth-$$(call content_hash,$$(call synth_inputs,$(1)))
 $(1)_EARLY_STAMP := $(BUILD)/$(1)/.early-$$(call content_hash,$$(call early_inputs,$(1)))
@@ -40,6 +43,10 @@ $$($(1)_SYNTH_STAMP): $(VIEWS_STAMP)
 	LEVEL=$(1) yosys -q -c flow/synth.tcl -l $(BUILD)/$(1)/synth.log
 	tclsh flow/scripts/cell_count.tcl $(BUILD)/$(1)/1_synth.v $(ESTIMATE_$(1)) $$(call cell_limit,$(1)) $(BUILD)/$(1)/cell_count.txt
 	tclsh scripts/slvt_share.tcl $(BUILD)/$(1)/1_synth.v 0.25 $(BUILD)/$(1)/slvt_share.txt
+	$(if $(filter $(1),$(GATE_FREE_LEVELS)),LEVEL=$(1) NETLIST=$(BUILD)/$(1)/1_synth.v sta -no_init -exit \
+	  scripts/clock_gate_inputs.tcl > $(BUILD)/$(1)/clock_gate_inputs.log \
+	  && grep "^clock_gate_inputs" $(BUILD)/$(1)/clock_gate_inputs.log \
+	  || { grep "^clock_gate_inputs\|^Error" $(BUILD)/$(1)/clock_gate_inputs.log; exit 1; })
 	LEVEL=$(1) sta -no_init -threads 4 -exit flow/scripts/synth_timing.tcl > $(BUILD)/$(1)/synth_timing.log
 	touch $$@
 

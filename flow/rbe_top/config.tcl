@@ -10,6 +10,12 @@ set blackbox_modules {rbe_port}
 set clock_period_ps 909
 set clock_gate_min_flops 4
 
+# These ready inputs select the hold of the output skid registers late in the cycle, since the host
+# budget leaves about 320 ps inside the block. The registers that they reach stay off the clock gates
+# and keep a mux on the free-running clock, because a gate's enable is set up ahead of the gate's
+# early clock.
+set clock_gate_free_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
+
 # scan: SDFH mapped at synthesis with SE on scan_en and SI open; chains are stitched after global
 # placement, one clock domain to a chain
 set scan_enable_port scan_en
