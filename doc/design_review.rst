@@ -117,3 +117,55 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - It is answered at once with BIRspI on ``dev_birsp_``, takes no entry, and is counted in BI_NO_OWNER.
      - ``+test=bi_snoop``
      - bench runs pass
+
+Top clock tree
+--------------
+
+The top's own clock trees (Kingaroy-RBE specification, section Top clock trees) replaced the tool's tree after the first full sign-off. The proposal was reviewed the same way, against the requirements and the plan only, before it was built. The fixes below are in the specification and in ``flow/rbe_top/clock_tree.tcl``. The result column gives what the clock tree step measured (``runs/top_clock_tree.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - C1
+     - Every row gets a delay line of the same length, and the clock gates hang on its stages. A stage with 10 or 28 gates (2.06 fF each) is 37 or 84 ps slower at SS, so the coordinator's group in row 3 is 19 to 66 ps late against the 45.45 ps port skew limit. The 49 registers in channel 3 have no tap.
+     - high
+     - Each line is cut from its own measured arrivals at SS and FF. Gates hang on branch buffers of at most four gates each, never on the line, and move to the stage that balances their registers. Registers in channels join the group of the nearest row and strip.
+     - clock tree step, per group arrivals
+     - see record
+   * - C2
+     - The east groups shared the clock with their partition only up to the channel split. The 430 ps (SS) below it that is not shared costs 75 ps of setup at SS and 46 ps of hold at FF through the derates, against 32 and 20 ps for the west groups.
+     - medium
+     - The east line of each row is fed from the trunk's last split in the channel next to the row, and the root buffer stands at the pin, with no channel split.
+     - clock tree step, sign-off timing
+     - see record
+   * - C3
+     - The ``ring_clk`` tree was rooted at channel 3 with its taps at the partitions' south edges, whose mean height is 419 um, so its last branches were 111 and 5 um long and the even partitions 28 ps late at FF.
+     - medium
+     - The ring taps stand at the row centres, and each feeds its partition by the same route, 52.92 um down the strip and 66 um along the channel.
+     - clock tree step, sign-off timing of the ring hops
+     - see record
+   * - C4
+     - 117 um stages of the trunk reach 88 ps of slew at TT at the next buffer, over the 60 ps limit.
+     - medium
+     - A repeater every 58.32 um, and one buffer for each direction at every split.
+     - sign-off clock slew
+     - see record
+   * - C5
+     - The lines were matched to the partition's largest insertion (281 ps at SS), while its boundary registers span 194 to 281 ps, so crossings were off by up to 87 ps at SS.
+     - medium
+     - The lines match the mean arrival of the partition's port registers at SS and FF, which the partition's view step writes beside its Liberty views.
+     - clock tree step
+     - see record
+   * - C6
+     - The partition's insertion shrinks to 0.633 of its SS value at FF, a line stage to 0.591, and whole stages leave up to 19 ps of error.
+     - low
+     - Each cut takes the stage with the smaller worst error over SS and FF together.
+     - clock tree step
+     - see record

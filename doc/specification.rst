@@ -89,7 +89,47 @@ Clocks, modes and resets
      - 10 ns, asynchronous
      - the ring side of the register-ring nodes
 
-Each level builds its own clock trees. In the partition the SRAM clock pins are taken off the tree before it is built, and each is then fed by a buffer of its own from the net that feeds the nearest leaf buffer of ungated registers, so that the SRAMs are clocked with the registers around them. At the top the partitions' clock pins are taken off the tree in the same way. A partition's registers are clocked its insertion delay after its pin, as its timing view gives it, so each pin is fed from the tree net whose arrival leads the top's registers in the partition's row by that delay. The top's port registers and the partition's registers facing them are then clocked together, which the port budgets assume.
+Each level builds its own clock trees. In the partition the SRAM clock pins are taken off the tree before it is built, and each is then fed by a buffer of its own from the net that feeds the nearest leaf buffer of ungated registers, so that the SRAMs are clocked with the registers around them. The partition's tree is built by the tool. The top's trees are designed from its floorplan, as described below.
+
+Top clock trees
+~~~~~~~~~~~~~~~
+
+The top's registers stand in sixteen groups, the west and east strips beside each of the eight partitions, and the registers of a group exchange data mostly with the partition beside them. The tree is therefore built to give every group, and the port registers of every partition, the same arrival, with as much of each path shared as the floorplan allows. A tool-built tree does not do this. It spread the top's registers over 330 ps, the ungated ones latest, because it balances gated and ungated branches coarsely and treats the partition pins apart from the registers.
+
+``core_clk`` enters on the west edge at mid-height, level with the centre of channel 3. Its trunk is a binary tree of equal branches in the west strip, whose branch points lie at the centres of channel 3, channels 1 and 5, and channels 0, 2, 4 and 6, and whose eight ends are taps at the row centres. At each branch point one buffer drives each direction, and a repeater stands every 58.32 um, a quarter of the longest branch, so that no stage drives more than 58 um of wire and the clock slew at every buffer stays under the 60 ps limit at TT. Every path from the pin to a tap has the same buffers and the same wire lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - stage
+     - wire to next (um)
+     - place (west strip)
+   * - root
+     - 11
+     - the ``core_clk`` pin
+   * - first split, one buffer each way
+     - 4 x 58.32
+     - centre of channel 3
+   * - second split, one buffer each way
+     - 2 x 58.32
+     - centres of channels 1 and 5
+   * - third split, one buffer each way
+     - 58.32
+     - centres of channels 0, 2, 4 and 6
+   * - tap
+     - none
+     - centre of each row
+
+Each tap serves its row. It feeds the ``core_clk`` pin of the partition through one buffer next to the pin, which lies on the partition's west edge at the row's centre. It drives the row's west delay line, and it drives a feed of repeaters, again every 58 um at most, down to the channel below the row (the south strip for row 0), along the channel and up the east strip to the row's east delay line. The partition, the west group and the east group of a row therefore share every stage down to the tap, and the 5% derates act only on what lies below it.
+
+A partition's port registers are clocked about 280 ps after its pin at SS (the mean over its port registers, measured on the routed partition when its views are written). A small tree below a delay line clocks the top's registers only about 60 ps after the line's end, so each line is as long as it must be for the row's top registers to be clocked together with the partition's port registers. The length of each line is set from the arrivals measured at the slow corner after the small trees are built, and each line is trimmed to the stage that gives the smallest error at SS and FF together. The east line is shorter than the west line by the delay of its feed. Each line is set on its own, so the coordinator's larger group in row 3 is balanced like any other.
+
+The tool builds a small tree below each line for the group's ungated registers, and one below every clock gate. A clock gate takes its clock from a branch buffer on the stage of its line that makes its registers' arrival equal to that of the ungated registers. The gates therefore never load the line itself, and gated and ungated registers of a group are balanced to within one stage. Registers in the channels join the group of the nearest row and strip.
+
+Between a top register and its partition's port registers, only the line, the small tree and the partition's own tree are not shared. The partition's tree cannot be shared, and it sets the top's insertion. A shorter tree inside the partition would shorten every line by the same amount.
+
+``ring_clk`` enters at the south-west corner. It clocks the top's ring node and reset synchronizers at the south end and the ring side of every partition, whose ``ring_clk`` pins lie on their south edges, 87 um from the top's west edge. A chain of repeaters takes it up the west strip to channel 3, where a tree of the same shape as that of ``core_clk``, beside it in the strip, ends at eight taps at the row centres. Each tap feeds its partition's pin by the same route, 52.92 um down the strip to the partition's south edge and 66 um along the channel below it (the south strip for ``u_port0``), so that neighbouring partitions, which pass the ring between them, are clocked together. The south tap also drives a delay line and a small tree for the top's own ``ring_clk`` registers, matched to the ring port registers of ``u_port0``.
 
 The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. The top and each partition have twelve chains of at most 800 flops, stitched by location after placement. The first chain of each level holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so no chain crosses a clock domain and none ends on a synchronizer. In func, ``scan_en`` and ``test_mode`` are held low by case analysis. ``scan_out`` follows the last flop of its chain in every mode but is sampled only in shift, so in func it is timed to the pin with no budget.
 

@@ -47,6 +47,20 @@ if { $clocked } {
   set_clock_latency -source 0 [all_clocks]
 }
 
+# mean clock arrival of the port registers behind each clock pin, which the top's tree matches
+if { $clocked } {
+  source flow/port_registers.tcl
+  set port_clock {}
+  dict for {clock registers} [port_register_arrivals [port_registers [ord::get_db_block]]] {
+    set times [dict values $registers]
+    dict set port_clock $clock [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  }
+  set file [open $build_dir/${design}_$corner.clock w]
+  puts $file $port_clock
+  close $file
+  puts "port register arrival at $corner: $port_clock"
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

@@ -10,7 +10,7 @@ file mkdir $report_dir
 # library already exists (STA-1140), and the SRAM checks are still timed at both corners.
 define_corners slow fast
 foreach corner {slow fast} {
-  foreach lib [concat $lib_files($corner) $sram_libs $extra_libs] {
+  foreach lib [corner_libraries $corner] {
     read_liberty -corner $corner $lib
   }
 }
@@ -75,10 +75,14 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the root: [llength $macro_clock_pins]"
 
 # clock tree
-# The tree builder finds no physical master for its dummy load cell here (CTS-0118), so the
-# tree is balanced without dummy loads.
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# A level with a tree of its own builds it in its clock_tree.tcl. The tree builder finds no
+# physical master for its dummy load cell here (CTS-0118), so trees are balanced without them.
+if { [file exists flow/$level/clock_tree.tcl] } {
+  source flow/$level/clock_tree.tcl
+} else {
+  clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -174,13 +178,6 @@ dict for {key iterms} $macro_pins {
 }
 estimate_parasitics -placement
 
-# partition clock pins
-# A level with hardened partitions feeds their clock pins ahead of its own registers, by the
-# insertion delay that each partition's timing view gives.
-foreach script [glob -nocomplain flow/$level/clock_*.tcl] {
-  source $script
-}
-
 # constraints against the built tree
 # The port budgets count from the registers' mean clock arrival once ::clock_tree_built is set.
 # Redefining the clocks makes them ideal again, so propagation is set once more.
@@ -195,6 +192,9 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 report_cts
+
+# port registers near their mean
+source flow/port_skew.tcl
 
 # scan chains by clock arrival
 # The chain links are timed in the flow's mode, so a link launched ahead of its capturing flop's
@@ -213,7 +213,19 @@ if { [info exists max_buffer_percent] } {
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options -verbose
 
 # legalization
+# Tree buffers keep a few sites free on each side. Under the power virus they draw the largest
+# currents, and neighbouring ones would load the same rails and vias.
 set_placement_padding -global -left 0 -right 0
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if { [string match BUF* [[$inst getMaster] getName]] && $output != "NULL" && [$output getNet] != "NULL"
+       && [[$output getNet] getSigType] == "CLOCK" } {
+    lappend tree_buffers [$inst getName]
+  }
+}
+set_placement_padding -instances $tree_buffers -left $tree_buffer_padding -right $tree_buffer_padding
+puts "tree buffers padded: [llength $tree_buffers]"
 detailed_placement
 optimize_mirroring
 set failures {}

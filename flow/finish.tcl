@@ -31,7 +31,7 @@ write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 # The kit has one set of extraction rules, so the same SPEF serves every corner.
 define_corners slow fast
 foreach corner {slow fast} {
-  foreach lib [concat $lib_files($corner) $sram_libs $extra_libs] {
+  foreach lib [corner_libraries $corner] {
     read_liberty -corner $corner $lib
   }
 }

@@ -12,7 +12,7 @@ file mkdir $report_dir
 # slow and fast corners
 define_corners slow fast
 foreach corner {slow fast} {
-  foreach lib [concat $lib_files($corner) $sram_libs $extra_libs] {
+  foreach lib [corner_libraries $corner] {
     read_liberty -corner $corner $lib
   }
 }
@@ -25,6 +25,14 @@ foreach sdc $sdc_file {
 }
 set_propagated_clock [all_clocks]
 
+proc report_corners_routed { stage } {
+  foreach corner {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    puts [format "%s %s: setup WNS %.1f, hold WNS %.1f ps" $stage $corner $setup $hold]
+  }
+}
+
 # routing layers
 # M1 carries the cells' pins and rails only, so signals start on M2.
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
@@ -34,6 +42,18 @@ foreach {layer adjustment} $route_layer_adjustments {
 
 # global route
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_corners_routed "global route before repair"
+
+# repair on routed wires
+# Extraction took about 10 ps of hold from the tree step's estimates at the SRAM inputs, so setup
+# and hold are repaired again on the wires that global route found, and the changed nets rerouted.
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -verbose
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt
 write_guides $build_dir/route.guide
 
 # timing on routed wires

@@ -72,8 +72,9 @@ if { $place_routability_driven } {
 global_placement {*}$placement_modes -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
-# scan chains
+# scan chains and their enable
 source flow/scan_stitch.tcl
+source flow/scan_enable.tcl
 estimate_parasitics -placement
 
 # electrical repair

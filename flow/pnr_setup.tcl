@@ -19,6 +19,15 @@ source flow/$level/pnr_settings.tcl
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_$flop_tag
 
+# the libraries of one corner, with the partitions' views of that corner where the level has them
+proc corner_libraries { corner } {
+  set libs [concat $::lib_files($corner) $::sram_libs]
+  if { [info exists ::extra_corner_libs] } {
+    return [concat $libs [dict get $::extra_corner_libs $corner]]
+  }
+  return [concat $libs $::extra_libs]
+}
+
 proc read_slow_libraries { } {
   foreach lib [concat $::lib_files(slow) $::sram_libs $::extra_libs] {
     read_liberty $lib

@@ -39,8 +39,26 @@ proc scan_order { flops band } {
   return [lmap entry [lsort -index 0 -integer $keyed] { lindex $entry 1 }]
 }
 
+# A chain runs away from its pins through the western half of its flops and back through the
+# eastern half, so that both its first and its last flop stand near the scan ports.
+proc scan_loop_order { flops band pin_y } {
+  set by_x [lsort -index 1 -integer $flops]
+  set half [expr { [llength $by_x] / 2 }]
+  set out [scan_order [lrange $by_x 0 [expr { $half - 1 }]] $band]
+  set back [lreverse [scan_order [lrange $by_x $half end] $band]]
+  set heights [lsort -integer [lmap flop $flops { lindex $flop 2 }]]
+  set middle [lindex $heights [expr { [llength $heights] / 2 }]]
+  if { $pin_y > $middle } {
+    set out [lreverse $out]
+    set back [lreverse $back]
+  }
+  return [concat $out $back]
+}
+
 # An input buffer from buffer_ports stands behind scan_in, and scan_out is tied low in the RTL,
-# possibly behind an output buffer; the tie cell goes and the chain end takes its place.
+# possibly behind an output buffer; the tie cell goes and the chain end takes its place. A scan_in
+# port that placement left unbuffered, because nothing read it before stitching, gets a buffer of
+# its own at the pin.
 proc scan_input_net { block name } {
   set bterm [$block findBTerm $name]
   if { $bterm == "NULL" } {
@@ -57,7 +75,19 @@ proc scan_input_net { block name } {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set buffer_name [string map {[ _ ] _} ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::port_buffer 0]] $buffer_name]
+  set buffered [odb::dbNet_create $block ${buffer_name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  return $buffered
 }
 
 # the pin that the chain end drives: the port, or the input of its port buffer

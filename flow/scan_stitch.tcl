@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 # chains per clock
+# Each chain runs out from its ports and back, so its ends stand by scan_in and scan_out.
 set ring_chains 1
 set core_chains [expr { $scan_chains - $ring_chains }]
 set ring_count [llength $scan_flops(ring_clk)]
@@ -34,12 +35,17 @@ if { $core_count > $scan_chain_limit * $core_chains } {
   utl::error FLW 312 "$core_count core_clk scan flops do not fit $core_chains chains of $scan_chain_limit"
 }
 
-set chain_members [list [scan_order $scan_flops(ring_clk) $scan_band]]
+proc scan_pin_y { block name } {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+set chain_members [list [scan_loop_order $scan_flops(ring_clk) $scan_band [scan_pin_y $block "${scan_in_port}\[0\]"]]]
 set by_x [lsort -index 1 -integer $scan_flops(core_clk)]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set first [expr { $chain * $core_count / $core_chains }]
   set last [expr { ($chain + 1) * $core_count / $core_chains - 1 }]
-  lappend chain_members [scan_order [lrange $by_x $first $last] $scan_band]
+  set pin_y [scan_pin_y $block "${scan_in_port}\[[expr { $chain + $ring_chains }]\]"]
+  lappend chain_members [scan_loop_order [lrange $by_x $first $last] $scan_band $pin_y]
 }
 
 # stitching

@@ -21,7 +21,7 @@ pnr_common = flow/pnr_setup.tcl flow/scripts/platform.tcl flow/$(1)/config.tcl f
 upstream_rbe_port :=
 upstream_rbe_top := $(BUILD)/rbe_port/.abstract.hash
 upstream_files_rbe_port :=
-upstream_files_rbe_top := $(BUILD)/rbe_port/rbe_port.lef $(foreach corner,slow typical fast,$(BUILD)/rbe_port/rbe_port_$(corner).lib)
+upstream_files_rbe_top := $(BUILD)/rbe_port/rbe_port.lef $(foreach corner,slow typical fast,$(BUILD)/rbe_port/rbe_port_$(corner).lib $(BUILD)/rbe_port/rbe_port_$(corner).clock)
 
 .SECONDEXPANSION:
 .PHONY: pnr_always
@@ -35,7 +35,7 @@ $(BUILD)/%/.pdn.hash: $(BUILD)/%/.floorplan.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/pdn.tcl $(wildcard flow/$*/grid.tcl) $<,$(BUILD)/$*/2_floorplan.odb,$(call run_openroad,$*,flow/pdn.tcl,2_2_pdn))
 
 $(BUILD)/%/.place.hash: $(BUILD)/%/.pdn.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/3_place.odb,$(call run_openroad,$*,flow/place.tcl,3_place))
+	$(call run_stage,$@,$(call pnr_common,$*) flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/3_place.odb,$(call run_openroad,$*,flow/place.tcl,3_place))
 	@grep -E "^worst slack at placement|^Design area" $(BUILD)/$*/3_place.log
 
 # One session a corner, so that each view keeps its own clock to output. The views come from the
@@ -46,7 +46,7 @@ views_db_final := 6_final.odb
 views_db_grt := 5_1_grt.odb
 views_db_place := 3_place.odb
 $(BUILD)/%/.abstract.hash: $(BUILD)/%/.$(VIEWS_FROM).hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/abstract.tcl constraints/$*.sdc $<,$(BUILD)/$*/$*_fast.lib,\
+	$(call run_stage,$@,$(call pnr_common,$*) flow/abstract.tcl flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/$*_fast.lib,\
 	  export ABSTRACT_SOURCE=$(views_db_$(VIEWS_FROM)) && \
 	  $(call run_openroad,$*,flow/abstract.tcl,abstract_slow) && \
 	  CORNER=typical $(call run_openroad,$*,flow/abstract.tcl,abstract_typical) && \

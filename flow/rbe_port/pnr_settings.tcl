@@ -48,13 +48,17 @@ set clock_pin core_clk
 set pin_group_gap 1.152
 
 # power grid, straps as {layer width spacing pitch offset}
-# The supply pins are the M6 straps themselves, where the top's M7 straps land.
+# The supply pins are the M6 straps themselves, where the top's M7 straps land. The M5 straps stand
+# at half the kit's pitch: the virus's drop peaked at tree buffers between two M5 straps, where each
+# rail reaches the grid only through the M2 to M5 via stacks 5.4 um apart.
 set grid_pin_layer M6
 set grid_straps {
-  {M5 0.12 0.072 5.4 0.3}
+  {M5 0.12 0.072 2.7 0.3}
   {M6 0.288 0.096 5.4 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+# a rail may run at most this far between two straps under a cell, in um
+set rail_gap_limit 8.1
 set memory_grid_connects {{M4 M5}}
 
 # placement
@@ -67,13 +71,39 @@ set place_routability_driven 0
 set worst_slack_target -45
 set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
 
+# scan enable tree, as {name parent x y {xmin ymin xmax ymax}}
+# A spine across the middle, clear of the memories, with one buffer for each quarter of the width,
+# which feeds a buffer in the north and one in the south half of that quarter.
+set scan_enable_buffer BUFx12_ASAP7_75t_$flop_tag
+set scan_enable_regions {}
+set parent root
+set quarter [expr { $die_width / 4 }]
+set middle [expr { $die_height / 2 }]
+foreach {column spine_x branch_x} {0 20.0 33.0 1 56.7 56.7 2 94.5 94.5 3 118.0 118.0} {
+  set xmin [expr { $column * $quarter }]
+  set xmax [expr { ($column + 1) * $quarter }]
+  lappend scan_enable_regions [list spine$column $parent $spine_x $middle {}]
+  lappend scan_enable_regions [list north$column spine$column $branch_x [expr { $middle * 1.5 }] \
+    [list $xmin $middle $xmax $die_height]]
+  lappend scan_enable_regions [list south$column spine$column $branch_x [expr { $middle * 0.5 }] \
+    [list $xmin 0 $xmax $middle]]
+  set parent spine$column
+}
+
 # clock tree
 # Tree wires are estimated on M5, where they route, in place of the platform's clock RC of
 # 51 ohm/um.
 set cts_buffer BUFx12_ASAP7_75t_$flop_tag
 set cts_wire_layer M5
+set tree_buffer_padding 8
 set clock_detached_masters {fake*}
 set scan_reorder_window 50.0
+
+# port register skew
+# A register more than port_skew_trim ahead of the mean gets a delay buffer, for at most two rounds.
+set port_skew_buffer BUFx2_ASAP7_75t_$flop_tag
+set port_skew_trim 25.0
+set port_skew_rounds 3
 
 # timing repair after the tree, in ps
 # Global-route parasitics took 33 ps of setup and 9 ps of hold from the slacks estimated after the
@@ -81,6 +111,8 @@ set scan_reorder_window 50.0
 set setup_margin 40
 set hold_margin 20
 
-# global route
+# global route, with repair on its wires, in ps
+set route_setup_margin 10
+set route_hold_margin 15
 set clock_routing_layers M4-$top_routing_layer
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}

@@ -1,5 +1,6 @@
 set extra_lefs [list $partition_lef]
 set extra_libs [list [dict get $partition_libs slow]]
+set extra_corner_libs [dict create slow [list [dict get $partition_libs slow]] fast [list [dict get $partition_libs fast]]]
 
 # outline
 # The partitions stand in one column, u_port0 at the south, with a channel between neighbours
@@ -46,16 +47,20 @@ set pin_group_gap 1.152
 
 # power grid, straps as {layer width spacing pitch offset}
 # M5 and M6 straps feed the strips' cells and stop at the partitions, whose M6 pins take the M7
-# straps through vias of their own grid. M8 and M9 carry the supply down from the bumps.
+# straps through vias of their own grid. M8 and M9 carry the supply down from the bumps. M9 has
+# 0.4 ohm a square, so M8 and M9 run at their widest (2 um) every 10 um, and M7 every 5.4 um, one
+# strap of each net over every M6 pin pair of the partitions.
 set grid_pin_layer M9
 set grid_straps {
   {M5 0.12 0.072 5.4 0.3}
   {M6 0.288 0.096 5.4 0.513}
-  {M7 0.544 0.192 10.8 2.0}
-  {M8 1.6 0.4 25.0 5.0}
-  {M9 1.6 0.4 25.0 5.0}
+  {M7 0.544 0.192 5.4 2.0}
+  {M8 2.0 1.0 10.0 2.0}
+  {M9 2.0 1.0 10.0 2.0}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 -cut_pitch 0.078} {M7 M8} {M8 M9 -cut_pitch 0.114}}
+# a rail may run at most this far between two straps under a cell, in um
+set rail_gap_limit 10.8
 set memory_grid_connects {}
 set partition_grid_connects {{M6 M7 -cut_pitch 0.078}}
 
@@ -70,21 +75,68 @@ set place_routability_driven 0
 set worst_slack_target -45
 set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
 
+# scan enable tree, as {name parent x y {xmin ymin xmax ymax}}
+# One buffer a row in each strip. The west buffers form a chain up the column from the south pin,
+# and each feeds the east buffer of its row and its partition's scan_en pin.
+set scan_enable_buffer BUFx12_ASAP7_75t_$flop_tag
+set scan_enable_regions {}
+set parent root
+for { set row 0 } { $row < $partition_count } { incr row } {
+  set row_bottom [expr { $south_strip + $row * ($partition_height + $partition_channel) }]
+  set row_centre [expr { $row_bottom + $partition_height / 2 }]
+  set low [expr { $row == 0 ? 0 : $row_bottom - $partition_channel / 2 }]
+  set high [expr { $row == $partition_count - 1 ? $die_height : $row_bottom + $partition_height + $partition_channel / 2 }]
+  lappend scan_enable_regions [list west$row $parent [expr { $west_strip / 2 }] $row_centre \
+    [list 0 $low [expr { $die_width / 2 }] $high]]
+  lappend scan_enable_regions [list east$row west$row [expr { $die_width - $east_strip / 2 }] $row_centre \
+    [list [expr { $die_width / 2 }] $low $die_width $high]]
+  set parent west$row
+}
+
 # clock tree
-# The partitions stay on the tree as macro sinks, balanced against the insertion delay of their
-# timing views. Tree wires are estimated on M5, where they route.
+# The trunks are the top's own, with their repeaters a quarter of the longest branch apart. The
+# small trees below the lines are the tool's, estimated on M5, where they route.
 set cts_buffer BUFx12_ASAP7_75t_$flop_tag
 set cts_wire_layer M5
+set tree_buffer_padding 8
 set clock_detached_masters {rbe_port}
+set partition_clocks {slow build/rbe_port/rbe_port_slow.clock fast build/rbe_port/rbe_port_fast.clock}
+set clock_segment 58.32
+set core_trunk_x 14.04
+set ring_trunk_x 6.48
+set west_line_x 17.28
+set east_line_x 176.04
+set ring_line_x 9.72
+
+# delay lines
+# A line climbs its row from clock_line_start, one stage every clock_line_pitch. The registers start
+# at stage clock_line_first (east lines after their longer feed at clock_line_first_east) and the
+# cuts are then set from measured arrivals.
+set clock_line_buffer BUFx2_ASAP7_75t_$flop_tag
+set clock_line_stages 18
+set clock_line_start 8.0
+set clock_line_pitch 5.0
+set clock_line_first 6
+set clock_line_first_east 3
+set clock_line_rounds 6
+set clock_gate_move_gain 5.0
+set clock_gates_per_branch 4
+set clock_gate_clone_minimum 4
 set scan_reorder_window 50.0
 
+# port register skew
+# A register more than port_skew_trim ahead of the mean gets a delay buffer, for at most two rounds.
+set port_skew_buffer BUFx2_ASAP7_75t_$flop_tag
+set port_skew_trim 25.0
+set port_skew_rounds 3
+
 # timing repair after the tree, in ps
-# The top's tree spreads its registers over about 150 ps, so every input register clocked after
-# the mean takes hold buffers; the repair may add as many buffers as the top has cells.
 set setup_margin 40
 set hold_margin 20
-set max_buffer_percent 100
+set max_buffer_percent 20
 
-# global route
+# global route, with repair on its wires, in ps
+set route_setup_margin 10
+set route_hold_margin 15
 set clock_routing_layers M4-$top_routing_layer
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
