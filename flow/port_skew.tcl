@@ -46,7 +46,7 @@ for { set round 1 } { $round <= $port_skew_rounds } { incr round } {
     set pins [lmap iterm $iterms { sta::find_pin [[$iterm getInst] getName]/CLK }]
     insert_buffer -buffer_cell $port_skew_buffer -load_pins $pins \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name port_skew_${round}_$trimmed -net_name port_skew_${round}_$trimmed
+      -buffer_name port_skew_${round}_$trimmed -net_name port_skew_net_${round}_$trimmed
     incr trimmed
   }
 }

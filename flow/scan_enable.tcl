@@ -25,7 +25,8 @@ foreach iterm [$port_net getITerms] {
   }
 }
 # The placer's repair may already have buffered the net. Its buffers are passed through to the
-# pins that they feed, and removed once those pins hang on the new tree.
+# pins that they feed and are left without loads, for the global route step to remove: removing
+# them here, with the timing graph built, crashes the repair that follows.
 set enable_loads {}
 set pending [list $enable_net]
 while { $pending != {} } {
@@ -52,7 +53,7 @@ foreach region $scan_enable_regions {
   }
   set buffer [odb::dbInst_create $block $enable_master scan_enable_$name]
   [$buffer findITerm A] connect [dict get $region_nets $parent]
-  set net [odb::dbNet_create $block scan_enable_$name]
+  set net [odb::dbNet_create $block scan_enable_net_$name]
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $buffer setPlacementStatus PLACED
@@ -88,4 +89,4 @@ foreach region $scan_enable_regions {
   set count [expr { [dict exists $region_loads $name] ? [dict get $region_loads $name] : 0 }]
   puts "scan enable region $name: $count pins"
 }
-puts "scan enable tree: [llength $scan_enable_regions] region buffers, [llength $enable_loads] pins, [remove_unloaded_drivers $block] buffers removed"
+puts "scan enable tree: [llength $scan_enable_regions] region buffers, [llength $enable_loads] pins"

@@ -34,6 +34,13 @@ foreach module $no_scan_modules {
   setattr -mod -set keep_hierarchy 1 $module*
 }
 
+# arrays become flops as written, one word to an element. synth's memory passes would merge the
+# elements' write ports into wide words and drop constant bit lanes, so the flops would be named
+# after those words and no longer pair with the RTL's registers by name. Tcl's own proc command
+# hides the pass of that name.
+yosys proc
+memory -nowiden
+
 synth -top $design -flatten -run :check -noabc
 
 # clock gates, ahead of flop mapping. A synchronous reset that overrides the enable is first folded
