@@ -1,31 +1,185 @@
 Kingaroy-RBE integration
 ========================
 
-Kingaroy-RBE (``rbe_top``) sits between the host-side ports and the device-side ports of the switch fabric and carries CXL.mem headers only. Data takes the fabric's own data path, which must follow the header order and marks described here. The block is a rectangle of about 160 um by 930 um with host-side pins on its west edge, device-side pins on its east edge, and ring, reset and test pins on its south edge. Its outline, layers and power grid are given in the Kingaroy-RBE specification, section Floorplan. Ports, formats and registers are defined in the Kingaroy-RBE interface document.
+Kingaroy-RBE (``rbe_top``) sits between the host-side ports and the device-side ports of the switch fabric and carries CXL.mem headers only. Data takes the fabric's own data path, which must follow the header order and marks described here. The block is a rectangle of 185.76 um by 943.92 um. It holds eight placements of the hardened partition ``rbe_port`` (151.2 um by 105.84 um) in one column, ``u_port0`` at the south, with the lower-left corner of ``u_port<k>`` at (21.6, 10.8 + 116.64 k) um. Its outline, layers and power grid are given in the Kingaroy-RBE specification, section Floorplan, and its ports, formats and registers in the Kingaroy-RBE interface document.
+
+The measured figures come from three runs unless another is named, each by the title of its run record: the partition's sign-off ("First full sign-off of the partition"), the top's sign-off ("First full sign-off of the top") and the hand-off build with its IR budget ("Hand-off views, first build"). The hand-off views are written from the same two routed databases that sign-off judged. Neither level is signed off.
+
+Pins
+----
+
+Signal pins are 0.24 um long, inside the die. Pins on the west and east edges are on M4 and those on the south and north edges on M5, on the routing tracks of those layers. Each host and device pin of the top stands at the height of the partition pin that its port register faces.
+
+.. list-table:: ``rbe_top`` pins (hand-off LEF)
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - edge
+     - layer
+     - pins
+     - contents
+   * - west
+     - M4
+     - 1,745
+     - every ``host_`` channel of the eight ports (1,744 pins), and ``core_clk`` at mid-height (y = 471.95 um)
+   * - east
+     - M4
+     - 1,752
+     - every ``dev_`` channel of the eight ports, with ``dev_flush_req`` and ``dev_flush_ack``
+   * - south
+     - M5
+     - 321
+     - ``ring_clk`` (x = 1.07 um), ``ring_rst_n``, ``core_rst_n``, ``ring_in_``, ``ring_out_``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (108 each), in that order from the west
+   * - north
+     - none
+     - 0
+     -
+
+.. list-table:: ``rbe_port`` pins (the abstract the top was built on)
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - edge
+     - layer
+     - pins
+     - contents
+   * - west
+     - M4
+     - 302
+     - ``host_`` channels, ``coord_``, ``core_clk`` (y = 52.91 um), ``core_rst_n``, ``ring_rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+   * - east
+     - M4
+     - 219
+     - ``dev_`` channels and the flush handshake
+   * - south
+     - M5
+     - 53
+     - ``ring_clk`` (x = 65.58 um), ``ring_rst_n``, ``core_rst_ring_n``, ``ring_in_``
+   * - north
+     - M5
+     - 50
+     - ``ring_out_``, each bit above its ``ring_in_`` bit, so the ring crosses each channel in straight wires
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 14 26 60
 
    * - clock
      - pin
      - source
    * - ``core_clk``
-     - west edge, at mid-height
-     - the core clock that also times the fabric's host-side and device-side port logic, to which the port budgets are synchronous
+     - west edge, at mid-height, in the channel between ``u_port3`` and ``u_port4``
+     - the core clock that also times the fabric's host-side and device-side port logic, to which the port budgets are synchronous, 909 ps in functional operation
    * - ``ring_clk``
-     - south edge
-     - the chip's register-ring clock, asynchronous to ``core_clk``
+     - south edge, at the south-west corner
+     - the chip's register-ring clock, 10 ns, asynchronous to ``core_clk``
 
-In scan shift, both clocks are driven at 100 MHz from the scan clock. The chip side may use the external delays of the Kingaroy-RBE specification, section Targets. They count from the mean clock arrival at the block's port registers, which the block's timing model includes.
+In scan shift, the tester drives both clocks at 100 MHz in phase. The port budgets below count from the mean clock arrival at the block's port registers, and the written SDC names the register nearest that mean as the reference pin of each budget. The specification requires every port register to be clocked within 45 ps of that mean.
+
+The top's clock trees are being redesigned, as described in the Kingaroy-RBE specification, section Top clock trees. ``core_clk`` will run from the pin through an H-tree whose branch points lie in the strips at channel heights, to sixteen taps at the centres of the partition rows. Each west tap feeds its partition's ``core_clk`` pin through one buffer. A delay line below each tap clocks the top's registers of the row together with the partition's registers, which are clocked the partition's insertion delay after its pin. The top's insertion is therefore set by the partition's, about 300 ps below the tap. ``ring_clk`` runs up the west strip to an H-tree of the same kind, whose eight taps feed the partitions' ``ring_clk`` pins along the channels below them, so that neighbours on the ring are clocked together.
+
+The measured figures are those of the routed layouts, with the partition's tool-built tree and the top's stock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - partition ``core_clk`` tree path in its Liberty, least to greatest (ps)
+     - 193.9 to 280.7
+     - 149.8 to 214.9
+     - 124.2 to 177.7
+   * - partition ``ring_clk`` tree path in its Liberty (ps)
+     - 129.7 to 143.5
+     - 96.6 to 106.6
+     - 77.9 to 85.9
+   * - partition mean ``core_clk`` arrival at its registers (ps)
+     - 308.7
+     - 222.9
+     - 175.9
+   * - partition port skew, greatest distance of a port register from the mean (ps)
+     - 49.5
+     - not reported
+     - not reported
+   * - top mean ``core_clk`` arrival at its registers (ps)
+     - 716.8
+     - 562.4
+     - 475.2
+   * - top mean ``ring_clk`` arrival at its registers (ps)
+     - 340.1
+     - 264.3
+     - 222.0
+   * - top port skew (ps)
+     - 179.2
+     - not reported
+     - not reported
+   * - top ``core_clk`` tree path in its hand-off Liberty (ps)
+     - 265.3 to 855.5
+     - 215.5 to 710.1
+     - 187.1 to 625.0
+
+The Liberty figures come from the hand-off build, and the arrivals and the port skew from the two sign-off runs. Sign-off's arrivals include the SDC's driving cell on the clock port, which the Liberty views leave out.
+
+Port budgets
+------------
+
+Each budget is the external delay of the chip side, counted from the mean clock arrival at the port registers. The time left inside the block is derived in the Kingaroy-RBE specification, section Timing budgets. In both modes every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
+
+.. list-table:: ``rbe_top``
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - ports
+     - clock
+     - func, input and output (ps)
+     - shift, input and output (ps)
+   * - ``host_``
+     - ``core_clk``
+     - 590 and 590
+     - 4,000 and 4,000
+   * - ``dev_``
+     - ``core_clk``
+     - 360 and 410
+     - 4,000 and 4,000
+   * - ``ring_in_``, ``ring_out_``
+     - ``ring_clk``
+     - 4,000 and 4,000
+     - 4,000 and 4,000
+   * - ``scan_out``, chains 12k + 1 to 12k + 11
+     - ``core_clk``
+     - output 100
+     - 4,000
+   * - ``scan_in``, ``scan_out``, chains 12k
+     - ``ring_clk``
+     - ``scan_in`` held at 0, output 100
+     - 4,000
+   * - other ``scan_in``, ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - 4,000
+   * - ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - at most 909 to the synchronizers, no hold
+     - the same
+
+The clock periods are 909 ps for ``core_clk`` in func, and 10 ns for both clocks in shift and for ``ring_clk`` in func. Clock uncertainty is 27 ps for setup and 8 ps for hold, and the derates are 5% on cells and nets and 10% on the SRAM macros. In func, paths between ``core_clk`` and ``ring_clk`` are bounded to 909 ps without clock latency and have no hold check. In shift they keep their setup check at the shift period and have no hold check, because each capture pulses one clock only.
+
+The partition's own budgets, which the top meets at its pins, are 320 ps on the ``host_`` and ``dev_`` channels, 455 ps on ``coord_``, ``core_rst_n`` and ``ring_rst_core_n``, 4 ns on the ring and its resets and 100 ps on ``scan_out`` in func, and 4.5 ns on every pin in shift.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released synchronously inside the block. Each must be held long enough to pass its synchronizers and the reset pipeline to the partitions. That minimum width is fixed with the reset tree at RTL freeze and will be given in the interface document.
+Both resets are active low, asserted asynchronously and released synchronously inside the block. Each must be held long enough to pass its synchronizers and the reset pipeline to the partitions. The minimum width and the edge on which each domain leaves reset are given in the Kingaroy-RBE interface document, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +282,112 @@ From the fence until the flip, requests to a moving slice are completed locally 
 Scan
 ----
 
-The block has 108 scan chains, twelve in the top and twelve in each partition, on ``scan_in`` and ``scan_out``. Every flop except the synchronizers is a mux-D scan flop on its own functional clock. The first chain of each twelve (bits 0 and ``12 + 12p``) holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so each chain shifts on one clock. No chain holds more than 800 flops. The scan flop has only an inverted output, so a chain inverts at every stage, and the chains are stitched by location after placement, so their order changes with every layout. The tester reads the order from the scan chain report of the placed database. The tester drives both clocks at 100 MHz in phase during shift, holds ``test_mode`` high for the whole test and raises ``scan_en`` to shift. Each capture pulses one clock only, because hold between ``ring_clk`` and ``core_clk`` is not closed (the clocks are asynchronous in functional operation). ``test_mode`` releases the internal resets and holds every SRAM disabled, so the SRAM contents are neither tested nor disturbed. After scan test both resets must be asserted together before functional use. In functional operation ``scan_en`` and ``test_mode`` must be tied low.
+The block has 108 scan chains, twelve in the top and twelve in each partition, on ``scan_in`` and ``scan_out``. Chain 12 + 12p + j of the top runs through chain j of ``u_port<p>``. Every flop except the synchronizers is a mux-D scan flop on its own functional clock. The first chain of each twelve (bits 0 and 12 + 12p) holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so each chain shifts on one clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - chains
+     - top
+     - each partition
+   * - ``ring_clk`` chain
+     - 201 flops
+     - 145 flops
+   * - each ``core_clk`` chain
+     - 728 or 729 flops
+     - 624 or 625 flops
+
+No chain holds more than 800 flops. The scan flop has only an inverted output, so a chain inverts at every stage. The chains are stitched by location after placement and threaded again, each keeping its flops, after the clock tree, so their order changes with every layout and the stitching report written at placement no longer gives it. The tester takes the order from the hand-off netlist of each level, tracing each chain from ``scan_out`` back through ``SI`` as the scan shift simulation does.
+
+The tester drives both clocks at 100 MHz in phase during shift, holds ``test_mode`` high for the whole test and raises ``scan_en`` to shift. Each capture pulses one clock only, because hold between ``ring_clk`` and ``core_clk`` is not closed (the clocks are asynchronous in functional operation). ``test_mode`` releases the internal resets and holds every SRAM disabled, so the SRAM contents are neither tested nor disturbed. After scan test both resets must be asserted together before functional use. In functional operation ``scan_en`` and ``test_mode`` must be tied low.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. The top's supply pins are its M9 straps, eight of each net, 1.6 um wide at a 25 um pitch, each VDD strap 0.4 um from a VSS strap, and running the full height of the block. M8 and M9 carry power only. The top's M7 straps (0.544 um at a 10.8 um pitch) run over the partitions, whose supply pins are their own M6 straps, twenty of each net across the partition's width, and the two grids meet in vias at every crossing.
+
+Bumps stand on a 50 um grid, VDD and VSS in a checkerboard, with 16 um pads. Each pad covers one VDD and one VSS strap and feeds only the strap of its own net. Sign-off feeds the top at 76 bumps, 38 of each net, in four columns (x = 6.54 to 156.54 um) and nineteen rows (y = 21.96 to 921.96 um).
+
+The limit is a static drop of 3% per rail at 1.25 times the power of the power-virus run (the testbench run ``+test=power_virus``), shared between the levels as the Kingaroy-RBE specification, section Power and IR drop, sets out. Sign-off analyses the drop at the typical corner's 0.7 V, so every percentage below is of 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - level
+     - share at virus power
+     - measured VDD
+     - measured VSS
+   * - ``rbe_port``, from the top's M7 straps to its cells
+     - 0.4%
+     - 0.551% (3.85 mV)
+     - 0.586% (4.10 mV)
+   * - ``rbe_top``, from the bumps to the partition pins and its own cells
+     - 2.0%
+     - 3.46% (24.2 mV, at ``u_port3``)
+     - 18.3% (128.4 mV, at a tree buffer in the channel between ``u_port3`` and ``u_port4``)
+
+The power under the virus is 16.3 mW a partition and 153.0 mW for the block with its eight partitions.
+
+``make ir-budget`` (``scripts/ir_budget.py``) adds the partition's worst drop on each rail to the top's worst drop over each placement, scales the sum by 1.25 and compares it with 3%. The top's analysis gives each partition one node, at its centre, so the top's share over a placement is the drop at that node. Every sum fails.
+
+.. list-table:: IR budget at 1.25 times virus power
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - placement
+     - VDD top (mV)
+     - VDD sum (%)
+     - VSS top (mV)
+     - VSS sum (%)
+   * - ``u_port0``
+     - 23.841
+     - 4.946
+     - 19.782
+     - 4.264
+   * - ``u_port1``
+     - 23.099
+     - 4.813
+     - 19.736
+     - 4.256
+   * - ``u_port2``
+     - 23.838
+     - 4.945
+     - 19.875
+     - 4.281
+   * - ``u_port3``
+     - 24.238
+     - 5.016
+     - 19.727
+     - 4.255
+   * - ``u_port4``
+     - 24.101
+     - 4.992
+     - 18.663
+     - 4.065
+   * - ``u_port5``
+     - 24.006
+     - 4.975
+     - 19.474
+     - 4.209
+   * - ``u_port6``
+     - 23.626
+     - 4.907
+     - 19.716
+     - 4.253
+   * - ``u_port7``
+     - 21.909
+     - 4.601
+     - 19.036
+     - 4.131
+
+The VSS drop of 128.4 mV in the channels falls on the top's own cells and not on any placement, so it is outside these sums and fails the top's own share.
 
 Hand-off views
 --------------
 
-The flow builds these views from the routed databases of both levels (``make gds-port``, ``make abstract-port``, ``make final-top``, ``make gds-top``). All of them below have been built once, except the top's own LEF and Liberty, which no level above the top reads. The views are not signed off.
+``make handoff`` builds the views of both levels into ``build/handoff/rbe_port`` and ``build/handoff/rbe_top`` from the routed databases that the GDS targets leave, and then reads the top's views with the tools that use them. The views are built, never kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -142,16 +396,118 @@ The flow builds these views from the routed databases of both levels (``make gds
    * - view
      - contents
    * - GDS
-     - ``rbe_top`` with its eight partitions, and ``rbe_port``
+     - ``rbe_top`` with the GDS of its eight partitions merged, and ``rbe_port``, each with the kit's cell layouts. The SRAM macros have no layout in the kit, so their cells are empty.
    * - LEF
-     - the abstract of ``rbe_port``, used by the top (``build/rbe_port/rbe_port.lef``)
+     - the abstract of ``rbe_top``, and the abstract of ``rbe_port`` that the top was placed against, copied from the partition's build
    * - Liberty
-     - timing models of ``rbe_port`` at SS, TT and FF, each written in an OpenROAD session with that corner alone and with the clock port's driving cell left out
+     - timing models of both levels at SS, TT and FF. Each is written in an OpenROAD session with that corner alone, in the flow's own mode (func with the scan ports free and timed for hold only), from the routed database with its extracted parasitics and without the clock port's driving cell. The top's models read the partition's model of the same corner. The partition's are the ones the top was timed against.
    * - netlist
-     - scan-inserted Verilog of both levels without fill, decap and tap cells (``6_final.v``)
+     - scan-inserted Verilog of both levels, without fill, decap and tap cells
    * - SPEF
-     - parasitics of both levels from the kit's one set of extraction rules (``6_final.spef``)
+     - parasitics of both levels. The kit has one set of extraction rules, so one SPEF a level serves every corner.
    * - SDC
-     - constraints of both levels in the func and shift modes
+     - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the register that each port budget refers to, which is the one nearest the mean clock arrival at that corner.
 
-The power-virus stimulus (the testbench run ``+test=power_virus``) and the per-rail IR maps at 1.25 times its power are handed over with them.
+The reads of the top's views in the hand-off build found every instance linked, every driver annotated and no warning from the SDC, and gave the same worst slacks as the top's sign-off run in all six sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func
+     - SS
+     - -861.2
+     - -319.4
+   * - func
+     - TT
+     - -646.2
+     - -307.2
+   * - func
+     - FF
+     - -498.6
+     - -294.6
+   * - shift
+     - SS
+     - -2,994.8
+     - -319.4
+   * - shift
+     - TT
+     - -520.6
+     - -307.2
+   * - shift
+     - FF
+     - +564.7
+     - -294.6
+
+KLayout reads the top's GDS as one top cell with 187 cells on 44 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
+
+Open items
+----------
+
+Every item below is not signed off. The sign-off verdict of both levels is SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - level
+     - item and figure
+     - run
+   * - partition
+     - hold at FF -5.7 ps on two SRAM address inputs of the bank 0 tag memory, in func and in shift
+     - partition's sign-off
+   * - partition
+     - port skew 49.5 ps at SS against 45.45 ps, 32 of 728 port registers over
+     - partition's sign-off
+   * - partition
+     - static drop 0.551% on VDD and 0.586% on VSS against 0.4%
+     - partition's sign-off
+   * - partition
+     - one router marker (end-of-line keep-out on M4) between two read-data pins of the bank 1 tag memory
+     - partition's sign-off
+   * - partition
+     - ``scan_in[10]`` meets logic without a port buffer
+     - partition's sign-off
+   * - partition
+     - 8 outputs and 1,063 of 6,829 registers' next states differ from the RTL, because synthesis merged and narrowed array words whose flops then paired by name with other RTL bits. Synthesis now maps arrays as written, and the routed partition awaits its rebuild.
+     - "Routed partition against its RTL"
+   * - top
+     - setup in func at SS -143.3 ps (565 endpoints), -861.2 ps to ``scan_out``, output hold -79.3 ps, hold -319.4 ps at SS and -294.6 ps at FF, setup in shift at SS -2.99 ns from ``scan_en``
+     - top's sign-off
+   * - top
+     - port skew 179.2 ps at SS against 45.45 ps, and clock slew at TT up to 208.9 ps against 60 ps, from the stock clock tree, whose registers spread over 330 ps
+     - top's sign-off
+   * - top
+     - 205 pins over the 320 ps slew limit at SS (worst 842 ps) and one pin over its capacitance limit
+     - top's sign-off
+   * - top
+     - static drop 3.46% on VDD and 18.3% on VSS against 2.0%, because the channels' rows reach the M7 grid only through the strips
+     - top's sign-off
+   * - top
+     - the partitions' constant reserved outputs are now listed as static crossings, and no run has judged the entry
+     - top's sign-off
+   * - top
+     - the levels check fails while the partition's run is SIGNOFF FAIL
+     - top's sign-off
+   * - block
+     - IR budget at 1.25 times virus power: worst 5.016% on VDD at ``u_port3`` and 4.281% on VSS at ``u_port2`` against 3%
+     - hand-off build
+   * - block
+     - flat timing of the nine netlists fails in every mode and corner: setup -857.4 ps (func, SS) and -3.73 ns (shift, SS), hold -319.4 ps at SS and -294.6 ps at FF, boundary hold down to -196.0 ps at FF
+     - "Flat timing across the hierarchy, first run"
+   * - block
+     - the power virus keeps 30 of the 32 back-invalidate entries of each partition live, because a retired entry takes two cycles to be taken again
+     - "First testbench runs"
+   * - block
+     - two mutants survive, both in the partition's pending-owner bit
+     - top's sign-off
+   * - top
+     - the top's own logic is 21,193 cells, 1.51 times its 14,000-cell estimate
+     - synthesis of the top
+   * - both
+     - the hand-off views were written from the databases that sign-off judged, not through ``make``, whose stage hashes have changed since those databases were built and would rebuild both levels
+     - hand-off build

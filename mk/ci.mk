@@ -1,20 +1,35 @@
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-function ci-coverage ci-mutants ci-flow-port ci-floorplan-negative ci-early
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-placed $(CI_STEPS)
 
-# every step runs; the summary line counts them
+# The simulation steps and the partition's placement are independent, so they run side by side.
+# The floorplan check and the early sign-off read the placement and follow it in one lane. Every
+# step runs, and the summary line counts them.
+CI_LANES := ci-function ci-coverage ci-mutants ci-placed
+
 ci:
 	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/*.result
+	@for lane in $(CI_LANES); do \
+	  ( start=$$(date +%s); \
+	    if [ $$lane = ci-placed ]; then steps="ci-flow-port ci-floorplan-negative ci-early"; else steps=$$lane; fi; \
+	    for step in $$steps; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	        echo "PASS $$step ($$(( $$(date +%s) - start )) s)" > $(CI_OUT)/$$step.result; \
+	      else \
+	        echo "FAIL $$step ($$(( $$(date +%s) - start )) s), end of $(CI_OUT)/$$step.log:" > $(CI_OUT)/$$step.result; \
+	        tail -n 40 $(CI_OUT)/$$step.log >> $(CI_OUT)/$$step.result; \
+	      fi; \
+	    done ) & \
+	done; \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), end of $(CI_OUT)/$$step.log:"; tail -n 40 $(CI_OUT)/$$step.log; \
-	    failed=$$((failed + 1)); \
-	  fi; \
+	  if [ ! -e $(CI_OUT)/$$step.result ]; then echo "FAIL $$step: no result"; failed=$$((failed + 1)); continue; fi; \
+	  cat $(CI_OUT)/$$step.result; \
+	  if grep -q "^PASS" $(CI_OUT)/$$step.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
