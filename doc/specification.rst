@@ -548,6 +548,14 @@ It is also the sustained workload that measures throughput and gives the activit
      - responses delivered per port per cycle over the window
    * - ``FIGURE request_latency_cycles``
      - the longest host-side input to device-side output latency of an uncontended request
+   * - ``FIGURE birsps_per_port_cycle``
+     - BIRsp beats accepted per port per cycle over the window
+   * - ``FIGURE bi_live_min_portN``, ``FIGURE bi_live_mean_portN``
+     - the least and the mean number of live BI entries of port N, sampled at every edge of the window
+   * - ``FIGURE virus_window_start_ns``, ``FIGURE virus_window_end_ns``
+     - the bounds of the window
+
+The hosts hold their answer to every BISnp from the start of the window to its end, so every tracker stays full, and in each cycle with no answer due they send a BIRsp with a stale epoch, which reads the payload memory and is dropped. The run's procedure is described in the Kingaroy-RBE power virus document.
 
 Verification
 ------------

@@ -142,6 +142,35 @@ Each negative target corrupts a copy of a good netlist and requires the check to
      - the register behind ``dev_flush_req`` takes its own output as D and loses its reset
      - ``dev_flush_req ... FAIL unknown after release``
 
+Surviving mutants
+-----------------
+
+Sign-off's mutant run of the top (``signoff run signoff/rbe_top.toml --only mutants``) catches 29 of the 30 mutants drawn over all modules and 19 of the 20 in control logic. It leaves two survivors, both in the pending move of ``rbe_port_ctrl`` and drawn in ``u_port2`` and ``u_port3``, and the argument below holds for every partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mutant
+     - change
+   * - 29
+     - ``flip`` stuck at 0 in ``flip && pending_valid``, the condition under which ``rmap_owned`` takes ``pending_owned``. The owned bit keeps its value at the flip.
+   * - 97
+     - ``cmd_fence`` inverted as the load condition of ``pending_owned``. The bit takes ``cmd.entry_valid`` in every cycle without a FENCE command and keeps its value at a FENCE.
+
+No sequence that the interface allows makes either mutant change a register, so no test can catch them. The proof rests on three facts of the RTL and one rule of the interface.
+
+#. The coordinator sends a LOAD only while no batch is busy and the partition is closed. It sends SHADOW and FENCE commands only in a batch, sets ``entry_valid`` in every FENCE, and never sends ABORT. In the design as written, ``pending_owned`` is therefore 1 whenever ``pending_valid`` is 1.
+#. ``rmap_owned`` of a slice is set by a valid LOAD of that slice and written at a flip with ``pending_owned``, which is 1 by the first fact. Only a core reset clears it, and that reset also clears ``pending_valid``. The coordinator and every partition leave reset on the same edge.
+#. A partition's command register loads ``coord_cmd_data`` on every edge, and the coordinator changes that bus only when it issues a command.
+#. Software names in a batch only a slice whose old host and window own it (Kingaroy-RBE interface, section Register ring), and ownership is the reverse map's (section Address translation). ``rmap_owned`` of the moving slice is therefore 1 when its FENCE arrives, and stays 1 until the flip by the second fact.
+
+Mutant 29 differs from the design only at a flip with ``pending_valid`` set. There the design writes 1 into an owned bit that is already 1, and the mutant leaves that bit at 1, so both hold the same state in every cycle.
+
+Mutant 97 differs only in ``pending_owned``, which is read only at a flip with ``pending_valid`` set. From the partition's FENCE to the flip the coordinator sends it no command, because it waits in its drain and flush steps and refuses a LOAD while busy. By the third fact the command register holds the FENCE, with ``entry_valid`` set, over that whole stretch. The coordinator toggles the generation on the edge at which it starts the first resync command. The generation then passes one flop in the partition before the flip, and the resync command passes one flop in the coordinator and one in the partition, so it reaches the command register on the edge at which the flip writes the reverse map. The mutant's ``pending_owned`` is then 1, as in the design.
+
+A bench that drives ``rbe_port`` alone could catch both mutants, either with a FENCE whose ``entry_valid`` is clear or with a flip of a slice that has no owner. The coordinator never sends either, and sign-off tests the partition only inside the top.
+
 Limits
 ------
 

@@ -212,6 +212,14 @@ module rbe_tb;
   logic [16:0] snp_offset [PORTS][$];
   bit          virus_on;
   int          virus_count [PORTS];
+  int          virus_birsp_count [PORTS];
+
+  // BI entries forwarded to a host and not yet retired, sampled every cycle of a window
+  int     bi_live_count [PORTS];
+  bit     live_on;
+  longint live_samples;
+  longint live_sum [PORTS];
+  int     live_min [PORTS];
 
   // latency
   bit lat_on;
@@ -837,6 +845,7 @@ module rbe_tb;
         s.move.snoop_floor = phase;
     end
     s.forwarded = 1;
+    bi_live_count[p]++;
     s.host = h.bi_tag[11:8];
     s.window = h.address[25:22];
     s.entry = h.bi_tag[4:0];
@@ -853,6 +862,7 @@ module rbe_tb;
       pm[p].birsp_drops++;
       return;
     end
+    bi_live_count[p]--;
     s.retired = 1;
     s.t_rsp = now;
     s.birsp = b.hdr;
@@ -896,6 +906,8 @@ module rbe_tb;
     bit strict;
     int pick;
     now++;
+    if (live_on)
+      live_samples++;
     for (int p = 0; p < PORTS; p++) begin
       closed[p] = !(enable_sent[p] && flush_done[p]);
       ignore = now <= lag_until;
@@ -958,6 +970,11 @@ module rbe_tb;
           on_dev_birsp(p, birsp_hdr_t'(dev_birsp_data[p*BIRSP_W +: BIRSP_W]));
         last_activity = now;
       end
+      if (live_on) begin
+        live_sum[p] += bi_live_count[p];
+        if (bi_live_count[p] < live_min[p])
+          live_min[p] = bi_live_count[p];
+      end
 
       // generators
       if (virus_on)
@@ -1000,6 +1017,10 @@ module rbe_tb;
             hbirsp_on[p] = 1;
             break;
           end
+        if (!hbirsp_on[p] && virus_on) begin
+          hbirsp_cur[p] = virus_birsp(p);
+          hbirsp_on[p] = 1;
+        end
       end
       host_req_valid[p] <= hreq_on[p];
       if (hreq_on[p])
@@ -1064,6 +1085,24 @@ module rbe_tb;
     it.hdr.traffic_class = odd ? 2'b10 : 2'b01;
     virus_count[p]++;
     hreq_q[p].push_back(it);
+  endfunction
+
+  // stale-epoch BIRsp, sent when no host answer is due. The port reads the payload memory
+  // for it and then drops it, which keeps that memory busy while every entry is held.
+  function automatic birsp_item virus_birsp(int p);
+    birsp_item b;
+    bit odd;
+    odd = virus_birsp_count[p][0];
+    b = new;
+    b.hdr.opcode = odd ? 4'hA : 4'h5;
+    b.hdr.bi_tag = odd ? 12'hAAA : 12'h555;
+    if (b.hdr.bi_tag[7:5] == 3'(pm[p].epoch))
+      b.hdr.bi_tag[7:5] = ~b.hdr.bi_tag[7:5];
+    b.hdr.low_addr = odd ? 2'b10 : 2'b01;
+    b.hdr.reserved = '0;
+    b.not_before = 0;
+    virus_birsp_count[p]++;
+    return b;
   endfunction
 
   // register ring
@@ -1200,6 +1239,7 @@ module rbe_tb;
       for (int i = 0; i < hbirsp_pool[p].size(); i++)
         hbirsp_pool[p][i].wait_uid = 0;
       pm[p].clear();
+      bi_live_count[p] = 0;
       gen_rate[p] = 0;
       snp_rate[p] = 0;
       enable_sent[p] = 0;
@@ -2543,7 +2583,13 @@ module rbe_tb;
     longint  enabled_start;
     longint  idle_macro;
     longint  enabled_macro;
-    logic [31:0] live;
+    longint  fill_start;
+    realtime window_start_ns;
+    realtime window_end_ns;
+    bit      full;
+    int      lowest;
+    logic [31:0] live [PORTS];
+    logic [31:0] during;
     power_on();
     wait_clear();
     for (int p = 0; p < PORTS; p++) begin
@@ -2583,19 +2629,49 @@ module rbe_tb;
       snp_rate[p] = 1000;
     cycles(200);
 
+    // hosts hold every BIRsp from here to the end of the window, and the trackers fill and
+    // stay full. A tracker that turns over one snoop a cycle keeps only 30 entries, because a
+    // retired entry is taken again two edges later at the earliest.
+    for (int p = 0; p < PORTS; p++)
+      hold_snoops[p] = 1;
+    fill_start = now;
+    do begin
+      cycles(1);
+      full = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (bi_live_count[p] != BI_ENTRIES)
+          full = 0;
+    end while (!full && now - fill_start < 1000);
+    if (full)
+      $display("BI trackers full %0d cycles after the hosts began to hold their BIRsps", now - fill_start);
+    else
+      fail("BI trackers not full 1000 cycles after the hosts began to hold their BIRsps");
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read(p + 1, 12'h008, live[p]);
+      if (live[p] != '1)
+        fail($sformatf("port %0d BI_LIVE reads %h before the window", p, live[p]));
+    end
+
     window_start = now;
+    window_start_ns = $realtime;
     idle_start = rbe_macro_activity::idle_cycles;
     enabled_start = rbe_macro_activity::enabled_cycles;
     for (int p = 0; p < PORTS; p++) begin
       req_start[p] = n_req[p];
       rsp_start[p] = n_rsp[p];
       snoop_start[p] = n_birsp[p];
+      live_sum[p] = 0;
+      live_min[p] = BI_ENTRIES + 1;
     end
+    live_samples = 0;
+    live_on = 1;
     start_batch(moves);
-    ring_read(1, 12'h008, live);
+    ring_read(1, 12'h008, during);
     wait_batch(moves);
     cycles(400);
+    live_on = 0;
     length = now - window_start;
+    window_end_ns = $realtime;
     idle_macro = rbe_macro_activity::idle_cycles - idle_start;
     enabled_macro = rbe_macro_activity::enabled_cycles - enabled_start;
     total_req = 0;
@@ -2606,16 +2682,37 @@ module rbe_tb;
       total_rsp += n_rsp[p] - rsp_start[p];
       total_snoop += n_birsp[p] - snoop_start[p];
     end
+    for (int p = 0; p < PORTS; p++)
+      ring_read(p + 1, 12'h008, live[p]);
+    for (int p = 0; p < PORTS; p++)
+      release_snoops(p);
     lat_on = 0;
     drain();
     $display("power virus window: %0d cycles from the batch start", length);
+    $display("FIGURE virus_window_start_ns %0.3f", window_start_ns);
+    $display("FIGURE virus_window_end_ns %0.3f", window_end_ns);
     $display("FIGURE requests_per_port_cycle %0.4f", real'(total_req) / real'(PORTS * length));
     $display("FIGURE responses_per_port_cycle %0.4f", real'(total_rsp) / real'(PORTS * length));
     $display("FIGURE request_latency_cycles %0d", lat_max[0] > lat_max[2] ? lat_max[0] : lat_max[2]);
     $display("FIGURE birsps_per_port_cycle %0.4f", real'(total_snoop) / real'(PORTS * length));
-    $display("port 0 BI_LIVE %h (%0d entries) during the batch", live, $countones(live));
-    if ($countones(live) < BI_ENTRIES - 3)
-      fail("BI entries not kept live in the power virus");
+
+    // live entries as the ports show them, never more than the trackers hold
+    lowest = BI_ENTRIES;
+    for (int p = 0; p < PORTS; p++) begin
+      $display("FIGURE bi_live_min_port%0d %0d", p, live_min[p]);
+      $display("FIGURE bi_live_mean_port%0d %0.3f", p, real'(live_sum[p]) / real'(live_samples));
+      if (live_min[p] < lowest)
+        lowest = live_min[p];
+      if (live[p] != '1)
+        fail($sformatf("port %0d BI_LIVE reads %h at the end of the window", p, live[p]));
+    end
+    $display("port 0 BI_LIVE %h (%0d entries) during the batch", during, $countones(during));
+    if (during != '1)
+      fail($sformatf("port 0 BI_LIVE reads %h during the batch", during));
+    if (live_samples != length)
+      fail($sformatf("BI entries sampled in %0d of the %0d window cycles", live_samples, length));
+    if (lowest < BI_ENTRIES)
+      fail($sformatf("BI entries not kept live in the power virus: %0d of %0d at the lowest", lowest, BI_ENTRIES));
     $display("SRAM macros: %0d enabled and %0d idle macro cycles in the window", enabled_macro, idle_macro);
     if (idle_macro != 0 || enabled_macro < 48 * (length - 1))
       fail("an SRAM macro was idle in the power-virus window");
@@ -2653,6 +2750,7 @@ module rbe_tb;
     flush_hold = 0;
     gap_pct = 0;
     virus_on = 0;
+    live_on = 0;
     lat_on = 0;
     dev_lat_min = 4;
     dev_lat_max = 40;
@@ -2703,6 +2801,8 @@ module rbe_tb;
       first_ready[p] = -1;
       next_snoop_tag[p] = 0;
       virus_count[p] = 0;
+      virus_birsp_count[p] = 0;
+      bi_live_count[p] = 0;
       dev_hold[p] = 0;
       hold_slice_on[p] = 0;
       hold_snoops[p] = 0;
