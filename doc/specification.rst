@@ -56,17 +56,22 @@ Levels and names
      - module
      - instances
      - cells (estimate)
+     - cells (planned, from synthesis)
      - macros
    * - partition
      - ``rbe_port``
      - ``u_port0`` to ``u_port7``
      - 26,000
+     - 30,706
      - six
    * - top
      - ``rbe_top``
      - one
      - 14,000 of its own
+     - 24,565 of its own
      - the eight partitions
+
+The planned sizes are the synthesized netlists at ``SLICES`` = 32 (``build/LEVEL/cell_count.txt`` of ``make synth-port`` and ``make synth-top`` at commit e1d7b9d), all standard cells for the partition and without buffers and tie cells for the top. The top is 1.75 times its estimate because each of its 64 port channels (eight a port) holds a two-entry register (a head and a skid entry) and because the 1,752 registers that the ready inputs decide keep a hold mux on the free-running clock in place of a clock gate.
 
 Each partition holds two ``fakeram_256x64`` (decoder tables), three ``fakeregfile_128x64`` (tag trackers) and one ``fakeregfile_32x46`` (back-invalidate payload), 48 macros in the block. They are reached through the wrappers ``rbe_sram_256x64``, ``rbe_rf_128x64`` and ``rbe_rf_32x46``. Clock gates and synchronizers also stand behind wrappers (``rbe_sync``, ``rbe_reset_sync``). The top's own modules are the port registers (``rbe_skid_in``, ``rbe_skid_out``), the coordinator (``rbe_coordinator``), the reset controller (``rbe_reset_ctrl``) and its ring node (``rbe_ring_node``). Shared constants and header types are in the package ``rbe_pkg``.
 

@@ -210,7 +210,8 @@ set repair_options {}
 if { [info exists max_buffer_percent] } {
   lappend repair_options -max_buffer_percent $max_buffer_percent
 }
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_options -verbose
+# Gate cloning is off: it copied clock gates next to their enable's driver, far from their clock.
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_gate_cloning {*}$repair_options -verbose
 
 # legalization
 # Tree buffers keep a few sites free on each side. Under the power virus they draw the largest

@@ -3,8 +3,10 @@
 # and decap cells left out. The outline is sized for 52%.
 source flow/pnr_setup.tcl
 
+# The outline grows or shrinks in steps of 2.16 um, which moves utilization by about 0.75 points
+# at this size, so a routed partition more than two steps from the target shows a sizing error.
 set target 52.0
-set tolerance 2.0
+set tolerance 1.5
 
 set database $build_dir/6_final.odb
 if { [info exists ::env(CHECK_DB)] } {
@@ -38,6 +40,6 @@ if { $counted == 0 || $fill == 0 } {
 }
 set utilization [expr { 100.0 * $used / $core_area }]
 set passed [expr { abs($utilization - $target) <= $tolerance }]
-puts [format "routed_utilization %s: %.1f%% (%.1f of %.1f um2, %d instances, %d fill cells left out), target %.0f%% within %.0f points" \
+puts [format "routed_utilization %s: %.1f%% (%.1f of %.1f um2, %d instances, %d fill cells left out), target %.0f%% within %.1f points" \
   [expr { $passed ? "PASS" : "FAIL" }] $utilization $used $core_area $counted $fill $target $tolerance]
 exit [expr { $passed ? 0 : 1 }]
