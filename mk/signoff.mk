@@ -1,7 +1,7 @@
-SIGNOFF_STEPS := signoff-port signoff-top slvt-final utilization-port channels-top \
+SIGNOFF_STEPS := signoff-port signoff-top ir-budget slvt-final utilization-port channels-top \
   flat-timing scan-shift-port scan-shift-top four-state-port four-state-top
 OWN_NEGATIVE_STEPS := supply-negative utilization-negative channels-negative flat-timing-negative scan-shift-negative \
-  four-state-negative
+  four-state-negative ir-budget-negative
 
 .PHONY: signoff own-negative signoff-port signoff-top slvt-final utilization-port channels-top
 .PHONY: supply-negative utilization-negative channels-negative
