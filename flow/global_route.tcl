@@ -48,9 +48,15 @@ report_corners_routed "global route before repair"
 # repair on routed wires
 # Extraction took about 10 ps of hold from the tree step's estimates at the SRAM inputs, so setup
 # and hold are repaired again on the wires that global route found, and the changed nets rerouted.
+# The kit's hold buffers (HB1xp67 to HB4xp67) are barred with the other weak cells elsewhere, and
+# are let in here, where the inputs' hold needs most of its delay: each gives several times the
+# delay of a plain buffer for its area.
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_buffer_cells]
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -verbose
+repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -skip_gate_cloning \
+  -max_buffer_percent $route_max_buffer_percent -verbose
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt

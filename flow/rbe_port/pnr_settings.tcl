@@ -114,5 +114,7 @@ set hold_margin 20
 # global route, with repair on its wires, in ps
 set route_setup_margin 10
 set route_hold_margin 15
+set route_max_buffer_percent 20
+set hold_buffer_cells {HB*xp67_ASAP7_75t_*}
 set clock_routing_layers M4-$top_routing_layer
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}

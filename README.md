@@ -18,17 +18,17 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | hold at SS and FF | met | partition -5.7 ps at FF on two SRAM address inputs; top -319.4 ps at SS and -294.6 ps at FF, with the top's stock clock tree | same |
 | routing | no overflow, no marker | partition: overflow 0, one marker (M4 end-of-line keep-out between two SRAM pins); top: overflow 0, 0 markers | `make route-port`, `make route-top` |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` |
-| partition size | about 26,000 cells | 30,454 cells at `SLICES` = 32 | `make synth-port` (commit 2ed0642) |
-| top's own size | about 14,000 cells | 22,257 cells (1.51 times) | `make synth-top` (commit 2ed0642) |
+| partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 | `make synth-port` (commit e1d7b9d) |
+| top's own size | about 14,000 cells | 24,565 cells without buffers and ties (1.75 times), now the specification's planned size | `make synth-top` (commit e1d7b9d) |
 | SLVT share | at most 25% | 15.5% partition, 7.3% top, in synthesis | `scripts/slvt_share.tcl` in `make synth-port`, `make synth-top` (2ed0642) |
 | partition utilization | 52% routed | 50.9% routed (fill and decap cells left out) | `scripts/routed_utilization.tcl` on the routed partition (`runs/port_route_first.rst`) |
 | channel between partitions | at most 12 um | 10.8 um | `scripts/channel_widths.tcl` on the routed top (`runs/top_route_first.rst`) |
 | request latency | at most 8 cycles | 6 cycles | `+test=latency`, `+test=power_virus`, in the top's first full sign-off run (configuration of b7ba90c) |
 | throughput | 0.99 request and response per port and cycle | 1.0 and 1.0 | `+test=power_virus`, same run |
 | every SRAM accessed each cycle of the virus | all 48 | 0 idle macro cycles of 69,696 | `+test=power_virus` (`runs/bench_first.rst`) |
-| back-invalidate entries live in the virus | all 32 | at least 29, 30 in steady state | `+test=power_virus` (`runs/bench_first.rst`) |
+| back-invalidate entries live in the virus | all 32 | 32 of 32 on every port, least and mean, over the 1,454-cycle window | `+test=power_virus` in `signoff run signoff/rbe_top.toml --only design,bench` (commit de42355) |
 | testbench | every run passes | 11 of 11 at both levels (15 items of the top's bench check) | bench in both first full sign-off runs (fbdd840, b7ba90c) |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%) | mutants in the top's first full sign-off run (b7ba90c) |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%); the two survivors cannot change a register under any sequence the interface allows (proof in `doc/test_scripts.rst`) | mutants in the top's first full sign-off run (b7ba90c), rerun at de42355 |
 | coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port`, 99.8% and 98.9% at `rbe_top`, in the first full runs, no exclusion | `signoff run --only coverage`, in CI |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` on the synthesized netlists of 2ed0642 (scripts of 8812f25) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
