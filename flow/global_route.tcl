@@ -59,6 +59,10 @@ repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin 
   -max_buffer_percent $route_max_buffer_percent -verbose
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+if { [info exists input_hold_cells] } {
+  source flow/input_hold.tcl
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt
 write_guides $build_dir/route.guide
 

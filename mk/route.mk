@@ -22,7 +22,7 @@ $(BUILD)/%/.cts.hash: $(BUILD)/%/.place.hash pnr_always
 	@grep -E "^(placement|tree|repaired) |^standard cell area" $(BUILD)/$*/4_cts.log
 
 $(BUILD)/%/.grt.hash: $(BUILD)/%/.cts.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/global_route.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_1_grt.odb,$(call run_openroad,$*,flow/global_route.tcl,5_1_grt))
+	$(call run_stage,$@,$(call pnr_common,$*) flow/global_route.tcl flow/input_hold.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_1_grt.odb,$(call run_openroad,$*,flow/global_route.tcl,5_1_grt))
 	@grep -E "^global route |^Total +[0-9]" $(BUILD)/$*/5_1_grt.log
 
 $(BUILD)/%/.drt.hash: $(BUILD)/%/.grt.hash pnr_always

@@ -40,25 +40,25 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 
 ## Status
 
-The block is not signed off. Every known miss stands in `signoff/pending` with its figure. The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um, since the routed partition holds 50.9% against the 52% target; later RTL changes need a reason from a report, a review or a failing test. The figures of the routed partition come from its database built at commit 8812f25 (routing) and finished by the recipes' commands at fbdd840 (`runs/port_route_first.rst`); later commits change shared flow scripts in ways that leave the partition as it is, but `make` will rebuild it from placement because their hashes changed.
+The block is not signed off. Every known miss stands in `signoff/pending` with its figure. The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
 
-Closed:
-- the specification, the interface document, the design review (R1 to R17), the integration notes and the test-script reference, in `doc/`;
-- the reference model, the testbench with its eleven runs, the mutant score above, and both Murphi models;
-- synthesis, constraints for `func` and `shift` (and the flow's own mode), floorplan, power grid to M6 in the partition and to M9 at the top, placement, scan stitching, clock trees, routing and GDS of both levels (the top with the partitions' GDS merged), and the partition's views from its routed database;
-- twelve scan chains a level, stitched by location at placement and threaded again by clock arrival after the tree, with the chain check in CI and the scan shift simulation passing on the partition's final netlist;
-- the first full sign-off runs of both levels (`runs/port_signoff_first.rst`, `runs/top_signoff_first.rst`) and the first flat timing run across the nine netlists (`runs/flat_timing_first.rst`), all with misses;
-- the project's own scripts, each seen to fail on its bad input: the scan shift simulation, the four-state simulation, flat timing across the nine netlists, routed utilization (50.9%, passes), channel widths (10.8 um, passes) and the SLVT share; the place step's unconnected-supply check now fails on a floorplan whose supply rule leaves a macro out;
-- the bump and strap feed points for IR at both levels (`scripts/power_sources.tcl`, written into `signoff/*.sources.toml`);
-- CI: lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through placement with the floorplan and chain check (and its failure on a bad floorplan), and `signoff run --early` of both levels. From a clean clone of commit 6a8c597, run with no environment but `PATH`, `HOME` and `CI=true`, `bash .ci/run` printed `ci: 6 passed, 0 failed` in 39 minutes; later commits change only documents, run records and `signoff/pending`.
+The closure pass is under way. Both levels are being rebuilt with the changes below, and the figures in the table above are still those of the first full pass unless their row names a later commit. The rebuilt partition's and top's figures replace them as their runs end; until then `build/` holds databases of mixed commits, so the run records name the commit of every figure.
+
+Closed in the closure pass (commits 948289e to the present):
+- the top's own clock trees: an H-tree trunk for each clock in the west strip with a tap per row, delay lines cut from measured arrivals to the partition's port-register mean, clock gates copied per group and balanced on branch buffers; reviewed before it was built (C1 to C6 in `doc/design_review.rst`), and on the tree step's estimates the 5,200 port registers lie within -25.9 and +15.9 ps of their mean, against 179.2 ps with the tool's tree (`runs/top_clock_tree.rst`);
+- the ready inputs reach no clock gate (the top's worst path was `host_rsp_ready[0]` to a gate enable), with a synthesis check that fails on the old netlist; on global-route wires the rebuilt top meets setup (+2.8 ps at SS);
+- the partition's RTL comparison: synthesis had merged array words, so flops paired by name with other RTL bits; arrays are now mapped as written, and a fresh synthesis passes the check but for its pending row (`runs/port_rtl_equivalence.rst`);
+- `scan_en` through a designed tree of region buffers at both levels, a buffer on every `scan_in`, and chains that run out from their ports and back, so that each ends beside its `scan_out`;
+- the power grid: rows whose rails run far from a strap are kept free of cells (the top's 18.3% VSS peak sat on such a rail next to `u_port3`), the partition's M5 straps at half the kit's pitch, the top's M7 every 5.4 um and M8 and M9 at 2 um every 10 um, tree buffers padded apart;
+- the power virus keeps all 32 back-invalidate entries of every partition live, and the two surviving mutants cannot change a register under any sequence that the interface allows (`doc/test_scripts.rst`);
+- the IR budget across both levels (`scripts/ir_budget.py`, in `make signoff`), the hand-off views (`make handoff`) and the hand-off note (`doc/integration.rst`), and `doc/power_virus.rst` with `make activity`;
+- the planned cell counts in the specification, the routed-utilization band narrowed to 1.5 points, and CI in four lanes side by side: `ci: 6 passed, 0 failed` from a clean clone of 6a8fecd in 23 minutes, run at the lowest priority beside two routing runs.
 
 Open:
-- the partition's misses in its first sign-off run: hold at FF (-5.7 ps on two SRAM address inputs), port skew (49.5 ps against 45.45 ps), IR drop (0.586% against 0.4%), one routing marker between two SRAM pins, a port without a buffer (`scan_in[10]`), and the comparison with the RTL (8 outputs and 1,063 registers differ, not yet examined); the shift hold, equivalence, the reserved ports and the gate-level runs pass in reruns of those checks after their fixes;
-- the top's clock tree: the stock tree reaches the ungated registers of the 944 um column 330 ps after those behind clock gates, so hold at the top misses by up to 405 ps at global route even after 11,296 hold buffers (`runs/scan_tree_first.rst`); the top needs a trunk of its own;
-- the top's misses in its first full sign-off run (`runs/top_signoff_first.rst`): setup -143.3 ps and hold -319.4 ps at SS, port skew 179.2 ps, 205 slew violations, and IR drop of 3.46% on VDD and 18.3% on VSS, whose channels need straps of their own up to M7;
-- the power virus keeps 30 of the 32 back-invalidate entries of each partition live, not all 32, because a retired entry takes two cycles to be taken again while one snoop arrives each cycle;
-- two mutants survive (both in the partition's pending-owner bit, which no sequence that the interface allows can expose);
-- the top's own logic is 1.51 times its cell estimate, mostly the flops of the two-entry port registers.
+- the rebuilt partition and top: routing, extraction and sign-off of both, and flat timing across the nine netlists;
+- the top's hold on input paths: the minimum input delay is 0 at the mean clock arrival, so a register fed straight from a port needs 50 to 80 ps of delay. On global-route wires the rebuilt top misses hold by 61.4 ps at SS and 46.8 ps at FF on 586 and 1,928 register inputs, all reached from ports; the flow's repair stops there because a buffer at the port's driver also delays the ready selects. `flow/input_hold.tcl` puts a chain of hold buffers in front of each such path's first pin instead; it is part of the global route step from the next build of the top, and was tried on a copy of the rebuilt top's global route only;
+- the routing marker between two SRAM pins of the partition and the router's time (`runs/router_runtime.rst`: the fill placed ahead of the router was ruled out as the cause);
+- everything else listed in `signoff/pending`.
 
 ## Layout of the repository
 
