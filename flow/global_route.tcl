@@ -55,14 +55,14 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 global_route -start_incremental
 repair_design
+set_placement_padding -global -left 0 -right 0
+if { [info exists input_hold_cells] } {
+  detailed_placement
+  source flow/input_hold.tcl
+}
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -skip_gate_cloning \
   -max_buffer_percent $route_max_buffer_percent -verbose
-set_placement_padding -global -left 0 -right 0
 detailed_placement
-if { [info exists input_hold_cells] } {
-  source flow/input_hold.tcl
-  detailed_placement
-}
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt
 write_guides $build_dir/route.guide
 

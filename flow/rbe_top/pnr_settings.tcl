@@ -146,6 +146,6 @@ set hold_buffer_cells {HB*xp67_ASAP7_75t_*}
 set input_hold_cells [list [list HB1xp67_ASAP7_75t_R 26.4 13.3] [list HB2xp67_ASAP7_75t_R 40.5 20.2] \
   [list HB3xp67_ASAP7_75t_R 56.1 27.9] [list HB4xp67_ASAP7_75t_R 73.1 36.4]]
 set input_hold_margin 5.0
-set input_hold_setup_margin 10.0
+set input_hold_setup_margin 30.0
 set clock_routing_layers M4-$top_routing_layer
 set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
