@@ -130,11 +130,11 @@ Each tap serves its row. It feeds the ``core_clk`` pin of the partition through 
 
 A partition's port registers are clocked about 280 ps after its pin at SS (the mean over its port registers, measured on the routed partition when its views are written). A small tree below a delay line clocks the top's registers only about 60 ps after the line's end, so each line is as long as it must be for the row's top registers to be clocked together with the partition's port registers. The length of each line is set from the arrivals measured at the slow corner after the small trees are built, and each line is trimmed to the stage that gives the smallest error at SS and FF together. The east line is shorter than the west line by the delay of its feed. Each line is set on its own, so the coordinator's larger group in row 3 is balanced like any other.
 
-The tool builds a small tree below each line for the group's ungated registers, and one below every clock gate. A clock gate takes its clock from a branch buffer on the stage of its line that makes its registers' arrival equal to that of the ungated registers. The gates therefore never load the line itself, and gated and ungated registers of a group are balanced to within one stage. Registers in the channels join the group of the nearest row and strip.
+The tool builds a small tree below each line for the group's ungated registers, and one below every clock gate. A clock gate takes its clock from a branch buffer, shared by at most four gates, on the stage of its line that makes its registers' arrival equal to that of the ungated registers. The gates therefore never load the line itself, and gated and ungated registers of a group are balanced to within one stage. A gate stands in the middle of its registers, and a gate whose registers lie in several groups is copied, with the same enables, for each further group that holds at least four of them. Registers in the channels join the group of the nearest row and strip.
 
 Between a top register and its partition's port registers, only the line, the small tree and the partition's own tree are not shared. The partition's tree cannot be shared, and it sets the top's insertion. A shorter tree inside the partition would shorten every line by the same amount.
 
-``ring_clk`` enters at the south-west corner. It clocks the top's ring node and reset synchronizers at the south end and the ring side of every partition, whose ``ring_clk`` pins lie on their south edges, 87 um from the top's west edge. A chain of repeaters takes it up the west strip to channel 3, where a tree of the same shape as that of ``core_clk``, beside it in the strip, ends at eight taps at the row centres. Each tap feeds its partition's pin by the same route, 52.92 um down the strip to the partition's south edge and 66 um along the channel below it (the south strip for ``u_port0``), so that neighbouring partitions, which pass the ring between them, are clocked together. The south tap also drives a delay line and a small tree for the top's own ``ring_clk`` registers, matched to the ring port registers of ``u_port0``.
+``ring_clk`` enters at the south-west corner. It clocks the top's ring node and reset synchronizers at the south end and the ring side of every partition, whose ``ring_clk`` pins lie on their south edges, 87 um from the top's west edge. A chain of repeaters takes it up the west strip to channel 3, where a tree of the same shape as that of ``core_clk``, beside it in the strip, ends at eight taps at the row centres. Each tap feeds its partition's pin by the same route, 52.92 um down the strip to the partition's south edge and 66 um along the channel below it (the south strip for ``u_port0``), so that neighbouring partitions, which pass the ring between them, are clocked together. The top's own ``ring_clk`` registers, the ring node and reset synchronizers at the south end and the node's crossing registers beside the coordinator, hang below delay lines of the ring taps of their rows, matched to the partitions' ring port registers.
 
 The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. The top and each partition have twelve chains of at most 800 flops, stitched by location after placement. The first chain of each level holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so no chain crosses a clock domain and none ends on a synchronizer. In func, ``scan_en`` and ``test_mode`` are held low by case analysis. ``scan_out`` follows the last flop of its chain in every mode but is sampled only in shift, so in func it is timed to the pin with no budget.
 
