@@ -316,3 +316,83 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 39 minutes
      - none
+   * - rbe_top clock tree trial on the first pass's placement, scratch folder
+     - a35738a
+     - clock tree
+     - -45.2
+     - -145.7
+     - -402.1 SS (before repair)
+     - not routed
+     - not routed
+     - groups within -5 to +18 ps of the partition target at SS; ring registers 878 to 927 ps
+     - top_clock_tree
+   * - rbe_port closure pass, clock tree
+     - e1d7b9d
+     - clock tree
+     - +39.0
+     - 0
+     - +39.7 SS, +14.3 FF
+     - not routed
+     - not routed
+     - cell area +15.4% over placement; port registers -36.0 to +23.7 ps of their mean
+     - none
+   * - rbe_port closure pass, global route
+     - e1d7b9d
+     - global route
+     - -1.2
+     - -1.9
+     - +36.9 SS, +11.4 FF
+     - 0
+     - not routed
+     - 8,038 um2, 51%
+     - none
+   * - rbe_top closure pass, clock tree
+     - e1d7b9d
+     - clock tree
+     - +9.8
+     - 0
+     - -132.7 SS, -124.0 FF
+     - not routed
+     - not routed
+     - 6,165 hold buffers (11,296 before); port registers -25.9 to +15.9 ps of their mean
+     - top_clock_tree
+   * - rbe_top closure pass, global route
+     - 73f89df
+     - global route
+     - +2.8
+     - 0
+     - -61.4 SS, -46.8 FF, all from input ports
+     - 0
+     - not routed
+     - 134,473 um2, 77% of the core with the partitions
+     - top_input_hold
+   * - rbe_top input-hold chains on a copy of that global route
+     - 8ba1bb6
+     - global route
+     - -27.2
+     - not measured
+     - -61.4 SS, -46.8 FF
+     - not measured
+     - not routed
+     - 434 inputs padded, 442 left for lack of setup slack
+     - top_input_hold
+   * - rbe_port first routing pass without fill, stopped at 80% of the first pass
+     - 716c053
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 6,097 at 80% (6,097 with fill)
+     - fill ruled out as the router's slowness
+     - router_runtime
+   * - CI from a clean clone, four lanes side by side
+     - 6a8fecd
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 23 minutes, at the lowest priority beside two routing runs
+     - none

@@ -14,8 +14,9 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 909 ps at SS (1.1 GHz) | partition +22.6 ps setup at SS in func; top -143.3 ps in func and -2.99 ns in shift (from `scan_en`) at SS | first full `signoff run` of each level (`runs/port_signoff_first.rst`, `runs/top_signoff_first.rst`) |
-| hold at SS and FF | met | partition -5.7 ps at FF on two SRAM address inputs; top -319.4 ps at SS and -294.6 ps at FF, with the top's stock clock tree | same |
+| clock | 909 ps at SS (1.1 GHz) | first full runs: partition +22.6 ps setup at SS in func; top -143.3 ps in func and -2.99 ns in shift (from `scan_en`) at SS. Closure pass on global-route wires, not yet extracted: partition -1.2 ps, top +2.8 ps | first full `signoff run` of each level (`runs/port_signoff_first.rst`, `runs/top_signoff_first.rst`); global route of e1d7b9d and 73f89df (`runs/index.rst`) |
+| hold at SS and FF | met | first full runs: partition -5.7 ps at FF on two SRAM address inputs; top -319.4 ps at SS and -294.6 ps at FF, with the top's stock clock tree. Closure pass on global-route wires: partition +36.9 and +11.4 ps; top -61.4 and -46.8 ps, all on input paths (`runs/top_input_hold.rst`) | same |
+| port skew | port registers within 45.45 ps of their mean | first full runs: partition 49.5 ps, top 179.2 ps. Closure pass at the tree step, on placement estimates: partition -36.0 to +23.7 ps, top -25.9 to +15.9 ps | first full `signoff run`; `build/LEVEL/4_cts.log` of e1d7b9d (`runs/top_clock_tree.rst`) |
 | routing | no overflow, no marker | partition: overflow 0, one marker (M4 end-of-line keep-out between two SRAM pins); top: overflow 0, 0 markers | `make route-port`, `make route-top` |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` |
 | partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 | `make synth-port` (commit e1d7b9d) |
@@ -56,7 +57,7 @@ Closed in the closure pass (commits 948289e to the present):
 
 Open:
 - the rebuilt partition and top: routing, extraction and sign-off of both, and flat timing across the nine netlists;
-- the top's hold on input paths: the minimum input delay is 0 at the mean clock arrival, so a register fed straight from a port needs 50 to 80 ps of delay. On global-route wires the rebuilt top misses hold by 61.4 ps at SS and 46.8 ps at FF on 586 and 1,928 register inputs, all reached from ports; the flow's repair stops there because a buffer at the port's driver also delays the ready selects. `flow/input_hold.tcl` puts a chain of hold buffers in front of each such path's first pin instead; it is part of the global route step from the next build of the top, and was tried on a copy of the rebuilt top's global route only;
+- the top's hold on input paths: the minimum input delay is 0 at the mean clock arrival, and the derates act on almost the whole clock path between the reference register and a register in another row, so a register fed straight from a port needs 50 to 80 ps of delay. On global-route wires the rebuilt top misses hold by 61.4 ps at SS and 46.8 ps at FF on 586 and 1,928 register inputs, all reached from ports; the flow's repair stops there because a buffer at the port's driver also delays the ready selects. `flow/input_hold.tcl` puts chains of hold buffers in front of each such path's first pin; tried on a copy of that global route it padded 434 inputs and left the ready inputs' skid state flops, whose setup room is too small, so hold stayed at -61.4 and -46.8 ps (`runs/top_input_hold.rst`). It is part of the global route step from the next build of the top;
 - the routing marker between two SRAM pins of the partition and the router's time (`runs/router_runtime.rst`: the fill placed ahead of the router was ruled out as the cause);
 - everything else listed in `signoff/pending`.
 
