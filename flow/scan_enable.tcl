@@ -61,7 +61,7 @@ foreach region $scan_enable_regions {
 }
 
 # each load on the region that holds it, or else the nearest
-set region_loads [dict create]
+set region_members [dict create]
 foreach iterm $enable_loads {
   lassign [$iterm getAvgXY] found x y
   set x [expr { $x / double($dbu) }]
@@ -81,12 +81,48 @@ foreach iterm $enable_loads {
     }
   }
   $iterm disconnect
-  $iterm connect [dict get $region_nets $best]
-  dict incr region_loads $best
+  dict lappend region_members $best [list $iterm $x $y]
+}
+
+# leaf buffers
+# Within a region the pins are taken in bands and in order along each band, and every
+# scan_enable_leaf_size of them get a buffer of their own at their middle, so that no net of the
+# tree drives more than that many pins, as placed or as routed.
+set leaf_master [[ord::get_db] findMaster $scan_enable_leaf_buffer]
+set region_loads [dict create]
+set leaves 0
+dict for {name members} $region_members {
+  set keyed {}
+  foreach member $members {
+    lassign $member iterm x y
+    set band [expr { int($y / 4.32) }]
+    lappend keyed [list [expr { $band * 100000.0 + ($band % 2 ? 1000.0 - $x : $x) }] $member]
+  }
+  set ordered [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+  for { set first 0 } { $first < [llength $ordered] } { incr first $scan_enable_leaf_size } {
+    set chunk [lrange $ordered $first [expr { $first + $scan_enable_leaf_size - 1 }]]
+    set x 0.0
+    set y 0.0
+    foreach member $chunk {
+      set x [expr { $x + [lindex $member 1] / [llength $chunk] }]
+      set y [expr { $y + [lindex $member 2] / [llength $chunk] }]
+    }
+    set leaf [odb::dbInst_create $block $leaf_master scan_enable_${name}_leaf$leaves]
+    [$leaf findITerm A] connect [dict get $region_nets $name]
+    set net [odb::dbNet_create $block scan_enable_net_${name}_leaf$leaves]
+    [$leaf findITerm Y] connect $net
+    $leaf setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $leaf setPlacementStatus PLACED
+    foreach member $chunk {
+      [lindex $member 0] connect $net
+    }
+    incr leaves
+  }
+  dict set region_loads $name [llength $members]
 }
 foreach region $scan_enable_regions {
   set name [lindex $region 0]
   set count [expr { [dict exists $region_loads $name] ? [dict get $region_loads $name] : 0 }]
   puts "scan enable region $name: $count pins"
 }
-puts "scan enable tree: [llength $scan_enable_regions] region buffers, [llength $enable_loads] pins"
+puts "scan enable tree: [llength $scan_enable_regions] region buffers, $leaves leaf buffers, [llength $enable_loads] pins"

@@ -75,6 +75,8 @@ set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
 # A spine across the middle, clear of the memories, with one buffer for each quarter of the width,
 # which feeds a buffer in the north and one in the south half of that quarter.
 set scan_enable_buffer BUFx12_ASAP7_75t_$flop_tag
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_$flop_tag
+set scan_enable_leaf_size 24
 set scan_enable_regions {}
 set parent root
 set quarter [expr { $die_width / 4 }]

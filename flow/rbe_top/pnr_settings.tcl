@@ -79,6 +79,8 @@ set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
 # One buffer a row in each strip. The west buffers form a chain up the column from the south pin,
 # and each feeds the east buffer of its row and its partition's scan_en pin.
 set scan_enable_buffer BUFx12_ASAP7_75t_$flop_tag
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_$flop_tag
+set scan_enable_leaf_size 24
 set scan_enable_regions {}
 set parent root
 for { set row 0 } { $row < $partition_count } { incr row } {
