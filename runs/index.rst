@@ -396,3 +396,43 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 23 minutes, at the lowest priority beside two routing runs
      - none
+   * - rbe_port closure pass, routed and extracted
+     - e1d7b9d
+     - final
+     - +23.3
+     - 0
+     - +36.8 SS, +7.0 FF
+     - 0
+     - 0
+     - 51.1% routed utilization; 3 h 29 min of detailed routing at 8 threads
+     - port_route_closure
+   * - rbe_port closure pass, full sign-off
+     - 27d4182
+     - sign-off
+     - +23.3
+     - 0
+     - +7.0 FF
+     - 0
+     - 0
+     - SIGNOFF FAIL on four stale pending rows; open: port skew 57.6 ps (1 register), 731 slew pins; IR 0.316%
+     - port_signoff_closure
+   * - rbe_top closure pass, routed and extracted
+     - 73f89df
+     - final
+     - -79.7
+     - -685.0
+     - -94.6 SS, -67.5 FF
+     - 0
+     - 0
+     - 2 h 47 min of detailed routing at 6 threads
+     - top_route_closure
+   * - rbe_top closure pass, sign-off timing group
+     - 935ca00
+     - sign-off
+     - -79.7
+     - -611.8
+     - -95.3 SS, -66.0 FF
+     - 0
+     - 0
+     - scan_out of u_port7 -480.8 ps in func; shift setup passes; 536 slew pins, 138 unbuffered ports
+     - top_route_closure

@@ -1,21 +1,39 @@
 name,figure,value
+rbe_port,bench_bi_live_mean_port0,32
+rbe_port,bench_bi_live_mean_port1,32
+rbe_port,bench_bi_live_mean_port2,32
+rbe_port,bench_bi_live_mean_port3,32
+rbe_port,bench_bi_live_mean_port4,32
+rbe_port,bench_bi_live_mean_port5,32
+rbe_port,bench_bi_live_mean_port6,32
+rbe_port,bench_bi_live_mean_port7,32
+rbe_port,bench_bi_live_min_port0,32
+rbe_port,bench_bi_live_min_port1,32
+rbe_port,bench_bi_live_min_port2,32
+rbe_port,bench_bi_live_min_port3,32
+rbe_port,bench_bi_live_min_port4,32
+rbe_port,bench_bi_live_min_port5,32
+rbe_port,bench_bi_live_min_port6,32
+rbe_port,bench_bi_live_min_port7,32
 rbe_port,bench_birsps_per_port_cycle,1
 rbe_port,bench_request_latency_cycles,6
 rbe_port,bench_requests_per_port_cycle,1
 rbe_port,bench_responses_per_port_cycle,1
-rbe_port,cell_area_um2,5574.21
+rbe_port,bench_virus_window_end_ns,23328.3
+rbe_port,bench_virus_window_start_ns,22005
+rbe_port,cell_area_um2,5611.03
 rbe_port,core_area_um2,15726.6
 rbe_port,die_area_um2,16003
 rbe_port,excepted_endpoints,349
-rbe_port,exceptions,8
-rbe_port,hold_slack_ns,-0.110638
+rbe_port,exceptions,10
+rbe_port,hold_slack_ns,0.007017
 rbe_port,max_delays_ns,0.909
 rbe_port,period_ns,0.909
-rbe_port,power_mw,16.3352
-rbe_port,setup_slack_ns,0.022638
-rbe_port,synth_cells,30454
-rbe_port,timed_endpoints,36548
-rbe_port,wire_length_um,235500
+rbe_port,power_mw,17.645
+rbe_port,setup_slack_ns,0.02332
+rbe_port,synth_cells,30706
+rbe_port,timed_endpoints,36453
+rbe_port,wire_length_um,245936
 rbe_top,bench_birsps_per_port_cycle,1
 rbe_top,bench_request_latency_cycles,6
 rbe_top,bench_requests_per_port_cycle,1
