@@ -6,7 +6,7 @@ It is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) as a top level, `r
 
 <img src="runs/rbe_top_routed.png" alt="rbe_top routed" height="500">
 
-The picture is the routed top (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`): the eight partitions in blue in one column, the host port registers, the coordinator and the reset controller in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple. `runs/rbe_port_routed.png` shows the routed partition.
+The picture is the routed top of the closure pass (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`, the top of `runs/top_route_closure.rst`): the eight partitions in blue in one column, the host port registers, the coordinator, the reset controller and the clock trunks in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple, with the M7 power straps every 5.4 um over the partitions. `runs/rbe_port_routed.png` shows the rebuilt partition (`runs/port_route_closure.rst`).
 
 ## Targets and measured figures
 
@@ -14,15 +14,15 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 909 ps at SS (1.1 GHz) | first full runs: partition +22.6 ps setup at SS in func; top -143.3 ps in func and -2.99 ns in shift (from `scan_en`) at SS. Closure pass on global-route wires, not yet extracted: partition -1.2 ps, top +2.8 ps | first full `signoff run` of each level (`runs/port_signoff_first.rst`, `runs/top_signoff_first.rst`); global route of e1d7b9d and 73f89df (`runs/index.rst`) |
-| hold at SS and FF | met | first full runs: partition -5.7 ps at FF on two SRAM address inputs; top -319.4 ps at SS and -294.6 ps at FF, with the top's stock clock tree. Closure pass on global-route wires: partition +36.9 and +11.4 ps; top -61.4 and -46.8 ps, all on input paths (`runs/top_input_hold.rst`) | same |
-| port skew | port registers within 45.45 ps of their mean | first full runs: partition 49.5 ps, top 179.2 ps. Closure pass at the tree step, on placement estimates: partition -36.0 to +23.7 ps, top -25.9 to +15.9 ps | first full `signoff run`; `build/LEVEL/4_cts.log` of e1d7b9d (`runs/top_clock_tree.rst`) |
-| routing | no overflow, no marker | partition: overflow 0, one marker (M4 end-of-line keep-out between two SRAM pins); top: overflow 0, 0 markers | `make route-port`, `make route-top` |
+| clock | 909 ps at SS (1.1 GHz) | closure pass, extracted by sign-off: partition +23.3 ps setup at SS; top -79.7 ps in func (the reset stage from the south end to row 7) and met in shift (was -2.99 ns) | `runs/port_signoff_closure.rst`, `runs/top_route_closure.rst` (sign-off's timing group on the rebuilt top) |
+| hold at SS and FF | met | closure pass: partition +36.8 ps at SS and +7.0 ps at FF (was -5.7 ps); top -95.3 ps at SS and -66.0 ps at FF, on input paths only (`runs/top_input_hold.rst`) | same |
+| port skew | port registers within 45.45 ps of their mean | partition 57.6 ps after routing, one of 707 registers over (was 49.5 ps, 32 over); top -25.9 to +15.9 ps at the tree step on placement estimates (179.2 ps routed in the first pass), routed figure not yet run | `runs/port_signoff_closure.rst`; `runs/top_clock_tree.rst` |
+| routing | no overflow, no marker | closure pass: overflow 0 and 0 markers at both levels (the partition's SRAM marker is gone); detailed routing took 3 h 29 min and 2 h 47 min | `runs/port_route_closure.rst`, `runs/top_route_closure.rst` |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` |
 | partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 | `make synth-port` (commit e1d7b9d) |
 | top's own size | about 14,000 cells | 24,565 cells without buffers and ties (1.75 times), now the specification's planned size | `make synth-top` (commit e1d7b9d) |
 | SLVT share | at most 25% | 15.5% partition, 7.3% top, in synthesis | `scripts/slvt_share.tcl` in `make synth-port`, `make synth-top` (2ed0642) |
-| partition utilization | 52% routed | 50.9% routed (fill and decap cells left out) | `scripts/routed_utilization.tcl` on the routed partition (`runs/port_route_first.rst`) |
+| partition utilization | 52% routed | 51.1% routed (fill and decap cells left out), within the 1.5-point band | `scripts/routed_utilization.tcl` on the rebuilt partition (`runs/port_route_closure.rst`) |
 | channel between partitions | at most 12 um | 10.8 um | `scripts/channel_widths.tcl` on the routed top (`runs/top_route_first.rst`) |
 | request latency | at most 8 cycles | 6 cycles | `+test=latency`, `+test=power_virus`, in the top's first full sign-off run (configuration of b7ba90c) |
 | throughput | 0.99 request and response per port and cycle | 1.0 and 1.0 | `+test=power_virus`, same run |
@@ -33,9 +33,9 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port`, 99.8% and 98.9% at `rbe_top`, in the first full runs, no exclusion | `signoff run --only coverage`, in CI |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` on the synthesized netlists of 2ed0642 (scripts of 8812f25) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
-| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.551% on VDD and 0.586% on VSS, fed at the top's M7 straps; top 3.46% on VDD and 18.3% on VSS, fed at 76 bumps (the channels' rows reach the grid only through the strips) | `signoff run` (ir) |
-| power under the virus | none | partition 16.3 mW; top 153.0 mW with its eight partitions | `signoff run` (power) |
-| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in its first full run, misses in `signoff/pending` (`runs/port_signoff_first.rst`); top: SIGNOFF FAIL in its first full run (`runs/top_signoff_first.rst`), misses in `signoff/pending` | `signoff run` |
+| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.316% (2.21 mV) in the closure pass, fed at the top's M7 straps (was 0.586%); top 3.46% on VDD and 18.3% on VSS in the first pass, rerun on the rebuilt top not finished at this landing | `signoff run` (ir) of the rebuilt partition; first full run of the top |
+| power under the virus | none | partition 17.6 mW (closure pass); top 153.0 mW with its eight partitions (first pass), 154.3 mW with the new virus on the first pass's netlist | `signoff run` (power) |
+| sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in the closure run, on four pending rows that no longer fail (removed) and with two open misses, port skew (one register) and 731 slew pins; top: first full run SIGNOFF FAIL, closure pass run for timing only | `runs/port_signoff_closure.rst`, `runs/top_route_closure.rst` |
 | flat timing | met in every mode and corner | fails in all four sessions: setup -857.4 ps (func SS), hold -319.4 ps (SS) and -294.6 ps (FF), boundary hold down to -196.0 ps | `make flat-timing` (`runs/flat_timing_first.rst`) |
 | scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` on the final netlists (`runs/port_route_first.rst`, `runs/top_route_first.rst`) |
 
@@ -43,23 +43,25 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 
 The block is not signed off. Every known miss stands in `signoff/pending` with its figure. The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
 
-The closure pass is under way. Both levels are being rebuilt with the changes below, and the figures in the table above are still those of the first full pass unless their row names a later commit. The rebuilt partition's and top's figures replace them as their runs end; until then `build/` holds databases of mixed commits, so the run records name the commit of every figure.
+Both levels were rebuilt in the closure pass and routed with 0 markers. The partition's build ran through `make abstract-port` with the scripts of commit e1d7b9d, and its sign-off ran at 27d4182 (`runs/port_route_closure.rst`, `runs/port_signoff_closure.rst`). The top's stages ran one by one with the scripts of e1d7b9d and, from global route on, 73f89df, on the first pass's partition views, and only sign-off's timing group has judged it so far (`runs/top_route_closure.rst`). Later commits change the flow (the scan-enable leaf buffers and the input-hold step), so `make` rebuilds both levels; the figures above name their runs.
 
 Closed in the closure pass (commits 948289e to the present):
-- the top's own clock trees: an H-tree trunk for each clock in the west strip with a tap per row, delay lines cut from measured arrivals to the partition's port-register mean, clock gates copied per group and balanced on branch buffers; reviewed before it was built (C1 to C6 in `doc/design_review.rst`), and on the tree step's estimates the 5,200 port registers lie within -25.9 and +15.9 ps of their mean, against 179.2 ps with the tool's tree (`runs/top_clock_tree.rst`);
-- the ready inputs reach no clock gate (the top's worst path was `host_rsp_ready[0]` to a gate enable), with a synthesis check that fails on the old netlist; on global-route wires the rebuilt top meets setup (+2.8 ps at SS);
-- the partition's RTL comparison: synthesis had merged array words, so flops paired by name with other RTL bits; arrays are now mapped as written, and a fresh synthesis passes the check but for its pending row (`runs/port_rtl_equivalence.rst`);
-- `scan_en` through a designed tree of region buffers at both levels, a buffer on every `scan_in`, and chains that run out from their ports and back, so that each ends beside its `scan_out`;
-- the power grid: rows whose rails run far from a strap are kept free of cells (the top's 18.3% VSS peak sat on such a rail next to `u_port3`), the partition's M5 straps at half the kit's pitch, the top's M7 every 5.4 um and M8 and M9 at 2 um every 10 um, tree buffers padded apart;
+- the partition's hold at FF (+7.0 ps), its IR drop (0.316% against 0.4%), its routing marker (0 markers) and its RTL comparison (synthesis had merged array words, so flops paired by name with other RTL bits; arrays are now mapped as written, `runs/port_rtl_equivalence.rst`); equivalence, crossings, LVS, DRC, bench, gate-level runs, coverage and mutants pass on the rebuilt partition;
+- the top's own clock trees: an H-tree trunk for each clock in the west strip with a tap per row, delay lines cut from measured arrivals to the partition's port-register mean, clock gates copied per group and balanced on branch buffers; reviewed before it was built (C1 to C6 in `doc/design_review.rst`). At the tree step the 5,200 port registers lie within -25.9 and +15.9 ps of their mean, against 179.2 ps with the tool's tree, and hold repair needed 6,165 buffers, against 11,296 (`runs/top_clock_tree.rst`);
+- the ready inputs reach no clock gate, with a synthesis check that fails on the old netlist; the top's shift setup passes (was -2.99 ns from `scan_en`);
+- `scan_en` through a designed tree at both levels, a buffer on every `scan_in`, and chains that start and end beside their ports;
+- the grid: rows whose rails run far from a strap are kept free of cells (the top's 18.3% VSS peak sat on such a rail), the partition's M5 at half the kit's pitch, the top's M7 every 5.4 um and M8 and M9 at 2 um every 10 um, tree buffers padded apart;
 - the power virus keeps all 32 back-invalidate entries of every partition live, and the two surviving mutants cannot change a register under any sequence that the interface allows (`doc/test_scripts.rst`);
-- the IR budget across both levels (`scripts/ir_budget.py`, in `make signoff`), the hand-off views (`make handoff`) and the hand-off note (`doc/integration.rst`), and `doc/power_virus.rst` with `make activity`;
-- the planned cell counts in the specification, the routed-utilization band narrowed to 1.5 points, and CI in four lanes side by side: `ci: 6 passed, 0 failed` from a clean clone of 6a8fecd in 23 minutes, run at the lowest priority beside two routing runs.
+- the IR budget across both levels (`scripts/ir_budget.py`, in `make signoff`), the hand-off views (`make handoff`) and note (`doc/integration.rst`), `doc/power_virus.rst` and `make activity`;
+- the planned cell counts in the specification, the routed-utilization band of 1.5 points, and CI in four lanes side by side: `ci: 6 passed, 0 failed` from a clean clone of 6a8fecd in 23 minutes, at the lowest priority beside two routing runs.
 
 Open:
-- the rebuilt partition and top: routing, extraction and sign-off of both, and flat timing across the nine netlists;
-- the top's hold on input paths: the minimum input delay is 0 at the mean clock arrival, and the derates act on almost the whole clock path between the reference register and a register in another row, so a register fed straight from a port needs 50 to 80 ps of delay. On global-route wires the rebuilt top misses hold by 61.4 ps at SS and 46.8 ps at FF on 586 and 1,928 register inputs, all reached from ports; the flow's repair stops there because a buffer at the port's driver also delays the ready selects. `flow/input_hold.tcl` puts chains of hold buffers in front of each such path's first pin; tried on a copy of that global route it padded 434 inputs and left the ready inputs' skid state flops, whose setup room is too small, so hold stayed at -61.4 and -46.8 ps (`runs/top_input_hold.rst`). It is part of the global route step from the next build of the top;
-- the routing marker between two SRAM pins of the partition and the router's time (`runs/router_runtime.rst`: the fill placed ahead of the router was ruled out as the cause);
-- everything else listed in `signoff/pending`.
+- the partition's two misses: port skew 57.6 ps after routing (one register of 707), and 731 scan-enable pins over the 320 ps slew limit, for which the enable tree now ends in leaf buffers of 24 pins (not yet built);
+- the top's setup in func, -79.7 ps on the reset stage from the south end to rows 6 and 7, which needs a stage part way up the column;
+- the top's hold on input paths, -95.3 ps at SS and -66.0 ps at FF: the minimum input delay is 0 at one reference register's arrival and the derates act on nearly the whole clock path to registers in other rows. `flow/input_hold.tcl` (chains of hold buffers in front of each failing path's first pin) padded 434 inputs on a copy of the global route and left the ready inputs' skid state flops, whose setup room is too small (`runs/top_input_hold.rst`);
+- the top's `scan_out` pins fed straight from the partitions' chains, -480.8 ps in func from `u_port7`, and 138 input ports that meet logic without a buffer now that the ready inputs drive hold-mux selects; 536 slew pins;
+- the top's IR, clock and routing checks on the rebuilt layout, its full sign-off, the IR budget on the new results, and flat timing across the nine netlists;
+- the router's time (`runs/router_runtime.rst`: fill ruled out, cause not found), and the release.
 
 ## Layout of the repository
 
