@@ -59,9 +59,36 @@ set_dont_use $dont_use_cells
 
 # ports
 # A partition's ports get one buffer each at the pin, so the top sees a single small load or
-# driver per pin, whatever the fanout inside.
-if { $port_buffering } {
+# driver per pin, whatever the fanout inside. The top buffers its inputs only.
+if { $port_buffering == "inputs" } {
+  buffer_ports -inputs -buffer_cell $port_buffer
+} elseif { $port_buffering } {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer
+}
+
+# anchored registers
+# A register that feeds registers all along the column stands at a place of the settings' choosing,
+# so that none of its paths is longer than half the column. It is held there through global
+# placement and then legalized with the rest.
+set anchored {}
+if { [info exists placement_anchors] } {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach anchor $placement_anchors {
+    lassign $anchor pattern x y
+    set found 0
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] } {
+        $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        incr found
+      }
+    }
+    if { $found == 0 } {
+      lappend failures "placement anchor $pattern matches no instance"
+    }
+    puts "placement anchor $pattern: $found instances at $x $y"
+  }
 }
 
 # global placement
@@ -71,6 +98,10 @@ if { $place_routability_driven } {
 }
 global_placement {*}$placement_modes -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
+
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains and their enable
 source flow/scan_stitch.tcl

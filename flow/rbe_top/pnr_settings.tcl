@@ -66,14 +66,22 @@ set partition_grid_connects {{M6 M7 -cut_pitch 0.078}}
 
 # placement
 set top_routing_layer M7
-# Top ports feed their port registers directly: a buffer would take from the host budget.
-set port_buffering 0
+# Each input gets one buffer at its pin, since the ready inputs now drive hold-mux selects. The
+# buffer's delay also counts toward the inputs' hold, whose minimum delay is zero at the mean clock
+# arrival. Outputs leave their port registers directly.
+set port_buffering inputs
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set place_padding 0
 set place_routability_driven 0
 set worst_slack_target -45
 set ready_inputs {host_rsp_ready host_bisnp_ready dev_req_ready dev_birsp_ready}
+
+# The reset controller's last shared stages drive one branch register beside each partition, from
+# the south end to the north, so they stand at the height of the column's centre.
+set placement_anchors [list \
+  [list {u_reset.core_pipe\\\[1\\\]*} [expr { $west_strip / 2 }] [expr { $die_height / 2 }]] \
+  [list {u_reset.ring_core_pipe\\\[1\\\]*} [expr { $west_strip / 2 }] [expr { $die_height / 2 + 1.08 }]]]
 
 # scan enable tree, as {name parent x y {xmin ymin xmax ymax}}
 # One buffer a row in each strip. The west buffers form a chain up the column from the south pin,
