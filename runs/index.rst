@@ -436,3 +436,23 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - scan_out of u_port7 -480.8 ps in func; shift setup passes; 536 slew pins, 138 unbuffered ports
      - top_route_closure
+   * - rbe_top closure pass, power and IR group
+     - 935ca00
+     - sign-off
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0
+     - 162.4 mW; drop 0.69% VDD, 0.82% VSS (was 3.46% and 18.3%)
+     - ir_closure
+   * - rbe_top placement trial with input buffers and the anchored reset stage, scratch folder
+     - 42b8a16
+     - placement
+     - +43.6
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 1,886 input buffers, 351 scan-enable leaf buffers
+     - none

@@ -1,0 +1,38 @@
+Static IR drop, closure pass
+============================
+
+Both levels were analysed by sign-off's ``ir`` check under the power virus after the last grid change: the partition in its full run (``runs/port_signoff_closure.rst``, ``build/signoff/rbe_port``) and the top in ``signoff run signoff/rbe_top.toml --only power,ir --out build/lead/so_top_ir2`` on the rebuilt top of ``runs/top_route_closure.rst``, with each partition counted at the 17.64 mW of its own run. A first top run started before the partition's report was written and counted the partitions at nothing (21.2 mW in all); it was discarded. The maps in ``runs/`` (``rbe_port_ir_VDD.png``, ``rbe_port_ir_VSS.png``, ``rbe_top_ir_VDD.png``, ``rbe_top_ir_VSS.png``) are drawn by ``scripts/ir_map.py`` from these two runs' voltage tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, rail
+     - first pass
+     - closure pass
+     - share at virus power
+   * - partition, VDD
+     - 3.85 mV (0.551%), ``clkbuf_leaf_19``, north edge
+     - 2.21 mV (0.316%), ``delaybuf_2_core_clk``, north-east corner
+     - 0.4%
+   * - partition, VSS
+     - 4.10 mV (0.586%), three delay buffers above tag bank 2
+     - 1.70 mV (0.243%), ``delaybuf_3_core_clk``, north-east corner
+     - 0.4%
+   * - top, VDD
+     - 24.2 mV (3.46%), at ``u_port3``
+     - 4.86 mV (0.69%), at ``u_port4`` and ``u_port5``
+     - 2.0%
+   * - top, VSS
+     - 128 mV (18.3%), tree buffers on a rail next to ``u_port3``
+     - 5.74 mV (0.82%), at ``u_port5``
+     - 2.0%
+
+Hot spots and what cleared them:
+
+- The top's VSS peak sat on the lowest row of channel 3, whose rail ended short of the M5 straps above the partition's halo and reached the grid only at the strips, 90 um away, under the tool's root clock buffers. The grid step now keeps cells out of every row stretch whose rails run more than 10.8 um between straps (16 stretches, with their 96 tap cells), and the top's own tree puts no buffer there.
+- The top's drop at the partitions came through M9 at 0.4 ohm a square, in 1.6 um straps every 25 um. M8 and M9 now run at their widest, 2 um, every 10 um, and M7 every 5.4 um, which also doubles the partition's feed points to 560 a rail.
+- The partition's peaks sat at clusters of tree and delay buffers between M5 straps 5.4 um apart. The M5 straps now stand at 2.7 um, tree buffers keep 8 sites free on each side, and the feed points doubled as above.
+
+The sums across the levels, which the limit holds to 3% at 1.25 times the virus power, come to 1.26% on VDD and 1.33% on VSS, adding the partition's worst drop to the top's drop at each placement. That arithmetic was done by hand from the same voltage tables, because ``scripts/ir_budget.py`` fails on a run of the ``ir`` group alone: its report carries no die size (``ir_budget FAIL: ... no IR figure, die size or top name ('die_width_um')``), and the script must not pass on what it cannot read. The budget check therefore stays open until a full run of the top.
+
+Timing is not closed on this layout (``runs/top_route_closure.rst``), so these are not yet the figures after the last change that the requirements ask for.

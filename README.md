@@ -16,7 +16,7 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 |---|---|---|---|
 | clock | 909 ps at SS (1.1 GHz) | closure pass, extracted by sign-off: partition +23.3 ps setup at SS; top -79.7 ps in func (the reset stage from the south end to row 7) and met in shift (was -2.99 ns) | `runs/port_signoff_closure.rst`, `runs/top_route_closure.rst` (sign-off's timing group on the rebuilt top) |
 | hold at SS and FF | met | closure pass: partition +36.8 ps at SS and +7.0 ps at FF (was -5.7 ps); top -95.3 ps at SS and -66.0 ps at FF, on input paths only (`runs/top_input_hold.rst`) | same |
-| port skew | port registers within 45.45 ps of their mean | partition 57.6 ps after routing, one of 707 registers over (was 49.5 ps, 32 over); top -25.9 to +15.9 ps at the tree step on placement estimates (179.2 ps routed in the first pass), routed figure not yet run | `runs/port_signoff_closure.rst`; `runs/top_clock_tree.rst` |
+| port skew | port registers within 45.45 ps of their mean | closure pass after routing: partition 57.6 ps, one of 707 registers over (was 49.5 ps, 32 over); top 62.0 ps, 332 of 5,195 over (was 179.2 ps, 4,334 over) | `runs/port_signoff_closure.rst`, sign-off's timing group on the rebuilt top (`runs/top_route_closure.rst`) |
 | routing | no overflow, no marker | closure pass: overflow 0 and 0 markers at both levels (the partition's SRAM marker is gone); detailed routing took 3 h 29 min and 2 h 47 min | `runs/port_route_closure.rst`, `runs/top_route_closure.rst` |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` |
 | partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 | `make synth-port` (commit e1d7b9d) |
@@ -33,8 +33,8 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port`, 99.8% and 98.9% at `rbe_top`, in the first full runs, no exclusion | `signoff run --only coverage`, in CI |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` on the synthesized netlists of 2ed0642 (scripts of 8812f25) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
-| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power | partition 0.316% (2.21 mV) in the closure pass, fed at the top's M7 straps (was 0.586%); top 3.46% on VDD and 18.3% on VSS in the first pass, rerun on the rebuilt top not finished at this landing | `signoff run` (ir) of the rebuilt partition; first full run of the top |
-| power under the virus | none | partition 17.6 mW (closure pass); top 153.0 mW with its eight partitions (first pass), 154.3 mW with the new virus on the first pass's netlist | `signoff run` (power) |
+| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | closure pass: partition 0.316% (VDD) and 0.243% (VSS), was 0.586%; top 0.69% (VDD) and 0.82% (VSS), was 3.46% and 18.3%; summed by hand 1.26% and 1.33% at 1.25 times (the budget script needs a full top run) | `runs/ir_closure.rst`, with the maps in `runs/` |
+| power under the virus | none | closure pass: partition 17.6 mW; top 162.4 mW with its eight partitions (153.0 mW in the first pass) | `signoff run` (power) of both rebuilt levels |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in the closure run, on four pending rows that no longer fail (removed) and with two open misses, port skew (one register) and 731 slew pins; top: first full run SIGNOFF FAIL, closure pass run for timing only | `runs/port_signoff_closure.rst`, `runs/top_route_closure.rst` |
 | flat timing | met in every mode and corner | fails in all four sessions: setup -857.4 ps (func SS), hold -319.4 ps (SS) and -294.6 ps (FF), boundary hold down to -196.0 ps | `make flat-timing` (`runs/flat_timing_first.rst`) |
 | scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` on the final netlists (`runs/port_route_first.rst`, `runs/top_route_first.rst`) |
@@ -46,7 +46,8 @@ The block is not signed off. Every known miss stands in `signoff/pending` with i
 Both levels were rebuilt in the closure pass and routed with 0 markers. The partition's build ran through `make abstract-port` with the scripts of commit e1d7b9d, and its sign-off ran at 27d4182 (`runs/port_route_closure.rst`, `runs/port_signoff_closure.rst`). The top's stages ran one by one with the scripts of e1d7b9d and, from global route on, 73f89df, on the first pass's partition views, and only sign-off's timing group has judged it so far (`runs/top_route_closure.rst`). Later commits change the flow (the scan-enable leaf buffers and the input-hold step), so `make` rebuilds both levels; the figures above name their runs.
 
 Closed in the closure pass (commits 948289e to the present):
-- the partition's hold at FF (+7.0 ps), its IR drop (0.316% against 0.4%), its routing marker (0 markers) and its RTL comparison (synthesis had merged array words, so flops paired by name with other RTL bits; arrays are now mapped as written, `runs/port_rtl_equivalence.rst`); equivalence, crossings, LVS, DRC, bench, gate-level runs, coverage and mutants pass on the rebuilt partition;
+- IR drop at both levels: partition 0.316% against 0.4%, top 0.82% against 2.0% (was 18.3%), 1.33% summed at 1.25 times against 3% (`runs/ir_closure.rst`);
+- the partition's hold at FF (+7.0 ps), its routing marker (0 markers) and its RTL comparison (synthesis had merged array words, so flops paired by name with other RTL bits; arrays are now mapped as written, `runs/port_rtl_equivalence.rst`); equivalence, crossings, LVS, DRC, bench, gate-level runs, coverage and mutants pass on the rebuilt partition;
 - the top's own clock trees: an H-tree trunk for each clock in the west strip with a tap per row, delay lines cut from measured arrivals to the partition's port-register mean, clock gates copied per group and balanced on branch buffers; reviewed before it was built (C1 to C6 in `doc/design_review.rst`). At the tree step the 5,200 port registers lie within -25.9 and +15.9 ps of their mean, against 179.2 ps with the tool's tree, and hold repair needed 6,165 buffers, against 11,296 (`runs/top_clock_tree.rst`);
 - the ready inputs reach no clock gate, with a synthesis check that fails on the old netlist; the top's shift setup passes (was -2.99 ns from `scan_en`);
 - `scan_en` through a designed tree at both levels, a buffer on every `scan_in`, and chains that start and end beside their ports;
@@ -60,7 +61,9 @@ Open:
 - the top's setup in func, -79.7 ps on the reset stage from the south end to rows 6 and 7, which needs a stage part way up the column;
 - the top's hold on input paths, -95.3 ps at SS and -66.0 ps at FF: the minimum input delay is 0 at one reference register's arrival and the derates act on nearly the whole clock path to registers in other rows. `flow/input_hold.tcl` (chains of hold buffers in front of each failing path's first pin) padded 434 inputs on a copy of the global route and left the ready inputs' skid state flops, whose setup room is too small (`runs/top_input_hold.rst`);
 - the top's `scan_out` pins fed straight from the partitions' chains, -480.8 ps in func from `u_port7`, and 138 input ports that meet logic without a buffer now that the ready inputs drive hold-mux selects; 536 slew pins;
-- the top's IR, clock and routing checks on the rebuilt layout, its full sign-off, the IR budget on the new results, and flat timing across the nine netlists;
+- the top's port skew after routing (62.0 ps, 332 of 5,195 registers over) and clock slew on two ring pins (72.9 ps at TT against 60);
+- the top's routing, DRC and LVS checks and its full sign-off on the rebuilt layout, the IR budget script on a full top run, and flat timing across the nine netlists;
+- not yet built: the input buffers and the reset stage anchored at mid-column (commit 42b8a16), which the placement trial took from +9.0 to +43.6 ps of slack at placement;
 - the router's time (`runs/router_runtime.rst`: fill ruled out, cause not found), and the release.
 
 ## Layout of the repository
