@@ -100,17 +100,17 @@ for {set chain 1} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
 if {$sdc_mode in {func flow}} {
-  # scan_out follows the last flop of its chain in every mode, so it keeps a small budget outside shift
+  # scan_out follows the last flop of its chain in every mode and keeps its port delays outside shift
   set_output_delay {*}$core_outside -max 100 $core_scan_outputs
   set_output_delay {*}$core_outside -min 0 $core_scan_outputs
   set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[0]}]
   set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[0]}]
+  # scan_out is sampled only in shift, so outside it the chain end keeps its hold check alone
+  set_false_path -setup -to [get_ports scan_out*]
 }
 if {$sdc_mode eq "flow"} {
   # shift is timed at 100 MHz by sign-off, so the flow keeps only the hold checks of the scan ports
   set_false_path -setup -from [get_ports {scan_en scan_in*}]
-  # the same for the chain ends
-  set_false_path -setup -to [get_ports scan_out*]
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max 0 $core_scan_inputs

@@ -96,7 +96,22 @@ foreach row [$block getRows] {
     }
   }
 }
-puts "rows kept free where their rails run more than $rail_gap_limit um between straps: $blocked blockages"
+# the tap cells of those stretches go too, since no cell there needs them
+set taps_removed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if { ![string match TAPCELL* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] } {
+      odb::dbInst_destroy $inst
+      incr taps_removed
+    }
+  }
+}
+puts "rows kept free where their rails run more than $rail_gap_limit um between straps: $blocked blockages, $taps_removed tap cells removed"
 
 # every supply pin on its net, every net a connected grid
 set unconnected [open_supply_pins $block]

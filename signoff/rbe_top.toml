@@ -41,7 +41,7 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "build/views/fakeregfile_32x46.lib" }
 model = ["rtl/macros/rbe_macro_activity.sv", "rtl/macros/fakeregfile_32x46.sv"]
 
-# scan_out is read only in shift; outside it the chain end keeps a small budget
+# scan_out is read only in shift; outside it the SDC keeps a small output delay and times its hold only
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
