@@ -57,7 +57,7 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# scan_out is read only in shift; outside it the chain end keeps a small budget
+# scan_out is read only in shift; outside it the SDC keeps a small output delay and times its hold only
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
