@@ -456,3 +456,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not routed
      - 1,886 input buffers, 351 scan-enable leaf buffers
      - none
+   * - flat timing of the closure pass, nine netlists
+     - 983c549
+     - flat timing
+     - -79.7
+     - -8434.8
+     - -74.4 SS, -46.1 FF
+     - 0
+     - 0
+     - boundary hold met (worst +0.6 ps), boundary setup -53.6 ps; shift setup +803.9 ps
+     - flat_timing_closure

@@ -36,7 +36,7 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | closure pass: partition 0.316% (VDD) and 0.243% (VSS), was 0.586%; top 0.69% (VDD) and 0.82% (VSS), was 3.46% and 18.3%; summed by hand 1.26% and 1.33% at 1.25 times (the budget script needs a full top run) | `runs/ir_closure.rst`, with the maps in `runs/` |
 | power under the virus | none | closure pass: partition 17.6 mW; top 162.4 mW with its eight partitions (153.0 mW in the first pass) | `signoff run` (power) of both rebuilt levels |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in the closure run, on four pending rows that no longer fail (removed) and with two open misses, port skew (one register) and 731 slew pins; top: first full run SIGNOFF FAIL, closure pass run for timing only | `runs/port_signoff_closure.rst`, `runs/top_route_closure.rst` |
-| flat timing | met in every mode and corner | fails in all four sessions: setup -857.4 ps (func SS), hold -319.4 ps (SS) and -294.6 ps (FF), boundary hold down to -196.0 ps | `make flat-timing` (`runs/flat_timing_first.rst`) |
+| flat timing | met in every mode and corner | closure pass: fails in all four sessions on the top's own paths, setup -79.7 ps (func SS) and hold -74.4 and -46.1 ps; shift setup met (was -3.73 ns); boundary hold met, worst +0.6 ps (was -196.0 ps) | `make flat-timing` on the rebuilt levels (`runs/flat_timing_closure.rst`) |
 | scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` on the final netlists (`runs/port_route_first.rst`, `runs/top_route_first.rst`) |
 
 ## Status
@@ -62,7 +62,7 @@ Open:
 - the top's hold on input paths, -95.3 ps at SS and -66.0 ps at FF: the minimum input delay is 0 at one reference register's arrival and the derates act on nearly the whole clock path to registers in other rows. `flow/input_hold.tcl` (chains of hold buffers in front of each failing path's first pin) padded 434 inputs on a copy of the global route and left the ready inputs' skid state flops, whose setup room is too small (`runs/top_input_hold.rst`);
 - the top's `scan_out` pins fed straight from the partitions' chains, -480.8 ps in func from `u_port7`, and 138 input ports that meet logic without a buffer now that the ready inputs drive hold-mux selects; 536 slew pins;
 - the top's port skew after routing (62.0 ps, 332 of 5,195 registers over) and clock slew on two ring pins (72.9 ps at TT against 60);
-- the top's routing, DRC and LVS checks and its full sign-off on the rebuilt layout, the IR budget script on a full top run, and flat timing across the nine netlists;
+- the top's routing, DRC and LVS checks and its full sign-off on the rebuilt layout, and the IR budget script on a full top run; flat timing across the nine netlists fails on the top's own setup and input hold, and boundary setup from the coordinator to the far partitions is -53.6 ps;
 - not yet built: the input buffers and the reset stage anchored at mid-column (commit 42b8a16), which the placement trial took from +9.0 to +43.6 ps of slack at placement;
 - the router's time (`runs/router_runtime.rst`: fill ruled out, cause not found), and the release.
 
