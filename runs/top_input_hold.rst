@@ -45,3 +45,32 @@ Fix tried
 The chains fix the paths that have setup room, but not the worst ones, the ready inputs into their skid state flops (``skid_free``), whose setup slack at SS is 117 ps against about 114 ps of delay needed for hold at FF. In the second version the chains' delay on their real loads exceeded the table's and took setup to -27.2 ps. The step now runs with a 30 ps setup margin and ahead of the repair, so that the repair can mend setup after it. This version has not run.
 
 The top that is being routed now was built before the step, so its hold on input paths stays open. A shorter trunk, or a reference for the input delays nearer each row's registers, would shrink the derated part of the clock paths and with it the need; neither was tried.
+
+Trial of the next build
+-----------------------
+
+The top's placement, tree and global route were run again in a scratch folder (``build/lead/top_next``) with the flow of commit 42b8a16: a buffer at every input, the reset controller's last shared stages held at mid-column, the scan-enable leaf buffers, the input-hold step ahead of the repair with its 30 ps setup margin, and the lines cut against the rebuilt partition's views (274.8 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - closure build
+     - trial
+   * - tree step after repair, setup at SS
+     - +9.8 ps
+     - +11.3 ps
+   * - tree step after repair, hold at SS / FF
+     - -132.7 / -124.0 ps
+     - -61.5 / -45.4 ps
+   * - global route after repair, setup at SS
+     - +2.8 ps
+     - -11.5 ps (TNS -610.5 ps)
+   * - global route after repair, hold at SS / FF
+     - -61.4 / -46.8 ps (TNS -7,759 / -20,023)
+     - -41.6 / -28.4 ps (TNS -3,403 / -4,769)
+   * - input-hold step
+     - not run
+     - 62 buffers on 33 inputs, 438 left for lack of setup slack
+
+The input buffers took about half of the hold need off every input path, and the repair then closed most of the rest. The worst setup paths are now the ready inputs into their hold-mux selects (``host_bisnp_ready[1]`` to ``g_port_regs[1].u_host_bisnp.out_data[52]``, -11.5 ps), which the buffer at the pin lengthened. The worst hold paths run into row 3's host request registers behind one clock gate (``_38721_``), clocked at 753 ps against a mean of 665 ps: that gate's branch, in the coordinator's group of 36 gates, is late once the wires are routed globally, although the tree step measured every port register within -28.4 and +20.8 ps on placement estimates. Not routed in detail.
