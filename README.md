@@ -58,9 +58,9 @@ Closed in the closure pass (commits 948289e to the present):
 
 Open:
 - the partition's two misses: port skew 57.6 ps after routing (one register of 707), and 731 scan-enable pins over the 320 ps slew limit, for which the enable tree now ends in leaf buffers of 24 pins (not yet built);
-- the top's setup in func, -79.7 ps on the reset stage from the south end to rows 6 and 7, which needs a stage part way up the column;
+- the top's setup in func, -79.7 ps on the reset stage from the south end to rows 6 and 7; the stage is now held at mid-column (commit 42b8a16), which a trial of the next build took to global route with setup at -11.5 ps, now on the ready selects behind the new input buffers, and hold at -41.6 and -28.4 ps (`runs/top_input_hold.rst`);
 - the top's hold on input paths, -95.3 ps at SS and -66.0 ps at FF: the minimum input delay is 0 at one reference register's arrival and the derates act on nearly the whole clock path to registers in other rows. `flow/input_hold.tcl` (chains of hold buffers in front of each failing path's first pin) padded 434 inputs on a copy of the global route and left the ready inputs' skid state flops, whose setup room is too small (`runs/top_input_hold.rst`);
-- the top's `scan_out` pins fed straight from the partitions' chains, -480.8 ps in func from `u_port7`, and 138 input ports that meet logic without a buffer now that the ready inputs drive hold-mux selects; 536 slew pins;
+- the top's `scan_out` pins fed straight from the partitions' chains (-480.8 ps in func from `u_port7`) now have a setup false path outside shift at both levels, as the plan has it (commit 983c549), not yet judged by sign-off; 138 input ports met logic without a buffer (every input is buffered from commit 42b8a16, not yet routed); 536 slew pins;
 - the top's port skew after routing (62.0 ps, 332 of 5,195 registers over) and clock slew on two ring pins (72.9 ps at TT against 60);
 - the top's routing, DRC and LVS checks and its full sign-off on the rebuilt layout, and the IR budget script on a full top run; flat timing across the nine netlists fails on the top's own setup and input hold, and boundary setup from the coordinator to the far partitions is -53.6 ps;
 - not yet built: the input buffers and the reset stage anchored at mid-column (commit 42b8a16), which the placement trial took from +9.0 to +43.6 ps of slack at placement;
