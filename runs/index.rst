@@ -466,3 +466,43 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - boundary hold met (worst +0.6 ps), boundary setup -53.6 ps; shift setup +803.9 ps
      - flat_timing_closure
+   * - rbe_top power and IR group, first attempt on the rebuilt top (discarded)
+     - 935ca00
+     - sign-off
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0
+     - 21.2 mW: started before the partition's report was written, so the partitions counted at nothing
+     - ir_closure
+   * - rbe_port placement trial with the scan-enable leaf buffers, scratch folder
+     - 42b8a16
+     - placement
+     - +49.9
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 301 leaf buffers for 7,149 pins
+     - none
+   * - rbe_top next-build trial to global route, scratch folder
+     - 42b8a16
+     - global route
+     - -11.5
+     - -610.5
+     - -41.6 SS, -28.4 FF
+     - 0
+     - not routed
+     - input buffers and anchored reset stage; 62 input-hold buffers, 438 inputs left
+     - top_input_hold
+   * - signoff --early of both levels with the scan_out exception
+     - 5d11b53
+     - synthesis, placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - both SIGNOFF PARTIAL with no failure (sdc and exceptions pass)
+     - none

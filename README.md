@@ -18,26 +18,26 @@ Figures are from the commits that the run table in `runs/index.rst` names. Timin
 | hold at SS and FF | met | closure pass: partition +36.8 ps at SS and +7.0 ps at FF (was -5.7 ps); top -95.3 ps at SS and -66.0 ps at FF, on input paths only (`runs/top_input_hold.rst`) | same |
 | port skew | port registers within 45.45 ps of their mean | closure pass after routing: partition 57.6 ps, one of 707 registers over (was 49.5 ps, 32 over); top 62.0 ps, 332 of 5,195 over (was 179.2 ps, 4,334 over) | `runs/port_signoff_closure.rst`, sign-off's timing group on the rebuilt top (`runs/top_route_closure.rst`) |
 | routing | no overflow, no marker | closure pass: overflow 0 and 0 markers at both levels (the partition's SRAM marker is gone); detailed routing took 3 h 29 min and 2 h 47 min | `runs/port_route_closure.rst`, `runs/top_route_closure.rst` |
-| scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` |
+| scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` ; chains now loop back to their ports, not re-traced on the closure builds |
 | partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 | `make synth-port` (commit e1d7b9d) |
 | top's own size | about 14,000 cells | 24,565 cells without buffers and ties (1.75 times), now the specification's planned size | `make synth-top` (commit e1d7b9d) |
-| SLVT share | at most 25% | 15.5% partition, 7.3% top, in synthesis | `scripts/slvt_share.tcl` in `make synth-port`, `make synth-top` (2ed0642) |
+| SLVT share | at most 25% | 15.5% partition (2ed0642), 6.6% top (e1d7b9d), in synthesis | `scripts/slvt_share.tcl` in `make synth-port`, `make synth-top` |
 | partition utilization | 52% routed | 51.1% routed (fill and decap cells left out), within the 1.5-point band | `scripts/routed_utilization.tcl` on the rebuilt partition (`runs/port_route_closure.rst`) |
-| channel between partitions | at most 12 um | 10.8 um | `scripts/channel_widths.tcl` on the routed top (`runs/top_route_first.rst`) |
+| channel between partitions | at most 12 um | 10.8 um | `scripts/channel_widths.tcl` on the routed top (`runs/top_route_first.rst`) ; not rerun on the closure build, whose floorplan is unchanged |
 | request latency | at most 8 cycles | 6 cycles | `+test=latency`, `+test=power_virus`, in the top's first full sign-off run (configuration of b7ba90c) |
 | throughput | 0.99 request and response per port and cycle | 1.0 and 1.0 | `+test=power_virus`, same run |
 | every SRAM accessed each cycle of the virus | all 48 | 0 idle macro cycles of 69,696 | `+test=power_virus` (`runs/bench_first.rst`) |
 | back-invalidate entries live in the virus | all 32 | 32 of 32 on every port, least and mean, over the 1,454-cycle window | `+test=power_virus` in `signoff run signoff/rbe_top.toml --only design,bench` (commit de42355) |
-| testbench | every run passes | 11 of 11 at both levels (15 items of the top's bench check) | bench in both first full sign-off runs (fbdd840, b7ba90c) |
+| testbench | every run passes | 11 of 11 runs, 15 of 15 items of the bench check at both levels; the partition's gate-level runs pass on its rebuilt netlist | bench of `runs/port_signoff_closure.rst` (27d4182) and `signoff run signoff/rbe_top.toml --only design,bench` at de42355 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 (95%); the two survivors cannot change a register under any sequence the interface allows (proof in `doc/test_scripts.rst`) | mutants in the top's first full sign-off run (b7ba90c), rerun at de42355 |
-| coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port`, 99.8% and 98.9% at `rbe_top`, in the first full runs, no exclusion | `signoff run --only coverage`, in CI |
-| four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` on the synthesized netlists of 2ed0642 (scripts of 8812f25) |
+| coverage | 90% of lines and branches | 100% and 99.6% at `rbe_port`, 99.8% and 98.9% at `rbe_top`, no exclusion | `signoff run --only coverage` at de42355, the partition's closure run, and CI |
+| four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top (73 bits) known after 400 cycles | `make four-state-port four-state-top` on the synthesized netlists of 2ed0642 (scripts of 8812f25) ; not rerun on the closure netlists |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
 | static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | closure pass: partition 0.316% (VDD) and 0.243% (VSS), was 0.586%; top 0.69% (VDD) and 0.82% (VSS), was 3.46% and 18.3%; summed by hand 1.26% and 1.33% at 1.25 times (the budget script needs a full top run) | `runs/ir_closure.rst`, with the maps in `runs/` |
 | power under the virus | none | closure pass: partition 17.6 mW; top 162.4 mW with its eight partitions (153.0 mW in the first pass) | `signoff run` (power) of both rebuilt levels |
 | sign-off | SIGNOFF PASS at every level | partition: SIGNOFF FAIL in the closure run, on four pending rows that no longer fail (removed) and with two open misses, port skew (one register) and 731 slew pins; top: first full run SIGNOFF FAIL, closure pass run for timing only | `runs/port_signoff_closure.rst`, `runs/top_route_closure.rst` |
 | flat timing | met in every mode and corner | closure pass: fails in all four sessions on the top's own paths, setup -79.7 ps (func SS) and hold -74.4 and -46.1 ps; shift setup met (was -3.73 ns); boundary hold met, worst +0.6 ps (was -196.0 ps) | `make flat-timing` on the rebuilt levels (`runs/flat_timing_closure.rst`) |
-| scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` on the final netlists (`runs/port_route_first.rst`, `runs/top_route_first.rst`) |
+| scan shift simulation | every chain shifts | partition: 12 chains, delay equal to the traced 145, 624 and 625 flops; top: 108 chains through the eight partitions | `make scan-shift-port`, `make scan-shift-top` on the final netlists (`runs/port_route_first.rst`, `runs/top_route_first.rst`) ; not rerun on the closure builds |
 
 ## Status
 
