@@ -506,3 +506,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not routed
      - both SIGNOFF PARTIAL with no failure (sdc and exceptions pass)
      - none
+   * - CI from a clean clone with an empty HOME, four lanes side by side
+     - bc475f1
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 9 min 12 s, at the lowest priority beside the partition's build
+     - none

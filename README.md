@@ -54,7 +54,7 @@ Closed in the closure pass (commits 948289e to the present):
 - the grid: rows whose rails run far from a strap are kept free of cells (the top's 18.3% VSS peak sat on such a rail), the partition's M5 at half the kit's pitch, the top's M7 every 5.4 um and M8 and M9 at 2 um every 10 um, tree buffers padded apart;
 - the power virus keeps all 32 back-invalidate entries of every partition live, and the two surviving mutants cannot change a register under any sequence that the interface allows (`doc/test_scripts.rst`);
 - the IR budget across both levels (`scripts/ir_budget.py`, in `make signoff`), the hand-off views (`make handoff`) and note (`doc/integration.rst`), `doc/power_virus.rst` and `make activity`;
-- the planned cell counts in the specification, the routed-utilization band of 1.5 points, and CI in four lanes side by side: `ci: 6 passed, 0 failed` from a clean clone of 6a8fecd in 23 minutes, at the lowest priority beside two routing runs.
+- the planned cell counts in the specification, the routed-utilization band of 1.5 points, and CI in four lanes side by side: `ci: 6 passed, 0 failed` from a clean clone of bc475f1 with an empty HOME in 9 min 12 s, at the lowest priority beside the partition's build (23 minutes for 6a8fecd on an earlier machine).
 
 Open:
 - the partition's two misses: port skew 57.6 ps after routing (one register of 707), and 731 scan-enable pins over the 320 ps slew limit, for which the enable tree now ends in leaf buffers of 24 pins (not yet built);
