@@ -195,6 +195,13 @@ report_cts
 
 # port registers near their mean
 source flow/port_skew.tcl
+for { set round 1 } { $round <= $port_skew_rounds } { incr round } {
+  estimate_parasitics -placement
+  if { [trim_port_skew tree $round [expr { $round < $port_skew_rounds }]] == 0 } {
+    break
+  }
+}
+puts "port register skew at the tree step: $port_skew_inserted delay buffers"
 
 # scan chains by clock arrival
 # The chain links are timed in the flow's mode, so a link launched ahead of its capturing flop's

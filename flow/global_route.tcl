@@ -56,6 +56,21 @@ unset_dont_use [get_lib_cells $hold_buffer_cells]
 global_route -start_incremental
 repair_design
 set_placement_padding -global -left 0 -right 0
+
+# the top's clock gates and leaf drivers re-cut on the routed wires
+if { [info exists clock_recut_threshold] } {
+  source flow/$level/clock_recut.tcl
+}
+
+# port registers near their mean, on the routed wires
+# Measured on global-route parasitics; the delay buffers' nets are routed and their timing
+# repaired with the rest below. The second call only reports.
+source flow/port_skew.tcl
+trim_port_skew route 1 1
+estimate_parasitics -global_routing
+trim_port_skew route 2 0
+puts "port register skew at global route: $port_skew_inserted delay buffers"
+
 if { [info exists input_hold_cells] } {
   detailed_placement
   source flow/input_hold.tcl

@@ -18,11 +18,11 @@ stream_upstream_rbe_top := $(BUILD)/rbe_port/.gds.hash
 .PRECIOUS: $(BUILD)/%/.cts.hash $(BUILD)/%/.grt.hash $(BUILD)/%/.drt.hash $(BUILD)/%/.eco.hash $(BUILD)/%/.final.hash $(BUILD)/%/.gds.hash
 
 $(BUILD)/%/.cts.hash: $(BUILD)/%/.place.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/port_skew.tcl flow/port_registers.tcl $(wildcard flow/$*/clock_*.tcl) constraints/$*.sdc $<,$(BUILD)/$*/4_cts.odb,$(call run_openroad,$*,flow/cts.tcl,4_cts))
+	$(call run_stage,$@,$(call pnr_common,$*) flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/port_skew.tcl flow/port_registers.tcl $(wildcard flow/$*/clock_tree.tcl) constraints/$*.sdc $<,$(BUILD)/$*/4_cts.odb,$(call run_openroad,$*,flow/cts.tcl,4_cts))
 	@grep -E "^(placement|tree|repaired) |^standard cell area" $(BUILD)/$*/4_cts.log
 
 $(BUILD)/%/.grt.hash: $(BUILD)/%/.cts.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/global_route.tcl flow/input_hold.tcl flow/scan_common.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_1_grt.odb,$(call run_openroad,$*,flow/global_route.tcl,5_1_grt))
+	$(call run_stage,$@,$(call pnr_common,$*) flow/global_route.tcl flow/input_hold.tcl flow/scan_common.tcl flow/port_skew.tcl flow/port_registers.tcl $(wildcard flow/$*/clock_recut.tcl) constraints/$*.sdc $<,$(BUILD)/$*/5_1_grt.odb,$(call run_openroad,$*,flow/global_route.tcl,5_1_grt))
 	@grep -E "^global route |^Total +[0-9]" $(BUILD)/$*/5_1_grt.log
 
 $(BUILD)/%/.drt.hash: $(BUILD)/%/.grt.hash pnr_always

@@ -134,6 +134,11 @@ set clock_gates_per_branch 4
 set clock_gate_clone_minimum 4
 set scan_reorder_window 50.0
 
+# clock re-cut at global route: a clock gate or leaf driver whose port registers lie more than this
+# from their clock's mean moves along its line, in at most this many rounds
+set clock_recut_threshold 20.0
+set clock_recut_rounds 2
+
 # port register skew
 # A register more than port_skew_trim ahead of the mean gets a delay buffer, for at most two rounds.
 set port_skew_buffer BUFx2_ASAP7_75t_$flop_tag
