@@ -54,7 +54,9 @@ report_corners_routed "global route before repair"
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 global_route -start_incremental
-repair_design
+# The margins leave room for extraction, which put one chain link of the partition and the
+# coordinator's broadcast nets of the top over the slew limit after this repair had met it.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_placement_padding -global -left 0 -right 0
 
 # the top's clock gates and leaf drivers re-cut on the routed wires

@@ -115,6 +115,9 @@ set hold_margin 20
 
 # global route, with repair on its wires, in ps
 set route_setup_margin 10
+# slew and capacitance margins of the repair on global-route wires, in percent of the limits
+set route_slew_margin 15
+set route_cap_margin 10
 set route_hold_margin 15
 set route_max_buffer_percent 20
 set hold_buffer_cells {HB*xp67_ASAP7_75t_*}
