@@ -132,6 +132,8 @@ A partition's port registers are clocked about 280 ps after its pin at SS (the m
 
 The tool builds a small tree below each line for the group's ungated registers, and one below every clock gate. A clock gate takes its clock from a branch buffer, shared by at most four gates, on the stage of its line that makes its registers' arrival equal to that of the ungated registers. The gates therefore never load the line itself, and gated and ungated registers of a group are balanced to within one stage. A gate stands in the middle of its registers, and a gate whose registers lie in several groups is copied, with the same enables, for each further group that holds at least four of them. Registers in the channels join the group of the nearest row and strip.
 
+The cuts are set on wire estimates from placement. Once the wires are routed globally, each clock gate and each leaf driver whose port registers lie more than 20 ps from their clock's mean at SS moves along its line to the stage that brings them nearest it, weighing SS and FF together as the first cut does, in at most two rounds; a branch buffer that loses all its gates goes with its net.
+
 Between a top register and its partition's port registers, only the line, the small tree and the partition's own tree are not shared. The partition's tree cannot be shared, and it sets the top's insertion. A shorter tree inside the partition would shorten every line by the same amount.
 
 ``ring_clk`` enters at the south-west corner. It clocks the top's ring node and reset synchronizers at the south end and the ring side of every partition, whose ``ring_clk`` pins lie on their south edges, 87 um from the top's west edge. A chain of repeaters takes it up the west strip to channel 3, where a tree of the same shape as that of ``core_clk``, beside it in the strip, ends at eight taps at the row centres. Each tap feeds its partition's pin by the same route, 52.92 um down the strip to the partition's south edge and 66 um along the channel below it (the south strip for ``u_port0``), so that neighbouring partitions, which pass the ring between them, are clocked together. The top's own ``ring_clk`` registers, the ring node and reset synchronizers at the south end and the node's crossing registers beside the coordinator, hang below delay lines of the ring taps of their rows, matched to the partitions' ring port registers.

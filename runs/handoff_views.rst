@@ -101,3 +101,21 @@ Not checked
 - The top's LEF and Liberty are read by no level above the top, and their arcs were compared with nothing.
 - The top's VSS drop in the channels (128.4 mV) lies outside every placement and so outside the budget sums.
 - The specification states the IR shares in mV of 0.63 V, while sign-off analyses at 0.7 V. The budget uses sign-off's supply.
+
+Second closure build
+--------------------
+
+``make handoff`` (at four threads) on the second closure builds of commit bf16182 (``runs/port_closure_second.rst``, ``runs/top_closure_second.rst``). Every stage stamp was current, so the views came from the databases that sign-off judged; nothing was rebuilt. KLayout read the top's GDS and LEF (``handoff_read_layout PASS``). OpenSTA read the top's netlist, its Liberty of each corner, its SPEF and its SDC of each mode, and gave the same worst slacks as sign-off, but each of the six reads fails on the parasitics:
+
+.. code-block:: text
+
+   handoff_read_sta func slow: 3 drivers unannotated, 0 partly annotated
+   handoff_read_sta func slow: FAIL parasitics: 3 drivers unannotated, 0 partly annotated
+   handoff_read_sta func slow: setup WNS -31.3 ps, hold WNS -73.9 ps
+   handoff_read_sta func fast: setup WNS 94.0 ps, hold WNS -55.2 ps
+   handoff_read_sta shift slow: setup WNS 553.1 ps, hold WNS -73.9 ps
+   handoff_read_layout: rbe_port: 8 placements in rbe_top, shapes on 36 layers, 151.20 x 105.84 um
+   handoff_read_layout: build/handoff/rbe_top/rbe_top.lef: 1 cells, 22 layers, 3820 pins, macro rbe_top 185.76 x 943.92 um
+   handoff_read_layout PASS
+
+The three drivers (``report_parasitic_annotation -report_unannotated``) are ``core_clk_west5_7_gates0/Y``, ``core_clk_west6_7_gates0/Y`` and ``core_clk_west7_7_gates0/Y``: branch buffers of the top's clock lines whose gates the re-cut at global route moved to the next stage, leaving them without loads and their nets without wires. The re-cut now removes a branch buffer that it leaves without loads (a trial at global route removed these three); not yet routed.

@@ -516,3 +516,73 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 9 min 12 s, at the lowest priority beside the partition's build
      - none
+   * - rbe_port second closure build, routed and extracted by sign-off
+     - bf16182
+     - sign-off
+     - +11.8
+     - 0
+     - +22.6 SS, +5.0 FF
+     - 0
+     - 0
+     - SIGNOFF OPEN: port skew 36.2 ps met, 1 slew pin (331.3 ps); 64 min of detailed routing at 12 threads
+     - port_closure_second
+   * - rbe_port routed ECO on a copy of the routed partition, three tries
+     - bf16182
+     - routed ECO
+     - +11.8
+     - 0
+     - +1.5 FF before
+     - not measured
+     - 519,410 and 519,383 at 30% of the first pass; DRT-1231 in a probe
+     - 7 cells added, 12 nets to route again; stopped, kept out of the chain
+     - port_closure_second
+   * - rbe_port trial: 15% slew margin in the repair at global route, scratch folder
+     - 28ad960
+     - global route
+     - +4.6
+     - 0
+     - +34.4 SS, +11.5 FF
+     - 0
+     - not routed
+     - 6 nets buffered that the repair without margin left
+     - port_closure_second
+   * - rbe_top second closure build, routed, flow's extraction
+     - bf16182
+     - final
+     - -31.3
+     - -508.7
+     - -74.4 SS, -58.7 FF
+     - 0
+     - 0
+     - 42 min of detailed routing at 10 threads; the re-cut moved 3 clock gates at global route
+     - top_closure_second
+   * - rbe_top second closure build, sign-off
+     - bf16182
+     - sign-off
+     - -31.3
+     - -285.5
+     - -73.9 SS, -55.2 FF
+     - 0
+     - 0
+     - SIGNOFF OPEN: port skew 54.6 ps, 121 slew pins, levels
+     - top_closure_second
+   * - rbe_top trial: 15% slew margin at global route and the re-cut's unloaded buffers removed, scratch folder
+     - 28ad960
+     - global route
+     - -7.2
+     - -101.8
+     - -34.6 SS, -31.0 FF
+     - 0
+     - not routed
+     - 256 buffers in 159 nets (175 in 93 without the margin); 3 unloaded branch buffers removed
+     - top_closure_second
+   * - flat timing of the second closure build
+     - bf16182
+     - sign-off
+     - -224.3
+     - -2,476.3
+     - -66.5 SS, -43.6 FF
+     - 0
+     - 0
+     - 0 of 4 sessions pass; boundary hold +9.5 ps in func, -0.9 ps in shift
+     - flat_timing_second

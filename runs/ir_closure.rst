@@ -36,3 +36,29 @@ Hot spots and what cleared them:
 The sums across the levels, which the limit holds to 3% at 1.25 times the virus power, come to 1.26% on VDD and 1.33% on VSS, adding the partition's worst drop to the top's drop at each placement. That arithmetic was done by hand from the same voltage tables, because ``scripts/ir_budget.py`` fails on a run of the ``ir`` group alone: its report carries no die size (``ir_budget FAIL: ... no IR figure, die size or top name ('die_width_um')``), and the script must not pass on what it cannot read. The budget check therefore stays open until a full run of the top.
 
 Timing is not closed on this layout (``runs/top_route_closure.rst``), so these are not yet the figures after the last change that the requirements ask for.
+
+Second closure build
+--------------------
+
+The grid did not change for the second closure build (commit bf16182), and its drops are those of the closure pass within 0.01 mV. The partition's figures come from its second full run (``build/signoff/rbe_port``), the top's from its second full run (``signoff run signoff/rbe_top.toml --record -j 10 --out build/lead/so_top_full2``), started after the partition's run had ended. A first full top run had started while the partition's run was rewriting its folder; it counted the partitions at nothing (21.15 mW in all) and was not used for IR or power.
+
+.. code-block:: text
+
+   rbe_port ir pass drop/VDD | 0.31557 % (at most 0.4), 2.21 mV at delaybuf_3_core_clk (141.264, 105.03)
+   rbe_port ir pass drop/VSS | 0.243 % (at most 0.4), 1.7 mV at delaybuf_3_core_clk (141.264, 105.3)
+   rbe_top ir pass drop/VDD | 0.69343 % (at most 2), 4.85 mV at u_port5 (97.2, 646.737)
+   rbe_top ir pass drop/VSS | 0.82 % (at most 2), 5.74 mV at u_port5 (97.2, 646.353)
+   rbe_top power pass total | 162.3 mW on the run test=power_virus, mode func, corner TT
+
+``make ir-budget IR_TOP_RESULTS=build/lead/so_top_full2`` (``scripts/ir_budget.py``) adds the partition's worst drop to the top's drop at each of the eight placements and scales the sum by 1.25:
+
+.. code-block:: text
+
+   ir_budget: supply 0.700 V as analysed by sign-off, power x1.25, limit 3%
+   ir_budget: partition worst 2.209 mV on VDD, 1.701 mV on VSS
+   u_port4    VDD      1    4.854    7.063     1.261  PASS
+   u_port5    VDD      1    4.854    7.063     1.261  PASS
+   u_port5    VSS      1    5.740    7.441     1.329  PASS
+   ir_budget PASS: 16 of 16 sums within 3%, worst 1.329% on VSS at u_port5
+
+The maps ``runs/rbe_port_ir_VDD.png``, ``runs/rbe_port_ir_VSS.png``, ``runs/rbe_top_ir_VDD.png`` and ``runs/rbe_top_ir_VSS.png`` are now drawn by ``scripts/ir_map.py`` from these two runs' voltage tables. Timing is not closed on this layout (``runs/top_closure_second.rst``), so these remain figures of a layout that has not yet passed timing.
