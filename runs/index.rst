@@ -586,3 +586,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - 0 of 4 sessions pass; boundary hold +9.5 ps in func, -0.9 ps in shift
      - flat_timing_second
+   * - CI from a clean clone with an empty HOME, four lanes side by side
+     - 9802d0d
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 13 min 21 s, at the lowest priority beside the top's trial routing
+     - none

@@ -1,7 +1,7 @@
 Top, second closure build
 =========================
 
-The top was rebuilt from synthesis by ``make build/rbe_top/.gds.hash THREADS=10`` with the flow of commit bf16182, on the views of the partition of ``runs/port_closure_second.rst`` (port-register mean 265.5 ps at SS and 162.8 ps at FF). Against the first closure pass it carries a buffer at every input, the reset controller's last shared stages held at mid-column, the scan-enable leaf buffers, the input-hold step ahead of the repair, the port-register trim at global route, and the new clock re-cut at global route (``flow/rbe_top/clock_recut.tcl``). Sign-off ran once in full: ``signoff run signoff/rbe_top.toml --record -j 10``.
+The top was rebuilt from synthesis by ``make build/rbe_top/.gds.hash THREADS=10`` with the flow of commit bf16182, on the views of the partition of ``runs/port_closure_second.rst`` (port-register mean 265.5 ps at SS and 162.8 ps at FF). Against the first closure pass it carries a buffer at every input, the reset controller's last shared stages held at mid-column, the scan-enable leaf buffers, the input-hold step ahead of the repair, the port-register trim at global route, and the new clock re-cut at global route (``flow/rbe_top/clock_recut.tcl``). Sign-off ran twice in full. The first run (``signoff run signoff/rbe_top.toml --record -j 10``) started while the partition's second run was rewriting its folder, so it counted the partitions at nothing in power and IR (21.15 mW) and found no partition run for ``levels``; the second (``--record -j 8 --out build/lead/so_top_full2``), after the partition's run had ended, gave the same timing, clock and electrical items and the power, IR and ``levels`` figures used here (162.3 mW; IR in ``runs/ir_closure.rst``).
 
 The detailed-route stage ran while ``flow/rbe_top/pnr_settings.tcl`` held three more variables (the margins of the routed ECO of ``runs/port_closure_second.rst``), which no stage script reads; they were taken out again before the stage ended, and the stamps of the detailed-route, final and GDS stages were brought up to the files' content by hand.
 

@@ -40,7 +40,7 @@ Both levels were rebuilt from an empty build folder with the flow of commit bf16
 | power under the virus | none | partition 17.64 mW; top 162.3 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | fails in all four sessions: func setup -224.3 ps (the coordinator's command bits into `u_port7`, 529 ps of slew at its pin), hold -66.5 ps at SS and -43.6 ps at FF on the top's input paths; boundary hold met in func (+9.5 ps), -0.9 ps on one scan input in shift | `make flat-timing` (`runs/flat_timing_second.rst`) |
 | hand-off views | built from the routed databases and read by their tools | built; KLayout reads the top's GDS and LEF; OpenSTA reads the netlist, Liberty, SPEF and SDC but fails on 3 unannotated drivers, branch buffers that the clock re-cut left without loads (the flow now removes them, not yet built) | `make handoff` on the second build |
-| CI | passes from a clean clone with an empty HOME | `ci: 6 passed, 0 failed` in 9 min 12 s (bc475f1) | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME | `ci: 6 passed, 0 failed` in 13 min 21 s from a clean clone of 9802d0d, at the lowest priority beside a routing run (9 min 12 s for bc475f1 beside the partition's build) | `.ci/run` |
 
 ## Status
 
@@ -49,7 +49,7 @@ The block is not signed off. Every known miss stands in `signoff/pending` with i
 Closed by the second closure build (commits 800dc54 to the present), against the first closure pass:
 - the partition's port skew after routing (36.2 ps, was 57.6 ps): the port-register trim now runs again at global route on the routed wires;
 - the partition's scan-enable slews (none over, was 731 pins), by the enable tree's leaf buffers;
-- the top's reset-stage setup (-79.7 ps, gone), its `scan_out` paths in func (false path outside shift), its unbuffered inputs (every input buffered, `port_buffers` passes), the clock slew of its ring pins (55.2 ps), and its shift setup;
+- the top's reset-stage setup (-79.7 ps, gone), its `scan_out` paths in func (false path outside shift), its unbuffered inputs (every input now has a buffer), the clock slew of its ring pins (55.2 ps), and its shift setup;
 - the top's clock gates re-cut along their lines at global route (`flow/rbe_top/clock_recut.tcl`), which held every port register within -27.0 and +18.7 ps of the mean there;
 - the top's routing, DRC and LVS checks on the rebuilt layout, the IR budget across both levels (1.329% worst against 3%, from full runs of both levels), the hand-off views built;
 - detailed routing time: 64 and 42 minutes on this machine, against 3 h 29 min and 2 h 47 min, with the same flow and markers.
@@ -61,6 +61,7 @@ Open:
 - the top's setup into `u_port7` (-31.3 ps at the top, -224.3 ps in flat timing) and its 121 slew pins, on the coordinator's broadcast nets; the same margin took the top's setup at global route from -14.8 to -7.2 ps in a trial, not yet routed;
 - the top's hold on input paths (-73.9 ps at SS, -55.2 ps at FF): the input reference register's clock path is derated without reconvergence credit over some 400 to 700 ps of tree, and hold buffers cost about twice their FF delay at SS against setup room of some 68 ps (`runs/top_closure_second.rst`); a shorter trunk is the fix at the cause, not yet designed;
 - the top's port skew at SS (54.6 ps): the east line of row 6 came out early after extraction;
+- the top's 12 `scan_out` ports fed straight from the partitions' chains, which the port-buffer check names, and the hand-off views' STA read, which fails on 3 branch buffers that the re-cut left without loads (the re-cut now removes them, not yet built);
 - the routed ECO (`flow/eco.tcl`, outside the chain): its detailed routing does not yet work on a routed database (`runs/port_closure_second.rst`);
 - the `levels` check (the partition is not PASS), flat timing, and the release.
 
