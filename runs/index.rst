@@ -596,3 +596,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 13 min 21 s, at the lowest priority beside the top's trial routing
      - none
+   * - rbe_top trial routed and extracted: 15% slew margin at global route, re-cut's unloaded buffers removed, scratch folder
+     - 28ad960
+     - final
+     - -59.8
+     - -1,832.0
+     - -73.2 SS, -57.5 FF
+     - 0
+     - 0
+     - worst setup moved to the coordinator's load enable into its command registers; not judged by sign-off
+     - top_closure_second

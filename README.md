@@ -58,7 +58,7 @@ Earlier closed items stand in `runs/index.rst` and `doc/design_review.rst`: the 
 
 Open:
 - the partition's one slew pin (331.3 ps on `u_tags.rwd_free_tag[1]/SI`); the flow now repairs on global-route wires with a slew margin of 15% (a trial at global route buffered 6 more nets), not yet routed;
-- the top's setup into `u_port7` (-31.3 ps at the top, -224.3 ps in flat timing) and its 121 slew pins, on the coordinator's broadcast nets; the same margin took the top's setup at global route from -14.8 to -7.2 ps in a trial, not yet routed;
+- the top's setup into `u_port7` (-31.3 ps at the top, -224.3 ps in flat timing) and its 121 slew pins, on the coordinator's broadcast nets; the same margin took the top's setup at global route from -14.8 to -7.2 ps in a trial, but once that trial was routed and extracted its setup was -59.8 ps, the worst paths moved to the coordinator's load enable into its command registers (`runs/top_closure_second.rst`);
 - the top's hold on input paths (-73.9 ps at SS, -55.2 ps at FF): the input reference register's clock path is derated without reconvergence credit over some 400 to 700 ps of tree, and hold buffers cost about twice their FF delay at SS against setup room of some 68 ps (`runs/top_closure_second.rst`); a shorter trunk is the fix at the cause, not yet designed;
 - the top's port skew at SS (54.6 ps): the east line of row 6 came out early after extraction;
 - the top's 12 `scan_out` ports fed straight from the partitions' chains, which the port-buffer check names, and the hand-off views' STA read, which fails on 3 branch buffers that the re-cut left without loads (the re-cut now removes them, not yet built);
