@@ -3,7 +3,7 @@ Kingaroy-RBE design review
 
 Before design work began, the plan of the block was checked against its requirements by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case, and the Kingaroy-RBE specification and interface document carry its fix. R13 to R17 were found later by reading the plan, and each held for the plan as it was then written.
 
-Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. The result column gives what has run on the design as it stands in this repository: every testbench run passes (the run table in runs/ names the commit), and both Murphi models pass. Both levels were rebuilt in the closure pass and routed; the partition has had a full sign-off run and the top its timing and IR groups, and their misses stand in ``signoff/pending``.
+Every finding is covered by a testbench run, a Murphi model or a flow check. The runs are those of the Kingaroy-RBE specification, section Verification, and the models are described in the Kingaroy-RBE model checking document. The result column gives what has run on the design as it stands in this repository: every testbench run passes (the run table in runs/ names the commit), and both Murphi models pass. Both levels were rebuilt again in the second closure build and routed, and both have had full sign-off runs (``runs/port_closure_second.rst``, ``runs/top_closure_second.rst``); their misses stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -138,34 +138,36 @@ The top's own clock trees (Kingaroy-RBE specification, section Top clock trees) 
      - high
      - Each line is cut from its own measured arrivals at SS and FF. Gates hang on branch buffers of at most four gates each, never on the line, and move to the stage that balances their registers. Registers in channels join the group of the nearest row and strip.
      - clock tree step, per group arrivals
-     - row 3 west within +25.7 ps of the target at SS after the cut; port skew after routing 62.0 ps, open
+     - row 3 west within +25.7 ps of the target at SS after the cut; port skew after routing 62.0 ps in the closure pass, 54.6 ps in the second closure build (the east line of row 6 early after extraction), open
    * - C2
      - The east groups shared the clock with their partition only up to the channel split. The 430 ps (SS) below it that is not shared costs 75 ps of setup at SS and 46 ps of hold at FF through the derates, against 32 and 20 ps for the west groups.
      - medium
      - The east line of each row is fed from the trunk's last split in the channel next to the row, and the root buffer stands at the pin, with no channel split.
      - clock tree step, sign-off timing
-     - east groups +21 ps at SS at the tree step; boundary hold met in flat timing (worst +0.6 ps)
+     - east groups +21 ps at SS at the tree step; boundary hold met in flat timing (worst +0.6 ps in the closure pass, +9.5 ps in func in the second closure build)
    * - C3
      - The ``ring_clk`` tree was rooted at channel 3 with its taps at the partitions' south edges, whose mean height is 419 um, so its last branches were 111 and 5 um long and the even partitions 28 ps late at FF.
      - medium
      - The ring taps stand at the row centres, and each feeds its partition by the same route, 52.92 um down the strip and 66 um along the channel.
      - clock tree step, sign-off timing of the ring hops
-     - ring groups within +11.5 ps at SS; ring clock slew 72.9 ps at TT on 2 pins, open
+     - ring groups within +11.5 ps at SS; ring clock slew 72.9 ps at TT on 2 pins in the closure pass, 55.2 ps and met in the second closure build
    * - C4
      - 117 um stages of the trunk reach 88 ps of slew at TT at the next buffer, over the 60 ps limit.
      - medium
      - A repeater every 58.32 um, and one buffer for each direction at every split.
      - sign-off clock slew
-     - trunk slew 21 ps at every stage; clock slew at TT open on 2 ring pins only
+     - trunk slew 21 ps at every stage; clock slew at TT met in the second closure build (55.2 ps)
    * - C5
      - The lines were matched to the partition's largest insertion (281 ps at SS), while its boundary registers span 194 to 281 ps, so crossings were off by up to 87 ps at SS.
      - medium
      - The lines match the mean arrival of the partition's port registers at SS and FF, which the partition's view step writes beside its Liberty views.
      - clock tree step
-     - lines cut to 247.1 / 154.9 ps; the rebuilt partition's 274.8 ps awaits the next build
+     - lines cut to 247.1 / 154.9 ps in the closure pass, and to the rebuilt partition's 265.5 / 162.8 ps in the second closure build
    * - C6
      - The partition's insertion shrinks to 0.633 of its SS value at FF, a line stage to 0.591, and whole stages leave up to 19 ps of error.
      - low
      - Each cut takes the stage with the smaller worst error over SS and FF together.
      - clock tree step
      - every core group within -0.9 and +25.7 ps at SS and -15.5 and +8.2 ps at FF
+
+The re-cut of the clock gates and leaf drivers at global route (the specification's section Top clock trees, ``flow/rbe_top/clock_recut.tcl``) was added after this review, in the second closure build, as a correction of the same cuts on routed wires. It has not been reviewed the same way; its effect is recorded in ``runs/top_closure_second.rst`` (every port register within -27.0 and +18.7 ps of the mean at global route, 54.6 ps of port skew after extraction). The shorter trunk that the top's input hold needs would change the clock architecture and is to be reviewed before it is built.

@@ -5,7 +5,6 @@ One row for each run that decided something. Slack at placement is setup slack a
 
 .. list-table::
    :header-rows: 1
-
    * - run
      - commit
      - stage
@@ -606,3 +605,33 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - worst setup moved to the coordinator's load enable into its command registers; not judged by sign-off
      - top_closure_second
+   * - rbe_top first full sign-off of the second build (power and IR discarded)
+     - bf16182
+     - sign-off
+     - -31.3
+     - -285.5
+     - -73.9 SS, -55.2 FF
+     - 0
+     - 0
+     - started while the partition's run rewrote its folder: partitions counted at nothing (21.15 mW), levels found no partition run; timing items equal to the second run
+     - top_closure_second
+   * - hand-off views of the second build
+     - bf16182
+     - sign-off
+     - -31.3
+     - not measured
+     - -73.9 SS, -55.2 FF
+     - 0
+     - 0
+     - views built; layout read passes; STA read fails on 3 unannotated drivers (unloaded branch buffers)
+     - handoff_views
+   * - rbe_port global route run again after a stopped start (stamp check)
+     - bf16182
+     - global route
+     - +2.3
+     - 0
+     - +27.5 SS, +11.5 FF
+     - 0
+     - not routed
+     - database byte for byte the first one; log restored from it
+     - port_closure_second

@@ -63,7 +63,7 @@ Open:
 - the top's port skew at SS (54.6 ps): the east line of row 6 came out early after extraction;
 - the top's 12 `scan_out` ports fed straight from the partitions' chains, which the port-buffer check names, and the hand-off views' STA read, which fails on 3 branch buffers that the re-cut left without loads (the re-cut now removes them, not yet built);
 - the routed ECO (`flow/eco.tcl`, outside the chain): its detailed routing does not yet work on a routed database (`runs/port_closure_second.rst`);
-- the `levels` check (the partition is not PASS), flat timing, and the release.
+- the `levels` check (the partition is not PASS), flat timing, and the release; every miss has its row in `signoff/pending`, the project's own items (flat timing, the hand-off read, the routed ECO) included.
 
 ## Layout of the repository
 
