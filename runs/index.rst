@@ -635,3 +635,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not routed
      - database byte for byte the first one; log restored from it
      - port_closure_second
+   * - CI from a clean clone with an empty HOME, four lanes side by side
+     - de5b8bc
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 9 min 42 s on an idle machine
+     - none

@@ -40,7 +40,7 @@ Both levels were rebuilt from an empty build folder with the flow of commit bf16
 | power under the virus | none | partition 17.64 mW; top 162.3 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | fails in all four sessions: func setup -224.3 ps (the coordinator's command bits into `u_port7`, 529 ps of slew at its pin), hold -66.5 ps at SS and -43.6 ps at FF on the top's input paths; boundary hold met in func (+9.5 ps), -0.9 ps on one scan input in shift | `make flat-timing` (`runs/flat_timing_second.rst`) |
 | hand-off views | built from the routed databases and read by their tools | built; KLayout reads the top's GDS and LEF; OpenSTA reads the netlist, Liberty, SPEF and SDC but fails on 3 unannotated drivers, branch buffers that the clock re-cut left without loads (the flow now removes them, not yet built) | `make handoff` on the second build |
-| CI | passes from a clean clone with an empty HOME | `ci: 6 passed, 0 failed` in 13 min 21 s from a clean clone of 9802d0d, at the lowest priority beside a routing run (9 min 12 s for bc475f1 beside the partition's build) | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 9 min 42 s from a clean clone of de5b8bc on an idle machine (13 min 21 s for 9802d0d beside a routing run) | `.ci/run` |
 
 ## Status
 
