@@ -134,11 +134,13 @@ The tool builds a small tree below each line for the group's ungated registers, 
 
 The cuts are set on wire estimates from placement. Once the wires are routed globally, each clock gate and each leaf driver whose port registers lie more than 20 ps from their clock's mean at SS moves along its line to the stage that brings them nearest it, weighing SS and FF together as the first cut does, in at most two rounds; a branch buffer that loses all its gates goes with its net.
 
+Neither estimate sees the coupling of the finished wires. On the extracted layout of the second closure build, the east strip's feeds and taps, which run through sparsely routed channels and the east strip, came out about 60 ps faster than global route had estimated them, while the west strip's, which run beside the busy trunk, matched; the west groups then stood up to 46 ps after the mean and the east groups up to 48 ps before it. The routed layout is therefore extracted once more and re-cut by the same rule with a threshold of 10 ps, on the extracted arrivals, in one round. A cell that must move later than the last stage of its line, which global route removes once nothing hangs on it, gets the missing stages back on the line's own pitch. The ECO then reads the constraints against the new clocks, repairs on the extracted wires and routes the layout again from a fresh global route.
+
 Between a top register and its partition's port registers, only the line, the small tree and the partition's own tree are not shared. The partition's tree cannot be shared, and it sets the top's insertion. A shorter tree inside the partition would shorten every line by the same amount.
 
 ``ring_clk`` enters at the south-west corner. It clocks the top's ring node and reset synchronizers at the south end and the ring side of every partition, whose ``ring_clk`` pins lie on their south edges, 87 um from the top's west edge. A chain of repeaters takes it up the west strip to channel 3, where a tree of the same shape as that of ``core_clk``, beside it in the strip, ends at eight taps at the row centres. Each tap feeds its partition's pin by the same route, 52.92 um down the strip to the partition's south edge and 66 um along the channel below it (the south strip for ``u_port0``), so that neighbouring partitions, which pass the ring between them, are clocked together. The top's own ``ring_clk`` registers, the ring node and reset synchronizers at the south end and the node's crossing registers beside the coordinator, hang below delay lines of the ring taps of their rows, matched to the partitions' ring port registers.
 
-The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. The top and each partition have twelve chains of at most 800 flops, stitched by location after placement. The first chain of each level holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so no chain crosses a clock domain and none ends on a synchronizer. In func, ``scan_en`` and ``test_mode`` are held low by case analysis. ``scan_out`` follows the last flop of its chain in every mode but is sampled only in shift, so in func only its hold is timed. The chains of the partitions leave the top through its ``scan_out`` pins directly, from as far as ``u_port7``, a path that could not meet the core clock's cycle and need not.
+The two modes are func and shift. Scan is full scan with mux-D scan flops, each clocked by its own functional clock, so shift runs ``core_clk`` and ``ring_clk`` at 100 MHz and needs no test clock. Clock gates are integrated gating cells whose test enable is driven by ``scan_en``, so every gated flop is clocked during shift. The top and each partition have twelve chains of at most 800 flops, stitched by location after placement. The first chain of each level holds the ``ring_clk`` flops and the other eleven the ``core_clk`` flops, so no chain crosses a clock domain and none ends on a synchronizer. In func, ``scan_en`` and ``test_mode`` are held low by case analysis. ``scan_out`` follows the last flop of its chain in every mode but is sampled only in shift, so in func only its hold is timed. The chains of the partitions leave the top through its ``scan_out`` pins, each through one buffer at the pin, from as far as ``u_port7``, a path that could not meet the core clock's cycle and need not.
 
 The flow times a third mode of its own, which is func with the scan ports free. Placement then buffers ``scan_en`` like any other net, and hold repair sees the chain links and the scan ports. Once the clock tree is built, each chain keeps its flops and is threaded again from the latest clock arrival to the earliest, leaf net by leaf net within windows of 50 um, so that a link is rarely launched before its capturing flop is clocked.
 

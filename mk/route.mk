@@ -29,14 +29,21 @@ $(BUILD)/%/.drt.hash: $(BUILD)/%/.grt.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/detail_route.tcl $<,$(BUILD)/$*/5_2_route.odb,$(call run_openroad,$*,flow/detail_route.tcl,5_2_route))
 	@grep -E "^detailed route" $(BUILD)/$*/5_2_route.log
 
-# The nets of the router's last markers are routed again. It is kept out of the chain: on the
-# partition the router restarted its full passes, and a run of it was stopped after 24 minutes.
-$(BUILD)/%/.eco.hash: $(BUILD)/%/.drt.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_route.tcl $<,$(BUILD)/$*/5_3_eco.odb,$(call run_openroad,$*,flow/eco_route.tcl,5_3_eco))
-	@grep -E "^routing ECO" $(BUILD)/$*/5_3_eco.log
+# The top's routed layout is extracted and its clock lines re-cut (flow/eco_recut.tcl), then its
+# misses are repaired on the extracted wires and it is routed again (flow/eco.tcl). The partition
+# goes from detailed route straight to its final stage.
+final_source_rbe_port := drt
+final_source_rbe_top := eco
+final_db_drt := 5_2_route.odb
+final_db_eco := 5_3_eco.odb
 
-$(BUILD)/%/.final.hash: $(BUILD)/%/.drt.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/finish.tcl constraints/$*.sdc $<,$(BUILD)/$*/6_final.odb,$(call run_openroad,$*,flow/finish.tcl,6_final))
+$(BUILD)/%/.eco.hash: $(BUILD)/%/.drt.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_recut.tcl flow/eco.tcl flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl $(wildcard flow/$*/clock_recut.tcl) constraints/$*.sdc $<,$(BUILD)/$*/5_3_eco.odb,\
+	  $(call run_openroad,$*,flow/eco_recut.tcl,5_3_eco_recut) && $(call run_openroad,$*,flow/eco.tcl,5_3_eco))
+	@grep -hE "^routed ECO|^port registers of" $(BUILD)/$*/5_3_eco_recut.log $(BUILD)/$*/5_3_eco.log
+
+$(BUILD)/%/.final.hash: $(BUILD)/%/.$$(final_source_$$*).hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/finish.tcl constraints/$*.sdc $<,$(BUILD)/$*/6_final.odb,FINAL_SOURCE=$(final_db_$(final_source_$*)) $(call run_openroad,$*,flow/finish.tcl,6_final))
 	@grep -E "^final " $(BUILD)/$*/6_final.log
 
 # GDS: the kit's cell layouts merged into the DEF by the flow's own stream script. The SRAM models

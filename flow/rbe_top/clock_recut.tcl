@@ -1,6 +1,6 @@
 # clock gates and leaf drivers re-cut on the routed wires
 # Sourced by the global-route step of the top, inside its incremental round and ahead of timing
-# repair. The tree step cuts the delay lines on placement estimates; once the wires are routed
+# repair, and by the routed ECO on extracted wires. The tree step cuts the delay lines on placement estimates; once the wires are routed
 # globally, a clock gate's branch can come out late or early by more than the cut's step (a gate
 # of the coordinator's group was 88 ps late at global route in the next-build trial). Each port
 # register is traced up its clock path to the cell that hangs on a delay line: a clock gate on a
@@ -59,11 +59,59 @@ proc recut_stage_count { line } {
   return $stage
 }
 
-# arrival of a stage's clock at SS and FF, at its driver's output
+# arrival of a stage's clock at SS and FF, at its driver's output; a stage past the line's last
+# buffer is predicted from the line's mean stage delay
 proc recut_stage_arrival { line stage clock } {
-  set driver [[recut_stage_net $line $stage] getFirstOutput]
-  set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock]
+  set count [recut_stage_count $line]
+  if { $stage <= $count } {
+    set driver [[recut_stage_net $line $stage] getFirstOutput]
+    set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $found $clock] } {
+      return [dict get $found $clock]
+    }
+    # a stage added in this round has no arrival yet, and is predicted like one past the end
+    set count [expr { $stage - 1 }]
+  }
+  if { $stage > $count } {
+    set last [recut_stage_arrival $line $count $clock]
+    set first [recut_stage_arrival $line [expr { $count > 1 ? 1 : 0 }] $clock]
+    set steps [expr { $count > 1 ? $count - 1 : 1 }]
+    set predicted {}
+    dict for {corner time} $last {
+      set step [expr { ($time - [dict get $first $corner]) / $steps }]
+      dict set predicted $corner [expr { $time + ($stage - $count) * $step }]
+    }
+    return $predicted
+  }
+}
+
+# The global-route step removes the stages past the last one that clocks anything, so a cell that
+# must move later than its line's end gets the missing stages back, on the line's own pitch: each
+# new stage stands one pitch above the last and on the column of the stage two below it.
+proc recut_extend_line { line stage } {
+  set block [ord::get_db_block]
+  set count [recut_stage_count $line]
+  set dbu [$block getDbUnitsPerMicron]
+  for { set next [expr { $count + 1 }] } { $next <= $stage } { incr next } {
+    set previous [$block findInst ${line}_[expr { $next - 1 }]]
+    lassign [$previous getLocation] x y
+    if { $next > 2 } {
+      set x [lindex [[$block findInst ${line}_[expr { $next - 2 }]] getLocation] 0]
+    } else {
+      set x [expr { $x + round(1.08 * $dbu) }]
+    }
+    set input [[$previous findITerm Y] getNet]
+    set inst [odb::dbInst_create $block $::recut_line_master ${line}_$next]
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block clknet_${line}_$next]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x [expr { $y + round($::clock_line_pitch * $dbu) }]
+    $inst setPlacementStatus PLACED
+    puts "clock recut: ${line}_$next added to the line"
+  }
+  return [recut_stage_net $line $stage]
 }
 
 # {kind cell line stage}: the cell that hangs on a line above a register, as a gate on a branch
@@ -146,7 +194,7 @@ proc clock_recut_round { round } {
       set now [recut_stage_arrival $line $stage $clock]
       set best $stage
       set best_error [expr { max(abs($offset(slow)), abs($offset(fast))) }]
-      for { set candidate 0 } { $candidate <= [recut_stage_count $line] } { incr candidate } {
+      for { set candidate 0 } { $candidate <= $::clock_line_stages } { incr candidate } {
         set then [recut_stage_arrival $line $candidate $clock]
         set error 0.0
         foreach corner {slow fast} {
@@ -163,7 +211,7 @@ proc clock_recut_round { round } {
       if { $best == $stage } {
         continue
       }
-      set target [recut_stage_net $line $best]
+      set target [recut_extend_line $line $best]
       if { $kind == "leaf" } {
         [$cell findITerm A] disconnect
         [$cell findITerm A] connect $target
@@ -206,9 +254,17 @@ proc clock_recut_round { round } {
   return $moved
 }
 
+# After each round that moved a cell, the wires are estimated again from the global route. The
+# routed ECO re-cuts once on extracted wires and sets clock_recut_parasitics empty, so that its
+# extraction stands until the layout is routed again.
+if { ![info exists clock_recut_parasitics] } {
+  set clock_recut_parasitics -global_routing
+}
 for { set round 1 } { $round <= $clock_recut_rounds } { incr round } {
   if { [clock_recut_round $round] == 0 } {
     break
   }
-  estimate_parasitics -global_routing
+  if { $clock_recut_parasitics != "" } {
+    estimate_parasitics $clock_recut_parasitics
+  }
 }

@@ -138,6 +138,10 @@ set scan_reorder_window 50.0
 # from their clock's mean moves along its line, in at most this many rounds
 set clock_recut_threshold 20.0
 set clock_recut_rounds 2
+# and once more on the extracted wires of the routed layout (flow/eco_recut.tcl). A cut moves the
+# cells' load from one stage to another, which the re-cut does not predict, so only units off by
+# more than this move.
+set eco_recut_threshold 15.0
 
 # port register skew
 # A register more than port_skew_trim ahead of the mean gets a delay buffer, for at most two rounds.
