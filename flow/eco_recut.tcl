@@ -55,6 +55,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "routed ECO: $port_buffers output ports buffered"
 
+# line stages and branch buffers that the re-cut left without loads go, as at global route: a
+# net with its driver alone gets no route guide, and the router stops on it (DRT-0222)
+source flow/scan_common.tcl
+puts "routed ECO: [remove_unloaded_drivers $block] unloaded buffers removed"
+
 lassign [eco_legalize $places_before] added kinds locked
 puts "routed ECO recut: $added cells added ([dict map {kind count} $kinds { set count }]), $locked cells kept in place"
 write_stage_db 5_3_eco_recut.odb

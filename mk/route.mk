@@ -38,7 +38,7 @@ final_db_drt := 5_2_route.odb
 final_db_eco := 5_3_eco.odb
 
 $(BUILD)/%/.eco.hash: $(BUILD)/%/.drt.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_recut.tcl flow/eco.tcl flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl $(wildcard flow/$*/clock_recut.tcl) constraints/$*.sdc $<,$(BUILD)/$*/5_3_eco.odb,\
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_recut.tcl flow/eco.tcl flow/eco_common.tcl flow/scan_common.tcl flow/port_skew.tcl flow/port_registers.tcl $(wildcard flow/$*/clock_recut.tcl) constraints/$*.sdc $<,$(BUILD)/$*/5_3_eco.odb,\
 	  $(call run_openroad,$*,flow/eco_recut.tcl,5_3_eco_recut) && $(call run_openroad,$*,flow/eco.tcl,5_3_eco))
 	@grep -hE "^routed ECO|^port registers of" $(BUILD)/$*/5_3_eco_recut.log $(BUILD)/$*/5_3_eco.log
 
