@@ -147,8 +147,16 @@ proc recut_unit { register } {
   return {}
 }
 
+# the arrival that a line's port registers aim at: their clock's mean, unless the caller has
+# defined its own recut_target first
+if { [info commands recut_target] == "" } {
+  proc recut_target { clock line corner mean } {
+    return $mean
+  }
+}
+
 # One round: measures, and moves the cells whose port registers are off by more than the
-# threshold. Returns the number of cells moved.
+# threshold from their target. Returns the number of cells moved.
 proc clock_recut_round { round } {
   set block [ord::get_db_block]
   set registers [port_registers $block]
@@ -185,7 +193,8 @@ proc clock_recut_round { round } {
       lassign $unit kind cell line stage
       foreach corner {slow fast} {
         set values [lmap corners $members { dict get $corners $corner }]
-        set offset($corner) [expr { [tcl::mathop::+ {*}$values] / [llength $values] - [dict get $mean $corner] }]
+        set target [recut_target $clock $line $corner [dict get $mean $corner]]
+        set offset($corner) [expr { [tcl::mathop::+ {*}$values] / [llength $values] - $target }]
       }
       if { abs($offset(slow)) * 1e12 <= $::clock_recut_threshold } {
         continue
