@@ -20,7 +20,38 @@ set places_before [eco_cell_places]
 
 # clock re-cut on the extracted arrivals, one round: the moved pins keep the extraction of their
 # old nets until the layout is routed again
+# The lines aim at the port registers of their row's partition, as the tree step cut them: a
+# partition's pin arrival plus the mean that its views give. Its pins are fed from the west taps,
+# whose extraction matched the estimates, while the east feeds came out fast.
 if { [file exists flow/$level/clock_recut.tcl] } {
+  set dbu [$block getDbUnitsPerMicron]
+  set partition_arrivals {}
+  foreach corner {slow fast} {
+    set file [open [dict get $partition_clocks $corner]]
+    dict for {clock seconds} [read $file] {
+      foreach inst [$block getInsts] {
+        if { ![[$inst getMaster] isBlock] } {
+          continue
+        }
+        set y [expr { double([lindex [$inst getLocation] 1]) / $dbu }]
+        set row [expr { int(round(($y - $south_strip) / ($partition_height + $partition_channel))) }]
+        set pin [sta::find_pin [$inst getName]/$clock]
+        set pin_time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]
+        dict set partition_arrivals $clock $row $corner [expr { $pin_time + $seconds }]
+      }
+    }
+    close $file
+  }
+  proc recut_target { clock line corner mean } {
+    regexp {(\d+)$} $line -> row
+    return [dict get $::partition_arrivals $clock $row $corner]
+  }
+  dict for {clock rows} $partition_arrivals {
+    dict for {row corners} $rows {
+      puts [format "partition port registers of %s, row %d: %.1f / %.1f ps (slow / fast)" $clock $row \
+        [expr { [dict get $corners slow] * 1e12 }] [expr { [dict get $corners fast] * 1e12 }]]
+    }
+  }
   set clock_recut_threshold $eco_recut_threshold
   set clock_recut_rounds 1
   set clock_recut_parasitics ""
