@@ -237,22 +237,11 @@ proc clock_recut_round { round } {
         [$buffer findITerm Y] connect $branch
         $buffer setLocation [expr { $x - round(1.08 * $::recut_dbu) }] $y
         $buffer setPlacementStatus PLACED
-        set old_branch [[$cell findITerm CLK] getNet]
         [$cell findITerm CLK] disconnect
         [$cell findITerm CLK] connect $branch
-        # a branch buffer left without loads goes, with its net
-        set loads 0
-        foreach iterm [$old_branch getITerms] {
-          if { [$iterm isInputSignal] } {
-            incr loads
-          }
-        }
-        if { $loads == 0 } {
-          set old_buffer [[$old_branch getFirstOutput] getInst]
-          puts "clock recut $round: [$old_buffer getName] left without loads, removed"
-          odb::dbInst_destroy $old_buffer
-          odb::dbNet_destroy $old_branch
-        }
+        # A branch buffer left without loads stays until the routed ECO removes it: destroyed
+        # inside global route's incremental round, it left the wire estimates inconsistent
+        # (EST-0104 at the next estimate after detailed placement).
       }
       incr moved
     }
