@@ -1,15 +1,23 @@
 # clock gates and leaf drivers re-cut on the routed wires
-# Sourced by the global-route step of the top, inside its incremental round and ahead of timing
-# repair, and by the routed ECO on extracted wires. The tree step cuts the delay lines on placement estimates; once the wires are routed
-# globally, a clock gate's branch can come out late or early by more than the cut's step (a gate
-# of the coordinator's group was 88 ps late at global route in the next-build trial). Each port
-# register is traced up its clock path to the cell that hangs on a delay line: a clock gate on a
-# branch buffer, or a group's leaf driver on a stage net. Where the mean arrival of that cell's
-# port registers at SS lies more than clock_recut_threshold from the mean of all port registers
-# of its clock, the cell moves to the stage of its line that brings them nearest that mean, with
-# both corners' errors weighed as at the tree step.
+# The tree step cuts the delay lines on placement estimates, and the routed wires move the
+# arrivals by more than a stage. Each port register is traced up its clock path to the cell that
+# hangs on a delay line: a clock gate on a branch buffer, or a group's leaf driver on a stage net.
+# Where the mean arrival of that cell's port registers at SS lies more than clock_recut_threshold
+# from their target, the cell moves to the stage of its line that brings them nearest it, with
+# both corners' errors weighed as at the tree step. The routed ECO sources this on extracted
+# wires (flow/eco_recut.tcl); the global-route step sources it too.
 
 source flow/port_registers.tcl
+
+# At global route the re-cut is not run. Its edits inside the incremental round left the wire
+# estimates inconsistent in the third closure build (EST-0104 at the input-hold step's estimate,
+# and none with the re-cut left out), and the routed ECO re-cuts on extracted wires, which the
+# global-route estimates missed by up to 60 ps. The global-route threshold and rounds stay in the
+# settings.
+if { ![info exists clock_recut_parasitics] } {
+  puts "clock recut: not run at global route"
+  return
+}
 
 set recut_dbu [$block getDbUnitsPerMicron]
 set recut_line_master [[ord::get_db] findMaster $clock_line_buffer]
@@ -252,12 +260,9 @@ proc clock_recut_round { round } {
   return $moved
 }
 
-# After each round that moved a cell, the wires are estimated again from the global route. The
+# After each round that moved a cell, the wires are estimated again by the caller's choice. The
 # routed ECO re-cuts once on extracted wires and sets clock_recut_parasitics empty, so that its
 # extraction stands until the layout is routed again.
-if { ![info exists clock_recut_parasitics] } {
-  set clock_recut_parasitics -global_routing
-}
 for { set round 1 } { $round <= $clock_recut_rounds } { incr round } {
   if { [clock_recut_round $round] == 0 } {
     break
