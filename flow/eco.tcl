@@ -26,12 +26,14 @@ eco_report recut
 
 set places_before [eco_cell_places]
 
-# repair on the extracted wires; the kit's hold buffers are let in, as at global route
+# repair on the extracted wires
+# The kit's hold buffers are let in for hold only: the trial's slew repair took them as repeaters
+# for 110 um wires, which then reached 1 ns of slew once routed.
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_buffer_cells]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
+unset_dont_use [get_lib_cells $hold_buffer_cells]
 for { set round 1 } { $round <= 3 } { incr round } {
   if { [eco_pad_hold $eco_hold_margin $eco_hold_setup_margin] == 0 } {
     break

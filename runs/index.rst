@@ -645,3 +645,73 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 9 min 42 s on an idle machine
      - none
+   * - rbe_port third closure build, to GDS and views (10 threads)
+     - 428d08e
+     - final
+     - +8.9
+     - 0
+     - +19.3 SS, +3.7 FF
+     - 0
+     - 0
+     - no slew, capacitance or fanout violator; detailed routing 1 h 20 min
+     - port_closure_third
+   * - rbe_port full sign-off of the third build
+     - 40a2aba
+     - sign-off
+     - +8.9
+     - 0
+     - +19.3 SS, +3.7 FF
+     - 0
+     - 0
+     - SIGNOFF FAIL, only on the pending slew row that nothing failed under; row removed
+     - port_closure_third
+   * - rbe_top routed ECO trial on a copy of the second build's routed top, through global route
+     - 68d2c08
+     - ECO global route
+     - -19.7 (first extraction's wires)
+     - -850.0
+     - -26.5 SS, -18.2 FF
+     - 0
+     - not routed
+     - re-cut to the top's mean moved 32 core_clk and 4 ring_clk cells; 1,823 hold-padding buffers; 121 slew pins to 16
+     - top_closure_third
+   * - rbe_top routed ECO trial, detailed route of the trial above
+     - 68d2c08
+     - ECO detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - stopped at the start on DRT-0222, line stages left with their driver alone; fixed by removing them (5bc1d9c)
+     - top_closure_third
+   * - rbe_top routed ECO re-cut trial aimed at the partitions (first session only)
+     - 40a2aba
+     - ECO re-cut
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not routed
+     - partitions' port registers 640.7 to 695.0 ps at SS; west groups within 16 ps of them, east groups 17 to 48 ps early; 28 east cells moved one stage later
+     - top_closure_third
+   * - rbe_top third build, global route (twice)
+     - 5bc1d9c, 60d5ce4
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not routed
+     - stopped with EST-0104 at the input-hold step's wire estimate, with and without the re-cut's buffer removal
+     - top_closure_third
+   * - rbe_top global route from the third build's tree, re-cut left out; and with repair left out
+     - 60d5ce4
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not routed
+     - passes without the re-cut; stops with EST-0104 without the slew repair; the re-cut is the trigger
+     - top_closure_third
