@@ -715,3 +715,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not routed
      - passes without the re-cut; stops with EST-0104 without the slew repair; the re-cut is the trigger
      - top_closure_third
+   * - rbe_port full sign-off of the third build, pending row removed
+     - 29edb36
+     - sign-off
+     - +8.9
+     - 0
+     - +19.3 SS, +3.7 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks pass
+     - port_closure_third

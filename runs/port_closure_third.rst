@@ -42,7 +42,11 @@ Sign-off found no miss but the pending row of the one slew pin, which it asked t
    electrical fail pending/*: nothing fails under the pending row rbe_port:electrical: remove the row
    SIGNOFF FAIL rbe_port (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The row was removed from ``signoff/pending`` and the partition's full run repeated on the same layout (below).
+The row was removed from ``signoff/pending`` and the partition's full run repeated on the same layout (``signoff run signoff/rbe_port.toml -j 2``, commit 29edb36)::
+
+   SIGNOFF PASS rbe_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures below are sign-off's, from that run.
 
 .. list-table::
    :header-rows: 1

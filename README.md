@@ -14,12 +14,12 @@ Both levels were rebuilt from an empty build folder with the flow of commit bf16
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF OPEN, 27 checks pass, open: electrical (one pin); top SIGNOFF OPEN, open: slack, clocks, electrical, levels | `runs/port_closure_second.rst`, `runs/top_closure_second.rst` |
-| clock | 909 ps at SS (1.1 GHz) | partition +11.8 ps setup at SS; top -31.3 ps in func at SS (40 endpoints, the coordinator's command bits into `u_port7`), met in shift | same |
-| hold at SS and FF | met | partition +22.6 ps at SS and +5.0 ps at FF; top -73.9 ps at SS and -55.2 ps at FF (2,099 and 2,354 endpoints), on input paths only | same |
+| sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS**, 29 checks pass (third build, commit 29edb36); top SIGNOFF OPEN on the second build, open: slack, clocks, electrical, levels; its third build is in progress | `runs/port_closure_third.rst`, `runs/top_closure_second.rst` |
+| clock | 909 ps at SS (1.1 GHz) | partition +8.9 ps setup at SS (third build); top -31.3 ps in func at SS (40 endpoints, the coordinator's command bits into `u_port7`), met in shift | same |
+| hold at SS and FF | met | partition +19.3 ps at SS and +3.7 ps at FF (third build); top -73.9 ps at SS and -55.2 ps at FF (2,099 and 2,354 endpoints), on input paths only | same |
 | port skew | port registers within 45.45 ps of their mean | partition 36.2 ps at SS, met (was 57.6 ps); top 54.6 ps at SS, 442 of 5,192 registers over (was 62.0 ps), met at TT and FF | same |
 | clock slew | 60 ps at TT | partition 53.0 ps, top 55.2 ps, met (the top's ring pins were 72.9 ps) | same |
-| slew and capacitance | 320 ps; the cells' capacitance limits | partition 1 pin over (331.3 ps, a scan input; was 731); top 121 pins over at SS (was 536), the worst on the coordinator's broadcast nets (500 ps), and 1 to 3 pins over their capacitance; 12 `scan_out` ports fed straight from the partitions' chains have no buffer | same |
+| slew and capacitance | 320 ps; the cells' capacitance limits | partition none over (third build; 1 pin in the second); top 121 pins over at SS (was 536), the worst on the coordinator's broadcast nets (500 ps), and 1 to 3 pins over their capacitance; 12 `scan_out` ports fed straight from the partitions' chains have no buffer | same |
 | routing | no overflow, no marker | 0 overflow and 0 markers at both levels; detailed routing took 64 min at 12 threads (partition) and 42 min at 10 (top) on this machine | same |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 624 or 625, top 201 and 728 or 729 | `make check-port`, `runs/scan_tree_first.rst` ; not re-traced on the closure builds |
 | partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 in synthesis; sign-off counts 28,641 without buffers and ties | `make synth-port` of the second build |
@@ -46,7 +46,9 @@ Both levels were rebuilt from an empty build folder with the flow of commit bf16
 
 The block is not signed off. Every known miss stands in `signoff/pending` with its figure. The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
 
-Closed by the second closure build (commits 800dc54 to the present), against the first closure pass:
+Closed by the third closure build (commits 68d2c08 to the present): the partition is signed off (SIGNOFF PASS, `runs/port_closure_third.rst`), its last slew pin gone with the 15% slew margin of the repair on global-route wires.
+
+Closed by the second closure build (commits 800dc54 to 428d08e), against the first closure pass:
 - the partition's port skew after routing (36.2 ps, was 57.6 ps): the port-register trim now runs again at global route on the routed wires;
 - the partition's scan-enable slews (none over, was 731 pins), by the enable tree's leaf buffers;
 - the top's reset-stage setup (-79.7 ps, gone), its `scan_out` paths in func (false path outside shift), its unbuffered inputs (every input now has a buffer), the clock slew of its ring pins (55.2 ps), and its shift setup;
@@ -57,7 +59,6 @@ Closed by the second closure build (commits 800dc54 to the present), against the
 Earlier closed items stand in `runs/index.rst` and `doc/design_review.rst`: the top's own clock trees (C1 to C6), the ready inputs off the clock gates, `scan_en` through a designed tree, the grid (partition M5 at half the kit's pitch, the top's M7 to M9), all 32 back-invalidate entries live, the mutant proof, the planned cell counts, and the utilization band.
 
 Open:
-- the partition's one slew pin (331.3 ps on `u_tags.rwd_free_tag[1]/SI`); the flow now repairs on global-route wires with a slew margin of 15% (a trial at global route buffered 6 more nets), not yet routed;
 - the top's setup into `u_port7` (-31.3 ps at the top, -224.3 ps in flat timing) and its 121 slew pins, on the coordinator's broadcast nets; the same margin took the top's setup at global route from -14.8 to -7.2 ps in a trial, but once that trial was routed and extracted its setup was -59.8 ps, the worst paths moved to the coordinator's load enable into its command registers (`runs/top_closure_second.rst`);
 - the top's hold on input paths (-73.9 ps at SS, -55.2 ps at FF): the input reference register's clock path is derated without reconvergence credit over some 400 to 700 ps of tree, and hold buffers cost about twice their FF delay at SS against setup room of some 68 ps (`runs/top_closure_second.rst`); a shorter trunk is the fix at the cause, not yet designed;
 - the top's port skew at SS (54.6 ps): the east line of row 6 came out early after extraction;
