@@ -42,6 +42,59 @@ if { [file exists flow/$level/clock_recut.tcl] } {
     }
     close $file
   }
+  # partition feeds balanced
+  # The trunk's branches came out of extraction up to 59 ps apart at SS (rows 0 to 3 late), which
+  # no cut below a tap can mend, and the top's port registers follow their partitions. Each
+  # partition that stands more than the threshold before the latest gets delay buffers in front of
+  # its core_clk pin, one line stage each, measured on the first stages of its row's west line.
+  set feed_master [[ord::get_db] findMaster $clock_line_buffer]
+  set latest [tcl::mathfunc::max {*}[lmap {row corners} [dict get $partition_arrivals core_clk] { dict get $corners slow }]]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set y [expr { double([lindex [$inst getLocation] 1]) / $dbu }]
+    set row [expr { int(round(($y - $south_strip) / ($partition_height + $partition_channel))) }]
+    set short [expr { $latest - [dict get $partition_arrivals core_clk $row slow] }]
+    if { $short * 1e12 <= $eco_recut_threshold } {
+      continue
+    }
+    set last 1
+    while { $last < 5 && [$block findInst core_clk_west${row}_[expr { $last + 1 }]] != "NULL" } {
+      incr last
+    }
+    set step {}
+    foreach corner {slow fast} {
+      set times {}
+      foreach stage [list 1 $last] {
+        set pin [sta::find_pin core_clk_west${row}_$stage/Y]
+        lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+      }
+      dict set step $corner [expr { ([lindex $times 1] - [lindex $times 0]) / max(1, $last - 1) }]
+    }
+    set stages [expr { int(round($short / [dict get $step slow])) }]
+    set iterm [$inst findITerm core_clk]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $iterm disconnect
+    for { set index 1 } { $index <= $stages } { incr index } {
+      set buffer [odb::dbInst_create $block $feed_master core_clk_partition${row}_delay$index]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block clknet_core_clk_partition${row}_delay$index]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr { $pin_x - round((1.0 + 1.08 * $index) * $dbu) }] $pin_y
+      $buffer setPlacementStatus PLACED
+    }
+    $iterm connect $net
+    foreach corner {slow fast} {
+      dict set partition_arrivals core_clk $row $corner \
+        [expr { [dict get $partition_arrivals core_clk $row $corner] + $stages * [dict get $step $corner] }]
+    }
+    puts [format "partition feed of row %d: %d delay stages, %+.1f / %+.1f ps (slow / fast)" $row $stages \
+      [expr { $stages * [dict get $step slow] * 1e12 }] [expr { $stages * [dict get $step fast] * 1e12 }]]
+  }
+
   proc recut_target { clock line corner mean } {
     regexp {(\d+)$} $line -> row
     return [dict get $::partition_arrivals $clock $row $corner]
