@@ -171,3 +171,68 @@ The top's own clock trees (Kingaroy-RBE specification, section Top clock trees) 
      - every core group within -0.9 and +25.7 ps at SS and -15.5 and +8.2 ps at FF
 
 The re-cut of the clock gates and leaf drivers at global route (the specification's section Top clock trees, ``flow/rbe_top/clock_recut.tcl``) was added after this review, in the second closure build, as a correction of the same cuts on routed wires. It has not been reviewed the same way; its effect is recorded in ``runs/top_closure_second.rst`` (every port register within -27.0 and +18.7 ps of the mean at global route, 54.6 ps of port skew after extraction). The shorter trunk that the top's input hold needs would change the clock architecture and is to be reviewed before it is built.
+
+Re-cut on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO of the third closure build re-cuts the top's lines on the extracted layout (the specification's section Top clock trees, ``flow/eco_recut.tcl``). A reviewer with the requirements, the plan and the specification's section only read its first form, which aimed every line at the mean of the top's port registers with a threshold of 10 ps, before the build. E4 changed the target before the build. The other findings stand as listed, with what was done about each. The balancing of the partition feeds was added after the review, once the build's own extraction showed the partitions 59 ps apart, and has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - check
+   * - E1
+     - A move takes its cells' load from one stage to the other, which the prediction from the old stage delays ignores. Half of a 67 ps stage's load moved one stage up lands near -26 ps, not at the predicted -4 ps.
+     - high
+     - Not modelled. Only cells more than 15 ps off move, in one round.
+     - arrival of each moved group on the final extraction
+   * - E2
+     - The fresh global route routes the clock nets again, so the coupling that the re-cut corrected can change with them.
+     - high
+     - Not done. Routing the clock nets first under a non-default rule and keeping them fixed would remove it.
+     - port skew on the final extraction
+   * - E3
+     - Hold padding and setup repair use the first extraction, which has no wires for the moved pins and the new stages.
+     - high
+     - Not done. The order re-cut, clock route, extraction, repair, data route would remove it, at the cost of a second detailed route.
+     - hold at SS and FF on the final extraction against the repair's own figures
+   * - E4
+     - Aiming at the top's mean moves the west groups, which matched their partitions, about two stages early against them, and costs 24 ps of hold at FF on paths into the partitions.
+     - high
+     - Done: each line aims at its row's partition port registers (pin arrival plus the views' mean), so only the east cells move.
+     - flat timing, boundary hold by row
+   * - E5
+     - The input reference register is chosen when the constraints are read. Chosen from stale arrivals, every input budget can shift by a stage.
+     - medium
+     - The second session reads the constraints after the re-cut. Sign-off chooses the reference again on its own extraction.
+     - sign-off hold on input paths
+   * - E6
+     - A gate's new branch buffer loads its stage, and the gates left on the old buffer get faster. The prediction includes neither.
+     - medium
+     - Each moved gate gets a branch buffer of its own. Not modelled.
+     - arrival of unmoved gates beside moved ones
+   * - E7
+     - Leaf drivers of one group move independently, so registers of one channel can end a stage apart, and the chains were threaded on the old arrivals.
+     - medium
+     - Not done. The ECO pads the hold of every short endpoint, chain links included.
+     - hold in shift on the final extraction
+   * - E8
+     - The specification gave 10 ps and omitted the buffer removal and the repair order.
+     - medium
+     - Done: the section gives the 15 ps threshold with its reason, the removal and the order.
+     - reading
+   * - E9
+     - Moves are chosen at SS against the mean before the move, so the spread around the new mean can reach about 27 ps.
+     - low
+     - The target is now the partition's arrival, which does not move with the top's cells.
+     - port skew at SS and FF on the final extraction
+   * - E10
+     - Added stages and hold buffers add clock power in the strips, after the last grid change.
+     - low
+     - IR and power are run on the layout that the ECO writes.
+     - sign-off's ir and power on the final layout

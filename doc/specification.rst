@@ -132,9 +132,9 @@ A partition's port registers are clocked about 280 ps after its pin at SS (the m
 
 The tool builds a small tree below each line for the group's ungated registers, and one below every clock gate. A clock gate takes its clock from a branch buffer, shared by at most four gates, on the stage of its line that makes its registers' arrival equal to that of the ungated registers. The gates therefore never load the line itself, and gated and ungated registers of a group are balanced to within one stage. A gate stands in the middle of its registers, and a gate whose registers lie in several groups is copied, with the same enables, for each further group that holds at least four of them. Registers in the channels join the group of the nearest row and strip.
 
-The cuts are set on wire estimates from placement. Once the wires are routed globally, each clock gate and each leaf driver whose port registers lie more than 20 ps from their clock's mean at SS moves along its line to the stage that brings them nearest it, weighing SS and FF together as the first cut does, in at most two rounds; a branch buffer that loses all its gates goes with its net.
+The cuts are set on wire estimates from placement and corrected once on the extracted layout, as described below. The second closure build also re-cut them on global route's estimates, aiming at the clock's mean with a threshold of 20 ps. That step is no longer run, because its edits inside global route's incremental round stopped the step (EST-0104), and because those estimates missed the extracted arrivals by up to 60 ps.
 
-Neither estimate sees the coupling of the finished wires. On the extracted layout of the second closure build, the east strip's feeds and taps, which run through sparsely routed channels and the east strip, came out about 60 ps faster than global route had estimated them, while the west strip's, which run beside the busy trunk, matched; the west groups then stood up to 46 ps after the mean and the east groups up to 48 ps before it. Since the partitions' pins are fed from the west taps, the partitions' port registers stood with the west groups. The routed layout is therefore extracted once more, and each clock gate and leaf driver whose port registers lie more than 15 ps from those of their row's partition at SS moves along its line, weighing SS and FF together, in one round. The threshold is above half a stage because a move takes its cells' load from one stage to the other, which the choice does not predict. A cell that must move later than the last stage of its line, which global route removes once nothing hangs on it, gets the missing stages back on the line's own pitch, and stages and branch buffers left without loads go. The ECO then reads the constraints against the new clocks, repairs slew and setup and pads hold on the first extraction's wires, and routes the layout again from a fresh global route.
+Neither estimate sees the coupling of the finished wires. On the extracted layout of the second closure build, the east strip's feeds and taps, which run through sparsely routed channels and the east strip, came out about 60 ps faster than global route had estimated them, while the west strip's, which run beside the busy trunk, matched; the west groups then stood up to 46 ps after the mean and the east groups up to 48 ps before it. The trunk's branches do not come out of extraction equal either: in the third closure build the partitions' port registers spread over 655.8 to 714.6 ps at SS, rows 0 to 3 late. The routed layout is therefore extracted once more. Each partition whose port registers stand more than 15 ps before the latest gets delay buffers in front of its ``core_clk`` pin, one line stage each, as many as bring it nearest the latest. Then each clock gate and leaf driver whose port registers lie more than 15 ps from those of their row's partition at SS, as the feed now clocks them, moves along its line, weighing SS and FF together, in one round. The threshold is above half a stage because a move takes its cells' load from one stage to the other, which the choice does not predict. A cell that must move later than the last stage of its line, which global route removes once nothing hangs on it, gets the missing stages back on the line's own pitch, and stages and branch buffers left without loads go. The ECO then reads the constraints against the new clocks, repairs slew and setup and pads hold on the first extraction's wires, and routes the layout again from a fresh global route.
 
 Between a top register and its partition's port registers, only the line, the small tree and the partition's own tree are not shared. The partition's tree cannot be shared, and it sets the top's insertion. A shorter tree inside the partition would shorten every line by the same amount.
 

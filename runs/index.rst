@@ -725,3 +725,33 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - SIGNOFF PASS, 29 checks pass
      - port_closure_third
+   * - rbe_top third build, floorplan to detailed route (8 threads, detailed route at 12)
+     - ca9f1ff
+     - detailed route
+     - -81.3 (flow's extraction)
+     - -35,802.9
+     - -42.7 SS, -37.2 FF
+     - 0
+     - 0
+     - the first detailed route stopped without a message beside a 19 GB trial and was run again alone
+     - top_closure_third
+   * - rbe_top third build, routed ECO aimed at the partitions as extracted (stopped)
+     - 29edb36
+     - ECO
+     - -12.4 (first extraction's wires, after repair)
+     - -682.0
+     - -90.0 SS, -66.6 FF
+     - not measured
+     - not routed
+     - partitions 655.8 to 714.6 ps at SS, rows 0 to 3 late; port registers -60.6 to +49.8 ps of their mean; stopped during its detailed route
+     - top_closure_third
+   * - CI from a clean clone with an empty HOME
+     - 29edb36
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 8 min 16 s beside a routing run
+     - none

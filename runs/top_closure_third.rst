@@ -38,3 +38,34 @@ Trials on a copy of the second build's routed top, in ``build/lead/top_eco_test`
 - Aimed at the partitions, the re-cut found the partitions' port registers at 640.7 to 695.0 ps at SS, the west groups within 16 ps of them and the east groups 17 to 48 ps early, and moved 28 east cells one stage later each, adding 7 stages to lines that global route had shortened.
 
 In the build itself, global route stopped twice with ``EST-0104`` (inconsistent parasitics state) at the input-hold step's wire estimate. Two experiments on the build's tree database found the cause: without the re-cut the step passes, and without the slew repair it still stops. The re-cut at global route is therefore left out (``flow/rbe_top/clock_recut.tcl`` returns at once there), and the routed ECO does the re-cut on extracted wires instead.
+
+Build
+-----
+
+Floorplan to global route ran at 8 threads, detailed routing and the ECO at 12. The first detailed route stopped eight minutes in without a message while a trial's detailed route held 19 GB beside it, and was run again alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at SS / FF (ps)
+     - other
+   * - clock tree, after repair
+     - +12.9
+     - -37.1 / -45.3
+     - cell area 6,458.2 um2 (+25.1% on placement)
+   * - global route, after repair
+     - +0.1
+     - -35.3 / -31.1
+     - overflow 0; re-cut not run; 24 port-skew delay buffers; input-hold step 66 buffers, 861 inputs left for lack of setup slack
+   * - detailed route
+     - not timed
+     - not timed
+     - 0 markers (passes 9,902, then 489, 18, 0 in the last three)
+   * - ECO, first extraction (the flow's extraction)
+     - -81.3 (TNS -35,802.9)
+     - -42.7 / -37.2
+     - 151 slew and 3 capacitance pins; the worst setup paths from ``dev_req_ready[6]`` into the early east registers of row 6
+
+The first ECO run aimed the re-cut at the partitions as extracted. The partitions' port registers stood at 655.8 to 714.6 ps at SS, rows 0 to 3 the latest, so the top's rows 0 to 3 stayed late while the rest moved toward their own partitions. On the first extraction's wires the second session then found the input hold at -107.2 ps at SS, the reference register in row 6 and the capturing one in row 3, and the port registers from -60.6 to +49.8 ps of their mean. That run was stopped during its detailed route (logs in ``build/lead/eco_stopped``). The ECO now delays the early partitions' feeds first (commit 92889a3). On the same routed layout its first session put 1, 1, 2 and 3 line stages in front of the ``core_clk`` pins of rows 4 to 7 (+22.4, +22.9, +44.8 and +62.3 ps at SS), which predicts the partitions within 702.8 to 718.1 ps at SS and 442.0 to 458.1 ps at FF, and moved 35 ``core_clk`` cells toward them, up to four stages later.
