@@ -83,3 +83,52 @@ The figures below are sign-off's, from that run.
      - 51.2%
 
 The FF hold margin is 3.7 ps. Flat timing has found hold inside a block 4 to 6 ps worse than the block alone, so the partition's own margin does not cover that; ``runs/flat_timing_third.rst`` gives what flat timing found.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The build folder was lost with the machine, so the partition was built again from synthesis by ``make abstract-port gds-port THREADS=10`` with the flow of commit 6ea3108, whose changes since 428d08e touch only the top's ECO and clock re-cut. Placement and the clock tree gave the third build's figures to the tenth of a picosecond. Global route did not: before repair it read -42.0 ps of setup at SS, against -46.0 ps in the third build, with the same inputs and thread count. The cause was not found. The layout is therefore a new one, and sign-off ran on it in full (``signoff run signoff/rbe_port.toml -j 3 --record``)::
+
+   SIGNOFF PASS rbe_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third build
+     - rebuild
+   * - global route after repair, setup at SS
+     - +4.6 ps
+     - +5.7 ps
+   * - global route after repair, hold at SS / FF
+     - +34.4 / +11.5 ps
+     - +33.4 / +13.2 ps
+   * - detailed route
+     - 0 markers in 1 h 20 min
+     - 0 markers in 55 min (passes: 12,982, 2,577, 2,015, 75, 19, 18, 18, 0)
+   * - setup at SS (sign-off)
+     - +8.9 ps
+     - +15.5 ps
+   * - hold at SS / FF (sign-off)
+     - +19.3 / +3.7 ps
+     - +23.0 / +7.0 ps
+   * - pins over the slew limit
+     - 0
+     - 0 (worst 277.6 ps at SS)
+   * - port skew at SS
+     - 36.2 ps
+     - 35.1 ps
+   * - clock slew at TT
+     - 52.8 ps
+     - 52.7 ps
+   * - IR drop VDD / VSS
+     - 0.316% / 0.243%
+     - 0.316% / 0.243%
+   * - power
+     - 17.64 mW
+     - 17.65 mW
+   * - port-register mean arrival in the views, SS / TT / FF
+     - 265.6 / not recorded / 162.8 ps
+     - 264.8 / 199.8 / 162.3 ps
+
+The mutant check passed its limits, 26 of 30 mutants caught and 15 of 20 in control logic, with the mutants in ``u_port0``. Its nine survivors had not been listed before.
