@@ -9,8 +9,8 @@ source flow/pnr_setup.tcl
 # first session (flow/eco_recut.tcl) re-cut the lines on the extracted layout. This one reads the
 # constraints against the new clocks, times the layout on the first session's extraction (the
 # moved pins lack their new wires), and then:
-#   - repairs slew, capacitance and setup, pads the endpoints short of hold where their setup
-#     slack allows (flow/eco_common.tcl), and repairs the hold misses left;
+#   - repairs slew, capacitance and setup, and pads the endpoints short of hold where their setup
+#     slack allows (flow/eco_common.tcl);
 #   - places the new cells among the old ones, which stay where they are;
 #   - routes the whole layout again from a fresh global route. An incremental detailed route on a
 #     routed database did not converge here (519,383 markers at 30% of its first pass with 12 nets
@@ -20,8 +20,7 @@ source flow/pnr_setup.tcl
 read_db $build_dir/5_3_eco_recut.odb
 set block [ord::get_db_block]
 source flow/eco_common.tcl
-eco_read_timing
-eco_read_spef 5_3_eco_before
+eco_read_timing 5_3_eco_before
 eco_report recut
 
 set places_before [eco_cell_places]
@@ -34,13 +33,13 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
 unset_dont_use [get_lib_cells $hold_buffer_cells]
+# The tool's hold repair is left out: on the first extraction's wires it judged setup room that
+# the new wires did not leave, and its 134 ps buffer on a ready path took setup at SS to -98.7 ps.
 for { set round 1 } { $round <= 3 } { incr round } {
   if { [eco_pad_hold $eco_hold_margin $eco_hold_setup_margin] == 0 } {
     break
   }
 }
-repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_gate_cloning \
-  -max_buffer_percent $eco_max_buffer_percent -verbose
 eco_report repaired
 
 lassign [eco_legalize $places_before] added kinds locked

@@ -10,8 +10,10 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # both corners and the constraints, read after the database; the SDC takes its port budgets from
-# the clock arrivals that it finds, so each session reads it once its clocks are final
-proc eco_read_timing { } {
+# the clock arrivals that it finds, so each session reads it once its clocks are final and, where
+# it has them, the extracted wires are read first: read before them, the reference register was
+# picked on wireless arrivals
+proc eco_read_timing { { spef "" } } {
   define_corners slow fast
   foreach corner {slow fast} {
     foreach lib [corner_libraries $corner] {
@@ -19,6 +21,9 @@ proc eco_read_timing { } {
     }
   }
   source $::platform_dir/setRC.tcl
+  if { $spef ne "" } {
+    eco_read_spef $spef
+  }
   set ::clock_tree_built 1
   foreach sdc $::sdc_file {
     read_sdc $sdc

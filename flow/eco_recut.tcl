@@ -126,13 +126,15 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { max([$box yMin], [[$block getCoreArea] yMin]) }]
+  # the partition pin moves to a net of its own: the port's net keeps the port's name, and a
+  # netlist that wrote that name for the buffer's input would join it to the port
   set name port_out_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $port_master $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set partition_net [odb::dbNet_create $block ${name}_in]
+  $driver disconnect
+  $driver connect $partition_net
+  [$buffer findITerm A] connect $partition_net
+  [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr port_buffers
