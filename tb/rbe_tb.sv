@@ -1757,9 +1757,12 @@ module rbe_tb;
     for (int p = 0; p < PORTS; p++)
       wait_resolved(waiting[p].uid, 300);
 
-    // responses in random order with every tag taken
-    for (int p = 0; p < PORTS; p++)
+    // Responses with every tag taken, newest first, so that the response to a tag comes before
+    // those to the lower tags that differ from it in one bit.
+    for (int p = 0; p < PORTS; p++) begin
+      drsp_pool[p].reverse();
       release_all(p);
+    end
     drain();
     for (int p = 0; p < PORTS; p++)
       check_counters(p);
