@@ -2173,6 +2173,12 @@ module rbe_tb;
                        slice_b[p], s.host, s.window));
     end
 
+    // the flip gives an owner to the moving slice alone
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < SLICES; k++)
+        if (!pm[p].rmap[k].valid)
+          dbisnp_q[p].push_back(make_snoop(p, 7'(k), 17'(k)));
+
     // the new owner reads the line written back before the batch
     for (int p = 0; p < PORTS; p++) begin
       reads[p] = make_at(p, host_c[p], {base_of[p], win_c[p], written[p].hdr.address[21:0]}, 1'b0, OP_MEM_RD_DATA);
