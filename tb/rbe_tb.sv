@@ -1328,8 +1328,18 @@ module rbe_tb;
                      generation, pm[p].epoch));
   endtask
 
-  // reset, then tables, base and enable for each port of the mask
-  task automatic setup(int mask, bit with_b, bit with_base);
+  // spare owners on hosts 14 and 15, which port 0's traffic never uses
+  function automatic logic [3:0] spare_host(int k);
+    return 4'(14 + k / 16);
+  endfunction
+
+  function automatic logic [3:0] spare_window(int k);
+    return 4'(k % 16);
+  endfunction
+
+  // reset, then tables, base and enable for each port of the mask, and an owner for every
+  // slice of each port of the spread mask
+  task automatic setup(int mask, bit with_b, bit with_base, int spread = 0);
     power_on();
     wait_clear();
     for (int p = 0; p < PORTS; p++) begin
@@ -1340,6 +1350,10 @@ module rbe_tb;
       load(p, host_a[p], win_a[p], slice_a[p], off_a[p]);
       if (with_b)
         load(p, host_b[p], win_b[p], slice_b[p], off_b[p]);
+      if (spread[p])
+        for (int k = 0; k < SLICES; k++)
+          if (!pm[p].rmap[k].valid)
+            load(p, spare_host(k), spare_window(k), 7'(k), 17'h2000 + 17'(k));
       ring_write(p + 1, 12'h000, 32'h1);
     end
     for (int p = 0; p < PORTS; p++)
@@ -2004,12 +2018,16 @@ module rbe_tb;
 
   // request to the old window seen completed locally: the fence is in effect
   task automatic wait_fence(int p, output longint fence_cycle);
+    wait_fence_at(p, host_a[p], win_a[p], fence_cycle);
+  endtask
+
+  task automatic wait_fence_at(int p, logic [3:0] host, logic [3:0] window, output longint fence_cycle);
     host_req_item it;
     longint start;
     start = now;
     fence_cycle = -1;
     while (now - start < 4000) begin
-      it = make_req(p, host_a[p], win_a[p], 1'b0, OP_MEM_RD_DATA, 3'd0);
+      it = make_req(p, host, window, 1'b0, OP_MEM_RD_DATA, 3'd0);
       send(p, it);
       wait_resolved(it.uid, 500);
       if (uid_request.exists(it.uid) && uid_request[it.uid].resolved && uid_request[it.uid].kind == OUT_LOCAL) begin
@@ -2237,10 +2255,64 @@ module rbe_tb;
       check_counters(p);
   endtask
 
+  // one batch moving a slice of one port to a new owner on hosts 12 and 13
+  task automatic move_slice(int p, logic [6:0] slice);
+    rbe_move      moves [$];
+    rbe_move      m;
+    owner_t       owner;
+    bisnp_item    sn;
+    rbe_snoop     s;
+    host_req_item it;
+    longint       fence_cycle;
+    logic [31:0]  value;
+    owner = pm[p].rmap[slice];
+    m = new;
+    m.device = p;
+    m.slice = slice;
+    m.old_host = owner.host;
+    m.old_window = owner.window;
+    m.new_host = 4'(12 + slice / 16);
+    m.new_window = 4'(slice % 16);
+    m.new_offset = 17'h3000 + 17'(slice);
+    moves.push_back(m);
+    write_move(m, 1'b1);
+
+    // owner before the move
+    sn = make_snoop(p, slice, pm[p].entries[m.old_index()].dpa_offset);
+    dbisnp_q[p].push_back(sn);
+    wait_snoop(p, sn.hdr.bi_tag, s);
+
+    // a read kept open at the device holds off the flip
+    hold_slice[p] = slice;
+    hold_slice_on[p] = 1;
+    it = make_req(p, m.old_host, m.old_window, 1'b0, OP_MEM_RD_DATA, 3'd0);
+    send(p, it);
+    wait_resolved(it.uid);
+    start_batch(moves);
+    wait_fence_at(p, m.old_host, m.old_window, fence_cycle);
+    cycles(100);
+    ring_read(0, 12'h000, value);
+    if (!value[0])
+      fail($sformatf("batch moving slice %0d of port %0d done with a read open on the slice", slice, p));
+    release_all(p);
+    wait_batch(moves);
+
+    // owner after the move
+    sn = make_snoop(p, slice, m.new_offset);
+    dbisnp_q[p].push_back(sn);
+    wait_snoop(p, sn.hdr.bi_tag, s);
+    if (s != null && (s.host != m.new_host || s.window != m.new_window))
+      fail($sformatf("port %0d: snoop to slice %0d after its move went to host %0d window %0d", p, slice,
+                     s.host, s.window));
+  endtask
+
   task automatic test_batch();
-    rbe_move     moves [$];
-    logic [31:0] value;
-    setup(8'hFF, 1'b1, 1'b1);
+    rbe_move      moves [$];
+    logic [31:0]  value;
+    owner_t       owners [SLICES];
+    logic [16:0]  offsets [SLICES];
+    host_req_item reads [$];
+    setup(8'hFF, 1'b1, 1'b1, 8'h01);
     dev_lat_min = 4;
     dev_lat_max = 40;
     snoop_lat_min = 4;
@@ -2293,6 +2365,38 @@ module rbe_tb;
     drain();
     check_counters(0);
     check_counters(7);
+
+    // a core reset finds a read and an invalidate open on every slice of port 0
+    for (int k = 0; k < SLICES; k++) begin
+      owners[k] = pm[0].rmap[k];
+      offsets[k] = pm[0].entries[{owners[k].host, owners[k].window}].dpa_offset;
+    end
+    dev_hold[0] = 1;
+    for (int k = 0; k < SLICES; k++) begin
+      reads.push_back(make_req(0, owners[k].host, owners[k].window, 1'b0, OP_MEM_RD_DATA, 3'd0));
+      reads.push_back(make_req(0, owners[k].host, owners[k].window, 1'b0, OP_MEM_INV, 3'd0));
+    end
+    foreach (reads[i])
+      send(0, reads[i]);
+    foreach (reads[i])
+      wait_resolved(reads[i].uid);
+    core_reset_assert();
+    cycles(20);
+    core_reset_release();
+    wait_clear();
+    set_base(0);
+    for (int k = 0; k < SLICES; k++)
+      load(0, owners[k].host, owners[k].window, 7'(k), offsets[k]);
+    ring_write(1, 12'h000, 32'h1);
+    wait_open(0);
+    release_all(0);
+
+    // Back-to-back batches of port 0 alone then move each of its slices in turn. The walk stops
+    // at the first error, because a batch that never ends refuses every later start.
+    for (int k = 0; k < SLICES && errors == 0; k++)
+      move_slice(0, 7'(k));
+    drain();
+    check_counters(0);
   endtask
 
   task automatic test_local();
