@@ -171,6 +171,72 @@ Mutant 97 differs only in ``pending_owned``, which is read only at a flip with `
 
 A bench that drives ``rbe_port`` alone could catch both mutants, either with a FENCE whose ``entry_valid`` is clear or with a flip of a slice that has no owner. The coordinator never sends either, and sign-off tests the partition only inside the top.
 
+Partition run
+~~~~~~~~~~~~~
+
+Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --only mutants``) runs the top's testbench with the mutants placed in ``u_port0``, and numbers its own draw. Against the bench of commit 6ea3108 it left nine survivors. Six of them are caught by the runs named below, which were extended for them in commits a638b5e, fc54bc8 and 8e8cb44.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - bench
+     - all modules
+     - control logic
+   * - commit 6ea3108
+     - 26 of 30
+     - 15 of 20
+   * - commit 8e8cb44
+     - 29 of 30
+     - 18 of 20
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - mutant
+     - change
+     - caught by
+   * - 4
+     - ``!rst_n || flip`` inverted in the clear of fence bit 26, so the bit is never set
+     - ``+test=batch``, whose move of slice 26 of port 0 ends while a read on the slice is still open
+   * - 10
+     - bit 5 of the count of slice 9 stuck at 1 in the idle decode, so the slice is never idle
+     - ``+test=batch``, whose move of slice 9 of port 0 never flips
+   * - 27
+     - bit 2 of ``lookup_index`` stuck at 0 in the select of tag 184, so a response to tag 188 also frees tag 184
+     - ``+test=tag_exhaustion``, which returns the held responses newest first, so that the response to tag 184 comes late and is dropped
+   * - 93
+     - the compare with slice 31 inverted in the reverse-map write at the flip, so a flip that moves any other slice gives slice 31 an owner
+     - ``+test=rebind``, which snoops every slice without an owner after the flip
+   * - 97
+     - the reset of the count of slice 22 lost
+     - ``+test=batch``, which resets the core with two requests open on every slice of port 0 and then moves each slice in its own batch
+   * - 103
+     - ``core_reset_n`` stuck at 0 where it enables the load of ``rmap_owned`` of slice 18, so a LOAD never gives the slice an owner
+     - ``+test=batch``, whose snoop to slice 18 before its move is answered as unowned
+
+The other three survivors change only what the interfaces leave open, so no run can require the design's behaviour in their place. They are not proved equivalent, and they stay survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - mutant
+     - change
+   * - 6
+     - bit 13 of ``held_data`` stuck at 0 where the ring node answers a held frame while the core domain is in reset
+   * - 108
+     - ``crossing_core_rst_n`` stuck at 1 in the reset of ``reg_valid`` in the core half of the ring node
+   * - 109
+     - ``!reply_head_valid`` stuck at 1 in ``pick_orphan`` of ``rbe_bi_tracker``, so an answer to an unowned snoop always goes to ``dev_birsp_`` before a host's BIRsp
+
+Mutant 6 changes one bit of the ``data`` field of a frame answered with ERROR. The Kingaroy-RBE interface (section Register ring) and the Kingaroy-RBE integration document (section Register ring) give ``data`` a meaning only for a DONE read, and the node answers an unknown address with zero data, so software takes nothing from the data of an ERROR frame.
+
+Mutant 108 raises ``reg_valid`` on the first edge of a crossing reset when the core half would start an access on that edge, and differs nowhere else. Under a core reset the port control takes the same reset on the same edge and keeps it on the next, so the pulse has no effect. Under a ring reset alone the pulse carries the access of the frame that the reset drops. A read has no effect, and a write reaches its register. The design makes the same write when ``ring_rst_core_n`` falls one core cycle later, and from that cycle on both hold the same state. The ring reset is asynchronous to ``core_clk``, and a write frame lost to a ring reset may or may not have reached its register (Kingaroy-RBE integration, section Resets), so no check of the documents can tell the mutant from the design.
+
+Mutant 109 sends the same BIRsps as the design, in another order and with other delays. The interface leaves the order on ``dev_birsp_`` free (section Back-invalidate) and bounds no BIRsp delay. A host's BIRsp waits only while the device keeps the orphan queue filled with snoops to slices without an owner. The specification states the alternation of the two sources for ``host_rsp_`` but not for ``dev_birsp_``. Once it is stated, a run can check it and catch the mutant.
+
 Limits
 ------
 
