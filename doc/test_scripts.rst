@@ -174,7 +174,7 @@ A bench that drives ``rbe_port`` alone could catch both mutants, either with a F
 Partition run
 ~~~~~~~~~~~~~
 
-Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --only mutants``) runs the top's testbench with the mutants placed in ``u_port0``, and numbers its own draw. Against the bench of commit 6ea3108 it left nine survivors. Six of them are caught by the runs named below, which were extended for them in commits a638b5e, fc54bc8 and 8e8cb44.
+Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --only mutants``) runs the top's testbench on the mutated partition and numbers its own draw. Although the design file names ``u_port0``, the mutated ``rbe_port`` stands in for all eight partitions, and the failures of its runs show on every port. Against the bench of commit 6ea3108 it left nine survivors. Six of them are caught by the runs named below, which were extended for them in commits a638b5e, fc54bc8 and 8e8cb44.
 
 .. list-table::
    :header-rows: 1
