@@ -1714,10 +1714,8 @@ module rbe_tb;
       check_counters(p);
   endtask
 
-  task automatic test_tag_exhaustion();
-    longint       forwarded [PORTS];
-    host_req_item waiting [PORTS];
-    setup(8'hFF, 1'b1, 1'b0);
+  // every tag of both pools taken on every port, the device holding the responses
+  task automatic fill_pools();
     for (int p = 0; p < PORTS; p++) begin
       dev_hold[p] = 1;
       for (int i = 0; i < RWD_TAGS; i++)
@@ -1730,6 +1728,13 @@ module rbe_tb;
       if (dev_live[p].size() != REQ_TAGS + RWD_TAGS)
         fail($sformatf("port %0d: %0d device tags outstanding, expected %0d", p, dev_live[p].size(),
                        REQ_TAGS + RWD_TAGS));
+  endtask
+
+  task automatic test_tag_exhaustion();
+    longint       forwarded [PORTS];
+    host_req_item waiting [PORTS];
+    setup(8'hFF, 1'b1, 1'b0);
+    fill_pools();
 
     // no tag needed
     for (int p = 0; p < PORTS; p++) begin
@@ -1777,6 +1782,14 @@ module rbe_tb;
       drsp_pool[p].reverse();
       release_all(p);
     end
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
+
+    // the pools fill again and the responses return oldest first, for the higher tags
+    fill_pools();
+    for (int p = 0; p < PORTS; p++)
+      release_all(p);
     drain();
     for (int p = 0; p < PORTS; p++)
       check_counters(p);
