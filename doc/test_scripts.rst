@@ -174,7 +174,7 @@ A bench that drives ``rbe_port`` alone could catch both mutants, either with a F
 Partition run
 ~~~~~~~~~~~~~
 
-Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --only mutants``) runs the top's testbench on the mutated partition and numbers its own draw. Although the design file names ``u_port0``, the mutated ``rbe_port`` stands in for all eight partitions, and the failures of its runs show on every port. Against the bench of commit 6ea3108 it left nine survivors. Six of them are caught by the runs named below, which were extended for them in commits a638b5e, fc54bc8 and 8e8cb44.
+Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --only mutants``) runs the top's testbench on the mutated partition and numbers its own draw. Although the design file names ``u_port0``, the mutated ``rbe_port`` stands in for all eight partitions, and the failures of its runs show on every port. Against the bench of commit 6ea3108 it left nine survivors. Six of them are caught by the runs named below, which were extended for them in commits a638b5e, fc54bc8 and 8e8cb44. Commit f3aba4e adds a second round to ``+test=tag_exhaustion`` that returns the responses oldest first, the order its single round had before.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,9 @@ Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --on
      - 26 of 30
      - 15 of 20
    * - commit 8e8cb44
+     - 29 of 30
+     - 18 of 20
+   * - commit f3aba4e
      - 29 of 30
      - 18 of 20
 
