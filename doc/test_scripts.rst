@@ -236,7 +236,7 @@ The other three survivors change only what the interfaces leave open, so no run 
 
 Mutant 6 changes one bit of the ``data`` field of a frame answered with ERROR. The Kingaroy-RBE interface (section Register ring) and the Kingaroy-RBE integration document (section Register ring) give ``data`` a meaning only for a DONE read, and the node answers an unknown address with zero data, so software takes nothing from the data of an ERROR frame.
 
-Mutant 108 raises ``reg_valid`` on the first edge of a crossing reset when the core half would start an access on that edge, and differs nowhere else. Under a core reset the port control takes the same reset on the same edge and keeps it on the next, so the pulse has no effect. Under a ring reset alone the pulse carries the access of the frame that the reset drops. A read has no effect, and a write reaches its register. The design makes the same write when ``ring_rst_core_n`` falls one core cycle later, and from that cycle on both hold the same state. The ring reset is asynchronous to ``core_clk``, and a write frame lost to a ring reset may or may not have reached its register (Kingaroy-RBE integration, section Resets), so no check of the documents can tell the mutant from the design.
+Mutant 108 raises ``reg_valid`` on the first edge of a crossing reset when the core half would start an access on that edge, and differs nowhere else. Under a core reset the port control takes the same reset on the same edge and keeps it on the next, so the pulse has no effect. Under a ring reset alone the pulse carries the access of the frame that the reset drops. A read has no effect, and a write reaches its register. The design makes the same write when ``ring_rst_core_n`` falls one core cycle later, and from that cycle on both hold the same state. The ring reset is asynchronous to ``core_clk``, and a write frame lost to a ring reset may or may not have reached its register (Kingaroy-RBE integration document, section Resets), so no check of the documents can tell the mutant from the design.
 
 Mutant 109 sends the same BIRsps as the design, in another order and with other delays. The interface leaves the order on ``dev_birsp_`` free (section Back-invalidate) and bounds no BIRsp delay. A host's BIRsp waits only while the device keeps the orphan queue filled with snoops to slices without an owner. The specification states the alternation of the two sources for ``host_rsp_`` but not for ``dev_birsp_``. Once it is stated, a run can check it and catch the mutant.
 
