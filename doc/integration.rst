@@ -79,9 +79,9 @@ Clocks
 
 In scan shift, the tester drives both clocks at 100 MHz in phase. The port budgets below count from the mean clock arrival at the block's port registers, and the written SDC names the register nearest that mean as the reference pin of each budget. The specification requires every port register to be clocked within 45 ps of that mean.
 
-The top's clock trees are being redesigned, as described in the Kingaroy-RBE specification, section Top clock trees. ``core_clk`` will run from the pin through an H-tree whose branch points lie in the strips at channel heights, to sixteen taps at the centres of the partition rows. Each west tap feeds its partition's ``core_clk`` pin through one buffer. A delay line below each tap clocks the top's registers of the row together with the partition's registers, which are clocked the partition's insertion delay after its pin. The top's insertion is therefore set by the partition's, about 300 ps below the tap. ``ring_clk`` runs up the west strip to an H-tree of the same kind, whose eight taps feed the partitions' ``ring_clk`` pins along the channels below them, so that neighbours on the ring are clocked together.
+The top's clock trees are designed from the floorplan, as described in the Kingaroy-RBE specification, section Top clock trees. ``core_clk`` runs from the pin through a binary trunk of equal branches in the west strip, whose branch points lie at channel heights, to eight taps at the centres of the partition rows. Each tap feeds its partition's ``core_clk`` pin through one buffer, its row's west delay line, and a feed along the channel below to the row's east delay line. A delay line clocks the top's registers of the row together with the partition's port registers, which are clocked the partition's insertion after its pin, so the top's insertion is set by the partition's. After detailed routing the layout is extracted once more, the early partitions' pins get line-stage delay buffers, and the clock gates and leaf drivers whose registers stand more than 15 ps from their partition's move along their lines before the layout is routed again. ``ring_clk`` runs up the west strip to a tree of the same kind, whose eight taps feed the partitions' ``ring_clk`` pins along the channels below them, so that neighbours on the ring are clocked together.
 
-The measured figures are those of the routed layouts, with the partition's tool-built tree and the top's stock tree.
+The measured figures are those of the third closure build's routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -92,39 +92,35 @@ The measured figures are those of the routed layouts, with the partition's tool-
      - TT
      - FF
    * - partition ``core_clk`` tree path in its Liberty, least to greatest (ps)
-     - 193.9 to 280.7
-     - 149.8 to 214.9
-     - 124.2 to 177.7
+     - 203.0 to 312.1
+     - 155.1 to 234.7
+     - 127.4 to 190.3
    * - partition ``ring_clk`` tree path in its Liberty (ps)
-     - 129.7 to 143.5
-     - 96.6 to 106.6
-     - 77.9 to 85.9
-   * - partition mean ``core_clk`` arrival at its registers (ps)
-     - 308.7
-     - 222.9
-     - 175.9
+     - 129.0 to 141.9
+     - 95.9 to 105.5
+     - 77.3 to 86.0
+   * - partition mean ``core_clk`` arrival at its port registers, after its pin (ps)
+     - 264.8
+     - 199.8
+     - 162.3
    * - partition port skew, greatest distance of a port register from the mean (ps)
-     - 49.5
-     - not reported
-     - not reported
+     - 35.1
+     - 24.5
+     - 18.3
    * - top mean ``core_clk`` arrival at its registers (ps)
-     - 716.8
-     - 562.4
-     - 475.2
+     - 705.6
+     - 535.7
+     - 437.5
    * - top mean ``ring_clk`` arrival at its registers (ps)
-     - 340.1
-     - 264.3
-     - 222.0
+     - 939.7
+     - 723.2
+     - 597.6
    * - top port skew (ps)
-     - 179.2
-     - not reported
-     - not reported
-   * - top ``core_clk`` tree path in its hand-off Liberty (ps)
-     - 265.3 to 855.5
-     - 215.5 to 710.1
-     - 187.1 to 625.0
+     - 51.7
+     - 35.7
+     - 26.9
 
-The Liberty figures come from the hand-off build, and the arrivals and the port skew from the two sign-off runs. Sign-off's arrivals include the SDC's driving cell on the clock port, which the Liberty views leave out.
+The Liberty figures and the partition's means come from the partition's views, which the top was built on, and the rest from the two sign-off runs. Sign-off's arrivals include the SDC's driving cell on the clock port, which the Liberty views leave out.
 
 Port budgets
 ------------
@@ -296,7 +292,7 @@ The block has 108 scan chains, twelve in the top and twelve in each partition, o
      - 145 flops
    * - each ``core_clk`` chain
      - 728 or 729 flops
-     - 624 or 625 flops
+     - 622 or 623 flops
 
 No chain holds more than 800 flops. The scan flop has only an inverted output, so a chain inverts at every stage. The chains are stitched by location after placement and threaded again, each keeping its flops, after the clock tree, so their order changes with every layout and the stitching report written at placement no longer gives it. The tester takes the order from the hand-off netlist of each level, tracing each chain from ``scan_out`` back through ``SI`` as the scan shift simulation does.
 
@@ -305,11 +301,11 @@ The tester drives both clocks at 100 MHz in phase during shift, holds ``test_mod
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. The top's supply pins are its M9 straps, eight of each net, 1.6 um wide at a 25 um pitch, each VDD strap 0.4 um from a VSS strap, and running the full height of the block. M8 and M9 carry power only. The top's M7 straps (0.544 um at a 10.8 um pitch) run over the partitions, whose supply pins are their own M6 straps, twenty of each net across the partition's width, and the two grids meet in vias at every crossing.
+The block has one supply, VDD, and one ground, VSS. The top's supply pins are its M9 straps, 2 um wide at a 10 um pitch for each net, each VDD strap 1 um from a VSS strap, running the full height of the block. M8 carries power only, in straps of the same size. The top's M7 straps (0.544 um at a 5.4 um pitch) run over the partitions, whose supply pins are their own M6 straps, and the two grids meet in vias at every crossing. Every row stretch of the channels whose rails would run more than 10.8 um between straps is kept free of cells.
 
-Bumps stand on a 50 um grid, VDD and VSS in a checkerboard, with 16 um pads. Each pad covers one VDD and one VSS strap and feeds only the strap of its own net. Sign-off feeds the top at 76 bumps, 38 of each net, in four columns (x = 6.54 to 156.54 um) and nineteen rows (y = 21.96 to 921.96 um).
+Bumps stand on a 50 um grid, VDD and VSS in a checkerboard, with 16 um pads. Each pad covers straps of its own net only and feeds them. Sign-off feeds the top at 86 VDD and 85 VSS bumps, at the points where their pads cover the M9 straps (258 and 255 points, ``signoff/rbe_top.sources.toml``, written by ``scripts/power_sources.tcl``).
 
-The limit is a static drop of 3% per rail at 1.25 times the power of the power-virus run (the testbench run ``+test=power_virus``), shared between the levels as the Kingaroy-RBE specification, section Power and IR drop, sets out. Sign-off analyses the drop at the typical corner's 0.7 V, so every percentage below is of 0.7 V.
+The limit is a static drop of 3% per rail at 1.25 times the power of the power-virus run (the testbench run ``+test=power_virus``), shared between the levels as the Kingaroy-RBE specification, section Power and IR drop, sets out. Sign-off analyses the drop at the typical corner's 0.7 V, so every percentage below is of 0.7 V. The figures are those of the third closure build's full sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -321,18 +317,18 @@ The limit is a static drop of 3% per rail at 1.25 times the power of the power-v
      - measured VSS
    * - ``rbe_port``, from the top's M7 straps to its cells
      - 0.4%
-     - 0.551% (3.85 mV)
-     - 0.586% (4.10 mV)
+     - 0.316% (2.21 mV, at a delay buffer of its tree in the north-east corner)
+     - 0.243% (1.70 mV, at the same buffer)
    * - ``rbe_top``, from the bumps to the partition pins and its own cells
      - 2.0%
-     - 3.46% (24.2 mV, at ``u_port3``)
-     - 18.3% (128.4 mV, at a tree buffer in the channel between ``u_port3`` and ``u_port4``)
+     - 0.711% (4.98 mV, at a cell of the east strip)
+     - 0.820% (5.74 mV, at ``u_port5``)
 
-The power under the virus is 16.3 mW a partition and 153.0 mW for the block with its eight partitions.
+The power under the virus is 17.65 mW a partition and 162.5 mW for the block with its eight partitions.
 
-``make ir-budget`` (``scripts/ir_budget.py``) adds the partition's worst drop on each rail to the top's worst drop over each placement, scales the sum by 1.25 and compares it with 3%. The top's analysis gives each partition one node, at its centre, so the top's share over a placement is the drop at that node. Every sum fails.
+``make ir-budget`` (``scripts/ir_budget.py``) adds the partition's worst drop on each rail to the top's drop over each placement, scales the sum by 1.25 and compares it with 3%.
 
-.. list-table:: IR budget at 1.25 times virus power
+.. list-table:: IR budget at 1.25 times virus power, partition worst 2.209 mV on VDD and 1.701 mV on VSS
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -342,47 +338,47 @@ The power under the virus is 16.3 mW a partition and 153.0 mW for the block with
      - VSS top (mV)
      - VSS sum (%)
    * - ``u_port0``
-     - 23.841
-     - 4.946
-     - 19.782
-     - 4.264
+     - 4.704
+     - 1.234
+     - 5.623
+     - 1.308
    * - ``u_port1``
-     - 23.099
-     - 4.813
-     - 19.736
-     - 4.256
+     - 4.691
+     - 1.232
+     - 5.707
+     - 1.323
    * - ``u_port2``
-     - 23.838
-     - 4.945
-     - 19.875
-     - 4.281
+     - 4.763
+     - 1.245
+     - 5.694
+     - 1.321
    * - ``u_port3``
-     - 24.238
-     - 5.016
-     - 19.727
-     - 4.255
+     - 4.823
+     - 1.256
+     - 5.622
+     - 1.308
    * - ``u_port4``
-     - 24.101
-     - 4.992
-     - 18.663
-     - 4.065
+     - 4.856
+     - 1.262
+     - 5.675
+     - 1.317
    * - ``u_port5``
-     - 24.006
-     - 4.975
-     - 19.474
-     - 4.209
+     - 4.856
+     - 1.262
+     - 5.743
+     - 1.329
    * - ``u_port6``
-     - 23.626
-     - 4.907
-     - 19.716
-     - 4.253
+     - 4.749
+     - 1.242
+     - 5.702
+     - 1.322
    * - ``u_port7``
-     - 21.909
-     - 4.601
-     - 19.036
-     - 4.131
+     - 4.659
+     - 1.226
+     - 5.609
+     - 1.305
 
-The VSS drop of 128.4 mV in the channels falls on the top's own cells and not on any placement, so it is outside these sums and fails the top's own share.
+Every sum passes, the worst 1.329% on VSS at ``u_port5``.
 
 Hand-off views
 --------------
@@ -408,7 +404,7 @@ Hand-off views
    * - SDC
      - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the register that each port budget refers to, which is the one nearest the mean clock arrival at that corner.
 
-The reads of the top's views in the hand-off build found every instance linked, every driver annotated and no warning from the SDC, and gave the same worst slacks as the top's sign-off run in all six sessions.
+The reads of the top's views in the third closure build's hand-off found every instance linked, every driver annotated and every port of the netlist in the top's Liberty, and gave the same worst slacks as the top's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -420,35 +416,35 @@ The reads of the top's views in the hand-off build found every instance linked, 
      - hold WNS (ps)
    * - func
      - SS
-     - -861.2
-     - -319.4
+     - -13.4
+     - -81.5
    * - func
      - TT
-     - -646.2
-     - -307.2
+     - +74.6
+     - -63.9
    * - func
      - FF
-     - -498.6
-     - -294.6
+     - +113.0
+     - -52.9
    * - shift
      - SS
-     - -2,994.8
-     - -319.4
+     - +601.9
+     - -81.5
    * - shift
      - TT
-     - -520.6
-     - -307.2
+     - +679.0
+     - -63.9
    * - shift
      - FF
-     - +564.7
-     - -294.6
+     - +717.1
+     - -52.9
 
-KLayout reads the top's GDS as one top cell with 187 cells on 44 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
+KLayout reads the top's GDS as one top cell with 211 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
 
 Open items
 ----------
 
-Every item below is not signed off. The sign-off verdict of both levels is SIGNOFF FAIL.
+The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF OPEN, so the block is not signed off. Every item below is open, with the figure of the third closure build's full runs.
 
 .. list-table::
    :header-rows: 1
@@ -457,57 +453,21 @@ Every item below is not signed off. The sign-off verdict of both levels is SIGNO
    * - level
      - item and figure
      - run
-   * - partition
-     - hold at FF -5.7 ps on two SRAM address inputs of the bank 0 tag memory, in func and in shift
-     - partition's sign-off
-   * - partition
-     - port skew 49.5 ps at SS against 45.45 ps, 32 of 728 port registers over
-     - partition's sign-off
-   * - partition
-     - static drop 0.551% on VDD and 0.586% on VSS against 0.4%
-     - partition's sign-off
-   * - partition
-     - one router marker (end-of-line keep-out on M4) between two read-data pins of the bank 1 tag memory
-     - partition's sign-off
-   * - partition
-     - ``scan_in[10]`` meets logic without a port buffer
-     - partition's sign-off
-   * - partition
-     - 8 outputs and 1,063 of 6,829 registers' next states differ from the RTL, because synthesis merged and narrowed array words whose flops then paired by name with other RTL bits. Synthesis now maps arrays as written, and the routed partition awaits its rebuild.
-     - "Routed partition against its RTL"
    * - top
-     - setup in func at SS -143.3 ps (565 endpoints), -861.2 ps to ``scan_out``, output hold -79.3 ps, hold -319.4 ps at SS and -294.6 ps at FF, setup in shift at SS -2.99 ns from ``scan_en``
+     - hold on input paths, -81.5 ps at SS and -52.9 ps at FF (2,031 and 2,558 endpoints). The input budgets refer to one register, and a path from a port gets no reconvergence credit, so about 70 ps of the need comes from the derates on some 700 ps of clock path.
      - top's sign-off
    * - top
-     - port skew 179.2 ps at SS against 45.45 ps, and clock slew at TT up to 208.9 ps against 60 ps, from the stock clock tree, whose registers spread over 330 ps
+     - setup in func at SS -13.4 ps (17 endpoints), from ``host_bisnp_ready[5]`` into its hold-mux registers
      - top's sign-off
    * - top
-     - 205 pins over the 320 ps slew limit at SS (worst 842 ps) and one pin over its capacitance limit
+     - port skew 51.7 ps at SS against 45.45 ps, 67 of 5,192 port registers over
      - top's sign-off
    * - top
-     - static drop 3.46% on VDD and 18.3% on VSS against 2.0%, because the channels' rows reach the M7 grid only through the strips
+     - clock slew at TT 60.66 ps against 60 ps on one ring synchronizer's clock pin
      - top's sign-off
    * - top
-     - the partitions' constant reserved outputs are now listed as static crossings, and no run has judged the entry
-     - top's sign-off
-   * - top
-     - the levels check fails while the partition's run is SIGNOFF FAIL
+     - 43 pins over the 320 ps slew limit at SS (worst 433.5 ps), one at TT and FF
      - top's sign-off
    * - block
-     - IR budget at 1.25 times virus power: worst 5.016% on VDD at ``u_port3`` and 4.281% on VSS at ``u_port2`` against 3%
-     - hand-off build
-   * - block
-     - flat timing of the nine netlists fails in every mode and corner: setup -857.4 ps (func, SS) and -3.73 ns (shift, SS), hold -319.4 ps at SS and -294.6 ps at FF, boundary hold down to -196.0 ps at FF
-     - "Flat timing across the hierarchy, first run"
-   * - block
-     - the power virus keeps 30 of the 32 back-invalidate entries of each partition live, because a retired entry takes two cycles to be taken again
-     - "First testbench runs"
-   * - block
-     - two mutants survive, both in the partition's pending-owner bit
-     - top's sign-off
-   * - top
-     - the top's own logic is 21,193 cells, 1.51 times its 14,000-cell estimate
-     - synthesis of the top
-   * - both
-     - the hand-off views were written from the databases that sign-off judged, not through ``make``, whose stage hashes have changed since those databases were built and would rebuild both levels
-     - hand-off build
+     - flat timing of the nine netlists fails in every mode and corner: setup -106.0 ps (func, SS) on the coordinator's command bits into ``u_port0``, whose pin sees 693 ps of slew, and hold -70.1 ps at SS and -41.5 ps at FF on the top's input paths; boundary hold is met (+8.3 ps)
+     - "Flat timing, third closure build"

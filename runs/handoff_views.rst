@@ -119,3 +119,22 @@ Second closure build
    handoff_read_layout PASS
 
 The three drivers (``report_parasitic_annotation -report_unannotated``) are ``core_clk_west5_7_gates0/Y``, ``core_clk_west6_7_gates0/Y`` and ``core_clk_west7_7_gates0/Y``: branch buffers of the top's clock lines whose gates the re-cut at global route moved to the next stage, leaving them without loads and their nets without wires. The re-cut now removes a branch buffer that it leaves without loads (a trial at global route removed these three); not yet routed.
+
+Third closure build
+-------------------
+
+``make handoff`` (at four threads) on the third closure build's rebuild (``runs/port_closure_third.rst``, ``runs/top_closure_third.rst``, flow of commit ecb5400). Every stage stamp was current, so the views came from the databases that sign-off judged; nothing was rebuilt. All seven reads pass. The routed ECO removes the buffers that the re-cut leaves without loads, so no driver is unannotated:
+
+.. code-block:: text
+
+   handoff_read_sta func slow: 43984 instances, 8 rbe_port, 0 without a timing view
+   handoff_read_sta func slow: 0 drivers unannotated, 0 partly annotated
+   handoff_read_sta func slow: setup WNS -13.4 ps, hold WNS -81.5 ps
+   handoff_read_sta func slow: rbe_top_slow.lib: 3818 ports of the netlist, 0 missing
+   handoff_read_sta func fast: setup WNS 113.0 ps, hold WNS -52.9 ps
+   handoff_read_sta shift slow: setup WNS 601.9 ps, hold WNS -81.5 ps
+   handoff_read_layout: build/handoff/rbe_top/rbe_top.gds: 211 cells, 45 layers, top cells rbe_top, empty cells fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
+   handoff_read_layout: rbe_port: 8 placements in rbe_top, shapes on 36 layers, 151.20 x 105.84 um
+   handoff_read_layout PASS
+
+The slacks equal the top's sign-off run in every session. ``make handoff-negative`` was not run on these views.

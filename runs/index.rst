@@ -755,3 +755,113 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 8 min 16 s beside a routing run
      - none
+   * - rbe_port rebuilt from an empty build folder, to GDS and views (10 threads)
+     - 6ea3108
+     - final
+     - +15.5
+     - 0
+     - +23.0 SS, +7.0 FF
+     - 0
+     - 0
+     - no slew, capacitance or fanout violator; detailed routing 55 min
+     - port_closure_third
+   * - rbe_port full sign-off of the rebuild
+     - 6ea3108
+     - sign-off
+     - +15.5
+     - 0
+     - +23.0 SS, +7.0 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; port skew 35.1 ps; 9 surviving mutants
+     - port_closure_third
+   * - CI from a clean clone with an empty HOME
+     - 6ea3108
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 9 min 16 s beside the partition's build
+     - none
+   * - rbe_top rebuilt from an empty build folder, to detailed route (12 threads)
+     - 6ea3108
+     - detailed route
+     - +1.8 (global route)
+     - 0
+     - -36.1 SS, -35.0 FF (global route)
+     - 0
+     - 0
+     - detailed routing 30 min
+     - top_closure_third
+   * - rbe_top routed ECO with balanced partition feeds, and its full sign-off
+     - 6ea3108
+     - sign-off
+     - -121.9
+     - -96,210
+     - -84.1 SS, -52.5 FF
+     - 0
+     - 0
+     - SIGNOFF FAIL: 12 scan_out loops (structure, equiv, rtl, gatesim, power, ir), port skew 61.4 ps, 39 slew pins
+     - top_closure_third
+   * - rbe_port mutant runs on the extended bench (--only mutants)
+     - f3aba4e
+     - simulation
+     - not timed
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 29 of 30 and 18 of 20 (26 and 15 before); top 29 of 30 and 19 of 20 unchanged
+     - none
+   * - rbe_top routed ECO with the port-buffer, constraint-order and hold-repair fixes, and its full sign-off
+     - ecb5400 (flow), e8a8d8d (sign-off)
+     - sign-off
+     - -13.4
+     - -150.3
+     - -81.5 SS, -52.9 FF
+     - 0
+     - 0
+     - SIGNOFF OPEN (26 passed; open: slack, clocks, electrical); port skew 51.7 ps, 43 slew pins, 1 clock slew pin; IR 0.711% / 0.820%, 162.5 mW
+     - top_closure_third
+   * - rbe_port full sign-off with the extended bench (--out build/lead/so_port_tb)
+     - e8a8d8d
+     - sign-off
+     - +15.5
+     - 0
+     - +23.0 SS, +7.0 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; mutants 29 of 30 and 18 of 20
+     - port_closure_third
+   * - flat timing of the third build's rebuild
+     - e8a8d8d
+     - sign-off
+     - -106.0
+     - -2,677.1
+     - -70.1 SS, -41.5 FF
+     - 0
+     - 0
+     - fails in all four sessions; boundary hold met (+8.3 ps)
+     - flat_timing_third
+   * - hand-off views and their reads, IR budget
+     - e8a8d8d
+     - sign-off
+     - -13.4
+     - not measured
+     - -81.5 SS, -52.9 FF
+     - 0
+     - 0
+     - all seven reads pass; IR budget worst 1.329% on VSS at u_port5
+     - handoff_views
+   * - CI from a clean clone with an empty HOME
+     - e8a8d8d
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not measured
+     - 6 of 6 steps pass in 15 min 8 s beside the top's sign-off and hand-off
+     - none

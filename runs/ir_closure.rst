@@ -62,3 +62,27 @@ The grid did not change for the second closure build (commit bf16182), and its d
    ir_budget PASS: 16 of 16 sums within 3%, worst 1.329% on VSS at u_port5
 
 The maps ``runs/rbe_port_ir_VDD.png``, ``runs/rbe_port_ir_VSS.png``, ``runs/rbe_top_ir_VDD.png`` and ``runs/rbe_top_ir_VSS.png`` are now drawn by ``scripts/ir_map.py`` from these two runs' voltage tables. Timing is not closed on this layout (``runs/top_closure_second.rst``), so these remain figures of a layout that has not yet passed timing.
+
+Third closure build
+-------------------
+
+The grid did not change for the third closure build. The figures come from the full runs of its rebuild from an empty build folder: the partition's (``build/signoff/rbe_port``, commit 6ea3108) and the top's (``build/signoff/rbe_top``, commit e8a8d8d, on the layout of the second ECO run in ``runs/top_closure_third.rst``), whose timing is not closed.
+
+.. code-block:: text
+
+   rbe_port ir pass drop/VDD | 0.31557 % (at most 0.4), 2.21 mV at delaybuf_3_core_clk (141.264, 105.03)
+   rbe_port ir pass drop/VSS | 0.243 % (at most 0.4), 1.7 mV at delaybuf_3_core_clk (141.264, 105.3)
+   rbe_top ir pass drop/VDD | 0.71143 % (at most 2), 4.98 mV at _36804_ (174.177, 738.99)
+   rbe_top ir pass drop/VSS | 0.82043 % (at most 2), 5.74 mV at u_port5 (97.2, 646.353)
+   rbe_top power: 162.5 mW on the run test=power_virus, each rbe_port at the 17.65 mW of its own run
+
+``make ir-budget``:
+
+.. code-block:: text
+
+   ir_budget: partition worst 2.209 mV on VDD, 1.701 mV on VSS
+   u_port4    VDD      1    4.856    7.065     1.262  PASS
+   u_port5    VSS      1    5.743    7.444     1.329  PASS
+   ir_budget PASS: 16 of 16 sums within 3%, worst 1.329% on VSS at u_port5
+
+The maps in ``runs/`` (``rbe_port_ir_VDD.png``, ``rbe_port_ir_VSS.png``, ``rbe_top_ir_VDD.png``, ``rbe_top_ir_VSS.png``) are redrawn by ``scripts/ir_map.py`` from these two runs. The top's VDD peak moved from ``u_port5`` to a cell of the east strip at mid-height, 0.13 mV higher.
