@@ -137,4 +137,9 @@ Third closure build
    handoff_read_layout: rbe_port: 8 placements in rbe_top, shapes on 36 layers, 151.20 x 105.84 um
    handoff_read_layout PASS
 
-The slacks equal the top's sign-off run in every session. ``make handoff-negative`` was not run on these views.
+The slacks equal the top's sign-off run in every session. ``make handoff-negative`` on these views fails each read for its own reason:
+
+.. code-block:: text
+
+   handoff_read_sta func slow: FAIL parasitics: 24615 drivers unannotated, 23556 partly annotated
+   handoff_read_layout: FAIL read: Unexpected end-of-file (position=49999992, record number=5420366, cell=rbe_port), in file: build/handoff/negative/cut.gds in Layout.read

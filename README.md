@@ -10,7 +10,7 @@ The picture is the routed top of the third closure build, rebuilt from an empty 
 
 ## Status
 
-The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF OPEN: its hold on input paths, its port skew at SS, 17 setup endpoints and 43 slew pins miss, each with its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
+The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF OPEN: its hold on input paths, its port skew at SS, 17 setup endpoints, 43 slew pins and one clock pin 0.66 ps over the clock slew limit miss, each with its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
 
 The figures below come from the third closure build, rebuilt from an empty build folder: the partition with the flow of commit 6ea3108 (`make abstract-port gds-port THREADS=10`), the top with the flow of commit ecb5400 (`make gds-top THREADS=12`), and full sign-off runs of both (`signoff run signoff/rbe_port.toml -j 3 --record` at 6ea3108, `signoff run signoff/rbe_top.toml -j 12 --record` at e8a8d8d). The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
@@ -50,6 +50,7 @@ The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um an
 Closed by the third closure build and its rebuild:
 - the partition is signed off, on two layouts (`runs/port_closure_third.rst`), and again with the extended bench;
 - the hand-off views' read by OpenSTA, now that no driver is left without a load;
+- the project's own scripts pass on this build, and each fails on its bad input (`make own-negative`: 7 passed, 0 failed; `make handoff-negative`);
 - the top's `levels` check, its output-port buffers, its structure and netlist equivalence, and its setup into `u_port7` (-31.3 ps in the second build, now met);
 - the routed ECO is a stage of the make chain (`flow/eco_recut.tcl`, `flow/eco.tcl`) that routes to 0 markers; on this build it took the top's setup at SS from -86.0 ps to -13.4 ps and its slew pins from 108 to 43;
 - the partition's nine surviving mutants of its own run: six caught by extended runs, three argued as behaviour that the interfaces leave open.
