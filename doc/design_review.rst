@@ -236,3 +236,32 @@ The routed ECO of the third closure build re-cuts the top's lines on the extract
      - low
      - IR and power are run on the layout that the ECO writes.
      - sign-off's ir and power on the final layout
+
+The rebuilt third closure build ran the ECO twice on one routed layout (``runs/top_closure_third.rst``). The checks named above gave these results. Port skew on the final extraction was 61.4 ps after the first run and 51.7 ps after the second, against 45.45 ps. The one round of re-cut therefore leaves E1 and E2 open. E3 proved more than low: repair on the first extraction's wires let the tool's hold repair place a 134 ps buffer on a ready path, and setup at SS fell to -121.9 ps once the layout was routed again. IR and power on the ECO's layout pass (E10).
+
+Sign-off also found three faults of the ECO that the review had not named. Each was fixed in commit ecb5400, and the second run passed the checks that they had failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - check
+   * - E11
+     - The output-port buffers left the partition pin on a net that kept the port's name, so the netlist joined each ``scan_out`` port to its own buffer's input (12 loops and fighting drivers).
+     - high
+     - The partition pin moves to a net of its own, and the port keeps its net.
+     - sign-off's structure, equiv, rtl and gatesim
+   * - E12
+     - Both sessions read the constraints before the extracted wires, so the input and output budgets' reference register was picked on arrivals without wires.
+     - high
+     - The repair session reads the wires first. The first session still reads them after, and only its report depends on the pick.
+     - the reference register of the ECO's reports against sign-off's
+   * - E13
+     - The tool's hold repair judges setup room on the first extraction's wires, which the new route does not leave.
+     - high
+     - The tool's hold repair is left out. The ECO's own padding stays, with its 20 ps setup margin.
+     - setup at SS on the final extraction (-13.4 ps after the fix)

@@ -865,3 +865,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 6 of 6 steps pass in 15 min 8 s beside the top's sign-off and hand-off
      - none
+   * - project's own scripts and their negative cases on the third build's rebuild
+     - e8a8d8d
+     - sign-off
+     - not timed
+     - not measured
+     - not measured
+     - 0
+     - 0
+     - slvt-final, utilization-port (51.1%), channels-top (10.8 um), scan-shift of 108 chains, four-state at both levels pass; own-negative 7 of 7 and handoff-negative fail for their own reasons
+     - handoff_views

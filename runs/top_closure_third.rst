@@ -130,6 +130,8 @@ The causes, from the flow's reports and the database:
 - The worst setup path after the route runs through a 134 ps ``HB4xp67`` that the tool's hold repair placed on the net of a ready input's select logic, where the first extraction's wires showed setup room that the new route did not leave. The tool's hold repair is left out. The padding of the ECO, which places a chain only where the setup slack covers the chain's delay and 20 ps, stays.
 - The re-cut itself did not bring the port registers together: its prediction on the first extraction's wires was -46.5 to +29.8 ps, and the route made it -46.2 to +62.9 ps. A cut moves its cells' load from one stage to another and, for the moved and added stages, the prediction has only the old wires (design review E1 and E3). One round of re-cut on those wires does not reach 45 ps here.
 
+A second re-cut round on the first run's routed layout was started in a scratch folder as a trial, with the constraint-order and hold-repair fixes. It was stopped during its first session, before any result, so that its detailed route would not run beside the flow's, and it decided nothing.
+
 Second ECO run
 ~~~~~~~~~~~~~~
 
