@@ -258,7 +258,7 @@ Sign-off also found three faults of the ECO that the review had not named. Each 
    * - E12
      - Both sessions read the constraints before the extracted wires, so the input and output budgets' reference register was picked on arrivals without wires.
      - high
-     - The repair session reads the wires first. The first session still reads them after, and only its report depends on the pick.
+     - The repair session reads the wires first. The first session still reads the constraints before it extracts, and only its report depends on that pick.
      - the reference register of the ECO's reports against sign-off's
    * - E13
      - The tool's hold repair judges setup room on the first extraction's wires, which the new route does not leave.
