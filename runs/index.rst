@@ -875,3 +875,23 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - slvt-final, utilization-port (51.1%), channels-top (10.8 um), scan-shift of 108 chains, four-state at both levels pass; own-negative 7 of 7 and handoff-negative fail for their own reasons
      - handoff_views
+   * - rbe_top second routed ECO round, clock alignment by delay chains (12 threads)
+     - this record's commit
+     - ECO
+     - -72.3 (flow's extraction)
+     - -1,797.7
+     - -67.0 SS, -56.8 FF
+     - 0
+     - 0
+     - 1,651 chain cells; port registers -14.6 to +21.8 ps predicted, -31.6 to +49.6 ps routed; 247 slew pins; worse than the first ECO, left out of the final stage
+     - top_clock_alignment
+   * - rbe_top third routed ECO round, chains trimmed and SLVT hold padding (12 threads)
+     - this record's commit
+     - ECO
+     - -88.3 (before repair)
+     - -813.6
+     - -63.6 SS, -56.8 FF (before padding)
+     - not reached
+     - not routed
+     - stopped in its endpoint padding ("invalid command name NULL"); port padding reached 947 of 960 loads, 871 of them partly
+     - top_clock_alignment

@@ -1,0 +1,35 @@
+# The top's second routed ECO round (flow/eco_align.tcl): on the first round's extraction, each
+# register group and partition clock pin is delayed up to the latest one by a chain beside its
+# clock input, the input paths are padded again against the aligned clocks, and the layout is
+# routed again. The third round below trims the chains on that route. Neither round has given a
+# better layout than the first ECO (runs/top_clock_alignment.rst), so the top's final stage still
+# takes the first ECO's database, and the rounds run by name: make align-top, make trim-top. The
+# rules stand apart from mk/route.mk, whose content the GDS stages of both levels hash.
+
+final_db_align := 5_4_align.odb
+
+.PRECIOUS: $(BUILD)/%/.align.hash
+
+$(BUILD)/%/.align.hash: $(BUILD)/%/.eco.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_align.tcl flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl \
+	  constraints/$*.sdc $(BUILD)/rbe_port/rbe_port_slow.clock $(BUILD)/rbe_port/rbe_port_fast.clock $<,$(BUILD)/$*/5_4_align.odb,\
+	  $(call run_openroad,$*,flow/eco_align.tcl,5_4_align))
+	@grep -hE "^clock align|^routed ECO" $(BUILD)/$*/5_4_align.log
+
+.PHONY: align-top
+align-top: $(BUILD)/rbe_top/.align.hash
+
+# third round (flow/eco_trim.tcl): the chains trimmed on the second round's extraction, the input
+# paths padded again with the SLVT hold buffers, routed again
+final_db_trim := 5_5_trim.odb
+
+.PRECIOUS: $(BUILD)/%/.trim.hash
+
+$(BUILD)/%/.trim.hash: $(BUILD)/%/.align.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_trim.tcl flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl \
+	  constraints/$*.sdc $(BUILD)/rbe_port/rbe_port_slow.clock $(BUILD)/rbe_port/rbe_port_fast.clock $<,$(BUILD)/$*/5_5_trim.odb,\
+	  $(call run_openroad,$*,flow/eco_trim.tcl,5_5_trim))
+	@grep -hE "^clock trim|^routed ECO" $(BUILD)/$*/5_5_trim.log
+
+.PHONY: trim-top
+trim-top: $(BUILD)/rbe_top/.trim.hash

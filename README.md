@@ -58,6 +58,7 @@ Closed by the third closure build and its rebuild:
 Open:
 - the top's hold on input paths (-81.5 ps at SS, -52.9 ps at FF). The input budgets count from one reference register, and OpenSTA gives a path from a port no reconvergence credit, so the 5% derates act on about 700 ps of clock path on both sides: some 70 ps of hold need on every input path before any skew. The ready inputs' hold-mux paths lack the setup room for that much delay. A shorter insertion (a shorter partition tree, which sets every line's length) is the fix at the cause and has not been designed (`runs/top_input_hold.rst`, `runs/top_closure_third.rst`);
 - the top's port skew at SS (51.7 ps, 67 of 5,192 registers over): the one round of re-cut on the first extraction's wires does not predict the routed arrivals closely enough (design review E1 and E3); a second round on the re-routed layout has not been run;
+- two more routed ECO rounds (`flow/eco_align.tcl`, `flow/eco_trim.tcl`, stages `align-top` and `trim-top`, `runs/top_clock_alignment.rst`) tried to bring the top's register groups together with delay chains beside their clock inputs and to pad the input paths with SLVT hold buffers. The chains brought the groups to -14.6 to +21.8 ps on the wires that they were measured on, but the full re-route moved whole lines by -42 to +23 ps. The second round routed to setup -72.3 ps and hold -67.0 / -56.8 ps, and the third stopped in its endpoint padding with a lookup fault (`invalid command name "NULL"`) before it routed. Neither is in the final stage. A route that keeps the unchanged clock nets' wires is the next step, and this flow does not have one;
 - the top's 43 slew pins at SS and one clock pin 0.66 ps over the clock slew limit at TT;
 - the coordinator's command broadcast into the partitions, which misses setup by 106.0 ps in flat timing only: the partition's views give its inputs no slew limit, so the top leaves a 693 ps slew at the pin (`runs/flat_timing_third.rst`);
 - flat timing, the release and version 1.0; every miss has its row in `signoff/pending`, the project's own items included.
