@@ -876,7 +876,7 @@ One row for each run that decided something. Slack at placement is setup slack a
      - slvt-final, utilization-port (51.1%), channels-top (10.8 um), scan-shift of 108 chains, four-state at both levels pass; own-negative 7 of 7 and handoff-negative fail for their own reasons
      - handoff_views
    * - rbe_top second routed ECO round, clock alignment by delay chains (12 threads)
-     - this record's commit
+     - 57c1633
      - ECO
      - -72.3 (flow's extraction)
      - -1,797.7
@@ -886,7 +886,7 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 1,651 chain cells; port registers -14.6 to +21.8 ps predicted, -31.6 to +49.6 ps routed; 247 slew pins; worse than the first ECO, left out of the final stage
      - top_clock_alignment
    * - rbe_top third routed ECO round, chains trimmed and SLVT hold padding (12 threads)
-     - this record's commit
+     - 57c1633
      - ECO
      - -88.3 (before repair)
      - -813.6
