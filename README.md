@@ -12,7 +12,7 @@ The picture is the routed top of the third closure build, rebuilt from an empty 
 
 The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF OPEN: its hold on input paths, its port skew at SS, 17 setup endpoints, 43 slew pins and one clock pin 0.66 ps over the clock slew limit miss, each with its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
 
-The figures below come from the third closure build, rebuilt from an empty build folder: the partition with the flow of commit 6ea3108 (`make abstract-port gds-port THREADS=10`), the top with the flow of commit ecb5400 (`make gds-top THREADS=12`), and full sign-off runs of both (`signoff run signoff/rbe_port.toml -j 3 --record` at 6ea3108, `signoff run signoff/rbe_top.toml -j 12 --record` at e8a8d8d). The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
+The figures below come from the third closure build, rebuilt from an empty build folder: the partition with the flow of commit 6ea3108 (`make abstract-port gds-port THREADS=10`), the top with the flow of commit ecb5400 (`make gds-top THREADS=12`), and full sign-off runs of both (`signoff run signoff/rbe_port.toml -j 3 --record` at 6ea3108, `signoff run signoff/rbe_top.toml -j 12 --record` at e8a8d8d). The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`. The commits after e8a8d8d add records and two routed ECO rounds that the final stage does not take (`runs/top_clock_alignment.rst`), so these figures still stand at the last commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ The figures below come from the third closure build, rebuilt from an empty build
 | power under the virus | none | partition 17.65 mW; top 162.5 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | fails in all four sessions: func setup -106.0 ps at SS (the coordinator's command bits into `u_port0`, 693 ps of slew at its pin), hold -70.1 ps at SS and -41.5 ps at FF on the top's input paths; boundary hold met everywhere (+8.3 ps worst); shift setup met | `make flat-timing` (`runs/flat_timing_third.rst`) |
 | hand-off views | built from the routed databases and read by their tools | built; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with every driver annotated and the sign-off run's slacks; KLayout reads the top's GDS (eight `rbe_port` placements) and LEF | `make handoff` on this build |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 15 min 8 s from a clean clone of e8a8d8d beside the top's sign-off and hand-off runs (9 min 16 s for 6ea3108 beside the partition's build) | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 9 min 23 s from a clean clone of 1738ba7 with an empty HOME, the machine otherwise idle (15 min 8 s for e8a8d8d beside the top's sign-off and hand-off runs) | `.ci/run` |
 
 The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
 
