@@ -265,3 +265,38 @@ Sign-off also found three faults of the ECO that the review had not named. Each 
      - high
      - The tool's hold repair is left out. The ECO's own padding stays, with its 20 ps setup margin.
      - setup at SS on the final extraction (-13.4 ps after the fix)
+
+Clock alignment rounds on the routed top
+----------------------------------------
+
+Two more routed ECO rounds were run on the top (``runs/top_clock_alignment.rst``): delay chains beside each register group's clock input, and SLVT hold padding of the input paths. No review was held before them. These findings come from their own runs and from reading the scripts. Neither round is in the final stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - check
+   * - E14
+     - A round that routes the whole layout again moves whole clock lines by -42 to +23 ps at SS, so a prediction made on the previous wires cannot hold the port registers within 45.45 ps.
+     - high
+     - Open: an ECO route that keeps the unchanged clock nets' wires. None has been written.
+     - group means per line on the round's own extraction
+   * - E15
+     - Chain cells were measured in a line stage that drives a longer wire than a chain cell does; in place they were 3 to 4 ps faster a cell.
+     - medium
+     - The trim round measures every chain cell where it stands.
+     - ``clock trim: ... measured in N chains`` lines
+   * - E16
+     - The partition-input buffers cut nets whose extracted wires the repair no longer sees, and 219 of them reached up to 4 ns of slew once routed.
+     - high
+     - Open: repair those nets on estimated wires before the route.
+     - slew pins on the round's extraction
+   * - E17
+     - The trim round's endpoint padding finds the instance of a pin by splitting OpenSTA's pin name, which fails on escaped names (``invalid command name "NULL"``; cause read from the code, not confirmed by a rerun).
+     - high
+     - Open: look the instance up through OpenSTA's pin object.
+     - a trim run that reaches its route
