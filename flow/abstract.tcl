@@ -62,6 +62,55 @@ if { $clocked } {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+
+# input slew limit
+# write_timing_model gives the input pins no max_transition, so the top's repair left up to 693 ps
+# of slew at the partition's inputs, and flat timing then missed setup inside the partition by
+# 106.0 ps: the first input cell took 324 ps where the partition was closed with a BUFx2 edge. Each
+# data input of the views gets a limit of view_input_slew ps, which the top's repair then keeps
+# and its sign-off checks. The clock pins keep the clock slew limit of the sign-off.
+if { ![info exists view_input_slew] } {
+  set view_input_slew 150.0
+}
+proc limit_input_slew { path slew_ps skip_pins } {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set scale ""
+  foreach line $lines {
+    if { [regexp {time_unit\s*:\s*"?1(ps|ns)"?} $line -> unit] } {
+      set scale [expr { $unit eq "ps" ? 1.0 : 1e-3 }]
+      break
+    }
+  }
+  if { $scale eq "" } {
+    utl::error FLW 611 "no time unit found in $path"
+  }
+  set limit [format %.4g [expr { $slew_ps * $scale }]]
+  set out {}
+  set group ""
+  set limited 0
+  foreach line $lines {
+    if { [regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name] } {
+      set group [regsub {\[.*$} $name {}]
+    }
+    lappend out $line
+    if { [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $group ni $skip_pins } {
+      lappend out "${indent}max_transition : $limit;"
+      incr limited
+    }
+  }
+  if { $limited == 0 } {
+    utl::error FLW 612 "no input pin found in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  return $limited
+}
+set clock_pins [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set limited [limit_input_slew $build_dir/${design}_$corner.lib $view_input_slew $clock_pins]
+puts "view input slew limit: $view_input_slew ps on $limited input groups, clock pins $clock_pins left to the clock limit"
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }

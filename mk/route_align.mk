@@ -33,3 +33,25 @@ $(BUILD)/%/.trim.hash: $(BUILD)/%/.align.hash pnr_always
 
 .PHONY: trim-top
 trim-top: $(BUILD)/rbe_top/.trim.hash
+
+# fourth round (flow/eco_vt.tcl), on the first ECO's layout: the clock buffers' threshold flavours
+# chosen to bring the register groups together, which changes no wire, the input paths padded
+# again with the SLVT hold buffers, and only the changed nets routed, every other wire kept
+# (flow/kept_route.tcl: convert, route, splice), then extracted and reported
+final_db_vt := 5_6_vt.odb
+
+.PRECIOUS: $(BUILD)/%/.vt.hash
+
+$(BUILD)/%/.vt.hash: $(BUILD)/%/.eco.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_vt.tcl flow/kept_route.tcl flow/kept_route.sh flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl \
+	  constraints/$*.sdc $(BUILD)/rbe_port/rbe_port_slow.clock $(BUILD)/rbe_port/rbe_port_fast.clock $<,$(BUILD)/$*/5_6_vt.odb,\
+	  rm -rf $(BUILD)/$*/kept_vt && \
+	  $(call run_openroad,$*,flow/eco_vt.tcl,5_6_vt_edit) && \
+	  flow/kept_route.sh $* $(BUILD)/$*/kept_vt $(BUILD)/$*/5_6_vt $(THREADS) && \
+	  VT_STEP=report $(call run_openroad,$*,flow/eco_vt.tcl,5_6_vt_report) && \
+	  VT_STEP=timing $(call run_openroad,$*,flow/eco_vt.tcl,5_6_vt_timing))
+	@grep -hE "^clock vt|^routed ECO|^kept route|^port registers of" $(BUILD)/$*/5_6_vt_edit.log \
+	  $(BUILD)/$*/5_6_vt_splice.log $(BUILD)/$*/5_6_vt_timing.log
+
+.PHONY: vt-top
+vt-top: $(BUILD)/rbe_top/.vt.hash
