@@ -300,3 +300,38 @@ Two more routed ECO rounds were run on the top (``runs/top_clock_alignment.rst``
      - high
      - Open: look the instance up through OpenSTA's pin object.
      - a trim run that reaches its route
+
+Partition views and the fourth routed round
+-------------------------------------------
+
+Findings that led to the partition views' input slew limit and to the fourth routed ECO round of the top (``runs/top_vt_round.rst``). They come from the runs named there and from reading the scripts and the kit's LEF; no review was held before the round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - check
+   * - E18
+     - ``write_timing_model`` gives the partition's input pins no ``max_transition``, so the top's repair left 693 ps of slew at a partition pin, and flat timing missed setup inside the partition by 106.0 ps.
+     - high
+     - ``flow/abstract.tcl`` adds a 150 ps limit to every data input of the views at each corner; the clock pins keep the sign-off's clock slew limit.
+     - ``view input slew limit`` lines of the abstract logs; flat timing
+   * - E19
+     - The router, given a routed layout, moves the neighbours of the nets that it routes, so every ECO round so far routed the whole top again and moved its clock lines (E14).
+     - high
+     - ``flow/kept_route.tcl`` routes only the changed nets, with every other net held as special wiring of the same shapes, and checks after the splice that every kept net has exactly its shapes.
+     - ``kept route:`` lines; the splice check fails on a corrupted shape
+   * - E20
+     - Delay chains need new cells and wires on the clock; the kit's three threshold flavours of a clock buffer share one outline and pin layout, so a buffer's delay can be set without touching a wire.
+     - medium
+     - ``flow/eco_vt.tcl`` chooses each clock buffer's flavour on the routed extraction, with a bound on the slew at its loads.
+     - predicted against measured variance after each choice; port registers after the kept route
+   * - E21
+     - A first version of the choice pooled both clocks in one variance and pulled the ``ring_clk`` groups toward ``core_clk``.
+     - medium
+     - The variance is taken within each clock.
+     - the ``ring_clk`` port registers in the partition's dry run

@@ -396,7 +396,7 @@ Hand-off views
    * - LEF
      - the abstract of ``rbe_top``, and the abstract of ``rbe_port`` that the top was placed against, copied from the partition's build
    * - Liberty
-     - timing models of both levels at SS, TT and FF. Each is written in an OpenROAD session with that corner alone, in the flow's own mode (func with the scan ports free and timed for hold only), from the routed database with its extracted parasitics and without the clock port's driving cell. The top's models read the partition's model of the same corner. The partition's are the ones the top was timed against.
+     - timing models of both levels at SS, TT and FF. Each is written in an OpenROAD session with that corner alone, in the flow's own mode (func with the scan ports free and timed for hold only), from the routed database with its extracted parasitics and without the clock port's driving cell. The top's models read the partition's model of the same corner. The partition's are the ones the top was timed against, and each of their data inputs carries a ``max_transition`` of 150 ps, which ``write_timing_model`` leaves out and ``flow/abstract.tcl`` adds: the partition was closed with a ``BUFx2`` edge at its inputs, and a slower edge at a pin slows its first input cell (693 ps of slew made one take 324 ps in flat timing of the third closure build). The clock pins keep the sign-off's clock slew limit.
    * - netlist
      - scan-inserted Verilog of both levels, without fill, decap and tap cells
    * - SPEF

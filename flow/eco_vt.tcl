@@ -13,9 +13,10 @@ source flow/pnr_setup.tcl
 #     the tree in that flavour, and the flavours are chosen, upstream first, to bring every register
 #     group and partition clock pin to a common arrival at SS and FF (least weighted variance, port
 #     registers counted thrice and each partition as fifty registers);
-#   - the hold pads on the input paths, sized for the old clocks, are taken out, and the input
-#     paths are padded again with the kit's SLVT hold buffers, first in front of each input's port
-#     buffer and then endpoint by endpoint, within each path's setup room;
+#   - the hold pads on the input paths, sized for the old clocks, are taken out, slew, capacitance
+#     and setup are repaired on the extracted wires as in the first ECO, and the input paths are
+#     padded again with the kit's SLVT hold buffers, first in front of each input's port buffer and
+#     then endpoint by endpoint, within each path's setup room;
 #   - the new cells are placed among the old ones, which stay where they are, and only the nets
 #     that changed are routed, with every other wire kept (flow/kept_route.tcl).
 # VT_STEP=edit writes the patched layout for the kept route; VT_STEP=report reads the spliced
@@ -38,7 +39,9 @@ set vt_hold_cells {
   {HB4xp67_ASAP7_75t_SL 42.4 59.4 25.7}
 }
 
-set kept_dir $build_dir/kept_vt
+if { ![info exists kept_dir] } {
+  set kept_dir $build_dir/kept_vt
+}
 source flow/eco_common.tcl
 source flow/kept_route.tcl
 
@@ -563,6 +566,17 @@ if { [llength $pad_names] > 0 } {
   remove_buffers {*}$pad_cells
 }
 puts "clock vt: [llength $pad_names] hold pads removed from the input paths"
+eco_report vt_unpadded
+
+# slew, capacitance and setup repaired on the extracted wires, as in the earlier rounds; the nets
+# that the repair changes are routed with the rest
+set_dont_use $dont_use_cells
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+if { [sta::worst_slack_cmd max] < 0 } {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
+    -max_buffer_percent $eco_max_buffer_percent -verbose
+}
+eco_report vt_repaired
 unset_dont_use [get_lib_cells [lmap cell $vt_hold_cells { lindex $cell 0 }]]
 
 # chains of hold buffers as {cells, fastest SS, slowest SS, fastest FF}
@@ -739,6 +753,18 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 eco_report vt_padded
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/5_6_vt_hold_fast.rpt
+# the endpoints still short of hold, by the port that starts their worst path
+set short_starts {}
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $path startpoint]]
+    dict incr short_starts "$corner [regsub {\[[0-9]+\]$} $start {}]"
+  }
+}
+puts "clock vt: endpoints short of hold by start: [lsort -stride 2 -index 1 -integer -decreasing $short_starts]"
 
 lassign [eco_legalize $places_before] added kinds locked
 puts "clock vt: $added cells added ([dict map {kind count} $kinds { set count }]), $locked cells kept in place"

@@ -55,3 +55,7 @@ $(BUILD)/%/.vt.hash: $(BUILD)/%/.eco.hash pnr_always
 
 .PHONY: vt-top
 vt-top: $(BUILD)/rbe_top/.vt.hash
+
+# The fourth round routed to better figures than the first ECO on every count (runs/top_vt_round.rst),
+# so the top's final stage takes its database.
+final_source_rbe_top := vt

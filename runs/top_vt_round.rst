@@ -1,0 +1,46 @@
+Top, fourth routed ECO round: clock alignment by threshold flavour, kept-wire route
+==================================================================================
+
+The fourth routed ECO round of the top (``flow/eco_vt.tcl``, stage ``vt-top``, output ``5_6_vt.odb``, rule in ``mk/route_align.mk``) and the kept-wire route that it uses (``flow/kept_route.tcl`` with its driver ``flow/kept_route.sh``), written at commit 21efbda. The two rounds before it (``runs/top_clock_alignment.rst``) showed that a round which routes the layout again in full moves whole clock lines by tens of ps, so that no prediction made on the old wires holds. This round changes no clock wire.
+
+What the round does
+-------------------
+
+- Every buffer of the top's clock trees below the clock ports is a knob with three settings: the kit's LVT, RVT and SLVT flavour of the same cell. The three flavours of a cell have the same outline and pins in the kit's LEF (only the threshold implant, an obstruction layer, differs), so a swap needs no new wire and the extracted wires stay valid for timing.
+- Each buffer's delay at SS and FF is measured in place, once with the whole tree in each flavour, and so is the worst slew at its loads. A flavour that would take a buffer's loads over 70 ps of slew at SS (and over what its own flavour gives) is barred, since the sign-off limits clock pins to 60 ps at TT and the flow has no TT corner.
+- Sink groups are the registers of one clock net, and the partitions' clock pins, each with the mean of the partition's port registers from its views. The flavours are chosen buffer by buffer, upstream first, to minimise the weighted variance of the groups' mean arrivals within each clock at SS plus twice that at FF (port registers weigh three, other registers one, a partition fifty). Two rounds of choice, each followed by a full timing update on the same extraction, correct the model.
+- The hold pads on the input paths come out, and the input paths are padded again with the SLVT hold buffers, in front of each input's port buffer and then endpoint by endpoint, within each path's setup room at SS less 10 ps. The instance of a pin is found through OpenSTA's pin object (the fault of the third round's endpoint padding, design review E17).
+- New cells are placed among the old ones, which are locked. Only the nets whose pins changed are routed: a scratch session turns every other routed net into a special net with the same shapes, the router routes the changed nets around them, and their routes are spliced into the patched layout. A net whose kept wires the router marks is cleared and routed again in a next pass, up to three. The splice checks that every kept net has exactly the shapes it had.
+
+Trials on the routed partition
+------------------------------
+
+Both parts were tried first on the partition's routed layout of the same build (``build/rbe_port/6_final.odb`` with its SPEF; the partition itself was not changed).
+
+Kept-wire route, 20 buffers inserted into two-pin data nets of the routed partition (a scratch script, 2 threads):
+
+.. code-block:: text
+
+   kept route: 39441 nets kept as special wiring, 40 to route
+   kept route: 1 markers, 1 kept nets among them to route again
+   kept route: 39440 nets kept as special wiring, 41 to route
+   kept route: 0 markers, 0 kept nets among them to route again
+   kept route: 39440 kept nets compared, 0 differ; 41 changed nets spliced, 0 unrouted
+   kept route: 0 markers after the last pass
+
+The first pass left one short on M2 between a new net and the kept wire of ``net835``, which the router cannot move; the second pass cleared and routed that net too. The whole run took 14 min 20 s at 2 threads. The splice's shape check was seen to fail on a bad input: with one coordinate of one kept net changed in the recorded shapes, it stopped with ``FLW-0623`` and named that net.
+
+Flavour alignment as a dry run (``VT_DRY``, 2 threads, 1 min 25 s), on the partition's own extraction:
+
+.. code-block:: text
+
+   clock vt: 1168 clock buffers, 810 sink groups
+   clock vt: all L, mean buffer delay 29.4 ps at SS
+   clock vt: all R, mean buffer delay 38.4 ps at SS
+   clock vt: all SL, mean buffer delay 24.6 ps at SS
+   port registers of core_clk, eco_vt_before round 1: 713, mean 327.2 ps, from -37.9 to +40.0 ps
+   clock vt, round 1: 421 choices changed, 411 cells swapped; predicted cost 42.0 ps2, ...; measured cost 44.7 ps2, ...
+   port registers of core_clk, eco_vt round 2: 713, mean 328.9 ps, from -8.0 to +5.2 ps
+   routed ECO vt_aligned slow: setup WNS 1.4 TNS 0.0, hold WNS 18.7 TNS 0.0 ps
+
+On extracted wires the model predicted the measured variance within 3 ps² (42.0 against 44.7), and the partition's port registers went from -37.9..+40.0 ps to -8.0..+5.2 ps with their mean unchanged. A first version that pooled both clocks in one variance pulled the ``ring_clk`` groups toward ``core_clk`` (-3.3..+14.1 ps from -2.6..+4.2); the cost is now taken within each clock. A trial on placement-estimated wires predicted badly, because the resizer's cell swap drops the estimated parasitics of the nets that it touches; the round swaps masters through the database, which keeps them.
