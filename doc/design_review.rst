@@ -335,3 +335,18 @@ Findings that led to the partition views' input slew limit and to the fourth rou
      - medium
      - The variance is taken within each clock.
      - the ``ring_clk`` port registers in the partition's dry run
+   * - E22
+     - The router does not hold a new route to the corner-spacing and end-of-line rules against wires that it sees as special wiring: sign-off's routing check of the fourth round's layout found 214 violations (112 corner spacing on M2, 89 on M3, 12 end-of-line keep-out on M3 and M5, 1 end-of-line spacing on M3), each between one changed net and one kept net, while the router reported 0 markers.
+     - high
+     - Open: the seams need a second route in which the kept net of each pair is routed with its changed neighbour, or a route of the changed nets with spacing beyond the rules' reach; the layout stands with the violations (runs/top_vt_round.rst).
+     - sign-off's routing check
+   * - E23
+     - The flavour choice bounds the slew only at each buffer's own loads. A slower buffer also slows the edge that passes through the logic cells below it, and sign-off found 19 ``ring_clk`` pins over 60 ps at TT (worst 78.86 ps at ``ring_out_data[35]$_DFF_P_/CLK``), against one pin at 60.66 ps before.
+     - medium
+     - Open: bound the slew at every clock pin below a buffer, at SS with a margin for TT.
+     - sign-off's clock slew at TT
+   * - E24
+     - The fifth round (``flow/eco_fix.tcl``) repaired on the fourth round's extraction and padded 27 more endpoints; its route of 156 changed nets left one marker and a setup path at -45.1 ps on the flow's extraction.
+     - medium
+     - Not taken into the final stage; the stage runs by name (``make fix-top``).
+     - ``routed ECO fix_after`` lines

@@ -56,6 +56,26 @@ $(BUILD)/%/.vt.hash: $(BUILD)/%/.eco.hash pnr_always
 .PHONY: vt-top
 vt-top: $(BUILD)/rbe_top/.vt.hash
 
+# fifth round (flow/eco_fix.tcl), on the fourth round's layout: slew, setup and hold repaired on
+# its own extraction, only the changed nets routed
+final_db_fix := 5_7_fix.odb
+
+.PRECIOUS: $(BUILD)/%/.fix.hash
+
+$(BUILD)/%/.fix.hash: $(BUILD)/%/.vt.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_fix.tcl flow/kept_route.tcl flow/kept_route.sh flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl \
+	  constraints/$*.sdc $<,$(BUILD)/$*/5_7_fix.odb,\
+	  rm -rf $(BUILD)/$*/kept_fix && \
+	  $(call run_openroad,$*,flow/eco_fix.tcl,5_7_fix_edit) && \
+	  flow/kept_route.sh $* $(BUILD)/$*/kept_fix $(BUILD)/$*/5_7_fix $(THREADS) && \
+	  FIX_STEP=report $(call run_openroad,$*,flow/eco_fix.tcl,5_7_fix_report) && \
+	  FIX_STEP=timing $(call run_openroad,$*,flow/eco_fix.tcl,5_7_fix_timing))
+	@grep -hE "^routed fix|^routed ECO|^kept route|^port registers of" $(BUILD)/$*/5_7_fix_edit.log \
+	  $(BUILD)/$*/5_7_fix_splice.log $(BUILD)/$*/5_7_fix_timing.log
+
+.PHONY: fix-top
+fix-top: $(BUILD)/rbe_top/.fix.hash
+
 # The fourth round routed to better figures than the first ECO on every count (runs/top_vt_round.rst),
 # so the top's final stage takes its database.
 final_source_rbe_top := vt

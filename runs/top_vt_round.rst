@@ -44,3 +44,65 @@ Flavour alignment as a dry run (``VT_DRY``, 2 threads, 1 min 25 s), on the parti
    routed ECO vt_aligned slow: setup WNS 1.4 TNS 0.0, hold WNS 18.7 TNS 0.0 ps
 
 On extracted wires the model predicted the measured variance within 3 ps² (42.0 against 44.7), and the partition's port registers went from -37.9..+40.0 ps to -8.0..+5.2 ps with their mean unchanged. A first version that pooled both clocks in one variance pulled the ``ring_clk`` groups toward ``core_clk`` (-3.3..+14.1 ps from -2.6..+4.2); the cost is now taken within each clock. A trial on placement-estimated wires predicted badly, because the resizer's cell swap drops the estimated parasitics of the nets that it touches; the round swaps masters through the database, which keeps them.
+
+The round on the top
+--------------------
+
+Rebuild from an empty build folder at commit 21efbda (partition ``make abstract-port gds-port THREADS=10``, top ``make eco-top THREADS=12``), then ``make vt-top THREADS=12`` at 21efbda with the edit step's repair and report added (committed in 8e1171b). A dry run first (``VT_DRY``) on the top's detailed route with the first ECO's first extraction showed the alignment alone taking the ``core_clk`` port registers from -55.5..+72.3 ps to -11.1..+12.8 ps. The round itself, on the first ECO's layout and its extraction (``build/rbe_top/5_6_vt_edit.log``):
+
+.. code-block:: text
+
+   clock vt: 1147 clock buffers, 694 sink groups
+   clock vt: 20 flavour choices barred by the clock slew bound of 70.0 ps at SS
+   clock vt, measured before: cost 1146.0 ps2, groups core_clk 647.3 to 749.8 / 409.3 to 469.9, ring_clk 864.0 to 1019.7 / 555.9 to 638.0 ps (SS / FF)
+   port registers of core_clk, eco_vt_before round 1: 5199, mean 692.7 ps, from -45.6 to +40.0 ps
+   port registers of ring_clk, eco_vt_before round 1: 101, mean 904.7 ps, from -10.9 to +23.4 ps
+   clock vt, round 1: 354 choices changed, 342 cells swapped; predicted cost 145.8 ps2, ...; measured cost 143.2 ps2, ...
+   port registers of core_clk, eco_vt round 2: 5199, mean 700.7 ps, from -8.7 to +9.3 ps
+   port registers of ring_clk, eco_vt round 2: 101, mean 892.4 ps, from -5.0 to +3.9 ps
+   clock vt: flavour changes L>L 764 L>R 131 L>SL 252
+   clock vt: 998 hold pads removed from the input paths
+   routed ECO vt_repaired slow: setup WNS 6.0 TNS 0.0, hold WNS -49.3 TNS -24178.7 ps
+   clock vt: 960 port loads short of hold, 954 padded at the port with 2050 buffers (784 partly)
+   clock vt hold padding: 1398 endpoints short, 724 padded with 1293 buffers (319 partly)
+   routed ECO vt_padded slow: setup WNS 5.1 TNS 0.0, hold WNS -5.9 TNS -38.4 ps
+   routed ECO vt_padded fast: setup WNS 111.4 TNS 0.0, hold WNS -14.7 TNS -2940.4 ps
+   clock vt: 3806 cells added (eco_hold 3700 wire 106), 59244 cells kept in place
+   clock vt: 5730 nets to route, 47096 routed nets kept
+   kept route: 2 markers, 2 kept nets among them to route again        (first pass)
+   kept route: 47094 kept nets compared, 0 differ; 5732 changed nets spliced, 0 unrouted
+   kept route: 0 markers after the last pass
+   routed ECO vt_after slow: setup WNS -9.3 TNS -415.8, hold WNS -5.1 TNS -26.3 ps
+   routed ECO vt_after fast: setup WNS 107.9 TNS 0.0, hold WNS -12.3 TNS -502.6 ps
+   routed ECO vt_after: 31 slew and 0 capacitance violations
+   port registers of core_clk, eco_vt_after round 1: 5199, mean 698.7 ps, from -8.3 to +10.5 ps
+   port registers of ring_clk, eco_vt_after round 1: 101, mean 891.8 ps, from -4.6 to +4.2 ps
+
+The whole stage took 21 min at 12 threads (edit step 4 min, two kept-route passes, splice, extraction). On the flow's extraction, against the first ECO of the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction)
+     - first ECO
+     - fourth round
+   * - setup at SS (ps)
+     - -47.8
+     - -9.3
+   * - hold at SS / FF (ps)
+     - -43.1 / -32.6
+     - -5.1 / -12.3
+   * - ``core_clk`` port registers from the mean at SS (ps)
+     - -45.6 to +40.0
+     - -8.3 to +10.5
+   * - ``ring_clk`` port registers (ps)
+     - -10.9 to +23.4
+     - -4.6 to +4.2
+   * - slew misses
+     - 62
+     - 31
+   * - markers
+     - 0
+     - 0
+
+The predictions held: the port registers' spread measured after the route (-8.3..+10.5 ps) is within 1.2 ps of the one predicted before it (-8.7..+9.3 ps), since no clock wire moved. The remaining hold misses are at FF on the input paths (``host_req_data``, ``host_bisnp_ready``, ``host_rsp_ready``, ``host_birsp_data``), where the SLVT hold buffers, which give about 0.5 ps at FF for each ps that they cost setup at SS, ran out of setup room.
