@@ -895,3 +895,63 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not routed
      - stopped in its endpoint padding ("invalid command name NULL"); port padding reached 947 of 960 loads, 871 of them partly
      - top_clock_alignment
+   * - rbe_port rebuild, views with a 150 ps input slew limit (10 threads), and its sign-off (-j 3)
+     - 21efbda
+     - sign-off
+     - +13.7 (SS)
+     - 0.0
+     - +6.9 FF
+     - 0
+     - 0
+     - SIGNOFF PASS (28 checks); detailed route 56 min
+     - top_vt_round
+   * - rbe_top rebuild to the first ECO (12 threads)
+     - 21efbda
+     - ECO
+     - -47.8 (flow's extraction)
+     - -6,528.7
+     - -43.1 SS, -32.6 FF
+     - 0
+     - 0
+     - port registers -45.6 to +40.0 ps; 62 slew pins
+     - top_vt_round
+   * - rbe_top fourth routed ECO round, clock buffers' flavours and kept-wire route (12 threads)
+     - 8e1171b
+     - ECO
+     - -9.3 (flow's extraction)
+     - -415.8
+     - -5.1 SS, -12.3 FF
+     - 0
+     - 0
+     - 1,147 clock buffers, 383 swapped; 3,806 cells added, 5,730 nets routed with 47,094 kept; port registers -8.3 to +10.5 ps; taken into the final stage
+     - top_vt_round
+   * - rbe_top sign-off of the fourth round's layout (-j 10)
+     - 8e1171b
+     - sign-off
+     - -10.9 (SS)
+     - not measured
+     - -6.0 SS, -6.7 TT, -13.5 FF
+     - 0
+     - 214 (sign-off's routing check)
+     - SIGNOFF FAIL: routing and drc fail on the kept route's seams; slack, clocks (19 clock pins over 60 ps at TT) and electrical (31 slew pins) open; port skew passes
+     - top_vt_round
+   * - rbe_top fifth routed ECO round, repair on the fourth round's extraction (5 threads)
+     - 8b9b2dd
+     - ECO
+     - -45.1 (flow's extraction)
+     - -56.8
+     - -3.0 SS, -11.2 FF
+     - 0
+     - 1
+     - 64 cells added, 157 nets routed; worse on setup, left out of the final stage
+     - top_vt_round
+   * - flat timing of the fourth round's layout
+     - 8b9b2dd
+     - flat timing
+     - -21.0 (func SS)
+     - -4,804.8
+     - +7.9 SS, -1.0 FF
+     - not measured
+     - not measured
+     - 1 of 4 sessions passes; the broadcast miss (-106.0 ps) is gone; boundary hold +15.6 ps
+     - top_vt_round

@@ -106,3 +106,99 @@ The whole stage took 21 min at 12 threads (edit step 4 min, two kept-route passe
      - 0
 
 The predictions held: the port registers' spread measured after the route (-8.3..+10.5 ps) is within 1.2 ps of the one predicted before it (-8.7..+9.3 ps), since no clock wire moved. The remaining hold misses are at FF on the input paths (``host_req_data``, ``host_bisnp_ready``, ``host_rsp_ready``, ``host_birsp_data``), where the SLVT hold buffers, which give about 0.5 ps at FF for each ps that they cost setup at SS, ran out of setup room.
+
+Sign-off of the round's layout
+------------------------------
+
+``make gds-top THREADS=12`` with the final stage on the round's database (commit 8e1171b), then ``signoff run signoff/rbe_top.toml -j 10 --record`` at 8e1171b (``build/signoff/rbe_top``), 39 min. The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rbe_top (not signed off): 24 passed; failed: routing, drc; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against the third closure build's sign-off of the first ECO's layout (``runs/top_closure_third.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first ECO, third build
+     - fourth round, this build
+   * - setup, func SS (ps)
+     - -13.4 (17 endpoints)
+     - -10.9 (150 endpoints, ``host_bisnp_ready[5]``)
+   * - hold SS / TT / FF (ps)
+     - -81.5 / - / -52.9 (2,031 and 2,558 endpoints at SS and FF)
+     - -6.0 / -6.7 / -13.5 (7, 16 and 310 endpoints, host ready and data inputs)
+   * - port skew at SS
+     - 51.7 ps against 45.45 (67 registers over)
+     - passes
+   * - clock slew at TT
+     - 60.66 ps on one pin
+     - 78.86 ps, 19 of 8,244 pins over (``ring_out_data[35]$_DFF_P_/CLK``)
+   * - slew pins over 320 ps at SS / TT / FF
+     - 43 / 1 / 1
+     - 31 / 16 / 10 (worst 512.9 ps at ``place7881/A``)
+   * - routing
+     - passes
+     - 214 violations (corner spacing 112 on M2 and 89 on M3, end-of-line 13)
+   * - drc (the deck, on 361 of 1,805 windows)
+     - passes
+     - M2.S.6 76 and M3.S.6 85 (corner-to-corner spacing)
+   * - IR at virus power, VDD / VSS
+     - 0.711% / 0.820%
+     - 0.694% / 0.820% (``u_port5``); ``make ir-budget`` passes, worst 1.329%
+   * - power under the virus
+     - 162.5 mW
+     - 162.9 mW
+
+The routing and drc failures are the kept route's seams: every one of the 214 routing violations lies between one net that the round routed and one net whose wires it kept (read against ``build/rbe_top/kept_vt/changed.txt``), and the router, which saw the kept wires as special wiring, reported none of them. It holds spacing against such wiring but not the corner-spacing and end-of-line rules (design review E22). The clock slew misses are ``ring_clk`` pins behind logic cells whose driving buffer took a slower flavour; the choice bounded the slew only at the buffer's own loads (design review E23).
+
+Fifth round
+-----------
+
+``flow/eco_fix.tcl`` (stage ``fix-top``, ``make fix-top THREADS=5``, not in the final stage) repaired slew and setup on the fourth round's extraction and padded the endpoints still short of hold. Its first run stopped because the layout read back from DEF holds no global connection rules (``FLW-0641``, 318,786 supply pins); the rules are now given again before the fill. Its second run:
+
+.. code-block:: text
+
+   routed ECO fix_padded slow: setup WNS 0.3 TNS 0.0, hold WNS -2.3 TNS -2.3 ps
+   routed ECO fix_padded fast: setup WNS 107.9 TNS 0.0, hold WNS -10.2 TNS -410.3 ps
+   routed fix: 64 cells added (eco_hold 27 wire 37), 63036 cells kept in place
+   kept route: 52733 kept nets compared, 0 differ; 157 changed nets spliced, 0 unrouted
+   kept route: 1 markers after the last pass
+   routed ECO fix_after slow: setup WNS -45.1 TNS -56.8, hold WNS -3.0 TNS -3.0 ps
+   routed ECO fix_after fast: setup WNS 106.9 TNS 0.0, hold WNS -11.2 TNS -577.9 ps
+   routed ECO fix_after: 8 slew and 0 capacitance violations
+
+Setup came out at -45.1 ps and one marker stayed, so the final stage keeps the fourth round. The 180 endpoints still short at FF lacked the setup room at SS for any hold buffer: the need at FF is set by the derates on about 430 ps of clock path on both sides, and the SLVT hold buffers give about half their SS delay at FF.
+
+Flat timing
+-----------
+
+``make flat-timing THREADS=6`` on the sign-off run's netlists and SPEF (8b9b2dd's flow, ``build/flat/run``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ps)
+     - hold (ps)
+   * - func SS
+     - -21.0 (939 endpoints), ``host_bisnp_ready[5]`` into ``g_port_regs[5].u_host_bisnp.out_data[57]``
+     - +7.9
+   * - func FF
+     - +95.0
+     - -1.0 (1 endpoint), ``host_rsp_ready[4]`` into ``g_port_regs[4].u_host_rsp.out_data[33]``
+   * - shift SS
+     - +599.0
+     - +7.9
+   * - shift FF
+     - +712.9
+     - -1.0, the same endpoint
+
+The coordinator's broadcast into the partitions, which missed setup by 106.0 ps in the third build, now meets it with 12.5 ps to spare (``u_coord.gen`` into ``u_port7/u_ctrl.gen_pin``): the partition views' input slew limit made the top's repair buffer those wires. The misses left are the top's own input paths. Boundary hold is met (+15.6 ps worst, ``u_port3/u_ctrl.coord_ack`` into ``u_coord.ack_q[3]``).
+
+Hand-off views
+--------------
+
+``make handoff THREADS=4`` rebuilt the views from this layout. OpenSTA read the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions (``handoff_read_sta ... PASS``, func SS setup -4.2 ps and hold -5.5 ps, func FF hold -13.3 ps), and KLayout read the top's GDS with eight ``rbe_port`` placements and its LEF (185.76 by 943.92 um, 3,820 pins).
