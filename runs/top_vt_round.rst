@@ -198,6 +198,11 @@ Flat timing
 
 The coordinator's broadcast into the partitions, which missed setup by 106.0 ps in the third build, now meets it with 12.5 ps to spare (``u_coord.gen`` into ``u_port7/u_ctrl.gen_pin``): the partition views' input slew limit made the top's repair buffer those wires. The misses left are the top's own input paths. Boundary hold is met (+15.6 ps worst, ``u_port3/u_ctrl.coord_ack`` into ``u_coord.ack_q[3]``).
 
+IR maps
+-------
+
+The maps ``runs/rbe_top_ir_VDD.png``, ``runs/rbe_top_ir_VSS.png``, ``runs/rbe_port_ir_VDD.png`` and ``runs/rbe_port_ir_VSS.png`` are redrawn by ``scripts/ir_map.py`` from this build's two sign-off runs (worst 4.84 mV on VDD and 5.74 mV on VSS at the top, 2.21 mV and 1.70 mV in the partition). The power grid did not change in this build.
+
 Hand-off views
 --------------
 
