@@ -76,6 +76,40 @@ $(BUILD)/%/.fix.hash: $(BUILD)/%/.vt.hash pnr_always
 .PHONY: fix-top
 fix-top: $(BUILD)/rbe_top/.fix.hash
 
-# The fourth round routed to better figures than the first ECO on every count (runs/top_vt_round.rst),
-# so the top's final stage takes its database.
-final_source_rbe_top := vt
+
+# sixth round (flow/eco_close.tcl, flow/close_route.sh), on the fourth round's layout: long clock
+# leaves split, slew, setup and hold repaired, the changed nets routed with every other wire kept,
+# then the seams that the router's check finds against the first ECO's layout routed again, up to
+# six times
+final_db_close := 5_8_close.odb
+CLOSE_SEAM_PASSES ?= 6
+
+.PRECIOUS: $(BUILD)/%/.close.hash
+
+$(BUILD)/%/.close.hash: $(BUILD)/%/.vt.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_close.tcl flow/close_route.sh flow/eco_hold.tcl flow/kept_route.tcl flow/kept_route.sh \
+	  flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_8_close.odb,\
+	  flow/close_route.sh $* $(BUILD)/$* $(THREADS) $(CLOSE_SEAM_PASSES))
+
+.PHONY: close-top
+close-top: $(BUILD)/rbe_top/.close.hash
+
+# seventh round (flow/eco_swap.tcl), on the sixth round's layout: data cells' threshold flavours
+# chosen for setup and hold on its extraction, no wire moved
+final_db_swap := 5_9_swap.odb
+
+.PRECIOUS: $(BUILD)/%/.swap.hash
+
+$(BUILD)/%/.swap.hash: $(BUILD)/%/.close.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_swap.tcl flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl \
+	  constraints/$*.sdc $<,$(BUILD)/$*/5_9_swap.odb,$(call run_openroad,$*,flow/eco_swap.tcl,5_9_swap))
+	@grep -hE "^swap|^routed ECO|^port registers of" $(BUILD)/$*/5_9_swap.log
+
+.PHONY: swap-top
+swap-top: $(BUILD)/rbe_top/.swap.hash
+
+# The final stage takes the seventh round's database: the fourth round's layout with its seams
+# routed again, its long ring_clk leaves split and slew repaired (sixth round), and data cells'
+# flavours chosen for setup and hold (seventh round); runs/top_close_round.rst. The fourth round
+# alone left 214 routing violations at its seams (runs/top_vt_round.rst).
+final_source_rbe_top := swap
