@@ -338,15 +338,35 @@ Findings that led to the partition views' input slew limit and to the fourth rou
    * - E22
      - The router does not hold a new route to the corner-spacing and end-of-line rules against wires that it sees as special wiring: sign-off's routing check of the fourth round's layout found 214 violations (112 corner spacing on M2, 89 on M3, 12 end-of-line keep-out on M3 and M5, 1 end-of-line spacing on M3), each between one changed net and one kept net, while the router reported 0 markers.
      - high
-     - Open: the seams need a second route in which the kept net of each pair is routed with its changed neighbour, or a route of the changed nets with spacing beyond the rules' reach; the layout stands with the violations (runs/top_vt_round.rst).
+     - The sixth round (``flow/eco_close.tcl``) finds the seams with the router's own check on the spliced layout, against the first ECO's markers, and routes both nets of each seam again with every other wire kept (E25); sign-off's routing check went from 214 violations to 5 (runs/top_close_round.rst). Partly open: the 5.
      - sign-off's routing check
    * - E23
      - The flavour choice bounds the slew only at each buffer's own loads. A slower buffer also slows the edge that passes through the logic cells below it, and sign-off found 19 ``ring_clk`` pins over 60 ps at TT (worst 78.86 ps at ``ring_out_data[35]$_DFF_P_/CLK``), against one pin at 60.66 ps before.
      - medium
-     - Open: bound the slew at every clock pin below a buffer, at SS with a margin for TT.
+     - Closed by the sixth round. The 19 pins are on two leaf nets of the ``ring3`` branch whose wires are long (18 ps of wire delay to ``ring_out_data[35]``), not behind logic cells as first thought: each leaf is split in two (E26), and sign-off's clock slew passes.
      - sign-off's clock slew at TT
    * - E24
      - The fifth round (``flow/eco_fix.tcl``) repaired on the fourth round's extraction and padded 27 more endpoints; its route of 156 changed nets left one marker and a setup path at -45.1 ps on the flow's extraction.
      - medium
      - Not taken into the final stage; the stage runs by name (``make fix-top``).
      - ``routed ECO fix_after`` lines
+   * - E25
+     - The router's own design rule check, run on a spliced layout with every net read as a normal net, sees the seams that the route did not: on the fourth round's layout it finds 621 markers and on the first ECO's 454, and the 270 that are new include 113 corner-spacing markers on M2 and 89 on M3 against sign-off's 112 and 89. Markers whose only source is one net are in both layouts and sign-off does not report them.
+     - high
+     - ``flow/eco_close.tcl`` takes the markers that are new against the first ECO's layout as seams and routes the nets that they name again, up to six passes after the first route (``flow/close_route.sh``). The corner-spacing markers fell from 223 to 9 in four passes and then stayed at 3 to 5; sign-off found exactly the last pass's five two-source markers. The passes do not yet drop the one-net markers from the nets that they route again, and they do not reach zero: open.
+     - ``routed close, seam check`` lines; sign-off's routing check; the report reader stops with ``FLW-0651`` on a damaged report
+   * - E26
+     - A clock leaf's slew at its far registers is set by its wire as much as by its driver: a split that kept the near half on the driver left three pins at 87.0 ps at SS, because the driver stood between the halves.
+     - medium
+     - Each half gets a buffer at its centre and the driver drives the two buffers; the register clock pins went from 82.1 ps to 58.2 ps at SS on the flow's extraction, and sign-off's clock slew at TT passes.
+     - ``routed close: register clock pins' slew`` lines; sign-off's clocks check
+   * - E27
+     - Slew repair on the extracted layout put a buffer (``wire27293``) on the coordinator's broadcast wire to ``u_port7``, whose estimate was met and whose route missed setup by 45 to 47 ps on the flow's extraction. In flat timing the broadcast went from +12.5 ps to -16.5 ps at SS. Two long nets across a partition (``place7881/A`` at 502.0 ps, ``wire9896/A`` at 419.5 ps) stay over the slew limit, since no buffer can stand over the partition.
+     - medium
+     - The seventh round (``flow/eco_swap.tcl``) takes data cells to faster or slower threshold flavours, which moves no wire; it took the top's own setup at SS from -47.1 to -2.5 ps. Open: the broadcast in flat timing, and the two long nets, which need stronger drivers placed before the route or a path round the partition.
+     - ``routed ECO swap`` lines; flat timing; sign-off's electrical check
+   * - E28
+     - On the host input paths the setup room at SS is smaller than what the hold need at FF costs at SS: the SLVT hold buffers give about half their SS delay at FF, and measured in place a padded path took 72 ps at SS for 23 ps at FF. With the input budgets referred to one register and 5% derates on some 700 ps of clock path at SS, a capture group that sits a few ps early at SS and late at FF against the reference leaves no window (``g_port_regs[5]`` against the reference register in the fourth round: -22 ps at SS, +16 ps at FF, before derates).
+     - high
+     - Open. Flavour swaps in place found nothing more (seventh round). The fix at the cause is a shorter clock insertion, or a tree whose branches to the reference register and to the host groups hold the same cells and stage count, so that they track between corners; neither has been designed.
+     - sign-off's slack check (setup -2.6 ps at SS, hold -12.2 ps at FF)

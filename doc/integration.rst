@@ -81,7 +81,7 @@ In scan shift, the tester drives both clocks at 100 MHz in phase. The port budge
 
 The top's clock trees are designed from the floorplan, as described in the Kingaroy-RBE specification, section Top clock trees. ``core_clk`` runs from the pin through a binary trunk of equal branches in the west strip, whose branch points lie at channel heights, to eight taps at the centres of the partition rows. Each tap feeds its partition's ``core_clk`` pin through one buffer, its row's west delay line, and a feed along the channel below to the row's east delay line. A delay line clocks the top's registers of the row together with the partition's port registers, which are clocked the partition's insertion after its pin, so the top's insertion is set by the partition's. After detailed routing the layout is extracted once more, the early partitions' pins get line-stage delay buffers, and the clock gates and leaf drivers whose registers stand more than 15 ps from their partition's move along their lines before the layout is routed again. ``ring_clk`` runs up the west strip to a tree of the same kind, whose eight taps feed the partitions' ``ring_clk`` pins along the channels below them, so that neighbours on the ring are clocked together.
 
-The measured figures are those of the third closure build's routed layouts; they were not measured again on the fourth closure build, whose routed round aligned the top's groups by clock-buffer flavour (its ``core_clk`` port registers -8.3 to +10.5 ps of their mean at SS on the flow's extraction, port skew passing at sign-off).
+The measured figures are those of the third closure build's routed layouts; they were not measured again on the fourth closure build, whose routed rounds aligned the top's groups by clock-buffer flavour and split two long ``ring_clk`` leaves (its ``core_clk`` port registers -8.5 to +10.3 ps and its ``ring_clk`` port registers -8.0 to +29.9 ps of their means at SS on the flow's extraction; port skew and clock slew pass at sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +404,7 @@ Hand-off views
    * - SDC
      - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the register that each port budget refers to, which is the one nearest the mean clock arrival at that corner.
 
-The reads of the top's views in the fourth closure build's hand-off found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks are below. Hold at FF (-13.3 ps) is within 0.2 ps of the top's sign-off run, but setup at SS (-4.2 ps against -10.9 ps) and hold at SS (-5.5 ps against -6.0 ps) are not the same; the cause was not looked into. (In the third closure build the two agreed.)
+The reads of the top's views of the fourth closure build with its sixth and seventh routed ECO rounds found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, are those of the top's sign-off run on the same layout (setup -2.6 ps at SS, hold -4.2 ps at TT and -12.2 ps at FF); the fourth round's reads had differed from its sign-off by 6.7 ps of setup, a difference that this layout does not show and whose cause was not looked into.
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +416,35 @@ The reads of the top's views in the fourth closure build's hand-off found every 
      - hold WNS (ps)
    * - func
      - SS
-     - -4.2
-     - -5.5
+     - -2.6
+     - +3.8
    * - func
      - TT
-     - +77.7
-     - -5.6
+     - +72.0
+     - -4.2
    * - func
      - FF
-     - +118.3
-     - -13.3
+     - +105.3
+     - -12.2
    * - shift
      - SS
-     - +602.0
-     - -5.5
+     - +599.2
+     - +3.8
    * - shift
      - TT
-     - +679.6
-     - -5.6
+     - +676.2
+     - -4.2
    * - shift
      - FF
-     - +716.7
-     - -13.3
+     - +713.0
+     - -12.2
 
-KLayout reads the top's GDS as one top cell with 211 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
+KLayout reads the top's GDS as one top cell with 217 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
 
 Open items
 ----------
 
-The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF FAIL, so the block is not signed off. Every item below is open, with the figure of the fourth closure build's full runs ("Top, fourth routed ECO round: clock alignment by threshold flavour, kept-wire route").
+The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF FAIL, so the block is not signed off. Every item below is open, with the figure of the fourth closure build's runs after its sixth and seventh routed ECO rounds ("Top, sixth and seventh routed ECO rounds: seams routed again, clock leaves split, flavours for setup and hold"). The top's clock checks, port skew and clock slew, pass.
 
 .. list-table::
    :header-rows: 1
@@ -454,20 +454,17 @@ The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOF
      - item and figure
      - run
    * - top
-     - routing: 214 violations of the corner-spacing and end-of-line rules, and 161 corner-to-corner spacing markers of the deck in the windows it ran on, all where the last routed ECO round joined new wires to kept ones
+     - routing: 5 violations of the technology LEF's rules (four corner spacing, one metal spacing against ``u_port0``), and 2 corner-to-corner spacing markers of the deck in the windows it ran on, at seams that the last routed ECO round's seam passes left
      - top's sign-off
    * - top
-     - hold on input paths, -6.0 ps at SS, -6.7 ps at TT and -13.5 ps at FF (7, 16 and 310 endpoints). The input budgets refer to one register, and a path from a port gets no reconvergence credit, so most of the need comes from the derates on the clock paths.
+     - hold on input paths, met at SS, -4.2 ps at TT and -12.2 ps at FF (2 and 214 endpoints). The input budgets refer to one register, a path from a port gets no reconvergence credit, and on these paths the setup room at SS is smaller than the delay that the hold need at FF costs there.
      - top's sign-off
    * - top
-     - setup in func at SS -10.9 ps (150 endpoints), from ``host_bisnp_ready[5]`` into its hold-mux registers
+     - setup in func at SS -2.6 ps (14 endpoints), from ``host_bisnp_ready[3]`` into its hold-mux registers
      - top's sign-off
    * - top
-     - clock slew at TT 78.86 ps against 60 ps on 19 ``ring_clk`` pins
-     - top's sign-off
-   * - top
-     - 31 pins over the 320 ps slew limit at SS (worst 512.9 ps), 16 at TT and 10 at FF
+     - 11 pins over the 320 ps slew limit at SS (worst 502.0 ps, the end of a long net across a partition), 6 at TT and 4 at FF
      - top's sign-off
    * - block
-     - flat timing of the nine netlists fails in three of four sessions: setup -21.0 ps (func, SS) and hold -1.0 ps at FF, both on the top's own input paths; the boundary paths meet setup and hold (+12.5 ps and +15.6 ps worst)
+     - flat timing of the nine netlists fails in three of four sessions: setup -16.5 ps (func, SS) on the coordinator's broadcast into ``u_port7`` and -15.5 ps on the host ready inputs, hold -0.7 ps at FF on a host input path; boundary hold met (+14.9 ps worst)
      - flat timing in the same record

@@ -955,3 +955,43 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 1 of 4 sessions passes; the broadcast miss (-106.0 ps) is gone; boundary hold +15.6 ps
      - top_vt_round
+   * - rbe_top sixth routed ECO round: ring3 leaves split, slew repair, kept route and seven seam passes (12 threads)
+     - f042efa
+     - ECO
+     - -47.1 (flow's extraction)
+     - -74.2
+     - -2.0 SS, -12.0 FF
+     - 0
+     - 37 new against the first ECO's layout (4 corner spacing)
+     - seams from 223 corner-spacing markers to 4; register clock pins 82.1 to 58.2 ps at SS; a first run with the near half kept on the driver left 87.0 ps
+     - top_close_round
+   * - rbe_top seventh routed ECO round: data cells' flavours, no wire moved
+     - f042efa
+     - ECO
+     - -2.5 (flow's extraction)
+     - -12.7
+     - +3.7 SS, -12.0 FF
+     - 0
+     - unchanged
+     - 18 cells faster, 327 slower; taken by the final stage
+     - top_close_round
+   * - rbe_top sign-off of the seventh round's layout (-j 10)
+     - f042efa
+     - sign-off
+     - -2.6 (SS)
+     - -14.0
+     - met SS, -4.2 TT, -12.2 FF
+     - 0
+     - 5 (sign-off's routing check)
+     - SIGNOFF FAIL: routing (5) and drc (2) open at the last seams, slack and electrical (11 slew pins) open; clock checks pass (clocks failed only on its empty pending row, now removed)
+     - top_close_round
+   * - flat timing of the seventh round's layout
+     - f042efa
+     - flat timing
+     - -16.5 (func SS)
+     - -5,967.5
+     - +14.4 SS, -0.7 FF
+     - not measured
+     - not measured
+     - 1 of 4 sessions passes; the broadcast into u_port7 misses again (-16.5 ps, +12.5 before); boundary hold +14.9 ps
+     - top_close_round
