@@ -43,7 +43,7 @@ The figures below come from the fourth closure build: the partition and the top 
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | fails in three of four sessions: func setup -16.5 ps at SS on the coordinator's broadcast into `u_port7` (+12.5 ps before the sixth round, whose slew repair put a buffer on it) and -15.5 ps on the host ready inputs, 1,587 endpoints; hold -0.7 ps at FF in func and shift on one endpoint (`host_rsp_ready[5]`); shift SS passes; boundary hold met (+14.9 ps worst) | `make flat-timing THREADS=4` (`runs/top_close_round.rst`) |
 | hand-off views | built from the routed databases and read by their tools | built from this layout; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions, with the same slacks as sign-off (setup -2.6 ps at SS, hold -12.2 ps at FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff THREADS=4` on this layout |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 9 min 20 s from a clean clone of 8b9b2dd with an empty HOME, beside the hand-off and own simulation runs of this build | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 9 min 30 s from a clean clone of 9152363 with an empty HOME | `.ci/run` |
 
 The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session, and the partition's SLVT share from the third build.
 
@@ -92,7 +92,8 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make check-port` | the floorplan, scan and chain check of the placed partition |
 | `make cts-port`, `make groute-port`, `make route-port`, `make final-port`, `make gds-port` | clock tree with chain reorder and repair, global route, detailed route, final netlist and SPEF, GDS; the same targets end in `-top` for the top |
 | `make eco-top` | the top's routed ECO: extraction, feed balancing and clock re-cut, output-port buffers, repair and hold padding, and a fresh global and detailed route |
-| `make vt-top` | the top's fourth routed ECO round: clock buffers' threshold flavours, input hold padding, and a route of the changed nets with every other wire kept; the top's final stage takes it (`make final-top` and `make gds-top` include it) |
+| `make vt-top` | the top's fourth routed ECO round: clock buffers' threshold flavours, input hold padding, and a route of the changed nets with every other wire kept |
+| `make close-top`, `make swap-top` | the top's sixth round on the fourth's layout (long clock leaves split, slew repair, hold padding, the kept route and its seam passes, `CLOSE_SEAM_PASSES` = 6) and seventh round (data cells' threshold flavours, no wire moved); the top's final stage takes the seventh (`make final-top` and `make gds-top` include both; `runs/top_close_round.rst`) |
 | `make align-top`, `make trim-top`, `make fix-top` | the second, third and fifth routed ECO rounds, which the final stage does not take (`runs/top_clock_alignment.rst`, `runs/top_vt_round.rst`) |
 | `make abstract-port` | the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed partition (`VIEWS_FROM=grt` or `place` writes them from an earlier database) |
 | `make signoff` | every level to GDS, `signoff run` of both, then the project's own scripts; it prints `signoff: N passed, N failed` |
