@@ -26,7 +26,7 @@ What the sixth round does
 The run
 -------
 
-``make gds-top THREADS=12`` at the commit that added the two rounds (f042efa, with the split's both-halves form and six seam passes), from the fourth round's layout of the fourth closure build; the sixth round took 65 min (``build/rbe_top/5_8_close_*.log``), the seventh 3 min, the final stage and GDS 4 min. Edit step, on the fourth round's extraction:
+``make gds-top THREADS=12`` with the flow as committed in f042efa (the split in its both-halves form, six seam passes), from the fourth round's layout of the fourth closure build; the sixth round took 65 min (``build/rbe_top/5_8_close_*.log``), the seventh about 4 min, the final stage and GDS about 1 min. Edit step, on the fourth round's extraction:
 
 .. code-block:: text
 
@@ -144,7 +144,7 @@ The report after the first pass read -1,504.3 ps of setup at SS and -1,148.7 ps 
 Sign-off
 --------
 
-``signoff run signoff/rbe_top.toml -j 10 --record`` on this layout (commit f042efa). Against the fourth round's layout:
+``signoff run signoff/rbe_top.toml -j 10 --record`` on this layout, started on the working tree committed as f042efa, with the pending rows of the fourth round. Against the fourth round's layout:
 
 .. list-table::
    :header-rows: 1
