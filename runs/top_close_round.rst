@@ -182,6 +182,14 @@ The hand-off reads of this layout (``make handoff THREADS=4``) give the same sla
 What is left
 ------------
 
-- Routing and drc: five seams. The seam passes stopped converging at three to five corner-spacing markers; a route of the few nets left with their neighbours within a halo, or of the changed nets with spacing beyond the rules' reach, has not run.
+- Routing and drc: five seams. The seam passes stopped converging at three to five corner-spacing markers. A scratch trial (``build/lead/halo``, not part of the flow, 12 threads, about 12 min) took the last pass's seven seam nets and every signal net with a pin on a cell within 2 um of a seam, 198 nets, and routed them again with every other wire kept; it made things worse:
+
+  .. code-block:: text
+
+     halo trial: 198 nets to route again
+     kept route: 2 markers after the last pass
+     routed close, seam check of pass 1: 63 markers not in the first ECO's layout ({Corner Spacing/M2} 1 {Corner Spacing/M3} 13 {Corner Spacing/M4} 3 ... Short/M6 1), on 41 signal nets
+
+  Routing more nets again makes more seams, since each net routed against special wiring can meet the rules that the router skips there. A route of the changed nets with spacing beyond the rules' reach, or one in which the router sees the neighbours as normal routed nets, has not been tried.
 - Slew: ``place7881/A`` and ``wire9896/A`` are ends of long nets across a partition, driven from the strip on the far side; ``wire9896`` is driven by a BUFx12f already, so the wire itself is too resistive as routed. Not looked into further.
 - Hold at FF and setup at SS on the host inputs (design review E28), and the broadcast's setup in flat timing (E27).
