@@ -353,7 +353,7 @@ Findings that led to the partition views' input slew limit and to the fourth rou
    * - E25
      - The router's own design rule check, run on a spliced layout with every net read as a normal net, sees the seams that the route did not: on the fourth round's layout it finds 621 markers and on the first ECO's 454, and the 270 that are new include 113 corner-spacing markers on M2 and 89 on M3 against sign-off's 112 and 89. Markers whose only source is one net are in both layouts and sign-off does not report them.
      - high
-     - ``flow/eco_close.tcl`` takes the markers that are new against the first ECO's layout as seams and routes the nets that they name again, up to six passes after the first route (``flow/close_route.sh``). The corner-spacing markers fell from 223 to 9 in four passes and then stayed at 3 to 5; sign-off found exactly the last pass's five two-source markers. The passes do not yet drop the one-net markers from the nets that they route again, and they do not reach zero; a scratch trial that routed the last seams' nets with their neighbours within 2 um made more seams (17 corner-spacing markers). Open.
+     - ``flow/eco_close.tcl`` takes the markers that are new against the first ECO's layout as seams and routes the nets that they name again, up to six passes after the first route (``flow/close_route.sh``). The corner-spacing markers fell from 223 to 9 in four passes and then stayed at 3 to 5; sign-off found exactly the last pass's five two-source markers. The passes do not yet drop the one-net markers from the nets that they route again, and they do not reach zero; a scratch trial that routed the last seams' nets with their neighbours within 2 um made more seams (17 corner-spacing markers), and one that routed only the seam nets under a double-spacing rule left three of the five after two passes. Open.
      - ``routed close, seam check`` lines; sign-off's routing check; the report reader stops with ``FLW-0651`` on a damaged report
    * - E26
      - A clock leaf's slew at its far registers is set by its wire as much as by its driver: a split that kept the near half on the driver left three pins at 87.0 ps at SS, because the driver stood between the halves.

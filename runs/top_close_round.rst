@@ -190,6 +190,15 @@ What is left
      kept route: 2 markers after the last pass
      routed close, seam check of pass 1: 63 markers not in the first ECO's layout ({Corner Spacing/M2} 1 {Corner Spacing/M3} 13 {Corner Spacing/M4} 3 ... Short/M6 1), on 41 signal nets
 
-  Routing more nets again makes more seams, since each net routed against special wiring can meet the rules that the router skips there. A route of the changed nets with spacing beyond the rules' reach, or one in which the router sees the neighbours as normal routed nets, has not been tried.
+  Routing more nets again makes more seams, since each net routed against special wiring can meet the rules that the router skips there. A second scratch trial (``build/lead/ndr``, ``build/lead/ndr2``) routed only the nets of the seams, each under a non-default rule of double spacing on M2 to M5 (``create_ndr``, ``assign_ndr``; the rule's references were taken out of the routed DEF before the splice), in two passes:
+
+  .. code-block:: text
+
+     ndr trial: 9 nets under seam_space
+     routed close, seam check of pass 1: 30 markers not in the first ECO's layout ({Corner Spacing/M3} 2 {Corner Spacing/M4} 1 ... {Metal Spacing/M2} 3 {Metal Spacing/M3} 1), on 11 signal nets
+     ndr trial: 6 nets under seam_space
+     routed close, seam check of pass 1: 30 markers not in the first ECO's layout ({Corner Spacing/M3} 1 {Corner Spacing/M4} 1 ... {Metal Spacing/M2} 4 {Metal Spacing/M3} 1), on 12 signal nets
+
+  The five seams went to three and then to two corner-spacing markers and one metal spacing between ``net26285`` and ``u_port0`` at the same partition edge as ``net26280``'s (the router marks that one itself). The wider spacing helps but does not clear every seam; neither trial went into the flow or sign-off.
 - Slew: ``place7881/A`` and ``wire9896/A`` are ends of long nets across a partition, driven from the strip on the far side; ``wire9896`` is driven by a BUFx12f already, so the wire itself is too resistive as routed. Not looked into further.
 - Hold at FF and setup at SS on the host inputs (design review E28), and the broadcast's setup in flat timing (E27).

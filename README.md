@@ -57,7 +57,7 @@ Closed by the fourth closure build and its sixth and seventh routed ECO rounds:
 - earlier closures stand: the partition's sign-off with its 150 ps view input slew limit (`flow/abstract.tcl`), the kept-wire route with its splice check (`flow/kept_route.tcl`), the top's `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs (`runs/top_closure_third.rst`).
 
 Open:
-- the top's routing and drc: 5 violations (corner spacing `net26280`/`net27263` on M2, `_12152_`/`scan_enable_net_west4_leaf243` on M3, `net26280`/`net27341` on M4, `net27340`/`net9449` on M5, metal spacing between `net26280` and `u_port0` on M2), two of which the deck also marks; the seam passes stopped reducing them after the fourth pass, and a scratch trial that routed the last seams' nets again with their neighbours within 2 um made 17 corner-spacing markers (E25, `runs/top_close_round.rst`); a route with spacing beyond the rules' reach has not been tried;
+- the top's routing and drc: 5 violations (corner spacing `net26280`/`net27263` on M2, `_12152_`/`scan_enable_net_west4_leaf243` on M3, `net26280`/`net27341` on M4, `net27340`/`net9449` on M5, metal spacing between `net26280` and `u_port0` on M2), two of which the deck also marks; the seam passes stopped reducing them after the fourth pass, and a scratch trial that routed the last seams' nets again with their neighbours within 2 um made 17 corner-spacing markers (E25, `runs/top_close_round.rst`); a scratch trial that routed only the seam nets under a double-spacing rule left three (2 corner spacing, 1 metal spacing at the `u_port0` edge); neither trial is in the flow;
 - the top's setup (-2.6 ps at SS, 14 endpoints) and hold (-4.2 ps at TT, -12.2 ps at FF, 214 endpoints) on the host ready and data inputs: the setup room at SS is smaller than what the hold need at FF costs there (E28). The fix at the cause is a shorter insertion, or branches to the input budgets' reference register and to the host groups that track between corners; neither has been designed;
 - 11 slew pins at SS, the worst two at the ends of long nets across a partition where no buffer can stand (E27);
 - flat timing: func setup -16.5 ps on the broadcast into `u_port7` and -15.5 ps on host inputs, hold -0.7 ps at FF;
