@@ -996,7 +996,7 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 1 of 4 sessions passes; the broadcast into u_port7 misses again (-16.5 ps, +12.5 before); boundary hold +14.9 ps
      - top_close_round
    * - scratch trial: the last five seams' nets and their neighbours within 2 um (198 nets) routed again with every other wire kept (12 threads)
-     - f5e55af
+     - 560fc84
      - trial
      - not measured
      - not measured
@@ -1006,7 +1006,7 @@ One row for each run that decided something. Slack at placement is setup slack a
      - worse than the five seams it started from; not in the flow
      - top_close_round
    * - scratch trial: only the seam nets routed again under a double-spacing non-default rule, two passes (12 threads)
-     - f5e55af
+     - 231136d
      - trial
      - not measured
      - not measured
