@@ -12,7 +12,7 @@ The picture is the routed top of the fourth closure build with its sixth and sev
 
 The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with four checks open: routing (5 rule violations at seams of the last routed ECO round, from 214), drc (2 corner-to-corner spacing markers at two of those seams, from 161), slack (setup -2.6 ps at SS, hold -4.2 ps at TT and -12.2 ps at FF, on host input paths) and electrical (11 slew pins at SS). Its clock checks now pass; the run's verdict also lists `clocks` as failed only because that check's pending row had nothing left to cover, and the row is removed. Each miss has its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
 
-The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), then the top's sixth and seventh rounds, final stage and GDS with the flow of f042efa (`make gds-top THREADS=12`, `runs/top_close_round.rst`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 10 --record` at f042efa. Flat timing, the hand-off views, the IR budget, the SLVT count, the channel check, and the top's scan-shift and four-state simulations ran on this layout at f042efa; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`; the commits after f042efa change records and documents only.
+The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), then the top's sixth and seventh rounds, final stage and GDS with the flow of f042efa (`make gds-top THREADS=12`, `runs/top_close_round.rst`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 10 --record` at f042efa. Flat timing, the hand-off views, the IR budget, the SLVT count, the channel check, and the top's scan-shift and four-state simulations ran on this layout at f042efa; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`; the commits after f042efa change records, documents and `signoff/pending` only.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ The figures below come from the fourth closure build: the partition and the top 
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | fails in three of four sessions: func setup -16.5 ps at SS on the coordinator's broadcast into `u_port7` (+12.5 ps before the sixth round, whose slew repair put a buffer on it) and -15.5 ps on the host ready inputs, 1,587 endpoints; hold -0.7 ps at FF in func and shift on one endpoint (`host_rsp_ready[5]`); shift SS passes; boundary hold met (+14.9 ps worst) | `make flat-timing THREADS=4` (`runs/top_close_round.rst`) |
 | hand-off views | built from the routed databases and read by their tools | built from this layout; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions, with the same slacks as sign-off (setup -2.6 ps at SS, hold -12.2 ps at FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff THREADS=4` on this layout |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 9 min 30 s from a clean clone of 9152363 with an empty HOME | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 8 min 59 s from a clean clone of c3af70e with an empty HOME | `.ci/run` |
 
 The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session, and the partition's SLVT share from the third build.
 
