@@ -108,8 +108,45 @@ $(BUILD)/%/.swap.hash: $(BUILD)/%/.close.hash pnr_always
 .PHONY: swap-top
 swap-top: $(BUILD)/rbe_top/.swap.hash
 
-# The final stage takes the seventh round's database: the fourth round's layout with its seams
-# routed again, its long ring_clk leaves split and slew repaired (sixth round), and data cells'
-# flavours chosen for setup and hold (seventh round); runs/top_close_round.rst. The fourth round
-# alone left 214 routing violations at its seams (runs/top_vt_round.rst).
-final_source_rbe_top := swap
+
+
+# eighth round (flow/eco_mend.tcl), on the seventh round's layout: register flavours and hold
+# padding on its extraction, the small drivers of long nets strengthened and those nets routed on
+# M4 and above, and the router's own route of the changed nets among the others as normal nets,
+# whose search and repair also mends the seams of the kept-wire routes
+final_db_mend := 5_10_mend.odb
+
+.PRECIOUS: $(BUILD)/%/.mend.hash
+
+MEND_ATTEMPTS ?= 3
+MEND_FROM ?= edit
+
+$(BUILD)/%/.mend.hash: $(BUILD)/%/.swap.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_mend.tcl flow/mend_route.sh flow/eco_hold.tcl flow/kept_route.tcl \
+	  flow/eco_common.tcl flow/port_skew.tcl flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_10_mend.odb,\
+	  flow/mend_route.sh $* $(BUILD)/$* $(THREADS) $(MEND_ATTEMPTS) $(MEND_FROM))
+
+.PHONY: mend-top
+mend-top: $(BUILD)/rbe_top/.mend.hash
+
+# ninth round (flow/eco_tune.tcl), on the eighth round's layout: register and data-cell flavours
+# on its extraction, each register's choice checked on a timing from scratch, no wire moved
+final_db_tune := 5_11_tune.odb
+
+.PRECIOUS: $(BUILD)/%/.tune.hash
+
+$(BUILD)/%/.tune.hash: $(BUILD)/%/.mend.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_tune.tcl flow/eco_swap.tcl flow/eco_common.tcl flow/port_skew.tcl \
+	  flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_11_tune.odb,$(call run_openroad,$*,flow/eco_tune.tcl,5_11_tune))
+	@grep -hE "^swap|^tune|^routed ECO|^port registers of" $(BUILD)/$*/5_11_tune.log
+
+.PHONY: tune-top
+tune-top: $(BUILD)/rbe_top/.tune.hash
+
+# The final stage takes the ninth round's database: the fourth round's layout with its seams
+# routed again, its long ring_clk leaves split and slew repaired (sixth round), data cells'
+# flavours chosen for setup and hold (seventh round), register flavours, hold pads and long nets
+# routed by the router's own route among the other nets (eighth round), and register and data-cell
+# flavours chosen again (ninth round); runs/top_mend_round.rst. The fourth round alone left 214
+# routing violations at its seams (runs/top_vt_round.rst), the seventh 5 (runs/top_close_round.rst).
+final_source_rbe_top := tune

@@ -10,6 +10,8 @@ The picture is the routed top of the fourth closure build with its sixth and sev
 
 ## Status
 
+The flow now adds an eighth and a ninth routed ECO round to the top (`make mend-top`, `make tune-top`: register flavours, hold padding, long nets on M4 and above, the router's own route of the changed nets among the other nets, then register and data-cell flavours checked on a timing from scratch), and the top's final stage takes the ninth. Until this layout's sign-off is recorded here, every figure below is from the layout of f042efa, whose final stage took the seventh round.
+
 The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with four checks open: routing (5 rule violations at seams of the last routed ECO round, from 214), drc (2 corner-to-corner spacing markers at two of those seams, from 161), slack (setup -2.6 ps at SS, hold -4.2 ps at TT and -12.2 ps at FF, on host input paths) and electrical (11 slew pins at SS). Its clock checks now pass; the run's verdict also lists `clocks` as failed only because that check's pending row had nothing left to cover, and the row is removed. Each miss has its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
 
 The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), then the top's sixth and seventh rounds, final stage and GDS with the flow of f042efa (`make gds-top THREADS=12`, `runs/top_close_round.rst`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 10 --record` at f042efa. Flat timing, the hand-off views, the IR budget, the SLVT count, the channel check, and the top's scan-shift and four-state simulations ran on this layout at f042efa; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`; the commits after f042efa change records, documents and `signoff/pending` only.
