@@ -370,3 +370,38 @@ Findings that led to the partition views' input slew limit and to the fourth rou
      - high
      - Open. Flavour swaps in place found nothing more (seventh round). The fix at the cause is a shorter clock insertion, or a tree whose branches to the reference register and to the host groups hold the same cells and stage count, so that they track between corners; neither has been designed.
      - sign-off's slack check (setup -2.6 ps at SS, hold -12.2 ps at FF)
+
+The router's own route and register flavours
+--------------------------------------------
+
+Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_round.rst``). They come from the scratch measurements and runs named there; no review was held before the rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - check
+   * - E29
+     - The router can route the changed nets on the database itself, among the other nets as normal nets, if the global router is given only the nets whose wires are cleared: it then holds the new wires to every rule, seams included. Its check of the whole layout finds some 550 markers that its repair does not reduce, nearly all between the supply rails or cell pins and clock nets under the tree's double-spacing rule, and each iteration passes over the whole layout (8 to 15 minutes).
+     - high
+     - The eighth round (``flow/eco_mend.tcl``) routes its changed and long nets so, for six iterations; of the seventh round's five seams one is left (``net26280`` against the ``u_port0`` outline), and its own long nets' strengthened drivers in the channels left two shorts on M2. Open: the three.
+     - the router's markers by iteration; sign-off's routing and drc checks
+   * - E30
+     - On a routed database the router can stop with ``DRT-1231`` (a pin without access point) on nets that the round did not touch, 33 min into the route.
+     - medium
+     - The route step names those pins' nets in ``mend/access.txt`` and exits with 3; ``flow/mend_route.sh`` runs it again with their wires cleared too, up to three attempts. The retry ran once, from the first attempt's messages (``MEND_FROM=route``), and routed to the end.
+     - ``routed mend:`` lines of the route step
+   * - E31
+     - The SLVT flavour of the host input registers has less setup time at SS and less hold time at FF than the LVT one, so a swap gains on both sides of the window (+4.5 ps setup, +2.0 ps hold at ``g_port_regs[5].u_host_rsp.out_data[33]``); RVT gains hold and loses setup.
+     - medium
+     - The eighth and ninth rounds choose the flavour of each register within 1 ps of a miss by the worse of its data pin's setup and hold slack. Hold at FF on the flow's extraction went from -12.0 to -9.0 ps.
+     - ``routed mend:`` and ``tune:`` lines
+   * - E32
+     - The timer's incremental update right after ``swapMaster`` is not to be trusted: reports read -1,092.9 and -1,496.5 ps of setup where the next report read -2.3 and -5.1 ps, and the eighth round's register step, which read slacks after each swap, took 280 registers to RVT and left setup at -5.0 ps at SS.
+     - medium
+     - The ninth round (``flow/eco_tune.tcl``) checks its register choices on a timing from scratch (``sta::delays_invalid``) and returns any that lost; it kept all 79 and took setup at SS to -1.4 ps. The cause in the timer was not looked into.
+     - ``tune:`` lines

@@ -143,10 +143,26 @@ $(BUILD)/%/.tune.hash: $(BUILD)/%/.mend.hash pnr_always
 .PHONY: tune-top
 tune-top: $(BUILD)/rbe_top/.tune.hash
 
-# The final stage takes the ninth round's database: the fourth round's layout with its seams
+# tenth round (flow/eco_short.tcl, flow/short_route.sh), on the ninth round's layout: the eighth
+# round's shorts and partition-outline markers routed again, the shorted long nets' drivers back at
+# BUFx3
+final_db_short := 5_12_short.odb
+
+.PRECIOUS: $(BUILD)/%/.short.hash
+
+$(BUILD)/%/.short.hash: $(BUILD)/%/.tune.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_short.tcl flow/short_route.sh flow/eco_common.tcl flow/port_skew.tcl \
+	  flow/port_registers.tcl constraints/$*.sdc $(BUILD)/$*/mend/drc.rpt $(BUILD)/$*/mend/long.txt $<,$(BUILD)/$*/5_12_short.odb,\
+	  flow/short_route.sh $* $(BUILD)/$* $(THREADS) 3)
+
+.PHONY: short-top
+short-top: $(BUILD)/rbe_top/.short.hash
+
+# The final stage takes the tenth round's database: the fourth round's layout with its seams
 # routed again, its long ring_clk leaves split and slew repaired (sixth round), data cells'
 # flavours chosen for setup and hold (seventh round), register flavours, hold pads and long nets
-# routed by the router's own route among the other nets (eighth round), and register and data-cell
-# flavours chosen again (ninth round); runs/top_mend_round.rst. The fourth round alone left 214
-# routing violations at its seams (runs/top_vt_round.rst), the seventh 5 (runs/top_close_round.rst).
-final_source_rbe_top := tune
+# routed by the router's own route among the other nets (eighth round), register and data-cell
+# flavours chosen again (ninth round), and the eighth round's shorts routed again (tenth round);
+# runs/top_mend_round.rst. The fourth round alone left 214 routing violations at its seams
+# (runs/top_vt_round.rst), the seventh 5 (runs/top_close_round.rst).
+final_source_rbe_top := short

@@ -1,0 +1,116 @@
+Top, eighth and ninth routed ECO rounds: the router's own route among normal nets, long nets on the upper layers, register flavours
+================================================================================================================================
+
+The eighth routed ECO round of the top (``flow/eco_mend.tcl`` with its driver ``flow/mend_route.sh``, stage ``mend-top``, output ``5_10_mend.odb``) and the ninth (``flow/eco_tune.tcl``, stage ``tune-top``, output ``5_11_tune.odb``), rules in ``mk/route_align.mk``, written at commit 1e6fb62. They start from the seventh round's layout of the fourth closure build (``runs/top_close_round.rst``), whose sign-off failed routing (5 violations at kept-route seams), drc (2 markers at two of them), electrical (11 slew pins) and slack (setup -2.6 ps at SS, hold -4.2 ps at TT and -12.2 ps at FF on host inputs). The top's final stage now takes the ninth round's database.
+
+Scratch measurements that shaped the rounds
+-------------------------------------------
+
+All in scratch sessions on the seventh round's layout (``build/lead/``), none of them part of the flow.
+
+*The router's own route on the database.* Every round from the fourth on routed its changed nets in a scratch layout where every other net was special wiring, and the router does not hold a new wire to the corner-spacing and end-of-line rules against special wiring (design review E22). Here the wires of the seven nets that sign-off's routing check named were cleared on ``5_9_swap.odb`` itself, the global router routed only those nets (it routes only nets without wires; ``global_route -start_incremental`` and ``-end_incremental`` alone, with the wires cleared in between, routed nothing and the detailed router stopped with ``DRT-0626``, no guides), and the detailed router ran on the whole layout with every other net a normal routed net (8 threads):
+
+.. code-block:: text
+
+   iteration 0   634 markers (217 metal spacing on M1, 305 on M2, 50 shorts, end-of-line and cut spacing)   15 min 31 s
+   iteration 1   556 markers (217 metal spacing on M1 and 305 on M2 unchanged, 1 short)                   15 min 22 s
+
+The run was stopped in its third iteration, since each iteration passes over the whole layout and the M1 and M2 markers did not move. In the eighth round's reports (below) these markers turned out to lie between the supply rails and clock nets, which carry the tree's double-spacing rule, and between such nets and cell pins; sign-off's routing check holds nets with a non-default rule to the LEF's spacing and did not report them on earlier layouts.
+
+*Long nets.* The 11 slew pins were the ends of long nets: ``place7881/A`` (502 ps at SS) sits on a 250 um net driven by a BUFx2 (``wire12``) that runs 70 um on M2 and 108 um on M3 in the west strip round ``u_port1``; the coordinator's broadcast nets into the partitions (``coord_cmd_data``, ``coord_gen``) run 100 to 170 um on M3. The global router, given ``set_routing_layers -signal M4-M7`` and only such a net without wires, puts it on M4 and M5 with short M1 to M3 pieces at the pins. It has no layer range for one net, and a second global route of all unrouted nets routes the long ones again on every layer, so the round writes the long nets' guides of the first route into the second's guide file (``read_guides``). The guide reader stops with ``FLW-0671`` on a guide line without a layer; it was seen to do so on a copy of the round's guide file with one layer name removed (``build/lead/guideneg``).
+
+*The host input window* (design review E28). Per endpoint, on sign-off's extraction of the seventh round's layout, one corner a session: of the 214 endpoints short of hold at FF, the setup slack at SS leaves room for a hold pad whose SS delay is at most r times its FF delay at 195 endpoints for r = 1.0, 182 for 1.5, 167 for 2.0, 124 for 2.5 and 95 for 3.0 (2 ps of margin each side). The kit's SLVT hold buffers give about 2 in the Liberty tables and 3.1 measured in place, so padding alone cannot close the window.
+
+*Register flavours.* Swapping the capture register's flavour (``SDFHx1``, LVT as placed) on five of those endpoints, timed at SS and FF on sign-off's extraction:
+
+.. code-block:: text
+
+   endpoint                                   LVT setup SS / hold FF   RVT             SLVT
+   g_port_regs[5].u_host_rsp.out_data[33]     +9.0 / -12.0             +4.4 / -10.1    +13.5 / -10.0
+   g_port_regs[4].u_host_bisnp.out_data[37]   +4.9 /  -9.5             +0.3 /  -7.4     +9.5 /  -7.6
+   g_port_regs[4].u_host_req.skid_valid       +17.3 / -7.6             +5.7 /  -6.1    +20.3 /  -6.0
+   g_port_regs[3].u_host_rsp.out_data[21]     +8.1 /  -6.1             +3.6 /  -3.6    +12.5 /  -3.8
+   g_port_regs[4].u_host_req.skid_data[83]    +12.9 / -3.0             +7.0 /  -0.3    +17.3 /  -1.0
+
+The SLVT register gains both setup at SS and hold at FF; its outputs keep 18 ps of hold or more.
+
+What the rounds do
+------------------
+
+Eighth round, edit step, on the seventh round's extraction: each register whose data pin is within 1 ps of a setup or hold miss takes the flavour with the best of that pin's slacks, where its outputs keep 10 ps (or what they had); then hold padding within each path's setup room (``flow/eco_hold.tcl``); then every net with a load over 80% of its slew limit at SS is a long net, and its driver, where it is a small buffer, takes the BUFx12f of its flavour; then the new and changed cells are legalized around the locked others. Route step: the long nets are routed globally on M4 to M7 alone, every net without wires on M2 to M7, the guides merged, and the detailed router runs on the whole layout for six iterations, the count after which the first ECO's full route had no marker left. Where the router stops with ``DRT-1231`` (a pin without access point), the route step writes that pin's net to ``mend/access.txt`` and exits with 3, and the driver runs the route step again with those nets' wires cleared too (``MEND_ATTEMPTS``, three).
+
+Ninth round: the seventh round's data-cell passes on the eighth round's extraction, then the register step again, now checked on a timing from scratch (``sta::delays_invalid``): a register whose data pin's slack is then below what it was, or whose output fell below the margin, returns to its flavour. The timer's incremental update right after a swap had read -1,092.9 ps of setup in the eighth round's own report and -1,496.5 ps in the ninth's second data-cell pass, while the next report read -2.3 and -5.1 ps; the cause was not looked into.
+
+The runs
+--------
+
+``make mend-top THREADS=13``, first with ``flow/eco_mend.tcl`` as it was before the retry: the edit step took 7 min, and the route step stopped after 33 min, in the router's third iteration, with ``DRT-1231`` on ``u_ring.answer_data[16]$_DFF_P_/D``, ``u_coord.batch_dpa[98]$_DFF_P_/D`` and ``g_port_regs[5].u_host_birsp.skid_data[23]$_DFF_P_/SI`` (nets ``reg_rdata[16]``, ``u_coord.move_dpa[98]``, ``net24216``, none of them touched by the round; log kept as ``build/lead/mend_attempt1_route.log``). The retry was then written as above, ``mend/access.txt`` was written from that log by a scratch script with the route step's own mapping from pin to net, and ``make mend-top THREADS=13 MEND_FROM=route`` at 1e6fb62 ran the route step again from the edit step's files (34 min, the detailed router 32 min 48 s) and the report. ``make tune-top THREADS=8`` at 1e6fb62 took about 10 min.
+
+Edit step:
+
+.. code-block:: text
+
+   routed ECO mend_before slow: setup WNS -2.5 TNS -12.7, hold WNS 3.7 TNS 0.0 ps
+   routed ECO mend_before fast: setup WNS 105.2 TNS 0.0, hold WNS -12.0 TNS -357.4 ps
+   routed ECO mend_before: 11 slew and 0 capacitance violations
+   routed mend: 324 registers within 1.0 ps of a miss at the data pin, 322 took another flavour (L>R 280 L>SL 42)
+   routed mend hold padding: 59 endpoints short, 0 padded with 0 buffers (0 partly)
+   routed ECO mend_padded slow: setup WNS -2.3 TNS -3.2, hold WNS 3.1 TNS 0.0 ps
+   routed ECO mend_padded fast: setup WNS 105.2 TNS 0.0, hold WNS -10.1 TNS -114.4 ps
+   routed mend: 101 long nets, 47 drivers strengthened
+   routed ECO mend_long: 7 slew and 0 capacitance violations
+   routed mend: 88 changed nets and 101 long nets to route
+
+Route step (the retry):
+
+.. code-block:: text
+
+   routed mend: 3 nets of earlier attempts' pins without access point routed again
+   routed mend: 145 nets routed globally, 101 of them on M4 and above
+   router's markers by iteration: 5,580  784  608  558  557  557  557
+   routed mend: 557 markers after the detailed route
+
+Of the 557 markers, 457 have a supply net as a source (metal spacing on M1 and M2 between the rails and clock nets under the double-spacing rule, and cut spacing); of the other 100, 53 have a clock net as a source and most of the rest lie between a clock gate's output net and a cell pin on M1. Three are of the kinds that sign-off reported before: two shorts on M2, ``net8319``/``net8552`` at (40.14, 351.31) and ``net8631``/``net8740`` at (54.43, 817.60), each at the output of a long net's driver that took BUFx12f (``place8553``, ``place8632``) in a channel between partitions, and the metal spacing between ``net26280`` and the ``u_port0`` outline at (21.59, 19.55), which the seventh round's layout had too. The other six seams of the seventh round's layout are gone.
+
+Timing on the flow's extraction (the eighth round's own report, then the ninth's):
+
+.. code-block:: text
+
+   routed ECO mend_after slow: setup WNS -5.0 TNS -33.0, hold WNS -1.1 TNS -1.1 ps
+   routed ECO mend_after fast: setup WNS 107.5 TNS 0.0, hold WNS -9.0 TNS -200.9 ps
+   routed ECO mend_after: 3 slew and 0 capacitance violations
+   port registers of core_clk, eco_mend_after round 1: 5199, mean 697.2 ps, from -11.2 to +11.7 ps
+   routed mend: register clock pins' slew at SS up to 58.1 ps
+   swap pass 1: 56 cells faster for setup, 212 cells slower for hold
+   tune: 204 registers within 1.0 ps of a miss at the data pin, 79 took another flavour
+   tune: 0 registers returned to their flavour on the timing from scratch, kept: L>R 61 L>SL 16 R>SL 2
+   routed ECO tune_registers slow: setup WNS -1.4 TNS -3.3, hold WNS -1.1 TNS -1.1 ps
+   routed ECO tune_registers fast: setup WNS 107.5 TNS 0.0, hold WNS -9.0 TNS -159.0 ps
+
+The eighth round's worst setup path at SS ended on an RVT register (``g_port_regs[4].u_host_bisnp.out_data[63]``, 35.1 ps of setup time); its register step had taken 280 registers to RVT on the incremental update. The ninth round's check on a timing from scratch kept every one of its own 79 choices.
+
+Sign-off of the ninth round's layout, stopped
+---------------------------------------------
+
+``signoff run signoff/rbe_top.toml -j 10 --record`` on the ninth round's layout (``make gds-top THREADS=12`` at 1e6fb62) was stopped after 19 of its checks had reported, once ``lvs`` had failed on the eighth round's two shorts, so that the tenth round below could have the machine. Its verdicts until then: lock, design, size, placement, structure, equiv, grid, parasitics, corners, crossings, macros, coverage, bench, power, rtl and ir passed; lvs failed (``2 shorts: net8319 to net8552, net8631 to net8740``); electrical was open with 3 slew pins at SS, all partition inputs against the views' 150 ps (``u_port7/ring_rst_n`` 167.6 ps, ``u_port0/coord_cmd_data[20]`` 160.7 ps), 2 at TT and FF, from 11, 6 and 4; slack was open with setup -0.8 ps at SS (4 endpoints), hold -0.5 ps at SS (1), -4.4 ps at TT (7) and -8.3 ps at FF (65 endpoints, from 214). Routing and drc had not reported; the run is not in the run table's sign-off rows and its ``runs/signoff.csv`` lines were not written.
+
+Flat timing of that layout (``make flat-timing THREADS=4``, on that run's extraction): three of four sessions pass. Func setup at SS is -12.6 ps on host inputs (1,539 endpoints); the coordinator's broadcast into ``u_port7``, -16.5 ps on the seventh round's layout, is now +34.2 ps, its nets on M4 and above; hold is met in every session (+2.2 ps at FF, +9.4 ps at SS).
+
+Tenth round: the shorts routed again
+------------------------------------
+
+``flow/eco_short.tcl`` with its driver ``flow/short_route.sh`` (stage ``short-top``, output ``5_12_short.odb``) reads the eighth round's router report. Each net of a short that the eighth round had listed as a long net and whose driver is a BUFx12f gets its driver back at BUFx3, the cell that both had on the seventh round's layout; the wires of every net of a short or of a marker against a partition's outline, and of the changed drivers' input nets, are cleared, and the router runs on the whole layout for four iterations with the same retry for pins without access point. ``make short-top THREADS=14``:
+
+.. code-block:: text
+
+   routed short: driver place8553 of net8552 back to BUFx3_ASAP7_75t_L
+   routed short: driver place8632 of net8631 back to BUFx3_ASAP7_75t_L
+   routed short: 2 drivers changed, 7 nets to route again
+   routed short: wires of 7 nets cleared
+   router's markers by iteration: 772  559  557  554
+   routed short: 554 markers after the detailed route, 0 of them shorts
+   routed ECO short_after slow: setup WNS -1.4 TNS -3.3, hold WNS -1.1 TNS -1.1 ps
+   routed ECO short_after fast: setup WNS 107.5 TNS 0.0, hold WNS -9.0 TNS -159.0 ps
+   routed ECO short_after: 3 slew and 0 capacitance violations
+
+The edit and route steps took 29 min. Of the 554 markers, 457 have a supply net as a source and the other 97 a clock net or a clock gate's output net; the marker against ``u_port0``'s outline is gone. The stage's timing step first stopped on a variable that it did not set (``block``); it was fixed, run alone on the stage's database and extraction, and the stage's hash was then written with the make rule's own command, so that the final stage took this database without routing it again.
