@@ -338,7 +338,7 @@ Findings that led to the partition views' input slew limit and to the fourth rou
    * - E22
      - The router does not hold a new route to the corner-spacing and end-of-line rules against wires that it sees as special wiring: sign-off's routing check of the fourth round's layout found 214 violations (112 corner spacing on M2, 89 on M3, 12 end-of-line keep-out on M3 and M5, 1 end-of-line spacing on M3), each between one changed net and one kept net, while the router reported 0 markers.
      - high
-     - The sixth round (``flow/eco_close.tcl``) finds the seams with the router's own check on the spliced layout, against the first ECO's markers, and routes both nets of each seam again with every other wire kept (E25); sign-off's routing check went from 214 violations to 5 (runs/top_close_round.rst). Partly open: the 5.
+     - The sixth round (``flow/eco_close.tcl``) finds the seams with the router's own check on the spliced layout, against the first ECO's markers, and routes both nets of each seam again with every other wire kept (E25); sign-off's routing check went from 214 violations to 5 (runs/top_close_round.rst). Closed by the eighth round, which lets the router route the changed nets among the others as normal nets (E29): sign-off's routing check finds 0.
      - sign-off's routing check
    * - E23
      - The flavour choice bounds the slew only at each buffer's own loads. A slower buffer also slows the edge that passes through the logic cells below it, and sign-off found 19 ``ring_clk`` pins over 60 ps at TT (worst 78.86 ps at ``ring_out_data[35]$_DFF_P_/CLK``), against one pin at 60.66 ps before.
@@ -353,7 +353,7 @@ Findings that led to the partition views' input slew limit and to the fourth rou
    * - E25
      - The router's own design rule check, run on a spliced layout with every net read as a normal net, sees the seams that the route did not: on the fourth round's layout it finds 621 markers and on the first ECO's 454, and the 270 that are new include 113 corner-spacing markers on M2 and 89 on M3 against sign-off's 112 and 89. Markers whose only source is one net are in both layouts and sign-off does not report them.
      - high
-     - ``flow/eco_close.tcl`` takes the markers that are new against the first ECO's layout as seams and routes the nets that they name again, up to six passes after the first route (``flow/close_route.sh``). The corner-spacing markers fell from 223 to 9 in four passes and then stayed at 3 to 5; sign-off found exactly the last pass's five two-source markers. The passes do not yet drop the one-net markers from the nets that they route again, and they do not reach zero; a scratch trial that routed the last seams' nets with their neighbours within 2 um made more seams (17 corner-spacing markers), and one that routed only the seam nets under a double-spacing rule left three of the five after two passes. Open.
+     - ``flow/eco_close.tcl`` takes the markers that are new against the first ECO's layout as seams and routes the nets that they name again, up to six passes after the first route (``flow/close_route.sh``). The corner-spacing markers fell from 223 to 9 in four passes and then stayed at 3 to 5; sign-off found exactly the last pass's five two-source markers. The passes do not yet drop the one-net markers from the nets that they route again, and they do not reach zero; a scratch trial that routed the last seams' nets with their neighbours within 2 um made more seams (17 corner-spacing markers), and one that routed only the seam nets under a double-spacing rule left three of the five after two passes. Closed by the eighth round's route (E29): sign-off's routing and drc checks pass.
      - ``routed close, seam check`` lines; sign-off's routing check; the report reader stops with ``FLW-0651`` on a damaged report
    * - E26
      - A clock leaf's slew at its far registers is set by its wire as much as by its driver: a split that kept the near half on the driver left three pins at 87.0 ps at SS, because the driver stood between the halves.
@@ -363,13 +363,13 @@ Findings that led to the partition views' input slew limit and to the fourth rou
    * - E27
      - Slew repair on the extracted layout put a buffer (``wire27293``) on the coordinator's broadcast wire to ``u_port7``, whose estimate was met and whose route missed setup by 45 to 47 ps on the flow's extraction. In flat timing the broadcast went from +12.5 ps to -16.5 ps at SS. Two long nets across a partition (``place7881/A`` at 502.0 ps, ``wire9896/A`` at 419.5 ps) stay over the slew limit, since no buffer can stand over the partition.
      - medium
-     - The seventh round (``flow/eco_swap.tcl``) takes data cells to faster or slower threshold flavours, which moves no wire; it took the top's own setup at SS from -47.1 to -2.5 ps. Open: the broadcast in flat timing, and the two long nets, which need stronger drivers placed before the route or a path round the partition.
+     - The seventh round (``flow/eco_swap.tcl``) takes data cells to faster or slower threshold flavours, which moves no wire; it took the top's own setup at SS from -47.1 to -2.5 ps. The eighth round routes every net with a load over 80% of its slew limit on M4 and above, with a stronger driver where it had a small buffer: the broadcast in flat timing is at +34.5 ps, and three partition inputs are left over the views' 150 ps limit. Open: the three.
      - ``routed ECO swap`` lines; flat timing; sign-off's electrical check
    * - E28
      - On the host input paths the setup room at SS is smaller than what the hold need at FF costs at SS: the SLVT hold buffers give about half their SS delay at FF, and measured in place a padded path took 72 ps at SS for 23 ps at FF. With the input budgets referred to one register and 5% derates on some 700 ps of clock path at SS, a capture group that sits a few ps early at SS and late at FF against the reference leaves no window (``g_port_regs[5]`` against the reference register in the fourth round: -22 ps at SS, +16 ps at FF, before derates).
      - high
-     - Open. Flavour swaps in place found nothing more (seventh round). The fix at the cause is a shorter clock insertion, or a tree whose branches to the reference register and to the host groups hold the same cells and stage count, so that they track between corners; neither has been designed.
-     - sign-off's slack check (setup -2.6 ps at SS, hold -12.2 ps at FF)
+     - Open. Flavour swaps of data cells found nothing more (seventh round); register flavours (E31) took hold at FF from -12.2 ps on 214 endpoints to -9.0 ps on 83. Per endpoint, a pad with 2.5 times its FF delay at SS would leave 90 of the 214 short. The fix at the cause is a shorter clock insertion, or a tree whose branches to the reference register and to the host groups hold the same cells and stage count, so that they track between corners; neither has been designed.
+     - sign-off's slack check (setup -0.8 ps at SS, hold -9.0 ps at FF)
 
 The router's own route and register flavours
 --------------------------------------------
@@ -388,7 +388,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
    * - E29
      - The router can route the changed nets on the database itself, among the other nets as normal nets, if the global router is given only the nets whose wires are cleared: it then holds the new wires to every rule, seams included. Its check of the whole layout finds some 550 markers that its repair does not reduce, nearly all between the supply rails or cell pins and clock nets under the tree's double-spacing rule, and each iteration passes over the whole layout (8 to 15 minutes).
      - high
-     - The eighth round (``flow/eco_mend.tcl``) routes its changed and long nets so, for six iterations; of the seventh round's five seams one is left (``net26280`` against the ``u_port0`` outline), and its own long nets' strengthened drivers in the channels left two shorts on M2. Open: the three.
+     - The eighth round (``flow/eco_mend.tcl``) routes its changed and long nets so, for six iterations; of the seventh round's five seams one was left (``net26280`` against the ``u_port0`` outline), and its own long nets' strengthened drivers in the channels left two shorts on M2, which sign-off's lvs found. The tenth round (``flow/eco_short.tcl``) routed those nets again with the two drivers back at BUFx3; sign-off's routing, drc and lvs checks pass. Open: the 554 markers that the router keeps reporting, which make each of its iterations pass over the whole layout.
      - the router's markers by iteration; sign-off's routing and drc checks
    * - E30
      - On a routed database the router can stop with ``DRT-1231`` (a pin without access point) on nets that the round did not touch, 33 min into the route.

@@ -404,7 +404,7 @@ Hand-off views
    * - SDC
      - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the register that each port budget refers to, which is the one nearest the mean clock arrival at that corner.
 
-The reads of the top's views of the fourth closure build with its sixth and seventh routed ECO rounds found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, are those of the top's sign-off run on the same layout (setup -2.6 ps at SS, hold -4.2 ps at TT and -12.2 ps at FF); the fourth round's reads had differed from its sign-off by 6.7 ps of setup, a difference that this layout does not show and whose cause was not looked into.
+The reads of the top's views of the fourth closure build with its eighth to tenth routed ECO rounds found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, are those of the top's sign-off run on the same layout (setup -0.8 ps at SS, hold -0.5 ps at SS, -4.4 ps at TT and -9.0 ps at FF); the fourth round's reads had differed from its sign-off by 6.7 ps of setup, a difference that the later layouts do not show and whose cause was not looked into.
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +416,35 @@ The reads of the top's views of the fourth closure build with its sixth and seve
      - hold WNS (ps)
    * - func
      - SS
-     - -2.6
-     - +3.8
+     - -0.8
+     - -0.5
    * - func
      - TT
-     - +72.0
-     - -4.2
+     - +73.3
+     - -4.4
    * - func
      - FF
-     - +105.3
-     - -12.2
+     - +107.5
+     - -9.0
    * - shift
      - SS
      - +599.2
-     - +3.8
+     - -0.5
    * - shift
      - TT
      - +676.2
-     - -4.2
+     - -4.4
    * - shift
      - FF
      - +713.0
-     - -12.2
+     - -9.0
 
 KLayout reads the top's GDS as one top cell with 217 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
 
 Open items
 ----------
 
-The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF FAIL, so the block is not signed off. Every item below is open, with the figure of the fourth closure build's runs after its sixth and seventh routed ECO rounds ("Top, sixth and seventh routed ECO rounds: seams routed again, clock leaves split, flavours for setup and hold"). The top's clock checks, port skew and clock slew, pass.
+The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF FAIL, so the block is not signed off. Every item below is open, with the figure of the fourth closure build's runs after its eighth to tenth routed ECO rounds ("Top, eighth and ninth routed ECO rounds: the router's own route among normal nets, long nets on the upper layers, register flavours"). The top's clock, routing, drc and lvs checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -454,17 +454,14 @@ The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOF
      - item and figure
      - run
    * - top
-     - routing: 5 violations of the technology LEF's rules (four corner spacing, one metal spacing against ``u_port0``), and 2 corner-to-corner spacing markers of the deck in the windows it ran on, at seams that the last routed ECO round's seam passes left
+     - hold on input paths, -0.5 ps at SS, -4.4 ps at TT and -9.0 ps at FF (1, 7 and 83 endpoints). The input budgets refer to the register nearest the mean clock arrival, a path from a port gets no reconvergence credit, and on these paths the setup room at SS is smaller than the delay that a hold pad costs there.
      - top's sign-off
    * - top
-     - hold on input paths, met at SS, -4.2 ps at TT and -12.2 ps at FF (2 and 214 endpoints). The input budgets refer to one register, a path from a port gets no reconvergence credit, and on these paths the setup room at SS is smaller than the delay that the hold need at FF costs there.
+     - setup in func at SS -0.8 ps (4 endpoints), from ``host_rsp_ready[4]`` into its hold-mux registers
      - top's sign-off
    * - top
-     - setup in func at SS -2.6 ps (14 endpoints), from ``host_bisnp_ready[3]`` into its hold-mux registers
-     - top's sign-off
-   * - top
-     - 11 pins over the 320 ps slew limit at SS (worst 502.0 ps, the end of a long net across a partition), 6 at TT and 4 at FF
+     - 3 partition input pins over the views' 150 ps slew limit at SS (worst 167.6 ps at ``u_port7/ring_rst_n``), 2 at TT and FF
      - top's sign-off
    * - block
-     - flat timing of the nine netlists fails in three of four sessions: setup -16.5 ps (func, SS) on the coordinator's broadcast into ``u_port7`` and -15.5 ps on the host ready inputs, hold -0.7 ps at FF on a host input path; boundary hold met (+14.9 ps worst)
+     - flat timing of the nine netlists fails in one of four sessions: setup -12.6 ps (func, SS) on the host ready and data inputs; hold met in every session; boundary hold met (+15.6 ps worst)
      - flat timing in the same record

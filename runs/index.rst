@@ -1015,3 +1015,93 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 2 corner spacing and 1 metal spacing at the u_port0 edge, from 5
      - helps but does not clear every seam; not in the flow
      - top_close_round
+   * - scratch trial: the router's own route of the seven seam nets on the seventh round's layout, every other net a normal routed net (8 threads)
+     - 23086cc
+     - trial
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 634 router markers after its first pass, 556 after its first repair (217 M1 and 305 M2 metal spacing unchanged)
+     - stopped in the third iteration; led to the eighth round
+     - top_mend_round
+   * - rbe_top eighth routed ECO round (register flavours, hold padding, 101 long nets on M4 and above, the router's own route; resumed at the route step after DRT-1231)
+     - 1e6fb62
+     - eco
+     - -5.0 (SS, flow's extraction)
+     - -33.0
+     - -1.1 SS, -9.0 FF
+     - 0
+     - 557 router markers, 2 of them shorts
+     - 3 slew pins (11 before); 280 registers to RVT on the incremental timing
+     - top_mend_round
+   * - rbe_top ninth routed ECO round (register and data-cell flavours, checked on a timing from scratch)
+     - 1e6fb62
+     - eco
+     - -1.4 (SS, flow's extraction)
+     - -3.3
+     - -1.1 SS, -9.0 FF
+     - 0
+     - no wire moved
+     - 79 registers took another flavour, none returned
+     - top_mend_round
+   * - rbe_top sign-off of the ninth round's layout (-j 10), stopped after 19 checks
+     - 1e6fb62
+     - sign-off
+     - -0.8 (SS)
+     - not read
+     - -0.5 SS, -4.4 TT, -8.3 FF
+     - 0
+     - lvs: 2 shorts; routing and drc had not reported
+     - stopped for the tenth round; 3 slew pins
+     - top_mend_round
+   * - flat timing of the ninth round's layout
+     - 1e6fb62
+     - flat timing
+     - -12.6 (func SS)
+     - -5,473.1
+     - +9.4 SS, +2.2 FF
+     - not measured
+     - not measured
+     - 3 of 4 sessions pass; the broadcast into u_port7 at +34.2 ps
+     - top_mend_round
+   * - rbe_top tenth routed ECO round (the two shorts routed again, their drivers back at BUFx3)
+     - 974ba00
+     - eco
+     - -1.4 (SS, flow's extraction)
+     - -3.3
+     - -1.1 SS, -9.0 FF
+     - 0
+     - 554 router markers, 0 shorts
+     - the timing step run alone after a fix; the stage's hash written with the rule's command
+     - top_mend_round
+   * - CI from a clean clone with an empty HOME, beside the top's sign-off run
+     - 974ba00
+     - CI
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ci: 6 passed, 0 failed, 14 min 4 s
+     - top_mend_round
+   * - rbe_top sign-off of the tenth round's layout (-j 11)
+     - 974ba00
+     - sign-off
+     - -0.8 (SS)
+     - -1.1
+     - -0.5 SS, -4.4 TT, -9.0 FF
+     - 0
+     - 0 (sign-off's routing check; the deck's drc passes in 361 of 1,805 windows)
+     - SIGNOFF FAIL: slack and electrical (3 partition input pins) open; routing and drc failed only on their empty pending rows, now removed; lvs passes
+     - top_mend_round
+   * - flat timing of the tenth round's layout
+     - 974ba00
+     - flat timing
+     - -12.6 (func SS)
+     - -5,425.3
+     - +9.4 SS, +2.2 FF
+     - not measured
+     - not measured
+     - 3 of 4 sessions pass; broadcast into u_port7 +34.5 ps; boundary hold +15.6 ps
+     - top_mend_round

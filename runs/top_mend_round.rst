@@ -114,3 +114,29 @@ Tenth round: the shorts routed again
    routed ECO short_after: 3 slew and 0 capacitance violations
 
 The edit and route steps took 29 min. Of the 554 markers, 457 have a supply net as a source and the other 97 a clock net or a clock gate's output net; the marker against ``u_port0``'s outline is gone. The stage's timing step first stopped on a variable that it did not set (``block``); it was fixed, run alone on the stage's database and extraction, and the stage's hash was then written with the make rule's own command, so that the final stage took this database without routing it again.
+
+Sign-off of the tenth round's layout
+------------------------------------
+
+``make gds-top THREADS=12`` (final stage and GDS, 1.5 min), then ``signoff run signoff/rbe_top.toml -j 11 --record`` at 974ba00 (41 min; CI ran beside it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rbe_top (not signed off): 25 passed; failed: routing, drc; open: slack, electrical
+   routing   rules 0 violations, shorts 0, opens 0 of 52894; fail pending/*: nothing fails under the pending row rbe_top:routing
+   drc       deck pass (361 of 1,805 windows); fail pending/*: nothing fails under the pending row rbe_top:drc
+   lvs       pass (0 shorts, 0 opens)
+   slack     setup/func/SS -0.8 ps (4 endpoints, host_rsp_ready[4]); hold/func/SS -0.5 ps (1); TT -4.4 ps (7); FF -9.0 ps (83)
+   electrical slew/func/SS 3 pins over: u_port7/ring_rst_n 167.6 ps, u_port0/coord_cmd_data[20] 160.7 ps (at most 150); TT and FF 2
+   ir        VDD 0.694% (4.86 mV at u_port4), VSS 0.820% (5.74 mV at u_port5)
+   power     162.9 mW under the power virus
+
+The routing and drc rows of ``signoff/pending`` are removed, and the slack, electrical and flat-timing rows carry this layout's figures. On this layout: flat timing 3 of 4 sessions pass (func setup -12.6 ps at SS on 1,530 host input endpoints, the broadcast into ``u_port7`` +34.5 ps, hold +2.2 ps at FF, boundary hold +15.6 ps); the hand-off reads give sign-off's slacks in all six mode and corner sessions; ``make ir-budget`` passes (worst sum 1.329% on VSS at ``u_port5``); ``make slvt-final`` gives 12.6% SLVT at the top and 10.5% in the partition; ``make channels-top`` 10.8 um; ``make scan-shift-top`` passes (108 chains, 2,128 shift cycles). The layout picture and the top's IR maps in ``runs/`` are redrawn from this layout and this run.
+
+What is left
+------------
+
+- Slack: the host input window (design review E28). The register flavours took the FF hold misses from 214 endpoints to 83 and the worst from -12.2 to -9.0 ps, but padding still cannot cover them within the setup room at SS; the fix at the cause is a shorter clock insertion or branches that track between corners.
+- Electrical: three partition inputs against the views' 150 ps slew limit; their nets and drivers were not looked into.
+- The router's 554 markers that sign-off does not report, on clock nets under the tree's double-spacing rule and against the rails (E29); each of its iterations passes over the whole layout because of them.
+- The timer's misreading after a swap (E32), worked round by timing from scratch.
