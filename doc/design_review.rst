@@ -363,7 +363,7 @@ Findings that led to the partition views' input slew limit and to the fourth rou
    * - E27
      - Slew repair on the extracted layout put a buffer (``wire27293``) on the coordinator's broadcast wire to ``u_port7``, whose estimate was met and whose route missed setup by 45 to 47 ps on the flow's extraction. In flat timing the broadcast went from +12.5 ps to -16.5 ps at SS. Two long nets across a partition (``place7881/A`` at 502.0 ps, ``wire9896/A`` at 419.5 ps) stay over the slew limit, since no buffer can stand over the partition.
      - medium
-     - The seventh round (``flow/eco_swap.tcl``) takes data cells to faster or slower threshold flavours, which moves no wire; it took the top's own setup at SS from -47.1 to -2.5 ps. The eighth round routes every net with a load over 80% of its slew limit on M4 and above, with a stronger driver where it had a small buffer: the broadcast in flat timing is at +34.5 ps, and three partition inputs are left over the views' 150 ps limit. Open: the three.
+     - The seventh round (``flow/eco_swap.tcl``) takes data cells to faster or slower threshold flavours, which moves no wire; it took the top's own setup at SS from -47.1 to -2.5 ps. The eighth round routes every net with a load over 80% of its slew limit on M4 and above, with a stronger driver where it had a small buffer: the broadcast in flat timing is at +34.5 ps, and two partition inputs are left over the views' 150 ps limit and one cell input 1.7 ps over 320 ps. Open: the three.
      - ``routed ECO swap`` lines; flat timing; sign-off's electrical check
    * - E28
      - On the host input paths the setup room at SS is smaller than what the hold need at FF costs at SS: the SLVT hold buffers give about half their SS delay at FF, and measured in place a padded path took 72 ps at SS for 23 ps at FF. With the input budgets referred to one register and 5% derates on some 700 ps of clock path at SS, a capture group that sits a few ps early at SS and late at FF against the reference leaves no window (``g_port_regs[5]`` against the reference register in the fourth round: -22 ps at SS, +16 ps at FF, before derates).

@@ -460,7 +460,7 @@ The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOF
      - setup in func at SS -0.8 ps (4 endpoints), from ``host_rsp_ready[4]`` into its hold-mux registers
      - top's sign-off
    * - top
-     - 3 partition input pins over the views' 150 ps slew limit at SS (worst 167.6 ps at ``u_port7/ring_rst_n``), 2 at TT and FF
+     - 3 pins over their slew limits at SS: two partition inputs over the views' 150 ps (worst 167.6 ps at ``u_port7/ring_rst_n``) and one cell input at 321.7 ps against 320 ps; 2 at TT and FF
      - top's sign-off
    * - block
      - flat timing of the nine netlists fails in one of four sessions: setup -12.6 ps (func, SS) on the host ready and data inputs; hold met in every session; boundary hold met (+15.6 ps worst)

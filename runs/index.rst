@@ -1093,7 +1093,7 @@ One row for each run that decided something. Slack at placement is setup slack a
      - -0.5 SS, -4.4 TT, -9.0 FF
      - 0
      - 0 (sign-off's routing check; the deck's drc passes in 361 of 1,805 windows)
-     - SIGNOFF FAIL: slack and electrical (3 partition input pins) open; routing and drc failed only on their empty pending rows, now removed; lvs passes
+     - SIGNOFF FAIL: slack and electrical (3 slew pins: two partition inputs, one cell input) open; routing and drc failed only on their empty pending rows, now removed; lvs passes
      - top_mend_round
    * - flat timing of the tenth round's layout
      - 974ba00

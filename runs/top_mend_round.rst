@@ -92,7 +92,7 @@ The eighth round's worst setup path at SS ended on an RVT register (``g_port_reg
 Sign-off of the ninth round's layout, stopped
 ---------------------------------------------
 
-``signoff run signoff/rbe_top.toml -j 10 --record`` on the ninth round's layout (``make gds-top THREADS=12`` at 1e6fb62) was stopped after 19 of its checks had reported, once ``lvs`` had failed on the eighth round's two shorts, so that the tenth round below could have the machine. Its verdicts until then: lock, design, size, placement, structure, equiv, grid, parasitics, corners, crossings, macros, coverage, bench, power, rtl and ir passed; lvs failed (``2 shorts: net8319 to net8552, net8631 to net8740``); electrical was open with 3 slew pins at SS, all partition inputs against the views' 150 ps (``u_port7/ring_rst_n`` 167.6 ps, ``u_port0/coord_cmd_data[20]`` 160.7 ps), 2 at TT and FF, from 11, 6 and 4; slack was open with setup -0.8 ps at SS (4 endpoints), hold -0.5 ps at SS (1), -4.4 ps at TT (7) and -8.3 ps at FF (65 endpoints, from 214). Routing and drc had not reported; the run is not in the run table's sign-off rows and its ``runs/signoff.csv`` lines were not written.
+``signoff run signoff/rbe_top.toml -j 10 --record`` on the ninth round's layout (``make gds-top THREADS=12`` at 1e6fb62) was stopped after 19 of its checks had reported, once ``lvs`` had failed on the eighth round's two shorts, so that the tenth round below could have the machine. Its verdicts until then: lock, design, size, placement, structure, equiv, grid, parasitics, corners, crossings, macros, coverage, bench, power, rtl and ir passed; lvs failed (``2 shorts: net8319 to net8552, net8631 to net8740``); electrical was open with 3 slew pins at SS, two partition inputs against the views' 150 ps (``u_port7/ring_rst_n`` 167.6 ps, ``u_port0/coord_cmd_data[20]`` 160.7 ps) and ``place8546/A`` at 321.7 ps against 320 ps, 2 at TT and FF, from 11, 6 and 4; slack was open with setup -0.8 ps at SS (4 endpoints), hold -0.5 ps at SS (1), -4.4 ps at TT (7) and -8.3 ps at FF (65 endpoints, from 214). Routing and drc had not reported; the run is not in the run table's sign-off rows and its ``runs/signoff.csv`` lines were not written.
 
 Flat timing of that layout (``make flat-timing THREADS=4``, on that run's extraction): three of four sessions pass. Func setup at SS is -12.6 ps on host inputs (1,539 endpoints); the coordinator's broadcast into ``u_port7``, -16.5 ps on the seventh round's layout, is now +34.2 ps, its nets on M4 and above; hold is met in every session (+2.2 ps at FF, +9.4 ps at SS).
 
@@ -127,7 +127,7 @@ Sign-off of the tenth round's layout
    drc       deck pass (361 of 1,805 windows); fail pending/*: nothing fails under the pending row rbe_top:drc
    lvs       pass (0 shorts, 0 opens)
    slack     setup/func/SS -0.8 ps (4 endpoints, host_rsp_ready[4]); hold/func/SS -0.5 ps (1); TT -4.4 ps (7); FF -9.0 ps (83)
-   electrical slew/func/SS 3 pins over: u_port7/ring_rst_n 167.6 ps, u_port0/coord_cmd_data[20] 160.7 ps (at most 150); TT and FF 2
+   electrical slew/func/SS 3 pins over: u_port7/ring_rst_n 167.6 ps, u_port0/coord_cmd_data[20] 160.7 ps (at most 150), place8546/A 321.7 ps (at most 320); TT and FF 2
    ir        VDD 0.694% (4.86 mV at u_port4), VSS 0.820% (5.74 mV at u_port5)
    power     162.9 mW under the power virus
 
@@ -137,6 +137,6 @@ What is left
 ------------
 
 - Slack: the host input window (design review E28). The register flavours took the FF hold misses from 214 endpoints to 83 and the worst from -12.2 to -9.0 ps, but padding still cannot cover them within the setup room at SS; the fix at the cause is a shorter clock insertion or branches that track between corners.
-- Electrical: three partition inputs against the views' 150 ps slew limit; their nets and drivers were not looked into.
+- Electrical: two partition inputs against the views' 150 ps slew limit and one cell input 1.7 ps over 320 ps. A scratch session on sign-off's SS extraction that gave their drivers (``wire24686``, a BUFx12f RVT; ``place7467``, a BUFx24 LVT; ``place8547``, a BUFx3 LVT) the SLVT flavour left 159.6, 158.8 and 309.1 ps, so the two partition inputs need a shorter or higher wire; nothing was changed.
 - The router's 554 markers that sign-off does not report, on clock nets under the tree's double-spacing rule and against the rails (E29); each of its iterations passes over the whole layout because of them.
 - The timer's misreading after a swap (E32), worked round by timing from scratch.

@@ -10,7 +10,7 @@ The picture is the routed top of the fourth closure build with its eighth to ten
 
 ## Status
 
-The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with two checks open: slack (setup -0.8 ps at SS on 4 endpoints, hold -0.5 ps at SS, -4.4 ps at TT and -9.0 ps at FF on 83 endpoints, all on host input paths) and electrical (3 partition input pins over the views' 150 ps slew limit at SS). Its routing and drc checks now pass: the run's verdict also lists `routing` and `drc` as failed only because their pending rows had nothing left to cover, and both rows are removed. Lvs passes again. Each miss has its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
+The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with two checks open: slack (setup -0.8 ps at SS on 4 endpoints, hold -0.5 ps at SS, -4.4 ps at TT and -9.0 ps at FF on 83 endpoints, all on host input paths) and electrical (3 pins over their slew limits at SS: two partition inputs over the views' 150 ps and one cell input at 321.7 ps against 320 ps). Its routing and drc checks now pass: the run's verdict also lists `routing` and `drc` as failed only because their pending rows had nothing left to cover, and both rows are removed. Lvs passes again. Each miss has its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
 
 The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, and its eighth to tenth rounds, final stage and GDS with the flow of 974ba00 (`make mend-top`, `make tune-top`, `make short-top`, `make gds-top`; `runs/top_mend_round.rst`, which says how the eighth round was resumed at its route step and how the tenth round's timing step was run alone). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` at 974ba00. Flat timing, the hand-off views, the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on this layout at 974ba00; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
@@ -21,7 +21,7 @@ The figures below come from the fourth closure build: the partition and the top 
 | hold at SS and FF | met | partition +22.7 ps at SS and +6.9 ps at FF; top -0.5 ps at SS (1 endpoint), -4.4 ps at TT and -9.0 ps at FF (7 and 83 endpoints), on host input paths only (met, -4.2 and -12.2 ps on 214 endpoints before) | same |
 | port skew | port registers within 45.45 ps of their mean | partition passes; top passes (its `core_clk` port registers -11.2 to +11.7 ps of their mean at SS on the flow's extraction) | same |
 | clock slew | 60 ps at TT | partition passes; top passes (register clock pins up to 58.1 ps at SS on the flow's extraction) | same |
-| slew and capacitance | 320 ps; the cells' capacitance limits; the partition views' 150 ps | partition none over; top 3 pins over at SS, 2 at TT and FF, all partition inputs against the views' 150 ps (worst 167.6 ps at `u_port7/ring_rst_n`), from 11, 6 and 4 over the cells' 320 ps: the long nets now run on M4 and above; none over capacitance; every output port buffered | same |
+| slew and capacitance | 320 ps; the cells' capacitance limits; the partition views' 150 ps | partition none over; top 3 pins over at SS, 2 at TT and FF: the partition inputs `u_port7/ring_rst_n` (167.6 ps) and `u_port0/coord_cmd_data[20]` (160.7 ps) against the views' 150 ps, and `place8546/A` at 321.7 ps against 320 ps, from 11, 6 and 4 over the cells' 320 ps: the long nets now run on M4 and above; none over capacitance; every output port buffered | same |
 | routing | no overflow, no marker | partition 0 overflow, 0 markers, sign-off's routing and drc pass; top: 0 overflow, sign-off's routing check passes and lvs passes, and the deck's drc passes in the 361 of 1,805 windows that it ran on (5 violations and 2 markers on the seventh round's layout); the router's own check ends with 554 markers that sign-off does not report (457 against a supply rail, 97 on clock nets under the tree's double-spacing rule, design review E29); detailed routing took 56 min at 10 threads (partition) and 27 min at 12 (top), the eighth round's route 34 min at 13 and the tenth's 29 min at 14 | same |
 | structure and netlist equivalence | every check passes | pass at both levels | same |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 622 or 623; all 108 chains of the block shift through from `scan_in` to `scan_out` (the top's 8,214 scan flops and 6,995 in each partition, 2,128 shift cycles) | `make scan-shift-port scan-shift-top` on this build's final netlists |
@@ -57,7 +57,7 @@ Closed by the eighth to tenth routed ECO rounds (`runs/top_mend_round.rst`, desi
 
 Open:
 - the top's setup (-0.8 ps at SS, 4 endpoints) and hold (-0.5 ps at SS, -4.4 ps at TT, -9.0 ps at FF, 83 endpoints) on the host ready and data inputs: the setup room at SS is smaller than what a hold pad costs there (E28; of the seventh round's 214 endpoints, 90 would stay short with a pad of 2.5 times its FF delay at SS). The fix at the cause is a shorter insertion, or tree branches that track between corners; neither has been designed;
-- 3 partition input pins over the views' 150 ps slew limit (`u_port7/ring_rst_n`, `u_port0/coord_cmd_data[20]`);
+- 3 slew pins at SS: two partition inputs over the views' 150 ps (`u_port7/ring_rst_n`, `u_port0/coord_cmd_data[20]`) and `place8546/A` at 321.7 ps; a scratch session that gave their drivers the SLVT flavour left 159.6, 158.8 and 309.1 ps, so the two partition inputs need a shorter or higher wire;
 - flat timing: func setup -12.6 ps at SS on the host inputs;
 - the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds now check their register choices on a timing from scratch, and the cause was not looked into (E32);
 - the release and version 1.0; every miss has its row in `signoff/pending`, the project's own items included.
