@@ -1105,3 +1105,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - 3 of 4 sessions pass; broadcast into u_port7 +34.5 ps; boundary hold +15.6 ps
      - top_mend_round
+   * - CI from a clean clone with an empty HOME
+     - b2b9b3e
+     - CI
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ci: 6 passed, 0 failed, 9 min 29 s
+     - top_mend_round
