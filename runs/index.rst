@@ -1115,3 +1115,43 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - ci: 6 passed, 0 failed, 9 min 29 s
      - top_mend_round
+   * - scratch measurement: per-endpoint setup room at SS against the hold need at FF on the seventh round's layout, sign-off's extraction, one corner a session
+     - 23086cc
+     - trial
+     - not measured
+     - not measured
+     - -12.2 FF (214 endpoints)
+     - not measured
+     - not measured
+     - a pad with 2.5 times its FF delay at SS leaves 90 of 214 short, 1.0 times 19: padding cannot close the window
+     - top_mend_round
+   * - scratch measurement: capture-register flavour on five host input endpoints (LVT, RVT, SLVT)
+     - 23086cc
+     - trial
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - SLVT gains setup at SS (+4.5 ps) and hold at FF (+2.0 ps); RVT gains hold and loses setup; led to the register step
+     - top_mend_round
+   * - rbe_top eighth round, first route attempt (before the retry existed)
+     - 1e6fb62
+     - eco
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - stopped in the router's third iteration with DRT-1231 on 3 untouched pins
+     - failed after 33 min; the retry was written and the route step resumed with MEND_FROM=route
+     - top_mend_round
+   * - hand-off views and reads, IR budget, SLVT count, channels, scan shift and four-state of the tenth round's layout
+     - 974ba00
+     - checks
+     - -0.8 (hand-off, func SS)
+     - not measured
+     - -0.5 SS, -4.4 TT, -9.0 FF (hand-off)
+     - not measured
+     - not measured
+     - all pass: hand-off reads equal sign-off in 6 sessions, IR budget worst 1.329%, SLVT 12.6% top and 10.5% partition, channels 10.8 um, 108 chains shift, four-state 10 outputs known (synthesized netlists)
+     - top_mend_round

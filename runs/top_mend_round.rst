@@ -131,7 +131,7 @@ Sign-off of the tenth round's layout
    ir        VDD 0.694% (4.86 mV at u_port4), VSS 0.820% (5.74 mV at u_port5)
    power     162.9 mW under the power virus
 
-The routing and drc rows of ``signoff/pending`` are removed, and the slack, electrical and flat-timing rows carry this layout's figures. On this layout: flat timing 3 of 4 sessions pass (func setup -12.6 ps at SS on 1,530 host input endpoints, the broadcast into ``u_port7`` +34.5 ps, hold +2.2 ps at FF, boundary hold +15.6 ps); the hand-off reads give sign-off's slacks in all six mode and corner sessions; ``make ir-budget`` passes (worst sum 1.329% on VSS at ``u_port5``); ``make slvt-final`` gives 12.6% SLVT at the top and 10.5% in the partition; ``make channels-top`` 10.8 um; ``make scan-shift-top`` passes (108 chains, 2,128 shift cycles). The layout picture and the top's IR maps in ``runs/`` are redrawn from this layout and this run.
+The routing and drc rows of ``signoff/pending`` are removed, and the slack, electrical and flat-timing rows carry this layout's figures. On this layout: flat timing 3 of 4 sessions pass (func setup -12.6 ps at SS on 1,530 host input endpoints, the broadcast into ``u_port7`` +34.5 ps, hold +2.2 ps at FF, boundary hold +15.6 ps); the hand-off reads give sign-off's slacks in all six mode and corner sessions; ``make ir-budget`` passes (worst sum 1.329% on VSS at ``u_port5``); ``make slvt-final`` gives 12.6% SLVT at the top and 10.5% in the partition; ``make channels-top`` 10.8 um; ``make scan-shift-top`` passes (108 chains, 2,128 shift cycles), and ``make four-state-top`` passes (10 control outputs known 400 cycles after reset, on the synthesized netlists). The layout picture and the top's IR maps in ``runs/`` are redrawn from this layout and this run.
 
 What is left
 ------------
