@@ -158,11 +158,27 @@ $(BUILD)/%/.short.hash: $(BUILD)/%/.tune.hash pnr_always
 .PHONY: short-top
 short-top: $(BUILD)/rbe_top/.short.hash
 
-# The final stage takes the tenth round's database: the fourth round's layout with its seams
+# eleventh round (flow/eco_repeat.tcl, flow/repeat_route.sh), on the tenth round's layout: a
+# repeater outside the partition's edge for each partition input over its slew limit, the SLVT
+# flavour for the driver of each other input over it
+final_db_repeat := 5_13_repeat.odb
+
+.PRECIOUS: $(BUILD)/%/.repeat.hash
+
+$(BUILD)/%/.repeat.hash: $(BUILD)/%/.short.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_repeat.tcl flow/repeat_route.sh flow/eco_common.tcl flow/port_skew.tcl \
+	  flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_13_repeat.odb,\
+	  flow/repeat_route.sh $* $(BUILD)/$* $(THREADS) 3)
+
+.PHONY: repeat-top
+repeat-top: $(BUILD)/rbe_top/.repeat.hash
+
+# The final stage takes the eleventh round's database: the fourth round's layout with its seams
 # routed again, its long ring_clk leaves split and slew repaired (sixth round), data cells'
 # flavours chosen for setup and hold (seventh round), register flavours, hold pads and long nets
 # routed by the router's own route among the other nets (eighth round), register and data-cell
-# flavours chosen again (ninth round), and the eighth round's shorts routed again (tenth round);
+# flavours chosen again (ninth round), the eighth round's shorts routed again (tenth round),
+# and the last slew misses mended by repeaters and a driver's flavour (eleventh round);
 # runs/top_mend_round.rst. The fourth round alone left 214 routing violations at its seams
 # (runs/top_vt_round.rst), the seventh 5 (runs/top_close_round.rst).
-final_source_rbe_top := short
+final_source_rbe_top := repeat
