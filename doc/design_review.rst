@@ -405,3 +405,58 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
      - medium
      - The ninth round (``flow/eco_tune.tcl``) checks its register choices on a timing from scratch (``sta::delays_invalid``) and returns any that lost; it kept all 79 and took setup at SS to -1.4 ps. The cause in the timer was not looked into.
      - ``tune:`` lines
+   * - E33
+     - The timer removes no common-path pessimism between an input budget's reference register and the capturing register: the worst host input hold path at FF shows 0.0 ps of clock reconvergence pessimism, though both clock paths share the root and the first split's upward branch (about 128 ps at FF), while a register-to-register path from the same capturing register gets 53.9 ps. The 5% derates thus act on the whole insertion of both registers on every host input path, about 70 ps at SS and 44 ps at FF, and not only below the tap as the section Top clock trees of the specification assumes.
+     - high
+     - Open. No ECO recovers it (E28). The Kingaroy-RBE clock insertion change proposes the budgets counted from the mean as a number (C3) and a shorter insertion at both levels, which gains 0.1 ps at each check for every ps removed; neither is built.
+     - a scratch session on the tenth round's layout with sign-off's FF extraction (``runs/top_mend_round.rst``)
+
+Review of the clock insertion change
+------------------------------------
+
+The Kingaroy-RBE clock insertion change was reviewed as the plan was, from the requirements, the specification and the proposal alone, with stage delays computed from the kit's Liberty tables and the platform's layer RC. The proposal carries the fixes below; nothing of it is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - check
+   * - C1
+     - A BUFx24 stage over 116.64 um of M7 into a branch point takes 53 ps at SS in SLVT against the 38 ps that the 190 ps trunk target allows; root to tap would take 222 ps at SS and 166 ps at FF, and the 120 ps FF target fails in any flavour, since the wire alone takes 46 ps at every corner.
+     - high
+     - Trunk cell changed to BUFx16f SLVT (198 ps at SS, 149 ps at FF, 55 ps of slew at TT, computed), targets restated.
+     - the computed stage delays, to be measured when built
+   * - C2
+     - Wire delay does not shrink at FF, so the trunk's FF delay is 0.70 to 0.75 of its SS delay, not 0.63; with the proposal's other terms the hold gain at FF is 11.1 ps with BUFx16f SLVT and 8.1 ps with BUFx24 LVT, against a 9.0 ps miss.
+     - high
+     - Gains restated (about 22 ps of setup at SS and 11 ps of hold at FF); the budget definition of C3 is to be settled first.
+     - sign-off's slack check on the rebuilt top
+   * - C3
+     - The requirements leave about 320 ps inside the block and the specification counts the budgets from the mean clock arrival; neither charges a derate to the outside launch, which the reference register does with the block's own tree, about 35 ps at SS and 22 ps at FF.
+     - high
+     - Measured in scratch sessions on the eleventh round's layout: with the budgets counted from the mean as a number, func has no miss at any corner (setup +2.6 ps at SS, hold +2.2 ps at FF). Open: the definition is stated to the chip team in the hand-off SDC and the integration note, and changing it rebuilds the top from placement; it is the first step once the definition is agreed.
+     - sign-off's slack check on the rebuilt top
+   * - C4
+     - The hold case rests on a minimum host input delay of 0 ps.
+     - medium
+     - The specification's budgets give minimum delays of 0 ps on every port; the proposal now says so.
+     - sign-off's sdc check (port budgets)
+   * - C5
+     - The taps spread 38 ps at SS on equal branches and the pins 32 ps with alignment buffers, so without them the 15 ps pin window has no means, and a row 9 ps late at FF uses up the hold gain.
+     - medium
+     - An alignment step measured on the extracted layout stays, its delay counted in the insertion.
+     - port skew in sign-off's clocks check
+   * - C6
+     - The 53.9 ps of reconvergence credit on a register-to-register path is more than 10% of the 440 ps insertion at FF, so the review took it for an SS figure.
+     - low
+     - It is an FF figure: the late and the early arrival at the common leaf buffer differ by the derates and by the early and late slews. The proposal now says so.
+     - the scratch session's report (``runs/top_mend_round.rst``)
+   * - C7
+     - The cost counts one pass of the routed ECO chain, where the present alignment took the fourth to tenth rounds, and the partition's tree script is new work.
+     - low
+     - Cost restated.
+     - none

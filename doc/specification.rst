@@ -126,7 +126,7 @@ The top's registers stand in sixteen groups, the west and east strips beside eac
      - none
      - centre of each row
 
-Each tap serves its row. It feeds the ``core_clk`` pin of the partition through one buffer next to the pin, which lies on the partition's west edge at the row's centre. It drives the row's west delay line, and it drives a feed of repeaters, again every 58 um at most, down to the channel below the row (the south strip for row 0), along the channel and up the east strip to the row's east delay line. The partition, the west group and the east group of a row therefore share every stage down to the tap, and the 5% derates act only on what lies below it.
+Each tap serves its row. It feeds the ``core_clk`` pin of the partition through one buffer next to the pin, which lies on the partition's west edge at the row's centre. It drives the row's west delay line, and it drives a feed of repeaters, again every 58 um at most, down to the channel below the row (the south strip for row 0), along the channel and up the east strip to the row's east delay line. The partition, the west group and the east group of a row therefore share every stage down to the tap, and the 5% derates act only on what lies below it. That holds for paths between registers. A port budget counts from the register nearest the mean clock arrival, and the timer gives that register's clock path no reconvergence credit against the capturing register's, so on the port paths the derates act on the whole insertion of both (design review E33).
 
 A partition's port registers are clocked about 280 ps after its pin at SS (the mean over its port registers, measured on the routed partition when its views are written). A small tree below a delay line clocks the top's registers only about 60 ps after the line's end, so each line is as long as it must be for the row's top registers to be clocked together with the partition's port registers. The length of each line is set from the arrivals measured at the slow corner after the small trees are built, and each line is trimmed to the stage that gives the smallest error at SS and FF together. The east line is shorter than the west line by the delay of its feed. Each line is set on its own, so the coordinator's larger group in row 3 is balanced like any other.
 
@@ -136,7 +136,7 @@ The cuts are set on wire estimates from placement and corrected once on the extr
 
 Neither estimate sees the coupling of the finished wires. On the extracted layout of the second closure build, the east strip's feeds and taps, which run through sparsely routed channels and the east strip, came out about 60 ps faster than global route had estimated them, while the west strip's, which run beside the busy trunk, matched; the west groups then stood up to 46 ps after the mean and the east groups up to 48 ps before it. The trunk's branches do not come out of extraction equal either: in the third closure build the partitions' port registers spread over 655.8 to 714.6 ps at SS, rows 0 to 3 late. The routed layout is therefore extracted once more. Each partition whose port registers stand more than 15 ps before the latest gets delay buffers in front of its ``core_clk`` pin, one line stage each, as many as bring it nearest the latest. Then each clock gate and leaf driver whose port registers lie more than 15 ps from those of their row's partition at SS, as the feed now clocks them, moves along its line, weighing SS and FF together, in one round. The threshold is above half a stage because a move takes its cells' load from one stage to the other, which the choice does not predict. A cell that must move later than the last stage of its line, which global route removes once nothing hangs on it, gets the missing stages back on the line's own pitch, and stages and branch buffers left without loads go. The ECO then reads the constraints against the new clocks, repairs slew and setup and pads hold on the first extraction's wires, and routes the layout again from a fresh global route.
 
-The first ECO's full route moves the lines again, so the groups are then aligned on the routed layout without moving a wire (the fourth routed round, ``flow/eco_vt.tcl``). The kit's LVT, RVT and SLVT flavours of a buffer share one outline and pin layout, so each clock buffer below the ports can take any of the three with its wires unchanged. On the ECO's extraction each buffer's delay at SS and FF is measured in place in each flavour, and the flavours are chosen, upstream first, to minimise the weighted variance of the groups' mean arrivals within each clock at SS plus twice that at FF, port registers weighted three times and each partition pin, with its views' port-register mean, fifty times. A flavour that would take a buffer's loads over 70 ps of slew at SS is barred. The input paths are then padded again for hold with the SLVT hold buffers, and only the nets that changed are routed, every other wire kept. In the fourth closure build this took the ``core_clk`` port registers from -45.6..+40.0 ps to -8.3..+10.5 ps of their mean at SS, as predicted before the route. Its slew bound covers only each buffer's own loads, and 19 ``ring_clk`` register clock pins on two long leaf nets of the ``ring3`` branch exceeded the limit; its route left rule violations where new wires meet kept ones (design review E22 and E23). The sixth routed round (``flow/eco_close.tcl``) splits every clock leaf net that drives a register clock pin over 50 ps of slew at SS into two halves along the longer side of its registers' spread, each driven by a buffer of the driver's cell at its centre, with the driver driving the two buffers; in the fourth closure build this took the two ``ring3`` leaves from 82.1 ps to 58.2 ps at SS on the flow's extraction. The seventh round (``flow/eco_swap.tcl``) chooses data cells' flavours for setup and hold on the routed extraction, again without moving a wire; clock cells keep theirs. The eighth round (``flow/eco_mend.tcl``) gives each register within 1 ps of a miss at its data pin the flavour with the best of that pin's setup and hold slack, where its outputs keep 10 ps, and routes its changed nets, and every net with a load over 80% of its slew limit on M4 and above, with the router's own route among the other nets as normal nets; the ninth (``flow/eco_tune.tcl``) repeats the register choice on a timing from scratch, and the tenth (``flow/eco_short.tcl``) routes the eighth round's shorts again (``runs/top_mend_round.rst``). Clock buffers keep their flavours.
+The first ECO's full route moves the lines again, so the groups are then aligned on the routed layout without moving a wire (the fourth routed round, ``flow/eco_vt.tcl``). The kit's LVT, RVT and SLVT flavours of a buffer share one outline and pin layout, so each clock buffer below the ports can take any of the three with its wires unchanged. On the ECO's extraction each buffer's delay at SS and FF is measured in place in each flavour, and the flavours are chosen, upstream first, to minimise the weighted variance of the groups' mean arrivals within each clock at SS plus twice that at FF, port registers weighted three times and each partition pin, with its views' port-register mean, fifty times. A flavour that would take a buffer's loads over 70 ps of slew at SS is barred. The input paths are then padded again for hold with the SLVT hold buffers, and only the nets that changed are routed, every other wire kept. In the fourth closure build this took the ``core_clk`` port registers from -45.6..+40.0 ps to -8.3..+10.5 ps of their mean at SS, as predicted before the route. Its slew bound covers only each buffer's own loads, and 19 ``ring_clk`` register clock pins on two long leaf nets of the ``ring3`` branch exceeded the limit; its route left rule violations where new wires meet kept ones (design review E22 and E23). The sixth routed round (``flow/eco_close.tcl``) splits every clock leaf net that drives a register clock pin over 50 ps of slew at SS into two halves along the longer side of its registers' spread, each driven by a buffer of the driver's cell at its centre, with the driver driving the two buffers; in the fourth closure build this took the two ``ring3`` leaves from 82.1 ps to 58.2 ps at SS on the flow's extraction. The seventh round (``flow/eco_swap.tcl``) chooses data cells' flavours for setup and hold on the routed extraction, again without moving a wire; clock cells keep theirs. The eighth round (``flow/eco_mend.tcl``) gives each register within 1 ps of a miss at its data pin the flavour with the best of that pin's setup and hold slack, where its outputs keep 10 ps, and routes its changed nets, and every net with a load over 80% of its slew limit on M4 and above, with the router's own route among the other nets as normal nets; the ninth (``flow/eco_tune.tcl``) repeats the register choice on a timing from scratch, the tenth (``flow/eco_short.tcl``) routes the eighth round's shorts again, and the eleventh (``flow/eco_repeat.tcl``) gives each partition input over the views' slew limit a repeater in the channel just outside the partition's edge (``runs/top_mend_round.rst``). Clock buffers keep their flavours.
 
 Between a top register and its partition's port registers, only the line, the small tree and the partition's own tree are not shared. The partition's tree cannot be shared, and it sets the top's insertion. A shorter tree inside the partition would shorten every line by the same amount.
 

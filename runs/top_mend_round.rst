@@ -1,5 +1,5 @@
-Top, eighth and ninth routed ECO rounds: the router's own route among normal nets, long nets on the upper layers, register flavours
-================================================================================================================================
+Top, eighth to eleventh routed ECO rounds: the router's own route among normal nets, long nets on the upper layers, register flavours, repeaters
+================================================================================================================================================
 
 The eighth routed ECO round of the top (``flow/eco_mend.tcl`` with its driver ``flow/mend_route.sh``, stage ``mend-top``, output ``5_10_mend.odb``) and the ninth (``flow/eco_tune.tcl``, stage ``tune-top``, output ``5_11_tune.odb``), rules in ``mk/route_align.mk``, written at commit 1e6fb62. They start from the seventh round's layout of the fourth closure build (``runs/top_close_round.rst``), whose sign-off failed routing (5 violations at kept-route seams), drc (2 markers at two of them), electrical (11 slew pins) and slack (setup -2.6 ps at SS, hold -4.2 ps at TT and -12.2 ps at FF on host inputs). The top's final stage now takes the ninth round's database.
 
@@ -132,6 +132,49 @@ Sign-off of the tenth round's layout
    power     162.9 mW under the power virus
 
 The routing and drc rows of ``signoff/pending`` are removed, and the slack, electrical and flat-timing rows carry this layout's figures. On this layout: flat timing 3 of 4 sessions pass (func setup -12.6 ps at SS on 1,530 host input endpoints, the broadcast into ``u_port7`` +34.5 ps, hold +2.2 ps at FF, boundary hold +15.6 ps); the hand-off reads give sign-off's slacks in all six mode and corner sessions; ``make ir-budget`` passes (worst sum 1.329% on VSS at ``u_port5``); ``make slvt-final`` gives 12.6% SLVT at the top and 10.5% in the partition; ``make channels-top`` 10.8 um; ``make scan-shift-top`` passes (108 chains, 2,128 shift cycles), and ``make four-state-top`` passes (10 control outputs known 400 cycles after reset, on the synthesized netlists). The layout picture and the top's IR maps in ``runs/`` are redrawn from this layout and this run.
+
+Eleventh round: repeaters at the partition inputs
+-------------------------------------------------
+
+The three slew pins were the ends of long nets whose wire sets the slew. ``u_port7/ring_rst_n`` lies on the south edge of ``u_port7`` at (87.55, 827.28), 170 um of M4 and M5 from its driver ``wire24686`` (BUFx12f, RVT) in the west strip at (17.7, 726.3); ``u_port0/coord_cmd_data[20]`` lies on the west edge of ``u_port0`` at (21.6, 102.3), 179 um from ``place7467`` (BUFx24, LVT) at (19.1, 218.2), 100 um of it on M5; ``place8546/A`` is at the end of 120 um from ``place8547`` (BUFx3, LVT) across ``u_port3``. A scratch session that gave the three drivers SLVT left 159.6, 158.8 and 309.1 ps (``build/lead/slewtest.tcl``), so only the third pin is mended by its driver.
+
+``flow/eco_repeat.tcl`` with its driver ``flow/repeat_route.sh`` (stage ``repeat-top``, output ``5_13_repeat.odb``, rule in ``mk/route_align.mk``, commit b9737a0) reads the slew violators on the tenth round's extraction. Each partition input among them gets a repeater of its own (BUFx4f, SLVT) 4 um outside the partition's edge at the pin, and the net from the driver to the repeater is routed globally on M4 and above, as the eighth round's long nets; the driver of each other pin over its limit takes SLVT, which keeps its outline and wires. The repeaters are legalized around the locked others, and the router runs on the whole layout for four iterations with the tenth round's retry for pins without access point. ``make repeat-top THREADS=13``:
+
+.. code-block:: text
+
+   routed repeat: 3 input pins over their slew limit
+   routed repeat: u_port7/ring_rst_n (167.6 ps against 150.0) gets eco_repeat_8000001 at (87.56, 823.28), driven from wire24686
+   routed repeat: u_port0/coord_cmd_data[20] (160.7 ps against 150.0) gets eco_repeat_8000012 at (17.60, 102.30), driven from place7467
+   routed repeat: place8546/A (321.7 ps against 320.0): driver place8547 from BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL
+   routed repeat: 151 nets routed globally, 2 of them on M4 and above
+   router's markers by iteration: 661  554  554  554
+   routed repeat: 554 markers after the detailed route, 0 of them shorts
+   routed ECO repeat_after slow: setup WNS -1.4 TNS -3.5, hold WNS -0.8 TNS -0.8 ps
+   routed ECO repeat_after fast: setup WNS 107.8 TNS 0.0, hold WNS -8.6 TNS -135.2 ps
+   routed ECO repeat_after: 0 slew and 0 capacitance violations
+
+The edit step took 2 min and the route step 31 min (the detailed router 28 min 54 s at 13 threads). The 554 markers are all metal spacing, the same kinds as the tenth round's. The 151 nets routed globally are the four split nets and the nets that every round's global route finds without wires.
+
+Sign-off of the eleventh round's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds-top THREADS=12`` (final stage and GDS, 2 min), then ``signoff run signoff/rbe_top.toml -j 11 --record`` on the working tree of b9737a0 (43 min; a rebuild of the partition in a clean clone ran beside it at the lowest priority):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rbe_top (not signed off): 27 passed; failed: electrical; open: slack
+   electrical  fail pending/*: nothing fails under the pending row rbe_top:electrical: remove the row
+   slack       setup/func/SS -1.4 ps (4 of 18,920 endpoints, host_rsp_ready[4]); hold/func/SS -0.8 ps (1); TT -3.6 ps (6); FF -8.5 ps (68 of 18,883)
+   routing     pass; drc pass (361 of 1,805 windows); lvs pass
+   ir          VDD 0.694% (4.86 mV at u_port4), VSS 0.820% (5.74 mV at u_port5)
+   power       162.9 mW under the power virus
+
+No pin is over its slew or capacitance limit at any corner, so the electrical row of ``signoff/pending`` is removed. Against the tenth round's layout, setup at SS moved from -0.8 to -1.4 ps on the same four endpoints and hold at FF from -9.0 ps on 83 endpoints to -8.5 ps on 68: no host input path was edited, and the half picosecond either way comes from the router's repair, which moves neighbouring wires, and from the new extraction.
+
+The host input window, measured again
+-------------------------------------
+
+Per endpoint on sign-off's extraction of the tenth round's layout, one corner a session (``build/lead/r11/regs.tcl``; the worst hold at FF, -9.0 ps, equals sign-off's): of the 83 endpoints short of hold at some corner or of setup at SS, 17 have no window even for a hold pad whose delay at SS equals its delay at FF, 19 none for a shift of the register's clock at the clock's ratio of 1.6, and 28 none for a pad at 2.5 times. One SLVT hold buffer at the data pin covers the miss within the data pin's setup room at SS at 1 of them. The registers' outputs have 80 to 693 ps of setup at SS and 15 to 53 ps of hold at FF. The worst hold path at FF shows 0.0 ps of clock reconvergence pessimism, while a register-to-register path from the same register gets 53.9 ps (``build/lead/r11/crpr.tcl``, design review E33): the derates act on the whole insertion of the reference and the capturing register. The Kingaroy-RBE clock insertion change proposes the shorter insertion that this calls for; it is not built.
 
 What is left
 ------------
