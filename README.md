@@ -6,30 +6,30 @@ It is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) as a top level, `r
 
 <img src="runs/rbe_top_routed.png" alt="rbe_top routed" height="500">
 
-The picture is the routed top of the fourth closure build with its eighth to tenth routed ECO rounds (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`, `runs/top_mend_round.rst`): the eight partitions in blue in one column, the host port registers, the coordinator, the reset controller and the clock trunk in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple, with the M7 power straps every 5.4 um over the partitions. `runs/rbe_port_routed.png` shows the partition of the same build. The per-rail IR maps at virus power, `runs/rbe_top_ir_VDD.png`, `runs/rbe_top_ir_VSS.png`, `runs/rbe_port_ir_VDD.png` and `runs/rbe_port_ir_VSS.png`, are drawn by `scripts/ir_map.py` from the sign-off runs of this layout (top) and of the partition of the same build.
+The picture is the routed top of the fourth closure build with its eighth to eleventh routed ECO rounds (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`, `runs/top_mend_round.rst`): the eight partitions in blue in one column, the host port registers, the coordinator, the reset controller and the clock trunk in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple, with the M7 power straps every 5.4 um over the partitions. `runs/rbe_port_routed.png` shows the partition of the same build. The per-rail IR maps at virus power, `runs/rbe_top_ir_VDD.png`, `runs/rbe_top_ir_VSS.png`, `runs/rbe_port_ir_VDD.png` and `runs/rbe_port_ir_VSS.png`, are drawn by `scripts/ir_map.py` from the sign-off runs of this layout (top) and of the partition of the same build.
 
 ## Status
 
-The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with two checks open: slack (setup -0.8 ps at SS on 4 endpoints, hold -0.5 ps at SS, -4.4 ps at TT and -9.0 ps at FF on 83 endpoints, all on host input paths) and electrical (3 pins over their slew limits at SS: two partition inputs over the views' 150 ps and one cell input at 321.7 ps against 320 ps). Its routing and drc checks now pass: the run's verdict also lists `routing` and `drc` as failed only because their pending rows had nothing left to cover, and both rows are removed. Lvs passes again. Each miss has its row in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
+The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with one check open: slack (setup -1.4 ps at SS on 4 endpoints, hold -0.8 ps at SS, -3.6 ps at TT and -8.5 ps at FF on 68 endpoints, all on host input paths). Its electrical check now passes: the run's verdict also lists `electrical` as failed only because its pending row had nothing left to cover, and the row is removed. Routing, drc and lvs pass. The misses have their rows in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
 
-The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, and its eighth to tenth rounds, final stage and GDS with the flow of 974ba00 (`make mend-top`, `make tune-top`, `make short-top`, `make gds-top`; `runs/top_mend_round.rst`, which says how the eighth round was resumed at its route step and how the tenth round's timing step was run alone). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` at 974ba00. Flat timing, the hand-off views, the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on this layout at 974ba00; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
+The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`make mend-top`, `make tune-top`, `make short-top`; `runs/top_mend_round.rst`, which says how the eighth round was resumed at its route step and how the tenth round's timing step was run alone), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of b9737a0. The SLVT count and the channel check ran on the eleventh round's layout; flat timing, the hand-off views, the IR budget and the top's scan-shift and four-state simulations ran on the tenth round's layout at 974ba00 (their runs on the eleventh round's layout are named in their rows where they have finished); the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS** (28 checks); top SIGNOFF FAIL, 25 passed, open: slack, electrical (and routing and drc failed on their now empty pending rows) | `runs/top_mend_round.rst` |
-| clock | 909 ps at SS (1.1 GHz) | partition +13.7 ps setup at SS; top -0.8 ps in func at SS (4 endpoints, `host_rsp_ready[4]` into its hold-mux registers; -2.6 ps and 14 endpoints on the seventh round's layout), met in shift | same |
-| hold at SS and FF | met | partition +22.7 ps at SS and +6.9 ps at FF; top -0.5 ps at SS (1 endpoint), -4.4 ps at TT and -9.0 ps at FF (7 and 83 endpoints), on host input paths only (met, -4.2 and -12.2 ps on 214 endpoints before) | same |
-| port skew | port registers within 45.45 ps of their mean | partition passes; top passes (its `core_clk` port registers -11.2 to +11.7 ps of their mean at SS on the flow's extraction) | same |
+| sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS** (28 checks); top SIGNOFF FAIL, 27 passed, open: slack (and electrical failed on its now empty pending row) | `runs/top_mend_round.rst` |
+| clock | 909 ps at SS (1.1 GHz) | partition +13.7 ps setup at SS; top -1.4 ps in func at SS (4 endpoints, `host_rsp_ready[4]` into its hold-mux registers; -0.8 ps on the tenth round's layout, -2.6 ps and 14 endpoints on the seventh's), met in shift | same |
+| hold at SS and FF | met | partition +22.7 ps at SS and +6.9 ps at FF; top -0.8 ps at SS (1 endpoint), -3.6 ps at TT and -8.5 ps at FF (6 and 68 endpoints), on host input paths only (-9.0 ps on 83 endpoints on the tenth round's layout, -12.2 ps on 214 on the seventh's) | same |
+| port skew | port registers within 45.45 ps of their mean | partition passes; top passes (its `core_clk` port registers -11.3 to +11.5 ps of their mean at SS on the flow's extraction) | same |
 | clock slew | 60 ps at TT | partition passes; top passes (register clock pins up to 58.1 ps at SS on the flow's extraction) | same |
-| slew and capacitance | 320 ps; the cells' capacitance limits; the partition views' 150 ps | partition none over; top 3 pins over at SS, 2 at TT and FF: the partition inputs `u_port7/ring_rst_n` (167.6 ps) and `u_port0/coord_cmd_data[20]` (160.7 ps) against the views' 150 ps, and `place8546/A` at 321.7 ps against 320 ps, from 11, 6 and 4 over the cells' 320 ps: the long nets now run on M4 and above; none over capacitance; every output port buffered | same |
-| routing | no overflow, no marker | partition 0 overflow, 0 markers, sign-off's routing and drc pass; top: 0 overflow, sign-off's routing check passes and lvs passes, and the deck's drc passes in the 361 of 1,805 windows that it ran on (5 violations and 2 markers on the seventh round's layout); the router's own check ends with 554 markers that sign-off does not report (457 against a supply rail, 97 on clock nets under the tree's double-spacing rule, design review E29); detailed routing took 56 min at 10 threads (partition) and 27 min at 12 (top), the eighth round's route 34 min at 13 and the tenth's 29 min at 14 | same |
+| slew and capacitance | 320 ps; the cells' capacitance limits; the partition views' 150 ps | partition none over; top none over at any corner (3 pins at SS on the tenth round's layout: two partition inputs now driven by repeaters just outside the partition, one cell input whose driver took SLVT); none over capacitance; every output port buffered | same |
+| routing | no overflow, no marker | partition 0 overflow, 0 markers, sign-off's routing and drc pass; top: 0 overflow, sign-off's routing check passes and lvs passes, and the deck's drc passes in the 361 of 1,805 windows that it ran on (5 violations and 2 markers on the seventh round's layout); the router's own check ends with 554 markers that sign-off does not report (457 against a supply rail, 97 on clock nets under the tree's double-spacing rule, design review E29); detailed routing took 56 min at 10 threads (partition) and 27 min at 12 (top), the eighth round's route 34 min at 13, the tenth's 29 min at 14 and the eleventh's 31 min at 13 | same |
 | structure and netlist equivalence | every check passes | pass at both levels | same |
 | scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 622 or 623; all 108 chains of the block shift through from `scan_in` to `scan_out` (the top's 8,214 scan flops and 6,995 in each partition, 2,128 shift cycles) | `make scan-shift-port scan-shift-top` on this build's final netlists |
 | partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 in synthesis; sign-off counts 28,641 without buffers and ties | `make synth-port` of this build |
 | top's own size | about 14,000 cells | 24,565 cells without buffers and ties (28,050 allowed), the specification's planned size | sign-off's `size` |
-| SLVT share | at most 25% | final netlists: 12.6% top, 10.5% partition | `make slvt-final` on this layout |
+| SLVT share | at most 25% | final netlists: 12.6% top, 10.5% partition | `make slvt-final` on the eleventh round's layout |
 | partition utilization | 52% routed | 51.1% routed (8,042.8 of 15,726.6 um2, fill and decap cells left out), within the 1.5-point band | `make utilization-port` on this build |
-| channel between partitions | at most 12 um | 10.8 um | `make channels-top` on this layout |
+| channel between partitions | at most 12 um | 10.8 um | `make channels-top` on the eleventh round's layout |
 | request latency | at most 8 cycles | 6 cycles | `+test=latency`, in both levels' full runs |
 | throughput | 0.99 request and response per port and cycle | 1.0 and 1.0 | `+test=power_virus`, same runs |
 | every SRAM accessed each cycle of the virus | all 48 | 0 idle macro cycles | `+test=power_virus` |
@@ -49,15 +49,15 @@ The rows for the testbench, mutants and coverage keep the figures of the third b
 
 The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
 
-Closed by the eighth to tenth routed ECO rounds (`runs/top_mend_round.rst`, design review E29 to E32):
+Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, design review E29 to E32):
+- the top's electrical check: the eleventh round (`flow/eco_repeat.tcl`, `flow/repeat_route.sh`) gives each partition input over the views' 150 ps a repeater in the channel 4 um outside the partition's edge, its long upstream net on M4 and above, and the SLVT flavour to the driver of the one cell input over 320 ps; no pin is over a limit at any corner (3 at SS before);
 - the top's routing and drc: the changed nets are routed by the router among the other nets as normal nets, on the database itself (`flow/eco_mend.tcl`, `flow/mend_route.sh`), which holds them to every rule; sign-off's routing check went from 5 violations to 0 and the deck's markers from 2 to 0, and lvs passes after the tenth round routed the eighth round's two shorts again (`flow/eco_short.tcl`);
 - the long nets: every net with a load over 80% of its slew limit is routed on M4 and above with a stronger driver where it had a small buffer; slew pins went from 11 to 3 at SS, and the broadcast into `u_port7` in flat timing from -16.5 to +34.5 ps;
 - register flavours: the SLVT register has less setup and less hold time than the LVT one on the host input registers; with the choices checked on a timing from scratch (`flow/eco_tune.tcl`), hold at FF went from -12.2 ps on 214 endpoints to -9.0 ps on 83, and flat timing's hold now passes;
 - earlier closures stand: the top's clock checks (port skew since the fourth round, clock slew since the sixth), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the top's `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
 
 Open:
-- the top's setup (-0.8 ps at SS, 4 endpoints) and hold (-0.5 ps at SS, -4.4 ps at TT, -9.0 ps at FF, 83 endpoints) on the host ready and data inputs: the setup room at SS is smaller than what a hold pad costs there (E28; of the seventh round's 214 endpoints, 90 would stay short with a pad of 2.5 times its FF delay at SS). The fix at the cause is a shorter insertion, or tree branches that track between corners; neither has been designed;
-- 3 slew pins at SS: two partition inputs over the views' 150 ps (`u_port7/ring_rst_n`, `u_port0/coord_cmd_data[20]`) and `place8546/A` at 321.7 ps; a scratch session that gave their drivers the SLVT flavour left 159.6, 158.8 and 309.1 ps, so the two partition inputs need a shorter or higher wire;
+- the top's setup (-1.4 ps at SS, 4 endpoints) and hold (-0.8 ps at SS, -3.6 ps at TT, -8.5 ps at FF, 68 endpoints) on the host ready and data inputs, after three attempts (hold pads within the setup room, data-cell flavours, register flavours). The input budgets count from a reference register, and the timer gives its clock path no reconvergence credit against the capturing register's, so the 5% derates act on the whole insertion of both, about 70 ps at SS and 44 ps at FF (design review E28 and E33); 17 of the tenth round's 83 endpoints have no window even for a pad whose SS delay equals its FF delay. `doc/clock_insertion.rst` proposes the fix, reviewed and revised (design review C1 to C7), not built: first the budgets counted from the mean clock arrival as a number, which in scratch sessions on this layout passes func at every corner (setup +2.6 ps at SS, hold +2.2 ps at FF) but changes the budget definition handed to the chip team and rebuilds the top; then a shorter insertion at both levels;
 - flat timing: func setup -12.6 ps at SS on the host inputs;
 - the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds now check their register choices on a timing from scratch, and the cause was not looked into (E32);
 - the release and version 1.0; every miss has its row in `signoff/pending`, the project's own items included.
@@ -93,7 +93,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make eco-top` | the top's routed ECO: extraction, feed balancing and clock re-cut, output-port buffers, repair and hold padding, and a fresh global and detailed route |
 | `make vt-top` | the top's fourth routed ECO round: clock buffers' threshold flavours, input hold padding, and a route of the changed nets with every other wire kept |
 | `make close-top`, `make swap-top` | the top's sixth round on the fourth's layout (long clock leaves split, slew repair, hold padding, the kept route and its seam passes, `CLOSE_SEAM_PASSES` = 6) and seventh round (data cells' threshold flavours, no wire moved; `runs/top_close_round.rst`) |
-| `make mend-top`, `make tune-top`, `make short-top` | the top's eighth round (register flavours, hold padding, long nets on M4 and above, the router's own route of the changed nets among the others; `MEND_FROM=route` resumes at the route step), ninth round (register and data-cell flavours checked on a timing from scratch) and tenth round (the eighth round's shorts routed again); the top's final stage takes the tenth (`make final-top` and `make gds-top` include them all; `runs/top_mend_round.rst`) |
+| `make mend-top`, `make tune-top`, `make short-top`, `make repeat-top` | the top's eighth round (register flavours, hold padding, long nets on M4 and above, the router's own route of the changed nets among the others; `MEND_FROM=route` resumes at the route step), ninth round (register and data-cell flavours checked on a timing from scratch), tenth round (the eighth round's shorts routed again) and eleventh round (repeaters at the partition inputs over their slew limit); the top's final stage takes the eleventh (`make final-top` and `make gds-top` include them all; `runs/top_mend_round.rst`) |
 | `make align-top`, `make trim-top`, `make fix-top` | the second, third and fifth routed ECO rounds, which the final stage does not take (`runs/top_clock_alignment.rst`, `runs/top_vt_round.rst`) |
 | `make abstract-port` | the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed partition (`VIEWS_FROM=grt` or `place` writes them from an earlier database) |
 | `make signoff` | every level to GDS, `signoff run` of both, then the project's own scripts; it prints `signoff: N passed, N failed` |
@@ -101,4 +101,4 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make flat-timing`, `make scan-shift-port`, `make scan-shift-top`, `make four-state-port`, `make four-state-top` | the project's own scripts one at a time |
 | `make model` | both Murphi models (outside CI) |
 
-`build/` is made by the flow; keep it as a link to a folder outside the checkout. The stages redo themselves when the content of their inputs changes, the partition's views included, so a change to a shared flow script rebuilds both levels.
+`build/` is made by the flow; keep it as a link to a folder outside the checkout. Each stage of the two levels runs at the thread count at which its committed figures were built (`mk/threads.mk`: 10 for the partition, 12 for the top's stages, 13, 8, 14 and 13 for its eighth to eleventh rounds), whatever `THREADS` says, since the placer's and the routers' results can change with the count. The stages redo themselves when the content of their inputs changes, the partition's views included, so a change to a shared flow script rebuilds both levels.
