@@ -404,7 +404,7 @@ Hand-off views
    * - SDC
      - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the register that each port budget refers to, which is the one nearest the mean clock arrival at that corner.
 
-The reads of the top's views of the fourth closure build with its eighth to tenth routed ECO rounds found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, are those of the top's sign-off run on the same layout (setup -0.8 ps at SS, hold -0.5 ps at SS, -4.4 ps at TT and -9.0 ps at FF); the fourth round's reads had differed from its sign-off by 6.7 ps of setup, a difference that the later layouts do not show and whose cause was not looked into.
+The reads of the top's views of the fourth closure build with its eighth to eleventh routed ECO rounds found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, are those of the top's sign-off run on the same layout (setup -1.4 ps at SS, hold -0.8 ps at SS, -3.6 ps at TT and -8.5 ps at FF); the fourth round's reads had differed from its sign-off by 6.7 ps of setup, a difference that the later layouts do not show and whose cause was not looked into.
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +416,35 @@ The reads of the top's views of the fourth closure build with its eighth to tent
      - hold WNS (ps)
    * - func
      - SS
+     - -1.4
      - -0.8
-     - -0.5
    * - func
      - TT
-     - +73.3
-     - -4.4
+     - +74.1
+     - -3.6
    * - func
      - FF
-     - +107.5
-     - -9.0
+     - +107.9
+     - -8.5
    * - shift
      - SS
      - +599.2
-     - -0.5
+     - -0.8
    * - shift
      - TT
      - +676.2
-     - -4.4
+     - -3.6
    * - shift
      - FF
      - +713.0
-     - -9.0
+     - -8.5
 
-KLayout reads the top's GDS as one top cell with 217 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
+KLayout reads the top's GDS as one top cell with 218 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
 
 Open items
 ----------
 
-The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF FAIL, so the block is not signed off. Every item below is open, with the figure of the fourth closure build's runs after its eighth to tenth routed ECO rounds ("Top, eighth and ninth routed ECO rounds: the router's own route among normal nets, long nets on the upper layers, register flavours"). The top's clock, routing, drc and lvs checks pass.
+The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF FAIL, so the block is not signed off. Every item below is open, with the figure of the fourth closure build's runs after its eighth to eleventh routed ECO rounds ("Top, eighth to eleventh routed ECO rounds: the router's own route among normal nets, long nets on the upper layers, register flavours, repeaters"). The top's clock, electrical, routing, drc and lvs checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -454,14 +454,11 @@ The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOF
      - item and figure
      - run
    * - top
-     - hold on input paths, -0.5 ps at SS, -4.4 ps at TT and -9.0 ps at FF (1, 7 and 83 endpoints). The input budgets refer to the register nearest the mean clock arrival, a path from a port gets no reconvergence credit, and on these paths the setup room at SS is smaller than the delay that a hold pad costs there.
+     - hold on input paths, -0.8 ps at SS, -3.6 ps at TT and -8.5 ps at FF (1, 6 and 68 endpoints). The input budgets refer to the register nearest the mean clock arrival, a path from a port gets no reconvergence credit, and on these paths the setup room at SS is smaller than the delay that a hold pad costs there. Counted from the mean as a number, the same budgets are met on this layout (the Kingaroy-RBE clock insertion change, section The budget as a number); the definition stated here is unchanged.
      - top's sign-off
    * - top
-     - setup in func at SS -0.8 ps (4 endpoints), from ``host_rsp_ready[4]`` into its hold-mux registers
-     - top's sign-off
-   * - top
-     - 3 pins over their slew limits at SS: two partition inputs over the views' 150 ps (worst 167.6 ps at ``u_port7/ring_rst_n``) and one cell input at 321.7 ps against 320 ps; 2 at TT and FF
+     - setup in func at SS -1.4 ps (4 endpoints), from ``host_rsp_ready[4]`` into its hold-mux registers
      - top's sign-off
    * - block
-     - flat timing of the nine netlists fails in one of four sessions: setup -12.6 ps (func, SS) on the host ready and data inputs; hold met in every session; boundary hold met (+15.6 ps worst)
+     - flat timing of the nine netlists fails in one of four sessions: setup -10.8 ps (func, SS) on the host ready and data inputs; hold met in every session; boundary hold met (+15.6 ps worst)
      - flat timing in the same record

@@ -1155,3 +1155,63 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - all pass: hand-off reads equal sign-off in 6 sessions, IR budget worst 1.329%, SLVT 12.6% top and 10.5% partition, channels 10.8 um, 108 chains shift, four-state 10 outputs known (synthesized netlists)
      - top_mend_round
+   * - scratch measurement: per-endpoint windows and reconvergence credit on the tenth round's layout, sign-off's extraction, one corner a session
+     - 974ba00
+     - trial
+     - -0.8 (SS)
+     - not measured
+     - -9.0 FF (83 endpoints)
+     - not measured
+     - not measured
+     - 17 of 83 endpoints have no window for a pad with its FF delay at SS, 28 none at 2.5 times; one hold buffer at the data pin fits 1; 0.0 ps reconvergence credit on the worst host input path, 53.9 ps on a register-to-register path from its register
+     - top_mend_round
+   * - rbe_top eleventh round (repeaters at the partition inputs)
+     - b9737a0
+     - eco
+     - -1.4 (SS)
+     - -3.5
+     - -0.8 SS, -8.6 FF
+     - 0
+     - 554 (router's own check, 0 shorts)
+     - 0 slew pins on the flow's extraction, from 3; 2 repeaters and 1 driver to SLVT; route 31 min at 13 threads
+     - top_mend_round
+   * - rbe_top sign-off of the eleventh round's layout (-j 11)
+     - b9737a0
+     - sign-off
+     - -1.4 (SS)
+     - -3.4
+     - -0.8 SS, -3.6 TT, -8.5 FF
+     - 0
+     - 0 (sign-off's routing check; the deck's drc passes in 361 of 1,805 windows)
+     - SIGNOFF FAIL, 27 passed: slack open; electrical failed only on its empty pending row, now removed; lvs passes
+     - top_mend_round
+   * - flat timing of the eleventh round's layout
+     - d13e844
+     - flat timing
+     - -10.8 (func SS)
+     - -2,858.7
+     - +11.2 SS, +2.2 FF
+     - not measured
+     - not measured
+     - 3 of 4 sessions pass; 1,044 host input endpoints short at SS; broadcast into u_port7 +34.5 ps; boundary hold +15.6 ps
+     - top_mend_round
+   * - scratch measurement: the top's port budgets counted from the mean clock arrival as a number, on the eleventh round's layout, sign-off's extraction, one corner a session
+     - d13e844
+     - trial
+     - +2.6 (func SS)
+     - 0.0
+     - +14.8 SS, +2.2 FF
+     - not measured
+     - not measured
+     - func met at every corner; the committed SDC in the same sessions gives sign-off's figures; not adopted (design review C3)
+     - top_mend_round
+   * - hand-off views and reads, IR budget, SLVT count, channels, scan shift and four-state of the eleventh round's layout
+     - d13e844
+     - checks
+     - -1.4 (hand-off, func SS)
+     - not measured
+     - -0.8 SS, -3.6 TT, -8.5 FF (hand-off)
+     - not measured
+     - not measured
+     - all pass: hand-off reads equal sign-off in 6 sessions, IR budget worst 1.329%, SLVT 12.6% top, channels 10.8 um, 108 chains shift, four-state 10 outputs known (synthesized netlists)
+     - top_mend_round

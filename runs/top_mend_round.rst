@@ -169,17 +169,18 @@ Sign-off of the eleventh round's layout
    ir          VDD 0.694% (4.86 mV at u_port4), VSS 0.820% (5.74 mV at u_port5)
    power       162.9 mW under the power virus
 
-No pin is over its slew or capacitance limit at any corner, so the electrical row of ``signoff/pending`` is removed. Against the tenth round's layout, setup at SS moved from -0.8 to -1.4 ps on the same four endpoints and hold at FF from -9.0 ps on 83 endpoints to -8.5 ps on 68: no host input path was edited, and the half picosecond either way comes from the router's repair, which moves neighbouring wires, and from the new extraction.
+No pin is over its slew or capacitance limit at any corner, so the electrical row of ``signoff/pending`` is removed. On this layout: flat timing 3 of 4 sessions pass (func setup -10.8 ps at SS on 1,044 host input endpoints, from -12.6 ps on 1,530; the broadcast into ``u_port7`` +34.5 ps; hold +2.2 ps at FF; boundary hold +15.6 ps); the hand-off reads give sign-off's slacks in all six mode and corner sessions; ``make ir-budget`` passes (worst sum 1.329% on VSS at ``u_port5``); ``make slvt-final`` gives 12.6% SLVT at the top; ``make channels-top`` 10.8 um; ``make scan-shift-top`` passes (108 chains) and ``make four-state-top`` passes. The top's IR maps in ``runs/`` are redrawn from this run; the layout picture drawn from this layout is the same image as before. Against the tenth round's layout, setup at SS moved from -0.8 to -1.4 ps on the same four endpoints and hold at FF from -9.0 ps on 83 endpoints to -8.5 ps on 68: no host input path was edited, and the half picosecond either way comes from the router's repair, which moves neighbouring wires, and from the new extraction.
 
 The host input window, measured again
 -------------------------------------
 
 Per endpoint on sign-off's extraction of the tenth round's layout, one corner a session (``build/lead/r11/regs.tcl``; the worst hold at FF, -9.0 ps, equals sign-off's): of the 83 endpoints short of hold at some corner or of setup at SS, 17 have no window even for a hold pad whose delay at SS equals its delay at FF, 19 none for a shift of the register's clock at the clock's ratio of 1.6, and 28 none for a pad at 2.5 times. One SLVT hold buffer at the data pin covers the miss within the data pin's setup room at SS at 1 of them. The registers' outputs have 80 to 693 ps of setup at SS and 15 to 53 ps of hold at FF. The worst hold path at FF shows 0.0 ps of clock reconvergence pessimism, while a register-to-register path from the same register gets 53.9 ps (``build/lead/r11/crpr.tcl``, design review E33): the derates act on the whole insertion of the reference and the capturing register. The Kingaroy-RBE clock insertion change proposes the shorter insertion that this calls for; it is not built.
 
+On the eleventh round's layout the same sessions were run with a copy of the top's SDC whose port budgets add sign-off's ``mean_clock_arrival`` as a number in place of the reference register (outputs subtract it; ``build/lead/r11/number.sdc``): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF and +14.8 ps at SS, while the committed SDC in the same sessions gives sign-off's -1.4, -8.5 and -0.8 ps. The review of the proposed change found that the reference register charges the outside launch a derate of the block's own tree (design review C3). The budget definition is stated to the chip team, and a change to the SDC rebuilds the top from placement, so it is not made here.
+
 What is left
 ------------
 
-- Slack: the host input window (design review E28). The register flavours took the FF hold misses from 214 endpoints to 83 and the worst from -12.2 to -9.0 ps, but padding still cannot cover them within the setup room at SS; the fix at the cause is a shorter clock insertion or branches that track between corners.
-- Electrical: two partition inputs against the views' 150 ps slew limit and one cell input 1.7 ps over 320 ps. A scratch session on sign-off's SS extraction that gave their drivers (``wire24686``, a BUFx12f RVT; ``place7467``, a BUFx24 LVT; ``place8547``, a BUFx3 LVT) the SLVT flavour left 159.6, 158.8 and 309.1 ps, so the two partition inputs need a shorter or higher wire; nothing was changed.
+- Slack: the host input window (design review E28 and E33). The register flavours took the FF hold misses from 214 endpoints to 83 and the worst from -12.2 to -9.0 ps (-8.5 ps on 68 after the eleventh round's route), but padding cannot cover them within the setup room at SS. The budgets counted from the mean as a number (C3), then a shorter insertion, are proposed in the Kingaroy-RBE clock insertion change.
 - The router's 554 markers that sign-off does not report, on clock nets under the tree's double-spacing rule and against the rails (E29); each of its iterations passes over the whole layout because of them.
 - The timer's misreading after a swap (E32), worked round by timing from scratch.

@@ -12,7 +12,7 @@ The picture is the routed top of the fourth closure build with its eighth to ele
 
 The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with one check open: slack (setup -1.4 ps at SS on 4 endpoints, hold -0.8 ps at SS, -3.6 ps at TT and -8.5 ps at FF on 68 endpoints, all on host input paths). Its electrical check now passes: the run's verdict also lists `electrical` as failed only because its pending row had nothing left to cover, and the row is removed. Routing, drc and lvs pass. The misses have their rows in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
 
-The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`make mend-top`, `make tune-top`, `make short-top`; `runs/top_mend_round.rst`, which says how the eighth round was resumed at its route step and how the tenth round's timing step was run alone), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of b9737a0. The SLVT count and the channel check ran on the eleventh round's layout; flat timing, the hand-off views, the IR budget and the top's scan-shift and four-state simulations ran on the tenth round's layout at 974ba00 (their runs on the eleventh round's layout are named in their rows where they have finished); the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
+The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`make mend-top`, `make tune-top`, `make short-top`; `runs/top_mend_round.rst`, which says how the eighth round was resumed at its route step and how the tenth round's timing step was run alone), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of b9737a0. Flat timing, the hand-off views, the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the eleventh round's layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The figures below come from the fourth closure build: the partition and the top 
 | slew and capacitance | 320 ps; the cells' capacitance limits; the partition views' 150 ps | partition none over; top none over at any corner (3 pins at SS on the tenth round's layout: two partition inputs now driven by repeaters just outside the partition, one cell input whose driver took SLVT); none over capacitance; every output port buffered | same |
 | routing | no overflow, no marker | partition 0 overflow, 0 markers, sign-off's routing and drc pass; top: 0 overflow, sign-off's routing check passes and lvs passes, and the deck's drc passes in the 361 of 1,805 windows that it ran on (5 violations and 2 markers on the seventh round's layout); the router's own check ends with 554 markers that sign-off does not report (457 against a supply rail, 97 on clock nets under the tree's double-spacing rule, design review E29); detailed routing took 56 min at 10 threads (partition) and 27 min at 12 (top), the eighth round's route 34 min at 13, the tenth's 29 min at 14 and the eleventh's 31 min at 13 | same |
 | structure and netlist equivalence | every check passes | pass at both levels | same |
-| scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 622 or 623; all 108 chains of the block shift through from `scan_in` to `scan_out` (the top's 8,214 scan flops and 6,995 in each partition, 2,128 shift cycles) | `make scan-shift-port scan-shift-top` on this build's final netlists |
+| scan chains | at most 800 flops, one clock each, none ending on a synchronizer | 12 a level: partition 145 (`ring_clk`) and 622 or 623; all 108 chains of the block shift through from `scan_in` to `scan_out` (the top's 8,214 scan flops and 6,995 in each partition, 2,128 shift cycles) | `make scan-shift-port scan-shift-top` on this build's final netlists (the top's run again on the eleventh round's layout) |
 | partition size | about 26,000 cells | 30,706 cells at `SLICES` = 32 in synthesis; sign-off counts 28,641 without buffers and ties | `make synth-port` of this build |
 | top's own size | about 14,000 cells | 24,565 cells without buffers and ties (28,050 allowed), the specification's planned size | sign-off's `size` |
 | SLVT share | at most 25% | final netlists: 12.6% top, 10.5% partition | `make slvt-final` on the eleventh round's layout |
@@ -37,12 +37,12 @@ The figures below come from the fourth closure build: the partition and the top 
 | testbench | every run passes | 11 of 11 runs, 15 of 15 items of the bench check at both levels; gate-level runs pass on the synthesized and final netlists of both levels (22 of 22 at the top) | the full runs of this build |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the extended bench (26 and 15 before); every survivor is caught or argued in `doc/test_scripts.rst`, section Surviving mutants | the top's full run; the partition's second full run (`--out build/lead/so_port_tb`, SIGNOFF PASS at e8a8d8d) |
 | coverage | 90% of lines and branches | 99.8% and 98.9% at `rbe_top`; 100% and 99.6% at `rbe_port` | same |
-| four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top known 400 cycles after reset is released | `make four-state-port four-state-top` on this build's synthesized netlists (the rules take `1_synth.v`; the top's run again at 974ba00) |
+| four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top known 400 cycles after reset is released | `make four-state-port four-state-top` on this build's synthesized netlists (the rules take `1_synth.v`; the top's run again at d13e844) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
-| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | partition 0.316% (VDD, 2.21 mV) and 0.243% (VSS); top 0.694% (VDD, 4.86 mV at `u_port4`) and 0.820% (VSS, 5.74 mV at `u_port5`); `scripts/ir_budget.py` passes, worst sum 1.329% on VSS at `u_port5` at 1.25 times | the sign-off runs above; `make ir-budget` |
+| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | partition 0.316% (VDD, 2.21 mV) and 0.243% (VSS); top 0.694% (VDD, 4.86 mV at `u_port4`) and 0.820% (VSS, 5.74 mV at `u_port5`); `scripts/ir_budget.py` passes, worst sum 1.329% on VSS at `u_port5` at 1.25 times | the sign-off runs above; `make ir-budget` on the eleventh round's sign-off |
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
-| flat timing | met in every mode and corner | fails in one of four sessions: func setup -12.6 ps at SS on the host ready and data inputs (1,530 endpoints); the coordinator's broadcast into `u_port7` is at +34.5 ps (-16.5 ps on the seventh round's layout); hold met in every session (+2.2 ps at FF); boundary hold +15.6 ps | `make flat-timing THREADS=4` on this layout |
-| hand-off views | built from the routed databases and read by their tools | built from this layout; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions, with the same slacks as sign-off (func setup -0.8 ps at SS; hold -0.5, -4.4 and -9.0 ps at SS, TT and FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff THREADS=4` on this layout |
+| flat timing | met in every mode and corner | fails in one of four sessions: func setup -10.8 ps at SS on the host ready and data inputs (1,044 endpoints; -12.6 ps on 1,530 on the tenth round's layout); the coordinator's broadcast into `u_port7` is at +34.5 ps (-16.5 ps on the seventh round's layout); hold met in every session (+2.2 ps at FF); boundary hold +15.6 ps | `make flat-timing THREADS=4` on the eleventh round's layout |
+| hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions, with the same slacks as sign-off (func setup -1.4 ps at SS; hold -0.8, -3.6 and -8.5 ps at SS, TT and FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff THREADS=4` on the eleventh round's layout |
 | CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 9 min 29 s from a clean clone of b2b9b3e with an empty HOME (14 min 4 s on 974ba00, run beside the top's sign-off) | `.ci/run` |
 
 The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session.
@@ -58,7 +58,7 @@ Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, d
 
 Open:
 - the top's setup (-1.4 ps at SS, 4 endpoints) and hold (-0.8 ps at SS, -3.6 ps at TT, -8.5 ps at FF, 68 endpoints) on the host ready and data inputs, after three attempts (hold pads within the setup room, data-cell flavours, register flavours). The input budgets count from a reference register, and the timer gives its clock path no reconvergence credit against the capturing register's, so the 5% derates act on the whole insertion of both, about 70 ps at SS and 44 ps at FF (design review E28 and E33); 17 of the tenth round's 83 endpoints have no window even for a pad whose SS delay equals its FF delay. `doc/clock_insertion.rst` proposes the fix, reviewed and revised (design review C1 to C7), not built: first the budgets counted from the mean clock arrival as a number, which in scratch sessions on this layout passes func at every corner (setup +2.6 ps at SS, hold +2.2 ps at FF) but changes the budget definition handed to the chip team and rebuilds the top; then a shorter insertion at both levels;
-- flat timing: func setup -12.6 ps at SS on the host inputs;
+- flat timing: func setup -10.8 ps at SS on the host inputs, the same cause as the top's slack;
 - the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds now check their register choices on a timing from scratch, and the cause was not looked into (E32);
 - the release and version 1.0; every miss has its row in `signoff/pending`, the project's own items included.
 
