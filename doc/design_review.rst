@@ -443,7 +443,7 @@ The Kingaroy-RBE clock insertion change was reviewed as the plan was, from the r
    * - C4
      - The hold case rests on a minimum host input delay of 0 ps.
      - medium
-     - The specification's budgets give minimum delays of 0 ps on every port; the proposal now says so.
+     - The SDC sets minimum delays of 0 ps on every port; the specification's section Timing budgets, the integration note and the proposal now state it.
      - sign-off's sdc check (port budgets)
    * - C5
      - The taps spread 38 ps at SS on equal branches and the pins 32 ps with alignment buffers, so without them the 15 ps pin window has no means, and a row 9 ps late at FF uses up the hold gain.

@@ -125,7 +125,7 @@ The Liberty figures and the partition's means come from the partition's views, w
 Port budgets
 ------------
 
-Each budget is the external delay of the chip side, counted from the mean clock arrival at the port registers. The time left inside the block is derived in the Kingaroy-RBE specification, section Timing budgets. In both modes every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
+Each budget is the external delay of the chip side, counted from the mean clock arrival at the port registers, and the minimum external delay is 0 ps on every port in both modes. The time left inside the block is derived in the Kingaroy-RBE specification, section Timing budgets. In both modes every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
 
 .. list-table:: ``rbe_top``
    :header-rows: 1

@@ -400,7 +400,7 @@ The reset controller holds the four synchronizers (each reset into each domain) 
 Timing budgets
 --------------
 
-Each budget is the period less the external delay and the setup uncertainty.
+Each budget is the period less the external delay and the setup uncertainty. The external delays count from the mean clock arrival at the port registers, and their minimum is 0 ps on every port, so the hold of each input path is checked against data that changes at that mean arrival.
 
 .. list-table::
    :header-rows: 1

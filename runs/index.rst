@@ -1215,3 +1215,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - all pass: hand-off reads equal sign-off in 6 sessions, IR budget worst 1.329%, SLVT 12.6% top, channels 10.8 um, 108 chains shift, four-state 10 outputs known (synthesized netlists)
      - top_mend_round
+   * - CI from a clean clone with an empty HOME
+     - 4eff02d
+     - CI
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ci: 6 passed, 0 failed, 10 min 13 s (a partition rebuild ran beside it at the lowest priority)
+     - top_mend_round

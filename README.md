@@ -43,7 +43,7 @@ The figures below come from the fourth closure build: the partition and the top 
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | fails in one of four sessions: func setup -10.8 ps at SS on the host ready and data inputs (1,044 endpoints; -12.6 ps on 1,530 on the tenth round's layout); the coordinator's broadcast into `u_port7` is at +34.5 ps (-16.5 ps on the seventh round's layout); hold met in every session (+2.2 ps at FF); boundary hold +15.6 ps | `make flat-timing THREADS=4` on the eleventh round's layout |
 | hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions, with the same slacks as sign-off (func setup -1.4 ps at SS; hold -0.8, -3.6 and -8.5 ps at SS, TT and FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff THREADS=4` on the eleventh round's layout |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 9 min 29 s from a clean clone of b2b9b3e with an empty HOME (14 min 4 s on 974ba00, run beside the top's sign-off) | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 10 min 13 s from a clean clone of 4eff02d with an empty HOME | `.ci/run` |
 
 The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session.
 
