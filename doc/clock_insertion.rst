@@ -57,7 +57,7 @@ The trunk takes about 42 ps at SS for each 58.32 um stage of BUFx12 on M4 to M7,
 Proposal
 --------
 
-1. Trunk: from the root to the taps on M7 (12.5 ohm an um against M5's 19.3, the platform's layer resistances), one stage a row pitch (116.64 um) in place of a quarter branch, each a BUFx16f SLVT in place of a BUFx12, with the same binary shape and branch points. The M7 straps of the grid run every 5.4 um and leave the tracks between them in the west strip. Computed from the kit's tables and the layer RC: root to tap 198 ps at SS and 149 ps at FF, and 55 ps of clock slew at TT at each stage's end. A BUFx24 is slower on this load (222 ps at SS in SLVT), and wire delay does not shrink at FF, so the trunk's FF delay is 0.70 to 0.75 of its SS delay.
+1. Trunk: from the root to the taps on M7 (12.5 ohm an um against M5's 19.3, the platform's layer resistances), one stage a row pitch (116.64 um) in place of a quarter branch, each a BUFx16f SLVT in place of a BUFx12, with the same binary shape and branch points. The M7 straps of the grid run every 5.4 um and leave the tracks between them in the west strip. Estimated in the review with a scratch model of each stage (the driver fitted to the kit's Liberty tables, the wire a ladder of the platform's layer RC, each stage's input slew from the one before; not kept in the repository), which gives 308 to 356 ps at SS for the present trunk against the measured 311 to 349 ps: root to tap 198 ps at SS and 149 ps at FF, and 55 ps of clock slew at TT at each stage's end. A BUFx24 is slower on this load (222 ps at SS in SLVT), and wire delay does not shrink at FF, so the trunk's FF delay is 0.70 to 0.75 of its SS delay.
 2. Partition pins: one buffer at each pin, and an alignment step measured on the extracted layout as now, by buffers at the pins or by flavours, whose delay counts in the insertion. Target: the pins within 15 ps of each other at SS, tap to pin 35 ps at SS.
 3. Partition tree: designed from the partition's floorplan like the top's in place of the tool's: from the pin on the west edge a fishbone on M5 and M6 across the partition's width with repeaters on the spine, clock gates in the leaf tree balanced with the registers that they drive, and the SRAMs' clock pins fed as now from the nearest leaf driver's net. Target: 210 ps at SS and 130 ps at FF from the pin to the port registers, not yet checked against a register count and gate levels.
 4. The top's delay lines shorten with the partition's tree: a line stays as long as the partition's insertion less the small tree's 60 ps.

@@ -414,7 +414,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
 Review of the clock insertion change
 ------------------------------------
 
-The Kingaroy-RBE clock insertion change was reviewed as the plan was, from the requirements, the specification and the proposal alone, with stage delays computed from the kit's Liberty tables and the platform's layer RC. The proposal carries the fixes below; nothing of it is built.
+The Kingaroy-RBE clock insertion change was reviewed as the plan was, from the requirements, the specification and the proposal alone, with stage delays estimated by a scratch model of each stage (the driver fitted to the kit's Liberty tables, the wire a ladder of the platform's layer RC; 308 to 356 ps at SS for the present trunk against the measured 311 to 349 ps). The model is not kept in the repository. The proposal carries the fixes below; nothing of it is built.
 
 .. list-table::
    :header-rows: 1
