@@ -1225,3 +1225,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - ci: 6 passed, 0 failed, 10 min 13 s (a partition rebuild ran beside it at the lowest priority)
      - top_mend_round
+   * - rbe_port rebuilt from a clean clone at 10 threads, compared with the committed build
+     - b9737a0
+     - repeat
+     - +15.5 (SS, flow's report)
+     - 0.0
+     - +23.0 SS, +7.0 FF
+     - 0
+     - 0
+     - placement repeated exactly; the tree stage's optimize_mirroring mirrored one cell more (16,355 against 16,354), and global route, hold buffers, detailed route and the Liberty views drifted from there; LEF identical
+     - port_rebuild_repeat

@@ -1,0 +1,41 @@
+Partition rebuilt from a clean clone
+====================================
+
+The partition was built again from a clean clone of b9737a0 in an empty build folder, with ``make abstract-port gds-port THREADS=10``, the thread count of the committed build, at the lowest priority beside the top's sign-off and CI. Its stages' logs and databases were compared with the committed build's (the flow of 21efbda, whose partition stages hash the same inputs).
+
+Synthesis, floorplan, power grid and placement repeated exactly: the placed DEFs are identical and the placement logs differ only in run times. The tree stage did not. Its log differs in one line, from ``optimize_mirroring`` (``flow/cts.tcl``), and its DEF in one cell:
+
+.. code-block:: text
+
+   committed  [INFO DPL-0020] Mirrored 16354 instances      hold9726 BUFx2_ASAP7_75t_R ... PLACED ( 918 8640 ) N
+   rebuild    [INFO DPL-0020] Mirrored 16355 instances      hold9726 BUFx2_ASAP7_75t_R ... PLACED ( 918 8640 ) FN
+
+From there the stages drift apart. The rebuild took 1 h 36 min, most of it in the detailed route at the lowest priority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - committed build
+     - rebuild
+   * - global route, total usage
+     - 428,369
+     - 428,370
+   * - hold buffers added at global route
+     - 23
+     - 24
+   * - detailed route, markers by iteration
+     - 12,912  2,604  2,053  59  2  2  0
+     - 12,982  2,577  2,015  75  19  18  18  0
+   * - final setup WNS at SS (flow's report)
+     - +13.7 ps
+     - +15.5 ps
+   * - final hold WNS at FF (flow's report)
+     - +6.9 ps
+     - +7.0 ps
+   * - mean clock arrival of the port registers at SS (the views)
+     - 264.80 ps
+     - 264.84 ps
+
+The same placement run had mirrored the same cells in both builds, so the step does not differ on every input. Why it differs here, whether from a tie in its wire-length gain or from an order that depends on memory addresses, was not looked into. The abstract LEF is identical, and the three Liberty views differ in their figures. A clean rebuild of the block therefore gives figures close to, but not equal to, those of the committed incremental build, and the top, whose stages hash the partition's views, is built afresh on them. Keeping ``optimize_mirroring`` out of the tree stage, or making its order fixed, would be the first change before a release run; it changes the layout and rebuilds both levels, so it was not made here.

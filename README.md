@@ -101,4 +101,4 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make flat-timing`, `make scan-shift-port`, `make scan-shift-top`, `make four-state-port`, `make four-state-top` | the project's own scripts one at a time |
 | `make model` | both Murphi models (outside CI) |
 
-`build/` is made by the flow; keep it as a link to a folder outside the checkout. Each stage of the two levels runs at the thread count at which its committed figures were built (`mk/threads.mk`: 10 for the partition, 12 for the top's stages, 13, 8, 14 and 13 for its eighth to eleventh rounds), whatever `THREADS` says, since the placer's and the routers' results can change with the count. The stages redo themselves when the content of their inputs changes, the partition's views included, so a change to a shared flow script rebuilds both levels.
+`build/` is made by the flow; keep it as a link to a folder outside the checkout. Each stage of the two levels runs at the thread count at which its committed figures were built (`mk/threads.mk`: 10 for the partition, 12 for the top's stages, 13, 8, 14 and 13 for its eighth to eleventh rounds), whatever `THREADS` says, since the placer's and the routers' results can change with the count. Even so a rebuild does not repeat the layout bit for bit: the partition rebuilt from a clean clone repeated its placement exactly, but its tree stage's `optimize_mirroring` mirrored one cell more, and its routed figures came out a little different (setup +15.5 ps against +13.7 ps at SS; `runs/port_rebuild_repeat.rst`). The stages redo themselves when the content of their inputs changes, the partition's views included, so a change to a shared flow script rebuilds both levels.
