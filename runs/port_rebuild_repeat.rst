@@ -38,4 +38,4 @@ From there the stages drift apart. The rebuild took 1 h 36 min, most of it in th
      - 264.80 ps
      - 264.84 ps
 
-The tree stage was then run four more times on the committed placement, each into a scratch folder, on an otherwise idle machine: twice at 10 threads, which mirrored 16,354 instances as the committed build had, and twice at one thread, which mirrored 16,355 as the rebuild had under load. The step's result thus depends on how its threads are scheduled, and at one thread it repeated. Why the threaded step differs, whether in ``detailed_placement`` or in ``optimize_mirroring`` itself, was not looked into. The abstract LEF is identical, and the three Liberty views differ in their figures. A clean rebuild of the block therefore gives figures close to, but not equal to, those of the committed incremental build, and the top, whose stages hash the partition's views, is built afresh on them. Running the legalization and ``optimize_mirroring`` of the placement and tree stages at one thread would be the first change before a release run. It changes the layout and rebuilds both levels, so it was not made here.
+The tree stage was then run four more times on the committed placement, each into a scratch folder, three side by side and one alone, while a rebuild of the top ran its first stages: twice at 10 threads, which mirrored 16,354 instances as the committed build had, and twice at one thread, which mirrored 16,355 as the rebuild had under load. The step's result thus depends on how its threads are scheduled, and at one thread it repeated. Why the threaded step differs, whether in ``detailed_placement`` or in ``optimize_mirroring`` itself, was not looked into. The abstract LEF is identical, and the three Liberty views differ in their figures. A clean rebuild of the block therefore gives figures close to, but not equal to, those of the committed incremental build, and the top, whose stages hash the partition's views, is built afresh on them. Running the legalization and ``optimize_mirroring`` of the placement and tree stages at one thread would be the first change before a release run. It changes the layout and rebuilds both levels, so it was not made here.
