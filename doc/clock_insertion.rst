@@ -69,7 +69,7 @@ The budget as a number
 
 The specification counts the port budgets from the mean clock arrival at the port registers, with minimum delays of 0 ps, and the requirements leave about 320 ps inside the block on the host side. Neither charges a derate to the launch outside the block. The reference register charges it 5% of L, the block's own tree standing in for a clock path that the outside register never passes through: about 35 ps at SS and 22 ps at FF on every host input path. Sign-off's ``mean_clock_arrival`` gives the mean as a number, against which the budgets carry no such charge.
 
-Measured in scratch sessions on the eleventh round's layout with sign-off's extraction, one corner a session, with the top's SDC changed only in that its port budgets add the mean as a number (outputs subtract it): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF (a register-to-register path) and +14.8 ps at SS. The same sessions with the committed SDC give sign-off's figures exactly.
+Measured in scratch sessions on the eleventh round's layout with sign-off's extraction, one corner a session, with the top's SDC changed only in that its port budgets add the mean as a number (outputs subtract it): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF (a register-to-register path) and +14.8 ps at SS. The same sessions with the committed SDC give sign-off's figures exactly. Sign-off's own sdc, slack, clocks, constrained and exceptions checks, run with that SDC on the same layout, all pass.
 
 This changes the budget definition that the specification, the hand-off SDC and the Kingaroy-RBE integration note state to the chip team, and the constraints of the flow with it, so the top is built again from placement. It is the first step to take, once the chip team has agreed the definition. The insertion change above then adds margin.
 

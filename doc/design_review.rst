@@ -438,7 +438,7 @@ The Kingaroy-RBE clock insertion change was reviewed as the plan was, from the r
    * - C3
      - The requirements leave about 320 ps inside the block and the specification counts the budgets from the mean clock arrival; neither charges a derate to the outside launch, which the reference register does with the block's own tree, about 35 ps at SS and 22 ps at FF.
      - high
-     - Measured in scratch sessions on the eleventh round's layout: with the budgets counted from the mean as a number, func has no miss at any corner (setup +2.6 ps at SS, hold +2.2 ps at FF). Open: the definition is stated to the chip team in the hand-off SDC and the integration note, and changing it rebuilds the top from placement; it is the first step once the definition is agreed.
+     - Measured in scratch sessions on the eleventh round's layout: with the budgets counted from the mean as a number, func has no miss at any corner (setup +2.6 ps at SS, hold +2.2 ps at FF), and sign-off's sdc, slack, clocks, constrained and exceptions checks pass with that SDC. Open: the definition is stated to the chip team in the hand-off SDC and the integration note, and changing it rebuilds the top from placement; it is the first step once the definition is agreed.
      - sign-off's slack check on the rebuilt top
    * - C4
      - The hold case rests on a minimum host input delay of 0 ps.

@@ -1235,3 +1235,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - placement repeated exactly; the tree stage's optimize_mirroring mirrored one cell more (16,355 against 16,354), and global route, hold buffers, detailed route and the Liberty views drifted from there; LEF identical
      - port_rebuild_repeat
+   * - scratch sign-off of the eleventh round's layout with the port budgets counted from the mean as a number (sdc, slack, clocks, constrained, exceptions)
+     - 7de6134
+     - trial
+     - +2.6 (func SS)
+     - 0.0
+     - +2.2 (worst)
+     - not measured
+     - not measured
+     - SIGNOFF PARTIAL, 5 of 5 run checks pass; not adopted (design review C3)
+     - top_mend_round

@@ -176,7 +176,7 @@ The host input window, measured again
 
 Per endpoint on sign-off's extraction of the tenth round's layout, one corner a session (``build/lead/r11/regs.tcl``; the worst hold at FF, -9.0 ps, equals sign-off's): of the 83 endpoints short of hold at some corner or of setup at SS, 17 have no window even for a hold pad whose delay at SS equals its delay at FF, 19 none for a shift of the register's clock at the clock's ratio of 1.6, and 28 none for a pad at 2.5 times. One SLVT hold buffer at the data pin covers the miss within the data pin's setup room at SS at 1 of them. The registers' outputs have 80 to 693 ps of setup at SS and 15 to 53 ps of hold at FF. The worst hold path at FF shows 0.0 ps of clock reconvergence pessimism, while a register-to-register path from the same register gets 53.9 ps (``build/lead/r11/crpr.tcl``, design review E33): the derates act on the whole insertion of the reference and the capturing register. The Kingaroy-RBE clock insertion change proposes the shorter insertion that this calls for; it is not built.
 
-On the eleventh round's layout the same sessions were run with a copy of the top's SDC whose port budgets add sign-off's ``mean_clock_arrival`` as a number in place of the reference register (outputs subtract it; ``build/lead/r11/number.sdc``): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF and +14.8 ps at SS, while the committed SDC in the same sessions gives sign-off's -1.4, -8.5 and -0.8 ps. The review of the proposed change found that the reference register charges the outside launch a derate of the block's own tree (design review C3). The budget definition is stated to the chip team, and a change to the SDC rebuilds the top from placement, so it is not made here.
+On the eleventh round's layout the same sessions were run with a copy of the top's SDC whose port budgets add sign-off's ``mean_clock_arrival`` as a number in place of the reference register (outputs subtract it; ``build/lead/r11/number.sdc``): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF and +14.8 ps at SS, while the committed SDC in the same sessions gives sign-off's -1.4, -8.5 and -0.8 ps. The review of the proposed change found that the reference register charges the outside launch a derate of the block's own tree (design review C3). Sign-off itself, run on a scratch copy of ``signoff/rbe_top.toml`` that names that SDC (``signoff run build/lead/r11/rbe_top_number.toml --only sdc,slack,clocks,constrained,exceptions -j 6``), passes all five checks on this layout (SIGNOFF PARTIAL, 5 passed; setup +2.6 ps, hold +2.2 ps). The budget definition is stated to the chip team, and a change to the SDC rebuilds the top from placement, so it is not made here.
 
 What is left
 ------------
