@@ -175,7 +175,7 @@ The re-cut of the clock gates and leaf drivers at global route (the specificatio
 Re-cut on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed ECO of the third closure build re-cuts the top's lines on the extracted layout (the specification's section Top clock trees, ``flow/eco_recut.tcl``). A reviewer with the requirements, the plan and the specification's section only read its first form, which aimed every line at the mean of the top's port registers with a threshold of 10 ps, before the build. E4 changed the target before the build. The other findings stand as listed, with what was done about each. The balancing of the partition feeds was added after the review, once the build's own extraction showed the partitions 59 ps apart, and has not been reviewed.
+The routed ECO of the third closure build re-cuts the top's lines on the extracted layout (the specification's section Top clock trees, ``flow/eco_recut.tcl``). The review, from the requirements, the plan and the specification's section only, read its first form, which aimed every line at the mean of the top's port registers with a threshold of 10 ps, before the build. E4 changed the target before the build. The other findings stand as listed, with what was done about each. The balancing of the partition feeds was added after the review, once the build's own extraction showed the partitions 59 ps apart, and has not been reviewed.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Flat timing, closure pass
 =========================
 
-``make flat-timing FLAT_TOP=build/lead/so_top_timing`` ran the project's flat timing across the nine netlists of the closure pass: the rebuilt top's netlist and SPEF as sign-off's timing group exported them, and the rebuilt partition's from its full sign-off run, once for each copy. Four sessions, two threads each, 571 to 652 s each.
+``make flat-timing FLAT_TOP=build/scratch/so_top_timing`` ran the project's flat timing across the nine netlists of the closure pass: the rebuilt top's netlist and SPEF as sign-off's timing group exported them, and the rebuilt partition's from its full sign-off run, once for each copy. Four sessions, two threads each, 571 to 652 s each.
 
 .. code-block:: text
 

@@ -825,7 +825,7 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - SIGNOFF OPEN (26 passed; open: slack, clocks, electrical); port skew 51.7 ps, 43 slew pins, 1 clock slew pin; IR 0.711% / 0.820%, 162.5 mW
      - top_closure_third
-   * - rbe_port full sign-off with the extended bench (--out build/lead/so_port_tb)
+   * - rbe_port full sign-off with the extended bench (--out build/scratch/so_port_tb)
      - e8a8d8d
      - sign-off
      - +15.5

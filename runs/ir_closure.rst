@@ -1,7 +1,7 @@
 Static IR drop, closure pass
 ============================
 
-Both levels were analysed by sign-off's ``ir`` check under the power virus after the last grid change: the partition in its full run (``runs/port_signoff_closure.rst``, ``build/signoff/rbe_port``) and the top in ``signoff run signoff/rbe_top.toml --only power,ir --out build/lead/so_top_ir2`` on the rebuilt top of ``runs/top_route_closure.rst``, with each partition counted at the 17.64 mW of its own run. A first top run started before the partition's report was written and counted the partitions at nothing (21.2 mW in all); it was discarded. The maps in ``runs/`` (``rbe_port_ir_VDD.png``, ``rbe_port_ir_VSS.png``, ``rbe_top_ir_VDD.png``, ``rbe_top_ir_VSS.png``) are drawn by ``scripts/ir_map.py`` from these two runs' voltage tables.
+Both levels were analysed by sign-off's ``ir`` check under the power virus after the last grid change: the partition in its full run (``runs/port_signoff_closure.rst``, ``build/signoff/rbe_port``) and the top in ``signoff run signoff/rbe_top.toml --only power,ir --out build/scratch/so_top_ir2`` on the rebuilt top of ``runs/top_route_closure.rst``, with each partition counted at the 17.64 mW of its own run. A first top run started before the partition's report was written and counted the partitions at nothing (21.2 mW in all); it was discarded. The maps in ``runs/`` (``rbe_port_ir_VDD.png``, ``rbe_port_ir_VSS.png``, ``rbe_top_ir_VDD.png``, ``rbe_top_ir_VSS.png``) are drawn by ``scripts/ir_map.py`` from these two runs' voltage tables.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Timing is not closed on this layout (``runs/top_route_closure.rst``), so these a
 Second closure build
 --------------------
 
-The grid did not change for the second closure build (commit bf16182), and its drops are those of the closure pass within 0.01 mV. The partition's figures come from its second full run (``build/signoff/rbe_port``), the top's from its second full run (``signoff run signoff/rbe_top.toml --record -j 10 --out build/lead/so_top_full2``), started after the partition's run had ended. A first full top run had started while the partition's run was rewriting its folder; it counted the partitions at nothing (21.15 mW in all) and was not used for IR or power.
+The grid did not change for the second closure build (commit bf16182), and its drops are those of the closure pass within 0.01 mV. The partition's figures come from its second full run (``build/signoff/rbe_port``), the top's from its second full run (``signoff run signoff/rbe_top.toml --record -j 10 --out build/scratch/so_top_full2``), started after the partition's run had ended. A first full top run had started while the partition's run was rewriting its folder; it counted the partitions at nothing (21.15 mW in all) and was not used for IR or power.
 
 .. code-block:: text
 
@@ -50,7 +50,7 @@ The grid did not change for the second closure build (commit bf16182), and its d
    rbe_top ir pass drop/VSS | 0.82 % (at most 2), 5.74 mV at u_port5 (97.2, 646.353)
    rbe_top power pass total | 162.3 mW on the run test=power_virus, mode func, corner TT
 
-``make ir-budget IR_TOP_RESULTS=build/lead/so_top_full2`` (``scripts/ir_budget.py``) adds the partition's worst drop to the top's drop at each of the eight placements and scales the sum by 1.25:
+``make ir-budget IR_TOP_RESULTS=build/scratch/so_top_full2`` (``scripts/ir_budget.py``) adds the partition's worst drop to the top's drop at each of the eight placements and scales the sum by 1.25:
 
 .. code-block:: text
 

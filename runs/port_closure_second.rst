@@ -84,7 +84,7 @@ Causes and fixes
 
 - Port skew: on the routed wires the mean rose by 22 ps over the tree step's estimate and left registers on short branches early. The trim at global route, measured on global-route parasitics, took the early side from -55.8 to -40.2 ps, and sign-off's extracted figure is 36.2 ps.
 - Scan-enable slews: the leaf buffers of 24 pins took the misses from 731 pins to none on the enable.
-- The remaining pin is the scan input of ``u_tags.rwd_free_tag[1]``, a chain link whose wire came out longer than global route's estimate; the flow's repair on global-route wires works to the limit itself. Two fixes follow from it: a slew margin in that repair, which rebuilds the partition and with it the top, and a routed ECO, which keeps the rest of the layout. Commit 28ad960 sets the margin at 15% of the limit (10% for capacitance). A trial of the global-route step with it, on a copy of this build's ``4_cts.odb`` (``build/lead/port_grt_trial``, 3 threads), buffered 6 nets that the repair without a margin had left (10 buffers), with setup +4.6 ps and hold +34.4 / +11.5 ps at SS / FF after repair; whether the scan input's net is among them was not looked up, and the trial was not routed.
+- The remaining pin is the scan input of ``u_tags.rwd_free_tag[1]``, a chain link whose wire came out longer than global route's estimate; the flow's repair on global-route wires works to the limit itself. Two fixes follow from it: a slew margin in that repair, which rebuilds the partition and with it the top, and a routed ECO, which keeps the rest of the layout. Commit 28ad960 sets the margin at 15% of the limit (10% for capacitance). A trial of the global-route step with it, on a copy of this build's ``4_cts.odb`` (``build/scratch/port_grt_trial``, 3 threads), buffered 6 nets that the repair without a margin had left (10 buffers), with setup +4.6 ps and hold +34.4 / +11.5 ps at SS / FF after repair; whether the scan input's net is among them was not looked up, and the trial was not routed.
 
 Routed ECO, not working yet
 ---------------------------

@@ -13,7 +13,7 @@ The fourth round's router reported 0 markers, while sign-off's routing check fou
    first ECO's layout      454 markers: 26 corner spacing, 313 end-of-line keep-out, 29 end-of-line spacing, 79 metal spacing, 7 min width
    fourth round's layout   621 markers: 227 corner spacing, 288 end-of-line keep-out, 34 end-of-line spacing, 65 metal spacing, 7 min width
 
-Most of the first ECO's markers have one net as their only source, and sign-off does not report them; the check was not looked into further. The markers of the fourth round's layout that the first ECO's layout does not have (same type, layer, sources and box) number 270: 113 corner spacing on M2 and 89 on M3, against sign-off's 112 and 89, and 68 others, among them the end-of-line markers of three of the four nets that sign-off named (``_01515_``, ``_12189_``, ``net26340``; the fourth, ``g_port_regs[1].u_host_rsp.in_data[32]``, is not among them). The pairs were compared by count, not one by one. The round therefore takes the markers that are new against the first ECO's layout as the seams to route again. The check that reads the report stops with ``FLW-0651`` when a marker is not read whole; it was seen to do so on a baseline report with one marker's box line removed (``routed close: 3 markers in build/lead/seamneg/baseline.rpt, 2 read``).
+Most of the first ECO's markers have one net as their only source, and sign-off does not report them; the check was not looked into further. The markers of the fourth round's layout that the first ECO's layout does not have (same type, layer, sources and box) number 270: 113 corner spacing on M2 and 89 on M3, against sign-off's 112 and 89, and 68 others, among them the end-of-line markers of three of the four nets that sign-off named (``_01515_``, ``_12189_``, ``net26340``; the fourth, ``g_port_regs[1].u_host_rsp.in_data[32]``, is not among them). The pairs were compared by count, not one by one. The round therefore takes the markers that are new against the first ECO's layout as the seams to route again. The check that reads the report stops with ``FLW-0651`` when a marker is not read whole; it was seen to do so on a baseline report with one marker's box line removed (``routed close: 3 markers in build/scratch/seamneg/baseline.rpt, 2 read``).
 
 What the sixth round does
 -------------------------
@@ -182,7 +182,7 @@ The hand-off reads of this layout (``make handoff THREADS=4``) give the same sla
 What is left
 ------------
 
-- Routing and drc: five seams. The seam passes stopped converging at three to five corner-spacing markers. A scratch trial (``build/lead/halo``, not part of the flow, 12 threads, about 12 min) took the last pass's seven seam nets and every signal net with a pin on a cell within 2 um of a seam, 198 nets, and routed them again with every other wire kept; it made things worse:
+- Routing and drc: five seams. The seam passes stopped converging at three to five corner-spacing markers. A scratch trial (``build/scratch/halo``, not part of the flow, 12 threads, about 12 min) took the last pass's seven seam nets and every signal net with a pin on a cell within 2 um of a seam, 198 nets, and routed them again with every other wire kept; it made things worse:
 
   .. code-block:: text
 
@@ -190,7 +190,7 @@ What is left
      kept route: 2 markers after the last pass
      routed close, seam check of pass 1: 63 markers not in the first ECO's layout ({Corner Spacing/M2} 1 {Corner Spacing/M3} 13 {Corner Spacing/M4} 3 ... Short/M6 1), on 41 signal nets
 
-  Routing more nets again makes more seams, since each net routed against special wiring can meet the rules that the router skips there. A second scratch trial (``build/lead/ndr``, ``build/lead/ndr2``) routed only the nets of the seams, each under a non-default rule of double spacing on M2 to M5 (``create_ndr``, ``assign_ndr``; the rule's references were taken out of the routed DEF before the splice), in two passes:
+  Routing more nets again makes more seams, since each net routed against special wiring can meet the rules that the router skips there. A second scratch trial (``build/scratch/ndr``, ``build/scratch/ndr2``) routed only the nets of the seams, each under a non-default rule of double spacing on M2 to M5 (``create_ndr``, ``assign_ndr``; the rule's references were taken out of the routed DEF before the splice), in two passes:
 
   .. code-block:: text
 

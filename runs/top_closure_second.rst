@@ -1,7 +1,7 @@
 Top, second closure build
 =========================
 
-The top was rebuilt from synthesis by ``make build/rbe_top/.gds.hash THREADS=10`` with the flow of commit bf16182, on the views of the partition of ``runs/port_closure_second.rst`` (port-register mean 265.5 ps at SS and 162.8 ps at FF). Against the first closure pass it carries a buffer at every input, the reset controller's last shared stages held at mid-column, the scan-enable leaf buffers, the input-hold step ahead of the repair, the port-register trim at global route, and the new clock re-cut at global route (``flow/rbe_top/clock_recut.tcl``). Sign-off ran twice in full. The first run (``signoff run signoff/rbe_top.toml --record -j 10``) started while the partition's second run was rewriting its folder, so it counted the partitions at nothing in power and IR (21.15 mW) and found no partition run for ``levels``; the second (``--record -j 8 --out build/lead/so_top_full2``), after the partition's run had ended, gave the same timing, clock and electrical items and the power, IR and ``levels`` figures used here (162.3 mW; IR in ``runs/ir_closure.rst``).
+The top was rebuilt from synthesis by ``make build/rbe_top/.gds.hash THREADS=10`` with the flow of commit bf16182, on the views of the partition of ``runs/port_closure_second.rst`` (port-register mean 265.5 ps at SS and 162.8 ps at FF). Against the first closure pass it carries a buffer at every input, the reset controller's last shared stages held at mid-column, the scan-enable leaf buffers, the input-hold step ahead of the repair, the port-register trim at global route, and the new clock re-cut at global route (``flow/rbe_top/clock_recut.tcl``). Sign-off ran twice in full. The first run (``signoff run signoff/rbe_top.toml --record -j 10``) started while the partition's second run was rewriting its folder, so it counted the partitions at nothing in power and IR (21.15 mW) and found no partition run for ``levels``; the second (``--record -j 8 --out build/scratch/so_top_full2``), after the partition's run had ended, gave the same timing, clock and electrical items and the power, IR and ``levels`` figures used here (162.3 mW; IR in ``runs/ir_closure.rst``).
 
 The detailed-route stage ran while ``flow/rbe_top/pnr_settings.tcl`` held three more variables (the margins of the routed ECO of ``runs/port_closure_second.rst``), which no stage script reads; they were taken out again before the stage ended, and the stamps of the detailed-route, final and GDS stages were brought up to the files' content by hand.
 
@@ -91,7 +91,7 @@ Read from the flow's final reports (``build/rbe_top/reports/6_final_*``) and sig
 Fixes for the next build
 ------------------------
 
-Commit 28ad960 puts a 15% slew and 10% capacitance margin into the repair on global-route wires at both levels, and makes the re-cut remove a branch buffer that it leaves without loads. A trial of the global-route step with both, on a copy of this build's ``4_cts.odb`` (``build/lead/top_grt_trial``, 4 threads), repaired 185 slew misses on the estimated wires (97 without the margin) with 256 buffers in 159 nets, removed the three unloaded branch buffers, and ended at -7.2 ps of setup at SS (TNS -101.8 ps, against -14.8 and -225.9 ps) and -34.6 / -31.0 ps of hold at SS / FF. The trial was then routed in detail in the same folder at 6 threads (0 markers) and finished by ``flow/finish.tcl``. On the flow's own extraction it ends at -59.8 ps of setup at SS (TNS -1,832.0 ps), now on the coordinator's load enable into its command registers (``u_coord.load[0]`` to ``u_coord.cmd_data[7][27]``), and -73.2 / -57.5 ps of hold at SS / FF, against -31.3 ps (TNS -508.7 ps) and -74.4 / -58.7 ps for the build. The margin alone therefore does not close the top's setup: it moved the worst paths into the coordinator, whose wide command registers share one enable. The trial was not judged by sign-off, and the cause of the new worst paths was not looked into further.
+Commit 28ad960 puts a 15% slew and 10% capacitance margin into the repair on global-route wires at both levels, and makes the re-cut remove a branch buffer that it leaves without loads. A trial of the global-route step with both, on a copy of this build's ``4_cts.odb`` (``build/scratch/top_grt_trial``, 4 threads), repaired 185 slew misses on the estimated wires (97 without the margin) with 256 buffers in 159 nets, removed the three unloaded branch buffers, and ended at -7.2 ps of setup at SS (TNS -101.8 ps, against -14.8 and -225.9 ps) and -34.6 / -31.0 ps of hold at SS / FF. The trial was then routed in detail in the same folder at 6 threads (0 markers) and finished by ``flow/finish.tcl``. On the flow's own extraction it ends at -59.8 ps of setup at SS (TNS -1,832.0 ps), now on the coordinator's load enable into its command registers (``u_coord.load[0]`` to ``u_coord.cmd_data[7][27]``), and -73.2 / -57.5 ps of hold at SS / FF, against -31.3 ps (TNS -508.7 ps) and -74.4 / -58.7 ps for the build. The margin alone therefore does not close the top's setup: it moved the worst paths into the coordinator, whose wide command registers share one enable. The trial was not judged by sign-off, and the cause of the new worst paths was not looked into further.
 
 Not yet tried:
 

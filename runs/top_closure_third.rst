@@ -31,7 +31,7 @@ The fix
 
 The routed layout is extracted and re-cut on the extracted arrivals, each line aimed at its partition's port registers, and then repaired and routed again (the specification's section Top clock trees). A reviewer read the first form of the change before the build (``doc/design_review.rst``, E1 to E10). Two findings changed it before the build: the target became the partition's port registers instead of the top's mean (E4), and the specification now gives the threshold and the order (E8).
 
-Trials on a copy of the second build's routed top, in ``build/lead/top_eco_test`` and ``build/lead/top_eco_test2``:
+Trials on a copy of the second build's routed top, in ``build/scratch/top_eco_test`` and ``build/scratch/top_eco_test2``:
 
 - The first form, aimed at the top's mean, moved 32 ``core_clk`` and 4 ``ring_clk`` cells. The timing of the first extraction's wires then showed hold at -26.5 ps at SS and -18.2 ps at FF after 1,823 padding buffers, setup at -19.7 ps, and 16 slew pins (121 before). Global route had no overflow. The tool's hold repair alone had stopped on the first endpoint without setup room and placed 64 buffers, which is why the ECO pads each short endpoint on its own hold path.
 - Its detailed route stopped at the start on ``DRT-0222`` (a pin that no guide visits), the outputs of line stages left with no load. The ECO now removes them as global route does.
@@ -68,7 +68,7 @@ Floorplan to global route ran at 8 threads, detailed routing and the ECO at 12. 
      - -42.7 / -37.2
      - 151 slew and 3 capacitance pins; the worst setup paths from ``dev_req_ready[6]`` into the early east registers of row 6
 
-The first ECO run aimed the re-cut at the partitions as extracted. The partitions' port registers stood at 655.8 to 714.6 ps at SS, rows 0 to 3 the latest, so the top's rows 0 to 3 stayed late while the rest moved toward their own partitions. On the first extraction's wires the second session then found the input hold at -107.2 ps at SS, the reference register in row 6 and the capturing one in row 3, and the port registers from -60.6 to +49.8 ps of their mean. That run was stopped during its detailed route (logs in ``build/lead/eco_stopped``). The ECO now delays the early partitions' feeds first (commit 92889a3). On the same routed layout its first session put 1, 1, 2 and 3 line stages in front of the ``core_clk`` pins of rows 4 to 7 (+22.4, +22.9, +44.8 and +62.3 ps at SS), which predicts the partitions within 702.8 to 718.1 ps at SS and 442.0 to 458.1 ps at FF, and moved 35 ``core_clk`` cells toward them, up to four stages later.
+The first ECO run aimed the re-cut at the partitions as extracted. The partitions' port registers stood at 655.8 to 714.6 ps at SS, rows 0 to 3 the latest, so the top's rows 0 to 3 stayed late while the rest moved toward their own partitions. On the first extraction's wires the second session then found the input hold at -107.2 ps at SS, the reference register in row 6 and the capturing one in row 3, and the port registers from -60.6 to +49.8 ps of their mean. That run was stopped during its detailed route (logs in ``build/scratch/eco_stopped``). The ECO now delays the early partitions' feeds first (commit 92889a3). On the same routed layout its first session put 1, 1, 2 and 3 line stages in front of the ``core_clk`` pins of rows 4 to 7 (+22.4, +22.9, +44.8 and +62.3 ps at SS), which predicts the partitions within 702.8 to 718.1 ps at SS and 442.0 to 458.1 ps at FF, and moved 35 ``core_clk`` cells toward them, up to four stages later.
 
 Rebuild from an empty build folder
 ----------------------------------

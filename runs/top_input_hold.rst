@@ -49,7 +49,7 @@ The top that is being routed now was built before the step, so its hold on input
 Trial of the next build
 -----------------------
 
-The top's placement, tree and global route were run again in a scratch folder (``build/lead/top_next``) with the flow of commit 42b8a16: a buffer at every input, the reset controller's last shared stages held at mid-column, the scan-enable leaf buffers, the input-hold step ahead of the repair with its 30 ps setup margin, and the lines cut against the rebuilt partition's views (274.8 ps at SS).
+The top's placement, tree and global route were run again in a scratch folder (``build/scratch/top_next``) with the flow of commit 42b8a16: a buffer at every input, the reset controller's last shared stages held at mid-column, the scan-enable leaf buffers, the input-hold step ahead of the repair with its 30 ps setup margin, and the lines cut against the rebuilt partition's views (274.8 ps at SS).
 
 .. list-table::
    :header-rows: 1

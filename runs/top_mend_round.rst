@@ -6,7 +6,7 @@ The eighth routed ECO round of the top (``flow/eco_mend.tcl`` with its driver ``
 Scratch measurements that shaped the rounds
 -------------------------------------------
 
-All in scratch sessions on the seventh round's layout (``build/lead/``), none of them part of the flow.
+All in scratch sessions on the seventh round's layout (``build/scratch/``), none of them part of the flow.
 
 *The router's own route on the database.* Every round from the fourth on routed its changed nets in a scratch layout where every other net was special wiring, and the router does not hold a new wire to the corner-spacing and end-of-line rules against special wiring (design review E22). Here the wires of the seven nets that sign-off's routing check named were cleared on ``5_9_swap.odb`` itself, the global router routed only those nets (it routes only nets without wires; ``global_route -start_incremental`` and ``-end_incremental`` alone, with the wires cleared in between, routed nothing and the detailed router stopped with ``DRT-0626``, no guides), and the detailed router ran on the whole layout with every other net a normal routed net (8 threads):
 
@@ -17,7 +17,7 @@ All in scratch sessions on the seventh round's layout (``build/lead/``), none of
 
 The run was stopped in its third iteration, since each iteration passes over the whole layout and the M1 and M2 markers did not move. In the eighth round's reports (below) these markers turned out to lie between the supply rails and clock nets, which carry the tree's double-spacing rule, and between such nets and cell pins; sign-off's routing check holds nets with a non-default rule to the LEF's spacing and did not report them on earlier layouts.
 
-*Long nets.* The 11 slew pins were the ends of long nets: ``place7881/A`` (502 ps at SS) sits on a 250 um net driven by a BUFx2 (``wire12``) that runs 70 um on M2 and 108 um on M3 in the west strip round ``u_port1``; the coordinator's broadcast nets into the partitions (``coord_cmd_data``, ``coord_gen``) run 100 to 170 um on M3. The global router, given ``set_routing_layers -signal M4-M7`` and only such a net without wires, puts it on M4 and M5 with short M1 to M3 pieces at the pins. It has no layer range for one net, and a second global route of all unrouted nets routes the long ones again on every layer, so the round writes the long nets' guides of the first route into the second's guide file (``read_guides``). The guide reader stops with ``FLW-0671`` on a guide line without a layer; it was seen to do so on a copy of the round's guide file with one layer name removed (``build/lead/guideneg``).
+*Long nets.* The 11 slew pins were the ends of long nets: ``place7881/A`` (502 ps at SS) sits on a 250 um net driven by a BUFx2 (``wire12``) that runs 70 um on M2 and 108 um on M3 in the west strip round ``u_port1``; the coordinator's broadcast nets into the partitions (``coord_cmd_data``, ``coord_gen``) run 100 to 170 um on M3. The global router, given ``set_routing_layers -signal M4-M7`` and only such a net without wires, puts it on M4 and M5 with short M1 to M3 pieces at the pins. It has no layer range for one net, and a second global route of all unrouted nets routes the long ones again on every layer, so the round writes the long nets' guides of the first route into the second's guide file (``read_guides``). The guide reader stops with ``FLW-0671`` on a guide line without a layer; it was seen to do so on a copy of the round's guide file with one layer name removed (``build/scratch/guideneg``).
 
 *The host input window* (design review E28). Per endpoint, on sign-off's extraction of the seventh round's layout, one corner a session: of the 214 endpoints short of hold at FF, the setup slack at SS leaves room for a hold pad whose SS delay is at most r times its FF delay at 195 endpoints for r = 1.0, 182 for 1.5, 167 for 2.0, 124 for 2.5 and 95 for 3.0 (2 ps of margin each side). The kit's SLVT hold buffers give about 2 in the Liberty tables and 3.1 measured in place, so padding alone cannot close the window.
 
@@ -44,7 +44,7 @@ Ninth round: the seventh round's data-cell passes on the eighth round's extracti
 The runs
 --------
 
-``make mend-top THREADS=13``, first with ``flow/eco_mend.tcl`` as it was before the retry: the edit step took 7 min, and the route step stopped after 33 min, in the router's third iteration, with ``DRT-1231`` on ``u_ring.answer_data[16]$_DFF_P_/D``, ``u_coord.batch_dpa[98]$_DFF_P_/D`` and ``g_port_regs[5].u_host_birsp.skid_data[23]$_DFF_P_/SI`` (nets ``reg_rdata[16]``, ``u_coord.move_dpa[98]``, ``net24216``, none of them touched by the round; log kept as ``build/lead/mend_attempt1_route.log``). The retry was then written as above, ``mend/access.txt`` was written from that log by a scratch script with the route step's own mapping from pin to net, and ``make mend-top THREADS=13 MEND_FROM=route`` at 1e6fb62 ran the route step again from the edit step's files (34 min, the detailed router 32 min 48 s) and the report. ``make tune-top THREADS=8`` at 1e6fb62 took about 10 min.
+``make mend-top THREADS=13``, first with ``flow/eco_mend.tcl`` as it was before the retry: the edit step took 7 min, and the route step stopped after 33 min, in the router's third iteration, with ``DRT-1231`` on ``u_ring.answer_data[16]$_DFF_P_/D``, ``u_coord.batch_dpa[98]$_DFF_P_/D`` and ``g_port_regs[5].u_host_birsp.skid_data[23]$_DFF_P_/SI`` (nets ``reg_rdata[16]``, ``u_coord.move_dpa[98]``, ``net24216``, none of them touched by the round; log kept as ``build/scratch/mend_attempt1_route.log``). The retry was then written as above, ``mend/access.txt`` was written from that log by a scratch script with the route step's own mapping from pin to net, and ``make mend-top THREADS=13 MEND_FROM=route`` at 1e6fb62 ran the route step again from the edit step's files (34 min, the detailed router 32 min 48 s) and the report. ``make tune-top THREADS=8`` at 1e6fb62 took about 10 min.
 
 Edit step:
 
@@ -136,7 +136,7 @@ The routing and drc rows of ``signoff/pending`` are removed, and the slack, elec
 Eleventh round: repeaters at the partition inputs
 -------------------------------------------------
 
-The three slew pins were the ends of long nets whose wire sets the slew. ``u_port7/ring_rst_n`` lies on the south edge of ``u_port7`` at (87.55, 827.28), 170 um of M4 and M5 from its driver ``wire24686`` (BUFx12f, RVT) in the west strip at (17.7, 726.3); ``u_port0/coord_cmd_data[20]`` lies on the west edge of ``u_port0`` at (21.6, 102.3), 179 um from ``place7467`` (BUFx24, LVT) at (19.1, 218.2), 100 um of it on M5; ``place8546/A`` is at the end of 120 um from ``place8547`` (BUFx3, LVT) across ``u_port3``. A scratch session that gave the three drivers SLVT left 159.6, 158.8 and 309.1 ps (``build/lead/slewtest.tcl``), so only the third pin is mended by its driver.
+The three slew pins were the ends of long nets whose wire sets the slew. ``u_port7/ring_rst_n`` lies on the south edge of ``u_port7`` at (87.55, 827.28), 170 um of M4 and M5 from its driver ``wire24686`` (BUFx12f, RVT) in the west strip at (17.7, 726.3); ``u_port0/coord_cmd_data[20]`` lies on the west edge of ``u_port0`` at (21.6, 102.3), 179 um from ``place7467`` (BUFx24, LVT) at (19.1, 218.2), 100 um of it on M5; ``place8546/A`` is at the end of 120 um from ``place8547`` (BUFx3, LVT) across ``u_port3``. A scratch session that gave the three drivers SLVT left 159.6, 158.8 and 309.1 ps (``build/scratch/slewtest.tcl``), so only the third pin is mended by its driver.
 
 ``flow/eco_repeat.tcl`` with its driver ``flow/repeat_route.sh`` (stage ``repeat-top``, output ``5_13_repeat.odb``, rule in ``mk/route_align.mk``, commit b9737a0) reads the slew violators on the tenth round's extraction. Each partition input among them gets a repeater of its own (BUFx4f, SLVT) 4 um outside the partition's edge at the pin, and the net from the driver to the repeater is routed globally on M4 and above, as the eighth round's long nets; the driver of each other pin over its limit takes SLVT, which keeps its outline and wires. The repeaters are legalized around the locked others, and the router runs on the whole layout for four iterations with the tenth round's retry for pins without access point. ``make repeat-top THREADS=13``:
 
@@ -174,9 +174,9 @@ No pin is over its slew or capacitance limit at any corner, so the electrical ro
 The host input window, measured again
 -------------------------------------
 
-Per endpoint on sign-off's extraction of the tenth round's layout, one corner a session (``build/lead/r11/regs.tcl``; the worst hold at FF, -9.0 ps, equals sign-off's): of the 83 endpoints short of hold at some corner or of setup at SS, 17 have no window even for a hold pad whose delay at SS equals its delay at FF, 19 none for a shift of the register's clock at the clock's ratio of 1.6, and 28 none for a pad at 2.5 times. One SLVT hold buffer at the data pin covers the miss within the data pin's setup room at SS at 1 of them. The registers' outputs have 80 to 693 ps of setup at SS and 15 to 53 ps of hold at FF. The worst hold path at FF shows 0.0 ps of clock reconvergence pessimism, while a register-to-register path from the same register gets 53.9 ps (``build/lead/r11/crpr.tcl``, design review E33): the derates act on the whole insertion of the reference and the capturing register. The Kingaroy-RBE clock insertion change proposes the shorter insertion that this calls for; it is not built.
+Per endpoint on sign-off's extraction of the tenth round's layout, one corner a session (``build/scratch/r11/regs.tcl``; the worst hold at FF, -9.0 ps, equals sign-off's): of the 83 endpoints short of hold at some corner or of setup at SS, 17 have no window even for a hold pad whose delay at SS equals its delay at FF, 19 none for a shift of the register's clock at the clock's ratio of 1.6, and 28 none for a pad at 2.5 times. One SLVT hold buffer at the data pin covers the miss within the data pin's setup room at SS at 1 of them. The registers' outputs have 80 to 693 ps of setup at SS and 15 to 53 ps of hold at FF. The worst hold path at FF shows 0.0 ps of clock reconvergence pessimism, while a register-to-register path from the same register gets 53.9 ps (``build/scratch/r11/crpr.tcl``, design review E33): the derates act on the whole insertion of the reference and the capturing register. The Kingaroy-RBE clock insertion change proposes the shorter insertion that this calls for; it is not built.
 
-On the eleventh round's layout the same sessions were run with a copy of the top's SDC whose port budgets add sign-off's ``mean_clock_arrival`` as a number in place of the reference register (outputs subtract it; ``build/lead/r11/number.sdc``): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF and +14.8 ps at SS, while the committed SDC in the same sessions gives sign-off's -1.4, -8.5 and -0.8 ps. The review of the proposed change found that the reference register charges the outside launch a derate of the block's own tree (design review C3). Sign-off itself, run on a scratch copy of ``signoff/rbe_top.toml`` that names that SDC (``signoff run build/lead/r11/rbe_top_number.toml --only sdc,slack,clocks,constrained,exceptions -j 6``), passes all five checks on this layout (SIGNOFF PARTIAL, 5 passed; setup +2.6 ps, hold +2.2 ps). The budget definition is stated to the chip team, and a change to the SDC rebuilds the top from placement, so it is not made here.
+On the eleventh round's layout the same sessions were run with a copy of the top's SDC whose port budgets add sign-off's ``mean_clock_arrival`` as a number in place of the reference register (outputs subtract it; ``build/scratch/r11/number.sdc``): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF and +14.8 ps at SS, while the committed SDC in the same sessions gives sign-off's -1.4, -8.5 and -0.8 ps. The review of the proposed change found that the reference register charges the outside launch a derate of the block's own tree (design review C3). Sign-off itself, run on a scratch copy of ``signoff/rbe_top.toml`` that names that SDC (``signoff run build/scratch/r11/rbe_top_number.toml --only sdc,slack,clocks,constrained,exceptions -j 6``), passes all five checks on this layout (SIGNOFF PARTIAL, 5 passed; setup +2.6 ps, hold +2.2 ps). The budget definition is stated to the chip team, and a change to the SDC rebuilds the top from placement, so it is not made here.
 
 What is left
 ------------

@@ -1,7 +1,7 @@
 Top, closure pass
 =================
 
-The top was rebuilt from synthesis with the closure changes: ready-decided registers off the clock gates, arrays mapped as written, the rail blockages and the new M7 to M9 grid, the designed ``scan_en`` tree and looped chains, and its own clock trees (``runs/top_clock_tree.rst``). Its stages ran one by one outside ``make`` (``build/lead/top_chain*.sh``, not committed), because ``make`` would have rebuilt the partition under the running partition build: synthesis and floorplan at commit e1d7b9d, the grid from 07:22 with the tap cells of the blocked rows removed, placement, the clock tree (scripts of e1d7b9d), global route with the repair of commit 73f89df, detailed route from 08:32 and finish at 11:27. It was built on the first pass's partition views, and its GDS merges the rebuilt partition's.
+The top was rebuilt from synthesis with the closure changes: ready-decided registers off the clock gates, arrays mapped as written, the rail blockages and the new M7 to M9 grid, the designed ``scan_en`` tree and looped chains, and its own clock trees (``runs/top_clock_tree.rst``). Its stages ran one by one outside ``make`` (``build/scratch/top_chain*.sh``, not committed), because ``make`` would have rebuilt the partition under the running partition build: synthesis and floorplan at commit e1d7b9d, the grid from 07:22 with the tap cells of the blocked rows removed, placement, the clock tree (scripts of e1d7b9d), global route with the repair of commit 73f89df, detailed route from 08:32 and finish at 11:27. It was built on the first pass's partition views, and its GDS merges the rebuilt partition's.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,7 @@ The figures below come from the fourth closure build: the partition and the top 
 | every SRAM accessed each cycle of the virus | all 48 | 0 idle macro cycles | `+test=power_virus` |
 | back-invalidate entries live in the virus | all 32 | 32 of 32 on every port, least and mean, over the 1,323-ns window | `+test=power_virus`, same runs |
 | testbench | every run passes | 11 of 11 runs, 15 of 15 items of the bench check at both levels; gate-level runs pass on the synthesized and final netlists of both levels (22 of 22 at the top) | the full runs of this build |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the extended bench (26 and 15 before); every survivor is caught or argued in `doc/test_scripts.rst`, section Surviving mutants | the top's full run; the partition's second full run (`--out build/lead/so_port_tb`, SIGNOFF PASS at e8a8d8d) |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the extended bench (26 and 15 before); every survivor is caught or argued in `doc/test_scripts.rst`, section Surviving mutants | the top's full run; the partition's second full run (`--out build/scratch/so_port_tb`, SIGNOFF PASS at e8a8d8d) |
 | coverage | 90% of lines and branches | 99.8% and 98.9% at `rbe_top`; 100% and 99.6% at `rbe_port` | same |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top known 400 cycles after reset is released | `make four-state-port four-state-top` on this build's synthesized netlists (the rules take `1_synth.v`; the top's run again at d13e844) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
