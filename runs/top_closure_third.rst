@@ -29,7 +29,7 @@ The east groups are fed along the channels and up the east strip, where few wire
 The fix
 -------
 
-The routed layout is extracted and re-cut on the extracted arrivals, each line aimed at its partition's port registers, and then repaired and routed again (the specification's section Top clock trees). A reviewer read the first form of the change before the build (``doc/design_review.rst``, E1 to E10). Two findings changed it before the build: the target became the partition's port registers instead of the top's mean (E4), and the specification now gives the threshold and the order (E8).
+The routed layout is extracted and re-cut on the extracted arrivals, each line aimed at its partition's port registers, and then repaired and routed again (the specification's section Top clock trees). The first form of the change was reviewed before the build (``doc/design_review.rst``, E1 to E10). Two findings changed it before the build: the target became the partition's port registers instead of the top's mean (E4), and the specification now gives the threshold and the order (E8).
 
 Trials on a copy of the second build's routed top, in ``build/scratch/top_eco_test`` and ``build/scratch/top_eco_test2``:
 
