@@ -1245,3 +1245,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - SIGNOFF PARTIAL, 5 of 5 run checks pass; not adopted (design review C3)
      - top_mend_round
+   * - rbe_top rebuilt from a clean clone on the rebuilt partition, to its fourth routed round
+     - 7de6134
+     - repeat
+     - -38.5 (SS, flow's report, fourth round)
+     - -182.4
+     - -9.2 SS, -23.0 FF
+     - 0
+     - 0 (both routes)
+     - every stage ran without an error; the fourth round ends 29 ps further from setup at SS than the committed build's (-9.3 ps); later rounds not reached
+     - port_rebuild_repeat

@@ -1,5 +1,5 @@
-Partition rebuilt from a clean clone
-====================================
+Partition rebuilt from a clean clone, and the top on it
+=======================================================
 
 The partition was built again from a clean clone of b9737a0 in an empty build folder, with ``make abstract-port gds-port THREADS=10``, the thread count of the committed build, at the lowest priority beside the top's sign-off and CI. Its stages' logs and databases were compared with the committed build's (the flow of 21efbda, whose partition stages hash the same inputs).
 
@@ -39,3 +39,33 @@ From there the stages drift apart. The rebuild took 1 h 36 min, most of it in th
      - 264.84 ps
 
 The tree stage was then run four more times on the committed placement, each into a scratch folder, three side by side and one alone, while a rebuild of the top ran its first stages: twice at 10 threads, which mirrored 16,354 instances as the committed build had, and twice at one thread, which mirrored 16,355 as the rebuild had under load. The step's result thus depends on how its threads are scheduled, and at one thread it repeated. Why the threaded step differs, whether in ``detailed_placement`` or in ``optimize_mirroring`` itself, was not looked into. The abstract LEF is identical, and the three Liberty views differ in their figures. A clean rebuild of the block therefore gives figures close to, but not equal to, those of the committed incremental build, and the top, whose stages hash the partition's views, is built afresh on them. Running the legalization and ``optimize_mirroring`` of the placement and tree stages at one thread would be the first change before a release run. It changes the layout and rebuilds both levels, so it was not made here.
+
+The top on the rebuilt partition
+--------------------------------
+
+In the same clone, pulled to 7de6134 (which adds ``mk/threads.mk`` and changes no stage's inputs), ``make gds-top`` then built the top on the rebuilt partition's views from 07:47, at the lowest priority but one, each stage at its pinned thread count. Every stage ran, from synthesis on. Against the committed build, on the flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - committed build
+     - rebuild
+   * - worst setup slack at placement (ideal clocks)
+     - +42.8 ps
+     - +45.6 ps
+   * - global route, setup and hold at SS
+     - -6.1 ps, -11.7 ps
+     - -10.0 ps, -17.6 ps
+   * - first routed ECO, setup at SS and hold at SS and FF
+     - -47.8 ps, -43.1 ps, -32.6 ps
+     - -30.8 ps, -82.9 ps, -60.3 ps
+   * - fourth routed round, setup at SS and hold at SS and FF
+     - -9.3 ps, -5.1 ps, -12.3 ps
+     - -38.5 ps, -9.2 ps, -23.0 ps
+   * - fourth routed round, ``core_clk`` port registers about their mean at SS
+     - -8.3 to +10.5 ps
+     - -7.6 to +7.8 ps
+
+Every stage ran to its end without an error, and both routes ended with 0 markers. The later rounds were tuned on the committed build's figures, and the rebuild reaches them from a different start: its fourth round ends 29 ps further from setup at SS. Whether the rounds after it close that gap was not seen: the sixth round was running when this was written, and the final stage and sign-off did not run.
