@@ -68,4 +68,4 @@ In the same clone, pulled to 7de6134 (which adds ``mk/threads.mk`` and changes n
      - -8.3 to +10.5 ps
      - -7.6 to +7.8 ps
 
-Every stage ran to its end without an error, and both routes ended with 0 markers. The later rounds were tuned on the committed build's figures, and the rebuild reaches them from a different start: its fourth round ends 29 ps further from setup at SS. Whether the rounds after it close that gap was not seen: the sixth round was running when this was written, and the final stage and sign-off did not run.
+Every stage ran to its end without an error, and both routes ended with 0 markers. The later rounds were tuned on the committed build's figures, and the rebuild reaches them from a different start: its fourth round ends 29 ps further from setup at SS. The sixth round then ended at -249.3 ps of setup at SS (TNS -378.3 ps) and -19.2 ps of hold at FF, with 11 slew pins up to 462.3 ps (``place7880/A``) and 1 capacitance pin, against the committed build's -47.1 ps, -12.0 ps and 11 slew pins, and the seventh at -249.3 ps; the run was stopped in the eighth round, and the final stage and sign-off did not run. Which paths hold the -249.3 ps was not read.

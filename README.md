@@ -60,7 +60,7 @@ Open:
 - the top's setup (-1.4 ps at SS, 4 endpoints) and hold (-0.8 ps at SS, -3.6 ps at TT, -8.5 ps at FF, 68 endpoints) on the host ready and data inputs, after three attempts (hold pads within the setup room, data-cell flavours, register flavours). The input budgets count from a reference register, and the timer gives its clock path no reconvergence credit against the capturing register's, so the 5% derates act on the whole insertion of both, about 70 ps at SS and 44 ps at FF (design review E28 and E33); 17 of the tenth round's 83 endpoints have no window even for a pad whose SS delay equals its FF delay. `doc/clock_insertion.rst` proposes the fix, reviewed and revised (design review C1 to C7), not built: first the budgets counted from the mean clock arrival as a number, which passes func at every corner on this layout (setup +2.6 ps at SS, hold +2.2 ps at FF; sign-off's sdc, slack, clocks, constrained and exceptions checks pass with it in a scratch run) but changes the budget definition handed to the chip team and rebuilds the top; then a shorter insertion at both levels;
 - flat timing: func setup -10.8 ps at SS on the host inputs, the same cause as the top's slack;
 - the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds now check their register choices on a timing from scratch, and the cause was not looked into (E32);
-- a clean rebuild does not repeat the committed layout bit for bit: the threaded legalization and mirroring of the tree stage follow thread scheduling (`runs/port_rebuild_repeat.rst`). The partition rebuilt from a clean clone came out close to the committed one, but the top built on it ended its fourth routed round at -38.5 ps of setup at SS against the committed build's -9.3 ps, so the release run's figures can differ from these, and its later rounds have not been seen on such a start;
+- a clean rebuild does not repeat the committed layout bit for bit: the threaded legalization and mirroring of the tree stage follow thread scheduling (`runs/port_rebuild_repeat.rst`). The partition rebuilt from a clean clone came out close to the committed one, but the top built on it ended its fourth routed round at -38.5 ps of setup at SS against the committed build's -9.3 ps, and its sixth and seventh rounds at -249.3 ps (the committed build's -47.1 ps), with 11 slew pins up to 462 ps; the release run's figures can therefore differ widely from these, and that rebuild was stopped before its final stage;
 - the release and version 1.0; every miss has its row in `signoff/pending`, the project's own items included.
 
 ## Layout of the repository
