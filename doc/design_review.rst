@@ -410,6 +410,16 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
      - high
      - Open. No ECO recovers it (E28). The Kingaroy-RBE clock insertion change proposes the budgets counted from the mean as a number (C3) and a shorter insertion at both levels, which gains 0.1 ps at each check for every ps removed; neither is built.
      - a scratch session on the tenth round's layout with sign-off's FF extraction (``runs/top_mend_round.rst``)
+   * - E34
+     - Two partition inputs stayed over the views' 150 ps slew limit with BUFx12f and BUFx24 drivers 100 to 200 um away: the wire's own resistance and capacitance set their slew, and SLVT drivers left 159.6 and 158.8 ps.
+     - medium
+     - The eleventh round (``flow/eco_repeat.tcl``) gives each such input a repeater in the channel 4 um outside the partition's edge; sign-off's electrical check passes at every corner.
+     - sign-off's electrical check
+   * - E35
+     - A rebuild from a clean clone does not repeat the committed layout: the tree stage's threaded legalization and mirroring mirrored 16,354 or 16,355 cells at 10 threads, depending on scheduling, and the top built on the rebuilt partition reached -249.3 ps of setup at SS in its seventh routed round against the committed -47.1 ps.
+     - high
+     - Open. Running those steps at one thread (which repeated twice) is the first change before a release run; it rebuilds both levels. ``signoff/pending`` row clean_rebuild.
+     - ``runs/port_rebuild_repeat.rst``
 
 Review of the clock insertion change
 ------------------------------------
