@@ -8,7 +8,11 @@ HANDOFF_MODES := func shift
 # only suits databases already judged by sign-off.
 HANDOFF_STAGES ?= gds-port gds-top
 
-handoff_openroad = env -u SIGNOFF_MODE LEVEL=$(1) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(2) \
+# the top's views take sign-off's constraints, whose budgets count from the mean as a number
+handoff_sdc_rbe_port :=
+handoff_sdc_rbe_top := SDC_FILES=constraints/rbe_top_signoff.sdc
+
+handoff_openroad = env -u SIGNOFF_MODE LEVEL=$(1) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(handoff_sdc_$(1)) $(2) \
   openroad -no_init -no_splash -exit $(3) > $(HANDOFF_DIR)/logs/$(4).log 2>&1 \
   || { tail -n 20 $(HANDOFF_DIR)/logs/$(4).log; exit 1; }
 

@@ -17,7 +17,7 @@ VIEWS_STAMP := $(VIEWS_DIR)/.views-$(call content_hash,$(VIEWS_INPUTS))
 synth_inputs = $(call design_files,$(1)) designs/$(1).json flow/synth.tcl flow/$(1)/config.tcl \
   flow/scripts/platform.tcl flow/scripts/abc_delay.script flow/scripts/cell_count.tcl \
   flow/scripts/synth_timing.tcl scripts/slvt_share.tcl scripts/clock_gate_inputs.tcl $(VIEWS_INPUTS)
-early_inputs = $(call synth_inputs,$(1)) constraints/$(1).sdc signoff/$(1).toml signoff/$(1).limits.toml
+early_inputs = $(call synth_inputs,$(1)) constraints/$(1).sdc $(wildcard constraints/$(1)_signoff.sdc) signoff/$(1).toml signoff/$(1).limits.toml
 
 .PHONY: views synth-port synth-top early-port early-top
 

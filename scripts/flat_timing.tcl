@@ -71,7 +71,7 @@ set top_netlist [setting FLAT_TOP_NETLIST build/signoff/rbe_top/layout/final.v]
 set port_netlist [setting FLAT_PORT_NETLIST build/signoff/rbe_port/layout/final.v]
 set top_spef [corner_path [setting FLAT_TOP_SPEF build/signoff/rbe_top/parasitics/CORNER.spef]]
 set port_spef [corner_path [setting FLAT_PORT_SPEF build/signoff/rbe_port/parasitics/CORNER.spef]]
-set sdc_file [setting FLAT_SDC constraints/rbe_top.sdc]
+set sdc_file [setting FLAT_SDC constraints/rbe_top_signoff.sdc]
 set clock_mode [setting FLAT_CLOCKS propagated]
 set path_count [setting FLAT_PATHS 5]
 

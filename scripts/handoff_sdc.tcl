@@ -1,8 +1,7 @@
 # LEVEL=rbe_port|rbe_top SDC_MODE=func|shift CORNER=slow|typical|fast HANDOFF_DIR=dir openroad -exit scripts/handoff_sdc.tcl
 # Writes the level's constraints of one mode as plain SDC, for reading with the final netlist. The
-# port delays count from the register nearest the mean clock arrival of the routed layout, and
-# that register differs between corners, so each corner is written in a session of its own, as
-# sign-off times it.
+# port delays count from the mean clock arrival of the routed layout, which differs between
+# corners, so each corner is written in a session of its own, as sign-off times it.
 source flow/pnr_setup.tcl
 
 set mode $::env(SDC_MODE)

@@ -10,11 +10,11 @@ gds = "build/rbe_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rbe_top.sdc"]
+sdc = ["constraints/rbe_top_signoff.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rbe_top.sdc"]
+sdc = ["constraints/rbe_top_signoff.sdc"]
 
 [[macro]]
 name = "rbe_port"
