@@ -55,8 +55,28 @@ set_load 5 [all_outputs]
 # corner. A reference register would add the derate of its own clock path, which the outside
 # launch does not pass through and which the timer credits nowhere (about 70 ps at SS).
 source /opt/signoff/sdc.tcl
-set core_mean [mean_clock_arrival core_clk]
-set ring_mean [mean_clock_arrival ring_clk]
+
+# The mean is taken over the top's own registers. Flat timing reads the partitions' registers as
+# well, which stand about 12 ps later at FF, and counted in they would move the top's budgets.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] > 1} {
+    error "top_mean_arrival: one corner a session, not [dict keys $means]"
+  }
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string first / [sta::get_full_name [$pin instance]]] < 0} {
+      lappend times {*}[dict values $corners]
+    }
+  }
+  if {![llength $times]} {
+    return 0.0
+  }
+  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+set core_mean [top_mean_arrival core_clk]
+set ring_mean [top_mean_arrival ring_clk]
 
 proc input_budget {clock mean budget ports} {
   set_input_delay -clock $clock -max [expr {$budget + $mean}] $ports
