@@ -218,7 +218,7 @@ if { [info exists max_buffer_percent] } {
   lappend repair_options -max_buffer_percent $max_buffer_percent
 }
 # Gate cloning is off: it copied clock gates next to their enable's driver, far from their clock.
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_gate_cloning {*}$repair_options -verbose
+repair_timing_checked -setup_margin $setup_margin -hold_margin $hold_margin -skip_gate_cloning {*}$repair_options -verbose
 
 # legalization
 # Tree buffers keep a few sites free on each side. Under the power virus they draw the largest
@@ -234,8 +234,7 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -instances $tree_buffers -left $tree_buffer_padding -right $tree_buffer_padding
 puts "tree buffers padded: [llength $tree_buffers]"
-detailed_placement
-optimize_mirroring
+legalize_serial 1
 set failures {}
 if { [catch { check_placement -verbose -report_file_name $report_dir/4_cts_violations.rpt } message] } {
   lappend failures "check_placement: $message"

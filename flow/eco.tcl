@@ -30,7 +30,7 @@ set places_before [eco_cell_places]
 # for 110 um wires, which then reached 1 ns of slew once routed.
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
+repair_timing_checked -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 # The tool's hold repair is left out: on the first extraction's wires it judged setup room that

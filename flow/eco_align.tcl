@@ -354,7 +354,7 @@ puts "clock align: $partition_buffers partition inputs over $partition_input_sle
 # repair on the extracted wires, as in the first round
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
+repair_timing_checked -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
   -max_buffer_percent $eco_max_buffer_percent -verbose
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 

@@ -87,7 +87,7 @@ proc eco_legalize { places_before } {
       incr locked
     }
   }
-  detailed_placement
+  legalize_serial
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "LOCKED" } {
       $inst setPlacementStatus PLACED

@@ -74,7 +74,7 @@ set places_before [eco_cell_places]
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if { [sta::worst_slack_cmd max] < 0 } {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
+  repair_timing_checked -setup -setup_margin $eco_setup_margin -skip_gate_cloning \
     -max_buffer_percent $eco_max_buffer_percent -verbose
 }
 eco_report fix_repaired

@@ -74,12 +74,12 @@ trim_port_skew route 2 0
 puts "port register skew at global route: $port_skew_inserted delay buffers"
 
 if { [info exists input_hold_cells] } {
-  detailed_placement
+  legalize_serial
   source flow/input_hold.tcl
 }
-repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -skip_gate_cloning \
+repair_timing_checked -setup_margin $route_setup_margin -hold_margin $route_hold_margin -skip_gate_cloning \
   -max_buffer_percent $route_max_buffer_percent -verbose
-detailed_placement
+legalize_serial
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repaired.rpt
 write_guides $build_dir/route.guide
 

@@ -114,8 +114,7 @@ estimate_parasitics -placement
 
 # detailed placement
 set_placement_padding -global -left 0 -right 0
-detailed_placement
-optimize_mirroring
+legalize_serial 1
 if { [catch { check_placement -verbose -report_file_name $report_dir/3_place_violations.rpt } message] } {
   lappend failures "check_placement: $message"
 }

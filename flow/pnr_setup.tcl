@@ -57,3 +57,45 @@ proc write_stage_db { name } {
   write_db $::build_dir/$name
 }
 
+
+# legalization, and mirroring where asked, on one thread
+# Threaded, the detailed placer's result follows the thread schedule: the partition's tree stage
+# mirrored 16,354 or 16,355 cells at 10 threads, and a rebuild did not repeat the layout.
+proc legalize_serial { { mirror 0 } } {
+  set_thread_count 1
+  detailed_placement
+  if { $mirror } {
+    optimize_mirroring
+  }
+  set_thread_count $::env(THREADS)
+}
+
+# repair_timing, then every cell that it moved between a buffer and a hold buffer goes back
+# The resizer offers no such move, yet one repair left two repeaters on hold-buffer masters and three
+# hold pads on buffer masters, 178 ps short of its own last iteration (design review E36).
+proc repair_timing_checked { args } {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing {*}$args
+  set returned 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $before $name] || [dict get $before $name] eq $master } {
+      continue
+    }
+    set old [dict get $before $name]
+    if { [string match HB* $old] != [string match HB* $master] } {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      incr returned
+      puts "repair check: $name from $master back to $old"
+    }
+  }
+  if { $returned > 0 } {
+    sta::delays_invalid
+  }
+  puts "repair check: $returned cells returned to their masters"
+}

@@ -68,4 +68,47 @@ In the same clone, pulled to 7de6134 (which adds ``mk/threads.mk`` and changes n
      - -8.3 to +10.5 ps
      - -7.6 to +7.8 ps
 
-Every stage ran to its end without an error, and both routes ended with 0 markers. The later rounds were tuned on the committed build's figures, and the rebuild reaches them from a different start: its fourth round ends 29 ps further from setup at SS. The sixth round then ended at -249.3 ps of setup at SS (TNS -378.3 ps) and -19.2 ps of hold at FF, with 11 slew pins up to 462.3 ps (``place7880/A``) and 1 capacitance pin, against the committed build's -47.1 ps, -12.0 ps and 11 slew pins, and the seventh at -249.3 ps; the run was stopped in the eighth round, and the final stage and sign-off did not run. Which paths hold the -249.3 ps was not read.
+Every stage ran to its end without an error, and both routes ended with 0 markers. The later rounds were tuned on the committed build's figures, and the rebuild reaches them from a different start: its fourth round ends 29 ps further from setup at SS. The sixth round then ended at -249.3 ps of setup at SS (TNS -378.3 ps) and -19.2 ps of hold at FF, with 11 slew pins up to 462.3 ps (``place7880/A``) and 1 capacitance pin, against the committed build's -47.1 ps, -12.0 ps and 11 slew pins, and the seventh at -249.3 ps; the run was stopped in the eighth round, and the final stage and sign-off did not run. The paths are read in the next section.
+
+The top's setup miss
+--------------------
+
+The rebuild's seventh-round database (``5_9_swap.odb``) was timed later in a scratch session with the slow libraries, the sixth round's extraction and the flow's SDC in func (OpenROAD, two threads). The miss lies on two endpoints only, both on the coordinator's generation broadcast:
+
+.. code-block:: text
+
+   u_coord.gen$_SDFFCE_PN0P_ -> u_port7/coord_gen   -249.3 ps
+   u_coord.gen$_SDFFCE_PN0P_ -> u_port6/coord_gen   -110.0 ps
+   host_bisnp_ready[3] -> g_port_regs[3].u_host_bisnp.out_data[54]   -1.2 ps
+
+   Fanout  Cap   Slew   Delay    Time
+        1  18.0  302.6  159.2  1026.9 ^ place8138/Y (HB3xp67_ASAP7_75t_SL)
+        1  24.1  402.7  191.0  1431.0 ^ place8135/Y (HB3xp67_ASAP7_75t_SL)
+
+Both cells were BUFx3 LVT repeaters in the fourth round's database (``5_6_vt.odb``) and are HB3xp67 SLVT hold buffers in the sixth round's (``5_8_close.odb``), read from the databases by odb. No other cell outside the hold pads changed so, and the committed layout holds no such cell. Within the sixth round they changed in its setup repair, whose worst endpoint was ``u_port7/coord_gen``:
+
+.. code-block:: text
+
+       0* |  0 |  0 | 0 | 0 | 0 | +0.0% |  -38.456 |  -58.8 | -182.4 | 59 | u_port7/coord_gen
+      74+ |  0 | 13 | 0 | 0 | 0 | +0.0% |   -1.759 |   -1.8 |   -1.8 |  1 | u_port7/coord_gen
+    final |  0 | 21 | 0 | 0 | 0 | +0.0% | -178.508 | -178.5 | -222.3 |  2 | u_port7/coord_gen
+   [INFO RSZ-0051] Resized 21 instances: 10 up, 0 up match, 0 down, 11 VT
+
+The repair was run again in a scratch session on the rebuild's fourth-round database and extraction, with the round's dont-use list and margins and the clock-leaf split left out (``repair_design``, then ``repair_timing``; OpenROAD at three threads). It gave the same table and the same final -178.5 ps, and comparing every instance's master before and after showed five swaps across cell families:
+
+.. code-block:: text
+
+   after timing: eco_hold_30273030081 HB3xp67_ASAP7_75t_SL -> BUFx2_ASAP7_75t_R
+   after timing: eco_hold_30273730088 HB3xp67_ASAP7_75t_SL -> BUFx2_ASAP7_75t_R
+   after timing: eco_hold_30275330104 HB3xp67_ASAP7_75t_SL -> BUFx2_ASAP7_75t_R
+   after timing: place8135 BUFx3_ASAP7_75t_L -> HB3xp67_ASAP7_75t_SL
+   after timing: place8138 BUFx3_ASAP7_75t_L -> HB3xp67_ASAP7_75t_SL
+
+``report_equiv_cells`` on the database lists only the BUFx sizes and flavours as equivalent to BUFx3, so these are not moves that the resizer offers; three hold pads and two repeaters appear to have exchanged masters when it restored its state. With the five cells returned to their earlier masters and the timing updated from scratch:
+
+.. code-block:: text
+
+   routed ECO repro_timing slow: setup WNS -178.5 TNS -222.3, hold WNS -9.2 TNS -102.0 ps
+   routed ECO repro_reverted slow: setup WNS 0.9 TNS 0.0, hold WNS -9.2 TNS -102.0 ps
+
+``get_property dont_use`` read 0 for HB3xp67 after the round's ``set_dont_use``, so the dont-use list does not show whether the resizer would have chosen it. Design review E36 records the finding. The flow now does so: ``repair_timing_checked`` (``flow/pnr_setup.tcl``) takes the place of ``repair_timing`` in every stage. Run in the same scratch session in place of the plain repair, it printed ``repair check: 5 cells returned to their masters`` and left +0.9 ps of setup at SS. The scratch scripts (``build/scratch/r12/close_repro.tcl`` and ``close_repro2.tcl``) are not kept.
