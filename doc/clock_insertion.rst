@@ -1,7 +1,7 @@
 Kingaroy-RBE clock insertion change (proposed, not built)
 =======================================================
 
-This document proposes a shorter ``core_clk`` insertion for both levels, to close the host input window of the top (design review E28 and E33), as revised after its review (design review, section Review of the clock insertion change). Nothing in it is built. The figures of the present design come from scratch sessions on the tenth routed ECO round's layout with sign-off's extraction, one corner a session (``runs/top_mend_round.rst``); the targets are estimates, to be measured when the change is built.
+This document proposes a shorter ``core_clk`` insertion for both levels, to widen the host input window of the top (design review E28 and E33), as revised after its review (design review, section Review of the clock insertion change). The insertion change is not built. Its section The budget as a number has been taken up for sign-off. The figures of the present design come from scratch sessions on the tenth routed ECO round's layout with sign-off's extraction, one corner a session (``runs/top_mend_round.rst``); the targets are estimates, to be measured when the change is built.
 
 Cause
 -----
@@ -71,7 +71,7 @@ The specification counts the port budgets from the mean clock arrival at the por
 
 Measured in scratch sessions on the eleventh round's layout with sign-off's extraction, one corner a session, with the top's SDC changed only in that its port budgets add the mean as a number (outputs subtract it): func has no miss at any corner, setup +2.6 ps at SS and hold +2.2 ps at FF (a register-to-register path) and +14.8 ps at SS. The same sessions with the committed SDC give sign-off's figures exactly. Sign-off's own sdc, slack, clocks, constrained and exceptions checks, run with that SDC on the same layout, all pass.
 
-This changes the budget definition that the specification, the hand-off SDC and the Kingaroy-RBE integration note state to the chip team, and the constraints of the flow with it, so the top is built again from placement. It is the first step to take, once the chip team has agreed the definition. The insertion change above then adds margin.
+This form is now the top's sign-off, flat timing and hand-off form (``constraints/rbe_top_signoff.sdc``; Kingaroy-RBE specification, section Timing budgets). The flow's constraints keep the reference register, because its sessions hold two corners and one number cannot serve both, so the committed layout was built against the stricter form and was not built again. The insertion change above stays a proposal, which would add margin at both levels.
 
 Alternatives not taken
 ----------------------

@@ -408,7 +408,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
    * - E33
      - The timer removes no common-path pessimism between an input budget's reference register and the capturing register: the worst host input hold path at FF shows 0.0 ps of clock reconvergence pessimism, though both clock paths share the root and the first split's upward branch (about 128 ps at FF), while a register-to-register path from the same capturing register gets 53.9 ps. The 5% derates thus act on the whole insertion of both registers on every host input path, about 70 ps at SS and 44 ps at FF, and not only below the tap as the section Top clock trees of the specification assumes.
      - high
-     - Open. No ECO recovers it (E28). The Kingaroy-RBE clock insertion change proposes the budgets counted from the mean as a number (C3) and a shorter insertion at both levels, which gains 0.1 ps at each check for every ps removed; neither is built.
+     - No ECO recovers it (E28). Sign-off, flat timing and the hand-off now count the top's budgets from the mean as a number (C3, ``constraints/rbe_top_signoff.sdc``), and the flow keeps the reference register, which it needs with two corners in a session. The shorter insertion of the Kingaroy-RBE clock insertion change, which gains 0.1 ps at each check for every ps removed, is not built.
      - a scratch session on the tenth round's layout with sign-off's FF extraction (``runs/top_mend_round.rst``)
    * - E34
      - Two partition inputs stayed over the views' 150 ps slew limit with BUFx12f and BUFx24 drivers 100 to 200 um away: the wire's own resistance and capacitance set their slew, and SLVT drivers left 159.6 and 158.8 ps.
@@ -418,8 +418,13 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
    * - E35
      - A rebuild from a clean clone does not repeat the committed layout: the tree stage's threaded legalization and mirroring mirrored 16,354 or 16,355 cells at 10 threads, depending on scheduling, and the top built on the rebuilt partition reached -249.3 ps of setup at SS in its seventh routed round against the committed -47.1 ps.
      - high
-     - Open. Running those steps at one thread (which repeated twice) is the first change before a release run; it rebuilds both levels. ``signoff/pending`` row clean_rebuild.
+     - Open. Every stage now legalizes and mirrors on one thread (``legalize_serial``), which repeated twice at the tree stage; the committed layouts predate it, and a rebuild with it has not run to its end. ``signoff/pending`` row clean_rebuild.
      - ``runs/port_rebuild_repeat.rst``
+   * - E36
+     - In the rebuild of E35, the sixth routed round's setup repair took the coordinator's broadcast into ``u_port7`` and ``u_port6`` to -249.3 and -110.0 ps at SS. ``repair_timing`` ended with two BUFx3 LVT repeaters on the broadcast (``place8135``, ``place8138``) on HB3xp67 SLVT hold-buffer masters, driving 24 and 18 fF at 403 and 303 ps of slew, and three HB3xp67 hold pads on BUFx2 masters. Its own table ended at -1.8 ps and its final line read -178.5 ps. ``report_equiv_cells`` lists no hold buffer among the cells equivalent to BUFx3, so the resizer gave masters across families that it does not treat as equivalent, which looks like a fault in restoring its own moves. The committed layout holds no such swap.
+     - high
+     - Reproduced in a scratch session from the rebuild's fourth-round database (the same five swaps, the same -178.5 ps). Returning the five cells to their masters from before the repair gave +0.9 ps of setup at SS. Every stage now repairs through ``repair_timing_checked``, which compares masters before and after and returns each cell that moved between a buffer and a hold buffer; on the same database it returned the five cells and left +0.9 ps. The committed layouts predate it, and a rebuild with it has not run to its end.
+     - ``runs/port_rebuild_repeat.rst``, section The top's setup miss
 
 Review of the clock insertion change
 ------------------------------------
@@ -443,13 +448,13 @@ The Kingaroy-RBE clock insertion change was reviewed as the plan was, from the r
    * - C2
      - Wire delay does not shrink at FF, so the trunk's FF delay is 0.70 to 0.75 of its SS delay, not 0.63; with the proposal's other terms the hold gain at FF is 11.1 ps with BUFx16f SLVT and 8.1 ps with BUFx24 LVT, against a 9.0 ps miss.
      - high
-     - Gains restated (about 22 ps of setup at SS and 11 ps of hold at FF); the budget definition of C3 is to be settled first.
+     - Gains restated (about 22 ps of setup at SS and 11 ps of hold at FF), as margin on top of C3.
      - sign-off's slack check on the rebuilt top
    * - C3
      - The requirements leave about 320 ps inside the block and the specification counts the budgets from the mean clock arrival; neither charges a derate to the outside launch, which the reference register does with the block's own tree, about 35 ps at SS and 22 ps at FF.
      - high
-     - Measured in scratch sessions on the eleventh round's layout: with the budgets counted from the mean as a number, func has no miss at any corner (setup +2.6 ps at SS, hold +2.2 ps at FF), and sign-off's sdc, slack, clocks, constrained and exceptions checks pass with that SDC. Open: the definition is stated to the chip team in the hand-off SDC and the integration note, and changing it rebuilds the top from placement; it is the first step once the definition is agreed.
-     - sign-off's slack check on the rebuilt top
+     - Measured in scratch sessions on the eleventh round's layout: with the budgets counted from the mean as a number, func has no miss at any corner (setup +2.6 ps at SS, hold +2.2 ps at FF). Taken up for sign-off, flat timing and the hand-off in ``constraints/rbe_top_signoff.sdc``, with the means per corner stated in the integration note. The flow's constraints keep the reference register, which is stricter by the same derates, so the committed layout stands without a rebuild.
+     - sign-off's slack check on the eleventh round's layout (``runs/top_budget_number.rst``)
    * - C4
      - The hold case rests on a minimum host input delay of 0 ps.
      - medium

@@ -3,7 +3,7 @@ Kingaroy-RBE integration
 
 Kingaroy-RBE (``rbe_top``) sits between the host-side ports and the device-side ports of the switch fabric and carries CXL.mem headers only. Data takes the fabric's own data path, which must follow the header order and marks described here. The block is a rectangle of 185.76 um by 943.92 um. It holds eight placements of the hardened partition ``rbe_port`` (151.2 um by 105.84 um) in one column, ``u_port0`` at the south, with the lower-left corner of ``u_port<k>`` at (21.6, 10.8 + 116.64 k) um. Its outline, layers and power grid are given in the Kingaroy-RBE specification, section Floorplan, and its ports, formats and registers in the Kingaroy-RBE interface document.
 
-The measured figures come from three runs unless another is named, each by the title of its run record: the partition's sign-off ("First full sign-off of the partition"), the top's sign-off ("First full sign-off of the top") and the hand-off build with its IR budget ("Hand-off views, first build"). The hand-off views are written from the same two routed databases that sign-off judged. Neither level is signed off.
+The measured figures come from three runs unless another is named, each by the title of its run record: the partition's sign-off ("First full sign-off of the partition"), the top's sign-off ("First full sign-off of the top") and the hand-off build with its IR budget ("Hand-off views, first build"). The hand-off views are written from the same two routed databases that sign-off judged. Both levels are signed off on these layouts (SIGNOFF PASS), the top with the port budgets counted from the mean as a number ("Top sign-off with the port budgets counted from the mean as a number"); the block is not released, because a rebuild from a clean checkout has not repeated them.
 
 Pins
 ----
@@ -77,7 +77,7 @@ Clocks
      - south edge, at the south-west corner
      - the chip's register-ring clock, 10 ns, asynchronous to ``core_clk``
 
-In scan shift, the tester drives both clocks at 100 MHz in phase. The port budgets below count from the mean clock arrival at the block's port registers, and the written SDC names the register nearest that mean as the reference pin of each budget. The specification requires every port register to be clocked within 45 ps of that mean.
+In scan shift, the tester drives both clocks at 100 MHz in phase. The port budgets below count from the mean clock arrival at the block's port registers, which the hand-off SDC gives as a number at each corner. The specification requires every port register to be clocked within 45 ps of that mean.
 
 The top's clock trees are designed from the floorplan, as described in the Kingaroy-RBE specification, section Top clock trees. ``core_clk`` runs from the pin through a binary trunk of equal branches in the west strip, whose branch points lie at channel heights, to eight taps at the centres of the partition rows. Each tap feeds its partition's ``core_clk`` pin through one buffer, its row's west delay line, and a feed along the channel below to the row's east delay line. A delay line clocks the top's registers of the row together with the partition's port registers, which are clocked the partition's insertion after its pin, so the top's insertion is set by the partition's. After detailed routing the layout is extracted once more, the early partitions' pins get line-stage delay buffers, and the clock gates and leaf drivers whose registers stand more than 15 ps from their partition's move along their lines before the layout is routed again. ``ring_clk`` runs up the west strip to a tree of the same kind, whose eight taps feed the partitions' ``ring_clk`` pins along the channels below them, so that neighbours on the ring are clocked together.
 
@@ -126,6 +126,27 @@ Port budgets
 ------------
 
 Each budget is the external delay of the chip side, counted from the mean clock arrival at the port registers, and the minimum external delay is 0 ps on every port in both modes. The time left inside the block is derived in the Kingaroy-RBE specification, section Timing budgets. In both modes every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
+
+The hand-off SDC adds the mean to each input delay and subtracts it from each output delay. The means of the top's routed layout, from its sign-off at commit 72b883e, are:
+
+.. list-table:: mean clock arrival at the top's port registers (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 697.1
+     - 528.5
+     - 430.9
+   * - ``ring_clk``
+     - 894.4
+     - 691.5
+     - 574.8
+
+The block's own constraints for implementation (``constraints/rbe_top.sdc``) refer each budget to the port register nearest the mean instead, because the flow's sessions hold two corners. That form is stricter by the derates of the reference register's clock path (Kingaroy-RBE specification, section Timing budgets).
 
 .. list-table:: ``rbe_top``
    :header-rows: 1
@@ -402,9 +423,9 @@ Hand-off views
    * - SPEF
      - parasitics of both levels. The kit has one set of extraction rules, so one SPEF a level serves every corner.
    * - SDC
-     - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the register that each port budget refers to, which is the one nearest the mean clock arrival at that corner.
+     - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's sign-off SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the mean clock arrival that the port budgets count from: a number at that corner for the top, and the port register nearest the mean for the partition.
 
-The reads of the top's views of the fourth closure build with its eighth to eleventh routed ECO rounds found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, are those of the top's sign-off run on the same layout (setup -1.4 ps at SS, hold -0.8 ps at SS, -3.6 ps at TT and -8.5 ps at FF); the fourth round's reads had differed from its sign-off by 6.7 ps of setup, a difference that the later layouts do not show and whose cause was not looked into.
+The reads of the top's views of the fourth closure build with its eighth to eleventh routed ECO rounds, written at commit 72b883e, found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, equal those of the top's sign-off run on the same layout, and the means in the written SDC files equal sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +437,35 @@ The reads of the top's views of the fourth closure build with its eighth to elev
      - hold WNS (ps)
    * - func
      - SS
-     - -1.4
-     - -0.8
+     - +2.6
+     - +14.8
    * - func
      - TT
-     - +74.1
-     - -3.6
+     - +104.9
+     - +11.0
    * - func
      - FF
-     - +107.9
-     - -8.5
+     - +135.2
+     - +2.2
    * - shift
      - SS
      - +599.2
-     - -0.8
+     - +14.8
    * - shift
      - TT
      - +676.2
-     - -3.6
+     - +11.0
    * - shift
      - FF
      - +713.0
-     - -8.5
+     - +2.2
 
 KLayout reads the top's GDS as one top cell with 218 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
 
 Open items
 ----------
 
-The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOFF FAIL, so the block is not signed off. Every item below is open, with the figure of the fourth closure build's runs after its eighth to eleventh routed ECO rounds ("Top, eighth to eleventh routed ECO rounds: the router's own route among normal nets, long nets on the upper layers, register flavours, repeaters"). The top's clock, electrical, routing, drc and lvs checks pass.
+Both levels are signed off (SIGNOFF PASS), and flat timing of the nine netlists passes in every mode and corner. The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -453,12 +474,9 @@ The partition is signed off (SIGNOFF PASS). The top's sign-off verdict is SIGNOF
    * - level
      - item and figure
      - run
-   * - top
-     - hold on input paths, -0.8 ps at SS, -3.6 ps at TT and -8.5 ps at FF (1, 6 and 68 endpoints). The input budgets refer to the register nearest the mean clock arrival, a path from a port gets no reconvergence credit, and on these paths the setup room at SS is smaller than the delay that a hold pad costs there. Counted from the mean as a number, the same budgets are met on this layout (the Kingaroy-RBE clock insertion change, section The budget as a number); the definition stated here is unchanged.
-     - top's sign-off
-   * - top
-     - setup in func at SS -1.4 ps (4 endpoints), from ``host_rsp_ready[4]`` into its hold-mux registers
-     - top's sign-off
    * - block
-     - flat timing of the nine netlists fails in one of four sessions: setup -10.8 ps (func, SS) on the host ready and data inputs; hold met in every session; boundary hold met (+15.6 ps worst)
-     - flat timing in the same record
+     - a rebuild from a clean checkout has not repeated these layouts. The partition's rebuild came out close (setup +15.5 ps against +13.7 ps at SS). The top's reached -249.3 ps of setup at SS in its sixth routed round, from a fault in the timing repair's handling of hold buffers, and was stopped. The flow now legalizes on one thread and checks each repair, and a rebuild with it has not run to its end.
+     - "Partition rebuilt from a clean clone, and the top on it"
+   * - top
+     - the flow's own constraints count the port budgets from a reference register, about 35 ps at SS and 22 ps at FF stricter than the hand-off SDC on host inputs, because the flow's sessions hold two corners
+     - "Top sign-off with the port budgets counted from the mean as a number"

@@ -126,7 +126,7 @@ The top's registers stand in sixteen groups, the west and east strips beside eac
      - none
      - centre of each row
 
-Each tap serves its row. It feeds the ``core_clk`` pin of the partition through one buffer next to the pin, which lies on the partition's west edge at the row's centre. It drives the row's west delay line, and it drives a feed of repeaters, again every 58 um at most, down to the channel below the row (the south strip for row 0), along the channel and up the east strip to the row's east delay line. The partition, the west group and the east group of a row therefore share every stage down to the tap, and the 5% derates act only on what lies below it. That holds for paths between registers. A port budget counts from the register nearest the mean clock arrival, and the timer gives that register's clock path no reconvergence credit against the capturing register's, so on the port paths the derates act on the whole insertion of both (design review E33).
+Each tap serves its row. It feeds the ``core_clk`` pin of the partition through one buffer next to the pin, which lies on the partition's west edge at the row's centre. It drives the row's west delay line, and it drives a feed of repeaters, again every 58 um at most, down to the channel below the row (the south strip for row 0), along the channel and up the east strip to the row's east delay line. The partition, the west group and the east group of a row therefore share every stage down to the tap, and the 5% derates act only on what lies below it. That holds for paths between registers. A port budget taken from the register nearest the mean clock arrival gets no reconvergence credit between that register's clock path and the capturing register's, so on the port paths the derates would act on the whole insertion of both (design review E33). Sign-off therefore takes the mean as a number (section Timing budgets).
 
 A partition's port registers are clocked about 280 ps after its pin at SS (the mean over its port registers, measured on the routed partition when its views are written). A small tree below a delay line clocks the top's registers only about 60 ps after the line's end, so each line is as long as it must be for the row's top registers to be clocked together with the partition's port registers. The length of each line is set from the arrivals measured at the slow corner after the small trees are built, and each line is trimmed to the stage that gives the smallest error at SS and FF together. The east line is shorter than the west line by the delay of its feed. Each line is set on its own, so the coordinator's larger group in row 3 is balanced like any other.
 
@@ -401,6 +401,8 @@ Timing budgets
 --------------
 
 Each budget is the period less the external delay and the setup uncertainty. The external delays count from the mean clock arrival at the port registers, and their minimum is 0 ps on every port, so the hold of each input path is checked against data that changes at that mean arrival.
+
+The mean is that of the level's port registers at each corner, measured on the routed layout. The top's sign-off, flat timing and hand-off constraints (``constraints/rbe_top_signoff.sdc``) add it to each input delay and subtract it from each output delay as a number, one corner a session. The flow's sessions hold the slow and the fast corner together, where one number cannot serve both, so its constraints (``constraints/rbe_top.sdc``) refer each budget to the register nearest the mean instead. That form also charges the derates of the reference register's own clock path, about 35 ps at SS and 22 ps at FF on the top, and so leaves the flow that much stricter than sign-off. The partition keeps the reference form in both, since its insertion is short and its budgets are met.
 
 .. list-table::
    :header-rows: 1

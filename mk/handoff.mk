@@ -8,11 +8,13 @@ HANDOFF_MODES := func shift
 # only suits databases already judged by sign-off.
 HANDOFF_STAGES ?= gds-port gds-top
 
-# the top's views take sign-off's constraints, whose budgets count from the mean as a number
+# The top's SDC files come from sign-off's constraints, whose budgets count from the mean as a
+# number. Its Liberty is written in the flow's own mode, which only the flow's SDC has, and a
+# timing model holds no port budget.
 handoff_sdc_rbe_port :=
 handoff_sdc_rbe_top := SDC_FILES=constraints/rbe_top_signoff.sdc
 
-handoff_openroad = env -u SIGNOFF_MODE LEVEL=$(1) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(handoff_sdc_$(1)) $(2) \
+handoff_openroad = env -u SIGNOFF_MODE LEVEL=$(1) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(2) \
   openroad -no_init -no_splash -exit $(3) > $(HANDOFF_DIR)/logs/$(4).log 2>&1 \
   || { tail -n 20 $(HANDOFF_DIR)/logs/$(4).log; exit 1; }
 
@@ -37,7 +39,7 @@ handoff-views:
 	done
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_openroad,rbe_top,CORNER=$(corner),scripts/handoff_abstract.tcl,abstract_$(corner)) && ) true
 	@$(foreach level,rbe_port rbe_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_openroad,$(level),SDC_MODE=$(mode) CORNER=$(corner),scripts/handoff_sdc.tcl,sdc_$(level)_$(mode)_$(corner)) && ))) true
+	  $(call handoff_openroad,$(level),$(handoff_sdc_$(level)) SDC_MODE=$(mode) CORNER=$(corner),scripts/handoff_sdc.tcl,sdc_$(level)_$(mode)_$(corner)) && ))) true
 	cd $(HANDOFF_DIR) && sha256sum rbe_port/* rbe_top/* > views.sha256
 	sha256sum $(foreach level,rbe_port rbe_top,$(BUILD)/$(level)/6_final.odb) > $(HANDOFF_DIR)/databases.sha256
 	@ls -l $(HANDOFF_DIR)/rbe_port $(HANDOFF_DIR)/rbe_top

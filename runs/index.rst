@@ -1255,3 +1255,53 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0 (both routes)
      - every stage ran without an error; the fourth round ends 29 ps further from setup at SS than the committed build's (-9.3 ps); later rounds not reached
      - port_rebuild_repeat
+   * - rbe_top sign-off of the eleventh round's layout with the port budgets counted from the mean as a number (``constraints/rbe_top_signoff.sdc``), first run with the pending row still in place
+     - d64326a
+     - sign-off
+     - +2.6 (output, func SS)
+     - 0.0
+     - +14.8 SS, +11.0 TT, +2.2 FF
+     - 0
+     - 0
+     - SIGNOFF FAIL, 28 passed; slack failed only on its pending row, which nothing fails under any more
+     - top_budget_number
+   * - flat timing with the mean taken over every register of the flat netlist
+     - d64326a
+     - checks
+     - +6.4 (func SS)
+     - 0.0
+     - -6.3 FF (137 output endpoints)
+     - not measured
+     - not measured
+     - 2 of 4 sessions pass; the partitions' registers moved the mean 11.8 ps later at FF
+     - top_budget_number
+   * - rbe_top sign-off of the same layout, the mean over the top's own registers, without the pending row
+     - 72b883e
+     - sign-off
+     - +2.6 (output, func SS)
+     - 0.0
+     - +14.8 SS, +11.0 TT, +2.2 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed
+     - top_budget_number
+   * - flat timing, hand-off views and reads of the same layout
+     - 72b883e
+     - checks
+     - +2.6 (func SS)
+     - 0.0
+     - +2.2 FF
+     - not measured
+     - not measured
+     - flat timing 4 of 4 sessions pass; hand-off reads equal sign-off in all 6 sessions
+     - top_budget_number
+   * - the rebuild's sixth-round timing repair run again in a scratch session, plain and with repair_timing_checked
+     - 053eee2
+     - trial
+     - -178.5 plain, +0.9 checked (SS)
+     - -222.3 plain, 0.0 checked
+     - -9.2 SS, -23.0 FF
+     - not measured
+     - not measured
+     - the plain repair swapped two repeaters onto hold-buffer masters and three hold pads onto buffer masters; the check returned all five
+     - port_rebuild_repeat

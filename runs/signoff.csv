@@ -61,11 +61,11 @@ rbe_top,core_area_um2,174124
 rbe_top,die_area_um2,175343
 rbe_top,excepted_endpoints,547
 rbe_top,exceptions,13
-rbe_top,hold_slack_ns,-0.008472
+rbe_top,hold_slack_ns,0.002192
 rbe_top,max_delays_ns,0.909
 rbe_top,period_ns,0.909
 rbe_top,power_mw,162.871
-rbe_top,setup_slack_ns,-0.001397
+rbe_top,setup_slack_ns,0.00259
 rbe_top,synth_cells,25946
 rbe_top,timed_endpoints,49884
 rbe_top,wire_length_um,522546

@@ -10,15 +10,17 @@ The picture is the routed top of the fourth closure build with its eighth to ele
 
 ## Status
 
-The block is **not signed off**. The partition `rbe_port` is SIGNOFF PASS. The top `rbe_top` is SIGNOFF FAIL with one check open: slack (setup -1.4 ps at SS on 4 endpoints, hold -0.8 ps at SS, -3.6 ps at TT and -8.5 ps at FF on 68 endpoints, all on host input paths). Its electrical check now passes: the run's verdict also lists `electrical` as failed only because its pending row had nothing left to cover, and the row is removed. Routing, drc and lvs pass. The misses have their rows in `signoff/pending`. Flat timing, the release and version 1.0 are therefore open too.
+Both levels pass sign-off on the committed layouts: `rbe_port` and `rbe_top` are each **SIGNOFF PASS**, and flat timing of the nine netlists passes in every mode and corner. The block is still **not released**. `make signoff` has not run as one command from a clean checkout, and a rebuild from a clean clone does not repeat the committed layout (`signoff/pending` row `clean_rebuild`, design review E35 and E36), so version 1.0 is open.
 
-The figures below come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`make mend-top`, `make tune-top`, `make short-top`; `runs/top_mend_round.rst`, which says how the eighth round was resumed at its route step and how the tenth round's timing step was run alone), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of b9737a0. Flat timing, the hand-off views, the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the eleventh round's layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, partly side by side, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
+The top's sign-off, flat timing and hand-off count the port budgets from the mean clock arrival at the top's port registers as a number at each corner (`constraints/rbe_top_signoff.sdc`, `runs/top_budget_number.rst`). With a reference register in its place, as the flow's own SDC keeps it, the same layout missed setup by 1.4 ps at SS and hold by 8.5 ps at FF on host inputs (design review E33 and C3).
+
+The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing and the hand-off views ran at 72b883e on that sign-off's extraction; the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS** (28 checks); top SIGNOFF FAIL, 27 passed, open: slack (and electrical failed on its now empty pending row) | `runs/top_mend_round.rst` |
-| clock | 909 ps at SS (1.1 GHz) | partition +13.7 ps setup at SS; top -1.4 ps in func at SS (4 endpoints, `host_rsp_ready[4]` into its hold-mux registers; -0.8 ps on the tenth round's layout, -2.6 ps and 14 endpoints on the seventh's), met in shift | same |
-| hold at SS and FF | met | partition +22.7 ps at SS and +6.9 ps at FF; top -0.8 ps at SS (1 endpoint), -3.6 ps at TT and -8.5 ps at FF (6 and 68 endpoints), on host input paths only (-9.0 ps on 83 endpoints on the tenth round's layout, -12.2 ps on 214 on the seventh's) | same |
+| sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS** (28 checks); top **SIGNOFF PASS** (29 checks) | `runs/top_budget_number.rst` |
+| clock | 909 ps at SS (1.1 GHz) | partition +13.7 ps setup at SS; top +2.6 ps in func at SS (`host_rsp_data[11]`, an output), +6.4 ps register to register; -1.4 ps on 4 host input endpoints with the budgets counted from a reference register; met in shift | same |
+| hold at SS and FF | met | partition +22.7 ps at SS and +6.9 ps at FF; top +14.8 ps at SS, +11.0 ps at TT and +2.2 ps at FF (a scan link), output hold +5.5 ps at FF; -8.5 ps on 68 host input endpoints at FF with the budgets counted from a reference register | same |
 | port skew | port registers within 45.45 ps of their mean | partition passes; top passes (its `core_clk` port registers -11.3 to +11.5 ps of their mean at SS on the flow's extraction) | same |
 | clock slew | 60 ps at TT | partition passes; top passes (register clock pins up to 58.1 ps at SS on the flow's extraction) | same |
 | slew and capacitance | 320 ps; the cells' capacitance limits; the partition views' 150 ps | partition none over; top none over at any corner (3 pins at SS on the tenth round's layout: two partition inputs now driven by repeaters just outside the partition, one cell input whose driver took SLVT); none over capacitance; every output port buffered | same |
@@ -41,27 +43,30 @@ The figures below come from the fourth closure build: the partition and the top 
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
 | static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | partition 0.316% (VDD, 2.21 mV) and 0.243% (VSS); top 0.694% (VDD, 4.86 mV at `u_port4`) and 0.820% (VSS, 5.74 mV at `u_port5`); `scripts/ir_budget.py` passes, worst sum 1.329% on VSS at `u_port5` at 1.25 times | the sign-off runs above; `make ir-budget` on the eleventh round's sign-off |
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
-| flat timing | met in every mode and corner | fails in one of four sessions: func setup -10.8 ps at SS on the host ready and data inputs (1,044 endpoints; -12.6 ps on 1,530 on the tenth round's layout); the coordinator's broadcast into `u_port7` is at +34.5 ps (-16.5 ps on the seventh round's layout); hold met in every session (+2.2 ps at FF); boundary hold +15.6 ps | `make flat-timing THREADS=4` on the eleventh round's layout |
-| hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions, with the same slacks as sign-off (func setup -1.4 ps at SS; hold -0.8, -3.6 and -8.5 ps at SS, TT and FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff THREADS=4` on the eleventh round's layout |
+| flat timing | met in every mode and corner | passes in all four sessions: func setup +2.6 ps at SS (-10.8 ps on 1,044 host input endpoints with the budgets counted from a reference register), hold +2.2 ps at FF; the coordinator's broadcast into `u_port7` +34.5 ps; boundary hold +15.6 ps; `make flat-timing-negative` still fails its bad cases | `make flat-timing` at 72b883e on the top's sign-off extraction |
+| hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; the top's SDC files count the budgets from the mean as a number (core_clk 697.1, 528.5 and 430.9 ps at SS, TT and FF, equal to sign-off's); OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with sign-off's slacks (func setup +2.6 ps at SS, hold +2.2 ps at FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff HANDOFF_STAGES= THREADS=4` at 72b883e |
 | CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 10 min 13 s from a clean clone of 4eff02d with an empty HOME | `.ci/run` |
 
 The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session.
 
 The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
 
+Closed by the sign-off SDC of the top (`runs/top_budget_number.rst`, design review C3 and E33):
+- the top's slack: every setup, hold, recovery and pulse-width item of func and shift at SS, TT and FF passes. The three ECO attempts on the host input window (hold pads within the setup room, data-cell flavours, register flavours) had left -1.4 ps of setup at SS and -8.5 ps of hold at FF, because the reference register's clock path is derated against the capturing register's with no reconvergence credit;
+- flat timing: func setup at SS went from -10.8 ps to +2.6 ps. The flat session takes the mean over the top's own registers, since the partitions' registers stand 11.8 ps later at FF and, counted in, failed output hold by 6.3 ps.
+
 Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, design review E29 to E32):
-- the top's electrical check: the eleventh round (`flow/eco_repeat.tcl`, `flow/repeat_route.sh`) gives each partition input over the views' 150 ps a repeater in the channel 4 um outside the partition's edge, its long upstream net on M4 and above, and the SLVT flavour to the driver of the one cell input over 320 ps; no pin is over a limit at any corner (3 at SS before);
-- the top's routing and drc: the changed nets are routed by the router among the other nets as normal nets, on the database itself (`flow/eco_mend.tcl`, `flow/mend_route.sh`), which holds them to every rule; sign-off's routing check went from 5 violations to 0 and the deck's markers from 2 to 0, and lvs passes after the tenth round routed the eighth round's two shorts again (`flow/eco_short.tcl`);
-- the long nets: every net with a load over 80% of its slew limit is routed on M4 and above with a stronger driver where it had a small buffer; slew pins went from 11 to 3 at SS, and the broadcast into `u_port7` in flat timing from -16.5 to +34.5 ps;
-- register flavours: the SLVT register has less setup and less hold time than the LVT one on the host input registers; with the choices checked on a timing from scratch (`flow/eco_tune.tcl`), hold at FF went from -12.2 ps on 214 endpoints to -9.0 ps on 83, and flat timing's hold now passes;
-- earlier closures stand: the top's clock checks (port skew since the fourth round, clock slew since the sixth), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the top's `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
+- the top's electrical check: each partition input over the views' 150 ps slew limit has a repeater in the channel 4 um outside the partition's edge (`flow/eco_repeat.tcl`, `flow/repeat_route.sh`), and no pin is over a limit at any corner;
+- the top's routing, drc and lvs: the changed nets are routed by the router among the other nets as normal nets, on the database itself (`flow/eco_mend.tcl`, `flow/mend_route.sh`), and the tenth round routed the eighth round's two shorts again (`flow/eco_short.tcl`);
+- the long nets, routed on M4 and above with stronger drivers, and the register flavours, checked on a timing from scratch (`flow/eco_tune.tcl`);
+- earlier closures stand: the top's clock checks (port skew, clock slew), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
 
 Open:
-- the top's setup (-1.4 ps at SS, 4 endpoints) and hold (-0.8 ps at SS, -3.6 ps at TT, -8.5 ps at FF, 68 endpoints) on the host ready and data inputs, after three attempts (hold pads within the setup room, data-cell flavours, register flavours). The input budgets count from a reference register, and the timer gives its clock path no reconvergence credit against the capturing register's, so the 5% derates act on the whole insertion of both, about 70 ps at SS and 44 ps at FF (design review E28 and E33); 17 of the tenth round's 83 endpoints have no window even for a pad whose SS delay equals its FF delay. `doc/clock_insertion.rst` proposes the fix, reviewed and revised (design review C1 to C7), not built: first the budgets counted from the mean clock arrival as a number, which passes func at every corner on this layout (setup +2.6 ps at SS, hold +2.2 ps at FF; sign-off's sdc, slack, clocks, constrained and exceptions checks pass with it in a scratch run) but changes the budget definition handed to the chip team and rebuilds the top; then a shorter insertion at both levels;
-- flat timing: func setup -10.8 ps at SS on the host inputs, the same cause as the top's slack;
-- the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds now check their register choices on a timing from scratch, and the cause was not looked into (E32);
-- a clean rebuild does not repeat the committed layout bit for bit: the threaded legalization and mirroring of the tree stage follow thread scheduling (`runs/port_rebuild_repeat.rst`). The partition rebuilt from a clean clone came out close to the committed one, but the top built on it ended its fourth routed round at -38.5 ps of setup at SS against the committed build's -9.3 ps, and its sixth and seventh rounds at -249.3 ps (the committed build's -47.1 ps), with 11 slew pins up to 462 ps; the release run's figures can therefore differ widely from these, and that rebuild was stopped before its final stage;
-- the release and version 1.0; every miss has its row in `signoff/pending`, the project's own items included.
+- a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
+- `make signoff` as one command from a clean checkout, the release run, `signoff run --release` and version 1.0, which need the rebuild above;
+- the flow's SDC counts the top's budgets from a reference register, stricter than sign-off by about 35 ps at SS and 22 ps at FF on host inputs, because its sessions hold two corners;
+- the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds check their register choices on a timing from scratch, and the cause was not looked into (E32);
+- the shorter clock insertion of `doc/clock_insertion.rst`, reviewed and revised, not built.
 
 ## Layout of the repository
 
@@ -69,7 +74,7 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/macros/` holds the simulation models of the SRAM macros |
 | `tb/`, `model/` | self-checking testbench and its reference model; `model/murphi/` holds the two Murphi models |
-| `constraints/` | SDC of each level, for the modes `func` and `shift` |
+| `constraints/` | SDC of each level, for the modes `func` and `shift`; the top's sign-off, flat timing and hand-off read `rbe_top_signoff.sdc`, its flow `rbe_top.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | `mk/` | make rules, included by the `Makefile` |
 | `scripts/` | the project's own checks (SLVT share, floorplan, scan and chain targets, scan shift and four-state simulations, flat timing, routed utilization, channel widths), the IR feed points and the layout picture |
