@@ -16,6 +16,8 @@ The top's sign-off, flat timing and hand-off count the port budgets from the mea
 
 The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing and the hand-off views ran at 72b883e on that sign-off's extraction; the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
+The flow of 053eee2 on legalizes on one thread and checks every timing repair for swaps between buffers and hold buffers (design review E35 and E36). Every stage from placement on hashes the changed scripts, so `make` on a checkout from there builds both levels again rather than taking the committed layouts, which an earlier flow built. A rebuild of both levels with it, `make signoff` from a clean clone of 053eee2, was started; none of its figures is in this README.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS** (28 checks); top **SIGNOFF PASS** (29 checks) | `runs/top_budget_number.rst` |
@@ -107,4 +109,4 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make flat-timing`, `make scan-shift-port`, `make scan-shift-top`, `make four-state-port`, `make four-state-top` | the project's own scripts one at a time |
 | `make model` | both Murphi models (outside CI) |
 
-`build/` is made by the flow; keep it as a link to a folder outside the checkout. Each stage of the two levels runs at the thread count at which its committed figures were built (`mk/threads.mk`: 10 for the partition, 12 for the top's stages, 13, 8, 14 and 13 for its eighth to eleventh rounds), whatever `THREADS` says, since the placer's and the routers' results can change with the count. Even so a rebuild does not repeat the layout bit for bit: the partition rebuilt from a clean clone repeated its placement exactly, but its tree stage's `optimize_mirroring` mirrored one cell more, and its routed figures came out a little different (setup +15.5 ps against +13.7 ps at SS; `runs/port_rebuild_repeat.rst`). The stages redo themselves when the content of their inputs changes, the partition's views included, so a change to a shared flow script rebuilds both levels.
+`build/` is made by the flow; keep it as a link to a folder outside the checkout. Each stage of the two levels runs at the thread count at which its committed figures were built (`mk/threads.mk`: 10 for the partition, 12 for the top's stages, 13, 8, 14 and 13 for its eighth to eleventh rounds), whatever `THREADS` says, since the placer's and the routers' results can change with the count. With the committed layouts' flow a rebuild did not repeat the layout bit for bit: the partition rebuilt from a clean clone repeated its placement exactly, but its tree stage's `optimize_mirroring` mirrored one cell more, and its routed figures came out a little different (setup +15.5 ps against +13.7 ps at SS; `runs/port_rebuild_repeat.rst`). Legalization and mirroring now run on one thread in every stage (`legalize_serial` in `flow/pnr_setup.tcl`). The stages redo themselves when the content of their inputs changes, the partition's views included, so a change to a shared flow script rebuilds both levels.
