@@ -1305,3 +1305,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - the plain repair swapped two repeaters onto hold-buffer masters and three hold pads onto buffer masters; the check returned all five
      - port_rebuild_repeat
+   * - CI from a clean clone with an empty HOME
+     - 50796b7
+     - CI
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ci: 6 passed, 0 failed, 8 min 54 s (the rebuild of both levels ran beside it at a lower priority)
+     - top_budget_number

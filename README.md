@@ -47,7 +47,7 @@ The flow of 053eee2 on legalizes on one thread and checks every timing repair fo
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | passes in all four sessions: func setup +2.6 ps at SS (-10.8 ps on 1,044 host input endpoints with the budgets counted from a reference register), hold +2.2 ps at FF; the coordinator's broadcast into `u_port7` +34.5 ps; boundary hold +15.6 ps; `make flat-timing-negative` still fails its bad cases | `make flat-timing` at 72b883e on the top's sign-off extraction |
 | hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; the top's SDC files count the budgets from the mean as a number (core_clk 697.1, 528.5 and 430.9 ps at SS, TT and FF, equal to sign-off's); OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with sign-off's slacks (func setup +2.6 ps at SS, hold +2.2 ps at FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff HANDOFF_STAGES= THREADS=4` at 72b883e |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 10 min 13 s from a clean clone of 4eff02d with an empty HOME | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 8 min 54 s from a clean clone of 50796b7 with an empty HOME (the release rebuild ran beside it at a lower priority) | `.ci/run` |
 
 The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session.
 
