@@ -11,7 +11,7 @@ The top's slack stayed open after three ECO attempts at -1.4 ps of setup at SS a
 Fix
 ---
 
-``constraints/rbe_top_signoff.sdc`` equals the flow's SDC except in two places. Each input delay adds, and each output delay subtracts, sign-off's ``mean_clock_arrival`` of its clock at the session's corner, as a number and with ``-clock`` alone. The flow's own mode is left out. Sign-off runs one corner a session, as do flat timing and the hand-off's SDC writer, so one number serves each session. The flow's sessions hold the slow and the fast corner together, where ``mean_clock_arrival`` needs a corner named, so the flow keeps the reference register. That form is the stricter of the two, and the committed layout was built against it.
+``constraints/rbe_top_signoff.sdc`` equals the flow's SDC except in two places. Each input delay adds, and each output delay subtracts, the mean clock arrival of its clock at the session's corner, as a number and with ``-clock`` alone. The mean was first sign-off's ``mean_clock_arrival`` and is now the same average over the top's own registers (``top_mean_arrival``, below). The flow's own mode is left out. Sign-off runs one corner a session, as do flat timing and the hand-off's SDC writer, so one number serves each session. The flow's sessions hold the slow and the fast corner together, where ``mean_clock_arrival`` needs a corner named, so the flow keeps the reference register. That form is the stricter of the two, and the committed layout was built against it.
 
 The means, from the effective SDC of each corner of sign-off's func sessions:
 
@@ -22,7 +22,7 @@ The means, from the effective SDC of each corner of sign-off's func sessions:
    set_input_delay 0.430949 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {dev_birsp_ready[0]}]   (FF)
    set_input_delay 0.894430 -clock [get_clocks {ring_clk}] -min -add_delay [get_ports {ring_in_data[0]}]     (SS)
 
-``signoff/rbe_top.toml`` names the new SDC for both modes, ``scripts/flat_timing.tcl`` takes it as its default, and ``make handoff`` passes it to the top's view and SDC writers (``SDC_FILES``). The flat timing failure case ``tests/cases/flat_tight.sdc`` sources it.
+``signoff/rbe_top.toml`` names the new SDC for both modes, ``scripts/flat_timing.tcl`` takes it as its default, and ``make handoff`` passes it to the top's SDC writer (``SDC_FILES``); the top's Liberty views are written with the flow's SDC in its own mode, as before. The flat timing failure case ``tests/cases/flat_tight.sdc`` sources it. The hand-off's first build with it stopped on ``rbe_top_signoff.sdc: unknown mode flow`` in the Liberty writer, which is why the Liberty keeps the flow's SDC (commit 50796b7).
 
 Sign-off
 --------
@@ -104,6 +104,18 @@ The flat session's ``mean_clock_arrival`` averages every ``core_clk`` register, 
    flat timing: 4 passed, 0 failed
 
 The crossings keep their figures (the coordinator's broadcast into ``u_port7`` +34.5 ps, boundary hold +15.6 ps), and ``make flat-timing-negative`` still fails both of its bad cases, the 400 ps uncertainty now at -370.4 ps. The ``flat_timing`` row of ``signoff/pending`` is removed.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_STAGES= THREADS=4`` at 50796b7's mk rules (6 min 52 s) wrote the views from the committed databases and read them. The top's SDC files hold the same means as sign-off's sessions (``set_input_delay 697.0840 -clock [get_clocks {core_clk}] -min`` at SS, 528.4805 at TT, 430.9493 at FF), and the reads give sign-off's slacks:
+
+.. code-block:: text
+
+   handoff_read_sta func slow: setup WNS 2.6 ps, hold WNS 14.8 ps
+   handoff_read_sta func typical: setup WNS 104.9 ps, hold WNS 11.0 ps
+   handoff_read_sta func fast: setup WNS 135.2 ps, hold WNS 2.2 ps
+   handoff_read_layout PASS
 
 What was not run
 ----------------
