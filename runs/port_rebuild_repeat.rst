@@ -112,3 +112,19 @@ The repair was run again in a scratch session on the rebuild's fourth-round data
    routed ECO repro_reverted slow: setup WNS 0.9 TNS 0.0, hold WNS -9.2 TNS -102.0 ps
 
 ``get_property dont_use`` read 0 for HB3xp67 after the round's ``set_dont_use``, so the dont-use list does not show whether the resizer would have chosen it. Design review E36 records the finding. The flow now does so: ``repair_timing_checked`` (``flow/pnr_setup.tcl``) takes the place of ``repair_timing`` in every stage. Run in the same scratch session in place of the plain repair, it printed ``repair check: 5 cells returned to their masters`` and left +0.9 ps of setup at SS. The scratch scripts (``build/scratch/r12/close_repro.tcl`` and ``close_repro2.tcl``) are not kept.
+
+Rebuild with the flow of 053eee2
+--------------------------------
+
+``make signoff`` was started at 14:03 in a clean clone of 053eee2 with an empty build folder (``nice -n 10``, beside the top's sign-off runs, flat timing, the hand-off build and CI). Its first step, ``signoff-port``, built the partition and ran its sign-off in 73 min 30 s:
+
+.. code-block:: text
+
+   [INFO DPL-0020] Mirrored 16355 instances            (tree stage, one thread)
+   repair check: 0 cells returned to their masters     (tree stage and global route)
+   final slow: setup WNS 15.5 TNS 0.0, hold WNS 23.0 TNS 0.0 ps
+   final fast: setup WNS 271.6 TNS 0.0, hold WNS 7.0 TNS 0.0 ps
+   SIGNOFF PASS rbe_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS signoff-port (4410 s)
+
+Its abstract LEF, its three Liberty views, its clock file and its routed DEF are byte for byte those of the earlier rebuild above, which mirrored 16,355 cells at 10 threads under load. Two builds of the partition thus agree exactly, and the committed partition (16,354 cells mirrored) is the odd one. The sign-off figures lie within 2% of ``runs/signoff.csv`` (its ``record`` check passed). ``lock`` was not applicable in the clone, because the clone stood outside the project's work folder, where the locked limits are compared. The top's stages followed from 15:21; they had not ended when this was written.
