@@ -3,7 +3,7 @@ Kingaroy-RBE integration
 
 Kingaroy-RBE (``rbe_top``) sits between the host-side ports and the device-side ports of the switch fabric and carries CXL.mem headers only. Data takes the fabric's own data path, which must follow the header order and marks described here. The block is a rectangle of 185.76 um by 943.92 um. It holds eight placements of the hardened partition ``rbe_port`` (151.2 um by 105.84 um) in one column, ``u_port0`` at the south, with the lower-left corner of ``u_port<k>`` at (21.6, 10.8 + 116.64 k) um. Its outline, layers and power grid are given in the Kingaroy-RBE specification, section Floorplan, and its ports, formats and registers in the Kingaroy-RBE interface document.
 
-The measured figures come from the runs named with them, each by the title of its run record. The top's timing, flat timing and hand-off figures come from "Top sign-off with the port budgets counted from the mean as a number". The hand-off views are written from the same two routed databases that sign-off judged. Both levels are signed off on these layouts (SIGNOFF PASS). The block is not released, because a rebuild from a clean checkout has not yet repeated them.
+Runs are named by the titles of their records. Where a figure names no run, it comes from the partition's first full sign-off ("First full sign-off of the partition"), the top's first full sign-off ("First full sign-off of the top") or the first hand-off build ("Hand-off views, first build"). The top's timing, flat timing and hand-off reads come from "Top sign-off with the port budgets counted from the mean as a number". The hand-off views are written from the same two routed databases that sign-off judged. Both levels are signed off on these layouts (SIGNOFF PASS). The block is not released, because a rebuild from a clean checkout has not yet repeated them.
 
 Pins
 ----
