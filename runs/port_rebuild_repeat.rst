@@ -127,4 +127,26 @@ Rebuild with the flow of 053eee2
    SIGNOFF PASS rbe_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    PASS signoff-port (4410 s)
 
-Its abstract LEF, its three Liberty views, its clock file and its routed DEF are byte for byte those of the earlier rebuild above, which mirrored 16,355 cells at 10 threads under load. Two builds of the partition thus agree exactly, and the committed partition (16,354 cells mirrored) is the odd one. The sign-off figures lie within 2% of ``runs/signoff.csv`` (its ``record`` check passed). ``lock`` was not applicable in the clone, because the clone stood outside the project's work folder, where the locked limits are compared. The top's stages followed from 15:21; they had not ended when this was written.
+Its abstract LEF, its three Liberty views, its clock file and its routed DEF are byte for byte those of the earlier rebuild above, which mirrored 16,355 cells at 10 threads under load. Two builds of the partition thus agree exactly, and the committed partition (16,354 cells mirrored) is the odd one. The sign-off figures lie within 2% of ``runs/signoff.csv`` (its ``record`` check passed). ``lock`` was not applicable in the clone, because the clone stood outside the project's work folder, where the locked limits are compared. The top's stages followed, against the earlier rebuild on the same partition views (flow's own reports):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - earlier rebuild (7de6134)
+     - this rebuild (053eee2)
+   * - placement, setup at SS
+     - +45.6 ps
+     - +45.6 ps
+   * - tree, setup at SS and hold at SS after repair
+     - +14.0 ps, -54.7 ps
+     - +13.9 ps, -54.7 ps
+   * - global route, setup and hold at SS
+     - -10.0 ps, -17.6 ps
+     - -2.8 ps, -24.4 ps
+   * - first routed ECO, setup at SS and hold at SS and FF
+     - -30.8 ps, -82.9 ps, -60.3 ps
+     - -35.4 ps, -73.5 ps, -55.9 ps
+
+Every repair so far printed ``repair check: 0 cells returned to their masters``. The one-thread legalization moves the top off the earlier rebuild's path from the tree stage on, so the two top builds are not compared cell for cell. At 17:10 the fourth routed round was running; the rest of the top's stages, its sign-off and the project's scripts had not run when this was written.
