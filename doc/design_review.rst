@@ -409,7 +409,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
      - The timer removes no common-path pessimism between an input budget's reference register and the capturing register: the worst host input hold path at FF shows 0.0 ps of clock reconvergence pessimism, though both clock paths share the root and the first split's upward branch (about 128 ps at FF), while a register-to-register path from the same capturing register gets 53.9 ps. The 5% derates thus act on the whole insertion of both registers on every host input path, about 70 ps at SS and 44 ps at FF, and not only below the tap as the section Top clock trees of the specification assumes.
      - high
      - No ECO recovers it (E28). Sign-off, flat timing and the hand-off now count the top's budgets from the mean as a number (C3, ``constraints/rbe_top_signoff.sdc``), and the flow keeps the reference register, which it needs with two corners in a session. The shorter insertion of the Kingaroy-RBE clock insertion change, which gains 0.1 ps at each check for every ps removed, is not built.
-     - a scratch session on the tenth round's layout with sign-off's FF extraction (``runs/top_mend_round.rst``)
+     - a scratch session on the tenth round's layout with sign-off's FF extraction (``runs/top_mend_round.rst``); the top's sign-off and flat timing with the budgets from the mean (``runs/top_budget_number.rst``)
    * - E34
      - Two partition inputs stayed over the views' 150 ps slew limit with BUFx12f and BUFx24 drivers 100 to 200 um away: the wire's own resistance and capacitance set their slew, and SLVT drivers left 159.6 and 158.8 ps.
      - medium

@@ -1315,3 +1315,43 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - ci: 6 passed, 0 failed, 8 min 54 s (the rebuild of both levels ran beside it at a lower priority)
      - top_budget_number
+   * - rbe_top sign-off, second whole run without the pending row, before the mean was restricted to the top's registers
+     - d64326a
+     - sign-off
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - stopped after 18 minutes, because flat timing showed that the SDC needed another change; no verdict
+     - top_budget_number
+   * - hand-off views with the sign-off SDC passed to every writer
+     - 72b883e
+     - checks
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - failed in the top's Liberty writer (``rbe_top_signoff.sdc: unknown mode flow``); the Liberty keeps the flow's SDC since 50796b7
+     - top_budget_number
+   * - rbe_port rebuilt in ``make signoff`` from a clean clone with the flow of 053eee2 (one-thread legalization, checked repairs)
+     - 053eee2
+     - sign-off
+     - +15.5 (SS, flow's report)
+     - 0.0
+     - +23.0 SS, +7.0 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed, 73 min 30 s with its build; views and routed DEF byte for byte those of the earlier clean rebuild
+     - port_rebuild_repeat
+   * - rbe_top in the same ``make signoff``, to its first routed ECO
+     - 053eee2
+     - repeat
+     - -35.4 (SS, flow's report, first ECO)
+     - -791.0
+     - -73.5 SS, -55.9 FF
+     - not measured
+     - not measured
+     - every repair check returned 0 cells; the later rounds, sign-off and the project's scripts had not run at landing
+     - port_rebuild_repeat

@@ -14,7 +14,7 @@ Both levels pass sign-off on the committed layouts: `rbe_port` and `rbe_top` are
 
 The top's sign-off, flat timing and hand-off count the port budgets from the mean clock arrival at the top's port registers as a number at each corner (`constraints/rbe_top_signoff.sdc`, `runs/top_budget_number.rst`). With a reference register in its place, as the flow's own SDC keeps it, the same layout missed setup by 1.4 ps at SS and hold by 8.5 ps at FF on host inputs (design review E33 and C3).
 
-The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing and the hand-off views ran at 72b883e on that sign-off's extraction; the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
+The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing ran at 72b883e on that sign-off's extraction, and the hand-off views on the working tree committed as 50796b7 (its hand-off rule); the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
 The flow of 053eee2 on legalizes on one thread and checks every timing repair for swaps between buffers and hold buffers (design review E35 and E36). Every stage from placement on hashes the changed scripts, so `make` on a checkout from there builds both levels again rather than taking the committed layouts, which an earlier flow built. A rebuild of both levels with it, `make signoff` from a clean clone of 053eee2, was started; none of its figures is in this README.
 
@@ -46,7 +46,7 @@ The flow of 053eee2 on legalizes on one thread and checks every timing repair fo
 | static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | partition 0.316% (VDD, 2.21 mV) and 0.243% (VSS); top 0.694% (VDD, 4.86 mV at `u_port4`) and 0.820% (VSS, 5.74 mV at `u_port5`); `scripts/ir_budget.py` passes, worst sum 1.329% on VSS at `u_port5` at 1.25 times | the sign-off runs above; `make ir-budget` on the eleventh round's sign-off |
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | passes in all four sessions: func setup +2.6 ps at SS (-10.8 ps on 1,044 host input endpoints with the budgets counted from a reference register), hold +2.2 ps at FF; the coordinator's broadcast into `u_port7` +34.5 ps; boundary hold +15.6 ps; `make flat-timing-negative` still fails its bad cases | `make flat-timing` at 72b883e on the top's sign-off extraction |
-| hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; the top's SDC files count the budgets from the mean as a number (core_clk 697.1, 528.5 and 430.9 ps at SS, TT and FF, equal to sign-off's); OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with sign-off's slacks (func setup +2.6 ps at SS, hold +2.2 ps at FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff HANDOFF_STAGES= THREADS=4` at 72b883e |
+| hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; the top's SDC files count the budgets from the mean as a number (core_clk 697.1, 528.5 and 430.9 ps at SS, TT and FF, equal to sign-off's); OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with sign-off's slacks (func setup +2.6 ps at SS, hold +2.2 ps at FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff HANDOFF_STAGES= THREADS=4` on the working tree committed as 50796b7 |
 | CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 8 min 54 s from a clean clone of 50796b7 with an empty HOME (the release rebuild ran beside it at a lower priority) | `.ci/run` |
 
 The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session.
