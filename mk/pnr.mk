@@ -65,6 +65,22 @@ runs/%_place.png: $(BUILD)/%/.place.hash scripts/layout_picture.py
 	  $(foreach lef,$(picture_lefs) $(wildcard $(BUILD)/rbe_port/rbe_port.lef),--lef $(lef)) \
 	  $(foreach macro,$(SRAM_MACROS) rbe_port,--macro $(macro))
 
+# the routed layout and the per-rail IR maps, drawn from the final DEF and from the voltage tables of
+# the level's last full sign-off run; the pictures are committed, with these rules as their generator
+runs/%_routed.png: $(BUILD)/%/.final.hash scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/6_final.def $@ \
+	  $(foreach lef,$(picture_lefs) $(wildcard $(BUILD)/rbe_port/rbe_port.lef),--lef $(lef)) \
+	  $(foreach macro,$(SRAM_MACROS) rbe_port,--macro $(macro))
+
+runs/%_ir_VDD.png: $(BUILD)/signoff/%/ir/VDD.voltage.csv scripts/ir_map.py
+	$(PYTHON_EXE) scripts/ir_map.py $< $@
+
+runs/%_ir_VSS.png: $(BUILD)/signoff/%/ir/VSS.voltage.csv scripts/ir_map.py
+	$(PYTHON_EXE) scripts/ir_map.py --ground $< $@
+
+.PHONY: pictures
+pictures: $(foreach level,rbe_port rbe_top,runs/$(level)_routed.png runs/$(level)_ir_VDD.png runs/$(level)_ir_VSS.png)
+
 .PHONY: floorplan-port place-port abstract-port check-port picture-port
 .PHONY: floorplan-top place-top check-top picture-top
 
