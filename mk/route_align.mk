@@ -173,12 +173,29 @@ $(BUILD)/%/.repeat.hash: $(BUILD)/%/.short.hash pnr_always
 .PHONY: repeat-top
 repeat-top: $(BUILD)/rbe_top/.repeat.hash
 
-# The final stage takes the eleventh round's database: the fourth round's layout with its seams
+# twelfth round (flow/eco_settle.tcl), on the eleventh round's layout: the endpoints that the
+# top's sign-off found short (flow/rbe_top/settle_endpoints.tcl), mended by threshold flavours on the
+# eleventh round's extraction, no wire moved
+final_db_settle := 5_14_settle.odb
+
+.PRECIOUS: $(BUILD)/%/.settle.hash
+
+$(BUILD)/%/.settle.hash: $(BUILD)/%/.repeat.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_settle.tcl flow/$*/settle_endpoints.tcl flow/eco_common.tcl \
+	  flow/port_skew.tcl flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_14_settle.odb,\
+	  $(call run_openroad,$*,flow/eco_settle.tcl,5_14_settle))
+	@grep -hE "^settle|^routed ECO settle" $(BUILD)/$*/5_14_settle.log
+
+.PHONY: settle-top
+settle-top: $(BUILD)/rbe_top/.settle.hash
+
+# The final stage takes the twelfth round's database: the fourth round's layout with its seams
 # routed again, its long ring_clk leaves split and slew repaired (sixth round), data cells'
 # flavours chosen for setup and hold (seventh round), register flavours, hold pads and long nets
 # routed by the router's own route among the other nets (eighth round), register and data-cell
 # flavours chosen again (ninth round), the eighth round's shorts routed again (tenth round),
-# and the last slew misses mended by repeaters and a driver's flavour (eleventh round);
+# the last slew misses mended by repeaters and a driver's flavour (eleventh round), and the
+# endpoints that sign-off found short mended by flavours (twelfth round);
 # runs/top_mend_round.rst. The fourth round alone left 214 routing violations at its seams
 # (runs/top_vt_round.rst), the seventh 5 (runs/top_close_round.rst).
-final_source_rbe_top := repeat
+final_source_rbe_top := settle
