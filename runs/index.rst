@@ -1355,3 +1355,33 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - every repair check returned 0 cells; the later rounds, sign-off and the project's scripts had not run at landing
      - port_rebuild_repeat
+   * - rbe_top in the same ``make signoff``, its rounds to the eleventh and its sign-off (``signoff-top`` step)
+     - 053eee2
+     - sign-off
+     - -9.5 (SS, output setup, 2 endpoints)
+     - -17.1
+     - -4.8 FF (3 scan links), output -0.1 FF
+     - 0
+     - 0 (sign-off's drc and routing pass; 572 of the router's own markers, no short)
+     - SIGNOFF FAIL, 28 passed, slack failed; the project's IR budget, SLVT share, utilization and channel scripts passed; stopped during flat timing
+     - release_rebuild
+   * - rbe_port sign-off with ``--record`` and with ``--release`` on the same build, in a clone of the work folder
+     - 17bd06e, ad253cf
+     - sign-off
+     - +15.5
+     - 0.0
+     - +23.0 SS, +7.0 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed, and with the release bars 29 passed
+     - release_rebuild
+   * - rbe_top twelfth round, flavour swaps on the six endpoints that sign-off found short
+     - d29f79d
+     - settle
+     - -7.3 (SS, flow's report)
+     - -25.8
+     - -11.6 SS, -17.5 FF (flow's report)
+     - not measured
+     - no wire moved
+     - 6 cells took another flavour, each endpoint at its session slack plus its sign-off miss plus 4 ps or more
+     - release_rebuild

@@ -16,7 +16,7 @@ The top's sign-off, flat timing and hand-off count the port budgets from the mea
 
 The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing ran at 72b883e on that sign-off's extraction, and the hand-off views on the working tree committed as 50796b7 (its hand-off rule); the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
-The flow of 053eee2 on legalizes on one thread and checks every timing repair for swaps between buffers and hold buffers (design review E35 and E36). Every stage from placement on hashes the changed scripts, so `make` on a checkout from there builds both levels again rather than taking the committed layouts, which an earlier flow built. A rebuild of both levels with it, `make signoff` from a clean clone of 053eee2, was started; none of its figures is in this README.
+The flow of 053eee2 on legalizes on one thread and checks every timing repair for swaps between buffers and hold buffers (design review E35 and E36). `make signoff` from a clean clone of 053eee2 rebuilt both levels to GDS (`runs/release_rebuild.rst`). The partition passed sign-off, also with `--release` (29 passed). The top passed every check but slack, which missed on six endpoints: output setup by 9.5 ps at SS, three scan links and one output by up to 4.8 ps of hold at FF. The flow's own timing counts the output budgets about 45 ps more loosely and had put the outputs at +35.7 ps. The twelfth routed round (`flow/eco_settle.tcl`, d29f79d) takes these endpoints to their slack plus 4 ps by threshold flavours, with no wire moved. The sign-off of that layout had not ended when this was written. No figure in the table below comes from the rebuild.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,7 +65,7 @@ Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, d
 
 Open:
 - a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
-- `make signoff` as one command from a clean checkout, the release run, `signoff run --release` and version 1.0, which need the rebuild above;
+- `make signoff` as one command from a clean checkout: the rebuild of 053eee2 ran to its end and the top's sign-off failed slack on six endpoints (above); the twelfth round's layout is in sign-off. The release run, `signoff run --release` of the top and version 1.0 wait on it;
 - the flow's SDC counts the top's budgets from a reference register, stricter than sign-off by about 35 ps at SS and 22 ps at FF on host inputs, because its sessions hold two corners;
 - the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds check their register choices on a timing from scratch, and the cause was not looked into (E32);
 - the shorter clock insertion of `doc/clock_insertion.rst`, reviewed and revised, not built.
@@ -102,6 +102,8 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make vt-top` | the top's fourth routed ECO round: clock buffers' threshold flavours, input hold padding, and a route of the changed nets with every other wire kept |
 | `make close-top`, `make swap-top` | the top's sixth round on the fourth's layout (long clock leaves split, slew repair, hold padding, the kept route and its seam passes, `CLOSE_SEAM_PASSES` = 6) and seventh round (data cells' threshold flavours, no wire moved; `runs/top_close_round.rst`) |
 | `make mend-top`, `make tune-top`, `make short-top`, `make repeat-top` | the top's eighth round (register flavours, hold padding, long nets on M4 and above, the router's own route of the changed nets among the others; `MEND_FROM=route` resumes at the route step), ninth round (register and data-cell flavours checked on a timing from scratch), tenth round (the eighth round's shorts routed again) and eleventh round (repeaters at the partition inputs over their slew limit); the top's final stage takes the eleventh (`make final-top` and `make gds-top` include them all; `runs/top_mend_round.rst`) |
+| `make settle-top` | the top's twelfth round: the endpoints that sign-off found short (`flow/rbe_top/settle_endpoints.tcl`) taken to their slack plus 4 ps by threshold flavours, no wire moved; the final stage takes it (`runs/release_rebuild.rst`) |
+| `make pictures` | the routed layout pictures and the per-rail IR maps in `runs/`, from each level's final DEF and its last full sign-off run |
 | `make align-top`, `make trim-top`, `make fix-top` | the second, third and fifth routed ECO rounds, which the final stage does not take (`runs/top_clock_alignment.rst`, `runs/top_vt_round.rst`) |
 | `make abstract-port` | the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed partition (`VIEWS_FROM=grt` or `place` writes them from an earlier database) |
 | `make signoff` | every level to GDS, `signoff run` of both, then the project's own scripts; it prints `signoff: N passed, N failed` |
