@@ -426,7 +426,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
      - Reproduced in a scratch session from the rebuild's fourth-round database (the same five swaps, the same -178.5 ps). Returning the five cells to their masters from before the repair gave +0.9 ps of setup at SS. Every stage now repairs through ``repair_timing_checked``, which compares masters before and after and returns each cell that moved between a buffer and a hold buffer; on the same database it returned the five cells and left +0.9 ps. The committed layouts predate it, and a rebuild with it has not run to its end.
      - ``runs/port_rebuild_repeat.rst``, section The top's setup miss
    * - E37
-     - In the rebuild of both levels by ``make signoff`` from a clean clone of 053eee2, the top's sign-off failed slack on six endpoints: output setup on ``host_rsp_data[83]`` and ``host_bisnp_data[255]`` at SS by 9.5 and 7.6 ps, three scan links by up to 4.8 ps of hold at FF and ``host_bisnp_data[454]`` by 0.1 ps of output hold at FF. The flow's own timing had put the two outputs at +35.7 and +37.7 ps. The flow's SDC counts the output budgets from a reference register whose derated clock path the timer credits nowhere, so on outputs it stands about 45 ps looser at SS than sign-off's mean as a number (the reverse of inputs, E33 and C3). No flow round sees such an output. In the sixth round the repair check of E36 returned 200 cells that ``repair_timing`` had moved between buffers and hold buffers, and setup went from the resizer's -13.0 ps to -7.2 ps.
+     - In the rebuild of both levels by ``make signoff`` from a clean clone of 053eee2, the top's sign-off failed slack on six endpoints: output setup on ``host_rsp_data[83]`` and ``host_bisnp_data[255]`` at SS by 9.5 and 7.6 ps, three scan links by up to 4.8 ps of hold at FF and ``host_bisnp_data[454]`` by 0.1 ps of output hold at FF. The flow's own timing had put the two outputs at +35.7 and +37.7 ps. The flow's SDC counts the output budgets from a reference register, sign-off's from the mean as a number (E33, C3). On these two outputs the flow's timing stood about 45 ps looser at SS than sign-off's, where on inputs it is the stricter; the cause of the difference on outputs was not looked into. No flow round sees such an output. In the sixth round the repair check of E36 returned 200 cells that ``repair_timing`` had moved between buffers and hold buffers, and setup went from the resizer's -13.0 ps to -7.2 ps.
      - high
      - A twelfth routed round, ``flow/eco_settle.tcl``, takes each endpoint that sign-off lists in ``flow/rbe_top/settle_endpoints.tcl`` to its session slack plus its sign-off miss plus 4 ps, by threshold flavours with no wire moved. Two output inverters went from RVT to LVT (+23.8 and +25.4 ps in the flow's timing), and four registers from LVT to RVT (+7.0 to +11.2 ps of hold). The list is read from a sign-off run of the layout that it mends, so it belongs to this build. A flow that times the outputs as sign-off does would make it unneeded.
      - sign-off's slack check on the twelfth round's layout, ``runs/release_rebuild.rst``

@@ -93,7 +93,7 @@ Every other check passed: electrical (no pin over a limit at any corner), clocks
    hold at FF          g_port_regs[2].u_host_rsp.skid_data[5]/SI   -1.5 ps   scan link
    output hold at FF   host_bisnp_data[454]   -0.1 ps
 
-The flow's own report had put the first two at +35.7 and +37.7 ps, and the scan links at the sign-off figures to 0.1 ps. Its budgets on outputs thus stand about 45 ps looser at SS than sign-off's, and the flow's rounds did not see the two outputs. The project's scripts that followed in the same ``make signoff`` passed: ``ir-budget`` (worst 1.329% of 3% at 1.25 times, VSS at ``u_port5``), ``slvt-final`` (13.1% top), ``utilization-port`` (51.1%), ``channels-top`` (10.8 um). ``make signoff`` was then stopped during ``flat-timing``, so that the twelfth round's final stage could write the top's final files. The scan-shift and four-state simulations had not run.
+The flow's own report had put the first two at +35.7 and +37.7 ps, and the scan links at the sign-off figures to 0.1 ps. On these outputs the flow's timing thus stands about 45 ps looser at SS than sign-off's (its budgets count from a reference register, sign-off's from the mean as a number; the cause of the gap on outputs was not looked into), and the flow's rounds did not see the two outputs. The project's scripts that followed in the same ``make signoff`` passed: ``ir-budget`` (worst 1.329% of 3% at 1.25 times, VSS at ``u_port5``), ``slvt-final`` (13.1% top), ``utilization-port`` (51.1%), ``channels-top`` (10.8 um). ``make signoff`` was then stopped during ``flat-timing``, so that the twelfth round's final stage could write the top's final files. The scan-shift and four-state simulations had not run.
 
 A run of ``signoff run signoff/rbe_top.toml -j 6 --release`` started beside it in the work-folder clone (ad253cf) showed the same slack items and ``lock`` passing. It was stopped before its drc check for the same reason.
 
