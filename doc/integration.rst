@@ -127,7 +127,7 @@ Port budgets
 
 Each budget is the external delay of the chip side, counted from the mean clock arrival at the port registers, and the minimum external delay is 0 ps on every port in both modes. The time left inside the block is derived in the Kingaroy-RBE specification, section Timing budgets. In both modes every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
 
-The hand-off SDC adds the mean to each input delay and subtracts it from each output delay. The means of the top's routed layout, from its sign-off at commit 72b883e, are:
+The hand-off SDC adds the mean to each input delay and subtracts it from each output delay. The means of the release layout, from the hand-off SDC files built at ffe294f (``runs/release_rebuild.rst``), are:
 
 .. list-table:: mean clock arrival at the top's port registers (ps)
    :header-rows: 1
@@ -138,13 +138,13 @@ The hand-off SDC adds the mean to each input delay and subtracts it from each ou
      - TT
      - FF
    * - ``core_clk``
-     - 697.1
-     - 528.5
-     - 430.9
+     - 693.8
+     - 529.1
+     - 433.8
    * - ``ring_clk``
-     - 894.4
-     - 691.5
-     - 574.8
+     - 905.5
+     - 701.3
+     - 583.8
 
 The block's own constraints for implementation (``constraints/rbe_top.sdc``) refer each budget to the port register nearest the mean instead, because the flow's sessions hold two corners. That form is stricter by the derates of the reference register's clock path (Kingaroy-RBE specification, section Timing budgets).
 
@@ -425,7 +425,7 @@ Hand-off views
    * - SDC
      - constraints of both levels for func and shift, one file for each mode and corner (``LEVEL_MODE_CORNER.sdc``), written by OpenSTA from the level's sign-off SDC with the mode set and the extracted parasitics read. The files of one mode differ only in the mean clock arrival that the port budgets count from: a number at that corner for the top, and the port register nearest the mean for the partition.
 
-The reads of the top's views of the fourth closure build with its eighth to eleventh routed ECO rounds, written at commit 72b883e, found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, equal those of the top's sign-off run on the same layout, and the means in the written SDC files equal sign-off's.
+The reads of the top's views of the release build (``make handoff HANDOFF_STAGES= THREADS=4`` at ffe294f, ``runs/release_rebuild.rst``) found every instance linked, every driver annotated and every port of the netlist in the top's Liberty. Their worst slacks, below, equal those of the top's sign-off run on the same layout, and the means in the written SDC files equal sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -437,30 +437,30 @@ The reads of the top's views of the fourth closure build with its eighth to elev
      - hold WNS (ps)
    * - func
      - SS
-     - +2.6
-     - +14.8
+     - +0.7
+     - +8.9
    * - func
      - TT
-     - +104.9
-     - +11.0
+     - +97.0
+     - +9.5
    * - func
      - FF
-     - +135.2
-     - +2.2
+     - +130.5
+     - +0.3
    * - shift
      - SS
-     - +599.2
-     - +14.8
+     - +580.7
+     - +8.9
    * - shift
      - TT
-     - +676.2
-     - +11.0
+     - +666.7
+     - +9.5
    * - shift
      - FF
-     - +713.0
-     - +2.2
+     - +707.8
+     - +0.3
 
-KLayout reads the top's GDS as one top cell with 218 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
+KLayout reads the top's GDS as one top cell with 221 cells on 45 layers, eight placements of ``rbe_port`` and empty cells only for the three SRAM macros, and the top's LEF as one macro of 185.76 um by 943.92 um with 3,820 pins. The power-virus stimulus and the per-rail IR maps at virus power are handed over with the views.
 
 Open items
 ----------

@@ -114,4 +114,13 @@ The twelfth round
    routed ECO settle_after slow: setup WNS -7.3 TNS -25.8, hold WNS -11.6 TNS -11.6 ps
    routed ECO settle_after fast: setup WNS 103.2 TNS 0.0, hold WNS -17.5 TNS -1575.2 ps
 
-The final stage and GDS followed (``make gds-top``, 22:32). ``make signoff`` was then started again at ffe294f in the work-folder clone, on the same build folder. Its stages up to the eleventh round are those of the clean clone's run, whose inputs are unchanged. Beside it ran ``signoff run signoff/rbe_top.toml -j 6 --release`` and ``make handoff HANDOFF_STAGES= THREADS=4``. Their results are not in this record yet.
+The final stage and GDS followed (``make gds-top``, 22:32). ``make signoff`` was then started again at ffe294f in the work-folder clone, on the same build folder. Its stages up to the eleventh round are those of the clean clone's run, whose inputs are unchanged. Beside it ran ``signoff run signoff/rbe_top.toml -j 6 --release`` and ``make handoff HANDOFF_STAGES= THREADS=4``. Their results so far:
+
+.. code-block:: text
+
+   PASS signoff-port (906 s)
+   PASS signoff-top (2065 s)           SIGNOFF PASS rbe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   handoff_read_sta func slow: setup WNS 0.7 ps, hold WNS 8.9 ps      (and PASS in all six sessions)
+   handoff_read_layout PASS
+
+The top's sign-off in this ``make signoff`` passes every check, ``lock`` and ``levels`` included. Setup +0.7 ps at SS on the output ``host_rsp_data[81]`` and +5.7 ps on a register (``u_port7/coord_gen``); hold +8.9 ps at SS, +9.5 ps at TT; output hold +0.3 ps at FF on ``host_bisnp_data[455]``. Port skew at most 20.7 ps from the mean at SS, register clock slew at most 27.0 ps at TT, 162.8 mW, IR drop 0.694% on VDD (``u_port4``) and 0.820% on VSS (``u_port5``), 29 of 30 and 19 of 20 mutants, 99.8% of lines and 98.9% of branches. The release run of the top and the project's own scripts were still running when this section was written.
