@@ -124,3 +124,8 @@ The final stage and GDS followed (``make gds-top``, 22:32). ``make signoff`` was
    handoff_read_layout PASS
 
 The top's sign-off in this ``make signoff`` passes every check, ``lock`` and ``levels`` included. Setup +0.7 ps at SS on the output ``host_rsp_data[81]`` and +5.7 ps on a register (``u_port7/coord_gen``); hold +8.9 ps at SS, +9.5 ps at TT; output hold +0.3 ps at FF on ``host_bisnp_data[455]``. Port skew at most 20.7 ps from the mean at SS, register clock slew at most 27.0 ps at TT, 162.8 mW, IR drop 0.694% on VDD (``u_port4``) and 0.820% on VSS (``u_port5``), 29 of 30 and 19 of 20 mutants, 99.8% of lines and 98.9% of branches. The release run of the top and the project's own scripts were still running when this section was written.
+
+Flat timing, and the broadcast added to the twelfth round
+----------------------------------------------------------
+
+The resumed ``make signoff`` at ffe294f ended ``signoff: 10 passed, 1 failed``. Its scan-shift and four-state simulations of both levels passed, and so did the IR budget, SLVT, utilization and channel scripts. Flat timing failed func setup at SS by 18.3 ps on the coordinator's broadcast ``u_coord.gen`` to ``u_port7/u_ctrl.gen_pin``, where the top's sign-off through the partition's Liberty view gave +5.7 ps at the pin. Commit 05cd80c adds that pin to the twelfth round's list. In a copy of the build folder it took ``place8137``, ``place8138`` and ``u_coord.gen`` from LVT to SLVT (+37.2 ps in the flow's timing). On that layout ``signoff run signoff/rbe_top.toml -j 10`` gave the same slack items passing (setup +0.7 ps at SS, hold +0.3 ps at FF). Flat timing passed in all four sessions: ``flat timing: 4 passed, 0 failed``, func setup +0.6 ps at SS and the broadcast +18.9 ps. That sign-off run had not ended, and ``--release`` had not run on this layout, when this section was written.
