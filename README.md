@@ -16,7 +16,7 @@ The top's sign-off, flat timing and hand-off count the port budgets from the mea
 
 The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing ran at 72b883e on that sign-off's extraction, and the hand-off views on the working tree committed as 50796b7 (its hand-off rule); the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
-The flow of 053eee2 on legalizes on one thread and checks every timing repair for swaps between buffers and hold buffers (design review E35 and E36). `make signoff` from a clean clone of 053eee2 rebuilt both levels to GDS (`runs/release_rebuild.rst`). The partition passed sign-off, also with `--release` (29 passed). The top passed every check but slack, which missed on six endpoints: output setup by 9.5 ps at SS, three scan links and one output by up to 4.8 ps of hold at FF. The flow's own timing had put the two outputs at +35.7 and +37.7 ps, about 45 ps looser than sign-off (design review E37). The twelfth routed round (`flow/eco_settle.tcl`, d29f79d) takes these endpoints to their slack plus 4 ps by threshold flavours, with no wire moved. On that layout the top's sign-off passes in the resumed `make signoff` (30 passed, setup +0.7 ps at SS, output hold +0.3 ps at FF; `runs/release_rebuild.rst`). Its own scripts and the top's run with `--release` had not ended at this commit. No figure in the table below comes from the rebuild.
+The flow of 053eee2 on legalizes on one thread and checks every timing repair for swaps between buffers and hold buffers (design review E35 and E36). `make signoff` from a clean clone of 053eee2 rebuilt both levels to GDS (`runs/release_rebuild.rst`). The partition passed sign-off, also with `--release` (29 passed). The top passed every check but slack, which missed on six endpoints: output setup by 9.5 ps at SS, three scan links and one output by up to 4.8 ps of hold at FF. The flow's own timing had put the two outputs at +35.7 and +37.7 ps, about 45 ps looser than sign-off (design review E37). The twelfth routed round (`flow/eco_settle.tcl`, d29f79d) takes these endpoints to their slack plus 4 ps by threshold flavours, with no wire moved. On that layout the top's sign-off passes in the resumed `make signoff` (30 passed, setup +0.7 ps at SS, output hold +0.3 ps at FF; `runs/release_rebuild.rst`). Flat timing then failed by 18.3 ps on the coordinator's broadcast into `u_port7`. With that pin added to the twelfth round (05cd80c), flat timing passes in all four sessions. That layout's whole sign-off, `--release` and version 1.0 have not run. No figure in the table below comes from the rebuild.
 
 | target | specification | measured | run |
 |---|---|---|---|
