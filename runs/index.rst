@@ -1385,3 +1385,23 @@ One row for each run that decided something. Slack at placement is setup slack a
      - no wire moved
      - 6 cells took another flavour, each endpoint at its session slack plus its sign-off miss plus 4 ps or more
      - release_rebuild
+   * - ``make signoff`` resumed on the twelfth round's layout (six endpoints)
+     - ffe294f
+     - sign-off
+     - +0.7 (SS, output)
+     - 0.0
+     - +8.9 SS, +0.3 FF (output)
+     - 0
+     - 0
+     - partition and top SIGNOFF PASS (top 30 passed); 10 of 11 steps passed; flat timing failed func setup at SS by 18.3 ps on the broadcast into u_port7; hand-off reads equal sign-off
+     - release_rebuild
+   * - twelfth round with the broadcast pin added, sign-off's slack items and flat timing
+     - 05cd80c
+     - sign-off
+     - +0.7 (SS, output); flat +0.6
+     - 0.0
+     - +0.3 FF
+     - 0
+     - not measured
+     - slack 36 of 36 passed; flat timing 4 of 4 passed; the whole sign-off run had not ended at the stop
+     - release_rebuild
