@@ -1,27 +1,23 @@
-SIGNOFF_STEPS := signoff-port signoff-top ir-budget slvt-final utilization-port channels-top \
-  flat-timing scan-shift-port scan-shift-top four-state-port four-state-top
+SIGNOFF_STEPS := stages-port signoff-port utilization-port scan-shift-port four-state-port \
+  stages-top signoff-top slvt-final channels-top scan-shift-top four-state-top flat-timing ir-budget
 OWN_NEGATIVE_STEPS := supply-negative utilization-negative channels-negative flat-timing-negative scan-shift-negative \
   four-state-negative ir-budget-negative
+# cores of each level's sign-off run: the partition's runs beside the top's stages
+SIGNOFF_PORT_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 11
+# extra options of both sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-negative signoff-port signoff-top slvt-final utilization-port channels-top
+.PHONY: signoff own-negative signoff-port signoff-top slvt-final utilization-port channels-top stages-port stages-top
 .PHONY: supply-negative utilization-negative channels-negative
 
 # every level from its sources to GDS and sign-off, then the project's own scripts; every step
-# runs, and the summary line counts them
+# runs, independent steps side by side (scripts/make_signoff.sh), and the summary line counts them
 signoff:
-	@mkdir -p $(BUILD)/signoff
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
-	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), end of $(BUILD)/signoff/$$step.log:"; \
-	    tail -n 20 $(BUILD)/signoff/$$step.log; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" scripts/make_signoff.sh $(BUILD)/signoff $(SIGNOFF_STEPS)
+
+stages-port: $(BUILD)/rbe_port/.gds.hash $(BUILD)/rbe_port/.abstract.hash
+stages-top: $(BUILD)/rbe_top/.gds.hash
 
 # each of the project's own scripts must fail on its bad input
 own-negative:
@@ -38,10 +34,10 @@ own-negative:
 
 # The verdict is the last line; OPEN exits 0 and leaves the misses in signoff/pending.
 signoff-port: $(BUILD)/rbe_port/.gds.hash $(BUILD)/rbe_port/.abstract.hash
-	signoff run signoff/rbe_port.toml
+	signoff run signoff/rbe_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(BUILD)/rbe_top/.gds.hash
-	signoff run signoff/rbe_top.toml
+	signoff run signoff/rbe_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS)
 
 slvt-final: $(BUILD)/rbe_port/.final.hash $(BUILD)/rbe_top/.final.hash
 	tclsh scripts/slvt_share.tcl $(BUILD)/rbe_port/6_final.v 0.25 $(BUILD)/rbe_port/slvt_share_final.txt
