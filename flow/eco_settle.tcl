@@ -6,9 +6,11 @@ source flow/pnr_setup.tcl
 # reference register (constraints/rbe_top.sdc); sign-off counts them from the mean clock arrival as
 # a number at each corner (constraints/rbe_top_signoff.sdc), and its extraction is its own. The two
 # views differ by a few ps on the paths at the edge, so a layout that the flow's rounds leave at a
-# few ps can miss at sign-off. flow/rbe_top/settle_endpoints.tcl lists each endpoint that sign-off
-# found short, with the check and its sign-off slack. For each one, on the eleventh round's
-# extraction:
+# few ps can miss at sign-off: on outputs the flow reads setup about 45 ps looser (design review
+# E37). flow/rbe_top/settle_endpoints.tcl lists each endpoint that sign-off or flat timing found
+# short on a rebuild, with the check and its slack; flow/settle_view.tcl adds each endpoint under
+# its margin in sign-off's view of this extraction, so that a rebuild whose layout differs is
+# mended where it is short. For each one, on the eleventh round's extraction:
 #   - the endpoint's slack in this session is read, and the round asks for that slack plus the
 #     sign-off miss plus settle_margin ps;
 #   - the cells of the endpoint's worst path are taken, from the endpoint back, to the next flavour
@@ -30,6 +32,65 @@ foreach {name value} {settle_source 5_13_repeat.odb settle_parasitics 5_13_repea
 }
 source flow/eco_common.tcl
 source flow/rbe_top/settle_endpoints.tcl
+
+# The endpoints under the margin in sign-off's view (flow/settle_view.tcl: the sign-off SDC, one
+# mode and one corner a session, on this extraction) join the listed ones, worst first, up to
+# settle_view_limit of them; an endpoint in both keeps the lower slack. Every view file must be
+# there: a missing one stops the round.
+if { ![info exists settle_view_limit] } {
+  set settle_view_limit 40
+}
+set listed {}
+foreach entry $settle_endpoints {
+  lassign $entry kind end slack
+  dict set listed "$kind $end" $slack
+}
+set viewed {}
+foreach mode $sdc_modes {
+  foreach corner {slow fast} {
+    set path $build_dir/settle/${mode}_$corner.txt
+    if { ![file exists $path] } {
+      error "settle: no sign-off view $path"
+    }
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+      if { [string trim $line] eq "" } {
+        continue
+      }
+      if { [llength $line] != 3 || [lindex $line 0] ni {setup hold} || ![string is double [lindex $line 2]] } {
+        error "settle: line of $path not read: $line"
+      }
+      lassign $line kind end slack
+      set key "$kind $end"
+      if { ![dict exists $viewed $key] || $slack < [dict get $viewed $key] } {
+        dict set viewed $key $slack
+      }
+    }
+    close $file
+  }
+}
+set view_entries {}
+dict for {key slack} $viewed {
+  lassign $key kind end
+  if { [dict exists $listed $key] } {
+    continue
+  }
+  lappend view_entries [list $kind $end $slack]
+}
+set view_entries [lsort -real -index 2 $view_entries]
+set left_out [expr { max(0, [llength $view_entries] - $settle_view_limit) }]
+set view_entries [lrange $view_entries 0 [expr { $settle_view_limit - 1 }]]
+set merged {}
+foreach entry $settle_endpoints {
+  lassign $entry kind end slack
+  set key "$kind $end"
+  if { [dict exists $viewed $key] && [dict get $viewed $key] < $slack } {
+    set slack [dict get $viewed $key]
+  }
+  lappend merged [list $kind $end $slack]
+}
+set settle_endpoints [concat $merged $view_entries]
+puts "settle: [dict size $listed] listed endpoints, [llength $view_entries] more from sign-off's view, $left_out under the margin left out"
 
 read_db $build_dir/$settle_source
 set block [ord::get_db_block]
@@ -136,7 +197,10 @@ foreach entry $settle_endpoints {
   set other [expr { $kind eq "setup" ? "min" : "max" }]
   set path [settle_path $kind $end]
   if { $path == {} } {
-    error "settle: no $kind path to $end"
+    # sign-off's view can time a path that the flow's mode does not; it is counted short
+    puts "settle: $kind $end, sign-off $signoff_slack ps; no $kind path in this session, left as it is"
+    incr short
+    continue
   }
   set start [get_property $path slack]
   set goal [expr { $start + max(0.0, -$signoff_slack) + $settle_margin }]

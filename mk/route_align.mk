@@ -174,16 +174,28 @@ $(BUILD)/%/.repeat.hash: $(BUILD)/%/.short.hash pnr_always
 repeat-top: $(BUILD)/rbe_top/.repeat.hash
 
 # twelfth round (flow/eco_settle.tcl), on the eleventh round's layout: the endpoints that the
-# top's sign-off found short (flow/rbe_top/settle_endpoints.tcl), mended by threshold flavours on the
-# eleventh round's extraction, no wire moved
+# top's sign-off or flat timing found short (flow/rbe_top/settle_endpoints.tcl) and those under the
+# margin in sign-off's view of the same extraction (flow/settle_view.tcl), mended by threshold
+# flavours on the eleventh round's extraction, no wire moved
 final_db_settle := 5_14_settle.odb
 
 .PRECIOUS: $(BUILD)/%/.settle.hash
 
+# sign-off's view first (flow/settle_view.tcl): func and shift at the slow and fast corners, four
+# sessions of three threads side by side, each writing its endpoints under the margin
+settle_view_run = SETTLE_MODE=$(2) SETTLE_CORNER=$(3) LEVEL=$(1) THREADS=3 openroad -no_init -no_splash -exit \
+  flow/settle_view.tcl > $(BUILD)/$(1)/5_14_settle_view_$(2)_$(3).log 2>&1
+settle_views = ( $(call settle_view_run,$(1),func,slow) & p1=$$!; $(call settle_view_run,$(1),func,fast) & p2=$$!; \
+  $(call settle_view_run,$(1),shift,slow) & p3=$$!; $(call settle_view_run,$(1),shift,fast) & p4=$$!; \
+  s=0; for p in $$p1 $$p2 $$p3 $$p4; do wait $$p || s=1; done; exit $$s ) \
+  || { tail -n 20 $(BUILD)/$(1)/5_14_settle_view_*.log; exit 1; }
+
 $(BUILD)/%/.settle.hash: $(BUILD)/%/.repeat.hash pnr_always
-	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_settle.tcl flow/$*/settle_endpoints.tcl flow/eco_common.tcl \
-	  flow/port_skew.tcl flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_14_settle.odb,\
+	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_settle.tcl flow/settle_view.tcl flow/$*/settle_endpoints.tcl flow/eco_common.tcl \
+	  flow/port_skew.tcl flow/port_registers.tcl constraints/$*.sdc constraints/$*_signoff.sdc $<,$(BUILD)/$*/5_14_settle.odb,\
+	  rm -rf $(BUILD)/$*/settle && $(call settle_views,$*) && \
 	  $(call run_openroad,$*,flow/eco_settle.tcl,5_14_settle))
+	@grep -hE "^settle view" $(BUILD)/$*/5_14_settle_view_*.log
 	@grep -hE "^settle|^routed ECO settle" $(BUILD)/$*/5_14_settle.log
 
 .PHONY: settle-top
