@@ -1405,3 +1405,23 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - slack 36 of 36 passed; flat timing 4 of 4 passed; the whole sign-off run had not ended at the stop
      - release_rebuild
+   * - make signoff on a new machine from a clean clone, partition
+     - fded954
+     - sign-off
+     - +13.7 (SS)
+     - 0.0
+     - +22.7 SS, +6.9 FF
+     - 0
+     - 0
+     - partition SIGNOFF PASS (28 passed), 16,354 cells mirrored at the tree stage (16,355 on the first machine); its four scripts passed
+     - release_new_machine
+   * - top's first routed ECO on the new machine's partition
+     - fded954
+     - routed ECO
+     - -47.8
+     - -6528.7
+     - -43.1 SS, -32.6 FF
+     - 0
+     - 0
+     - the first machine's rebuild gave -35.4 ps and -73.5 and -55.9 ps; make signoff stopped here and started again at dff471b
+     - release_new_machine

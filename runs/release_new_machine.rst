@@ -1,0 +1,76 @@
+Rebuild on a new machine: make signoff at fded954 and dff471b
+=============================================================
+
+This record follows ``runs/release_rebuild.rst``. The build folder of that record was on a machine that has since been replaced, and the layouts that it describes (ffe294f, 05cd80c) no longer exist. The build below is on a new machine of the same kind (15 cores, 48 GB), in a clean clone of the project with its ``build`` a link to an empty folder (``/var/cache/kingaroy/rel/build``), nothing else running beside it but short scratch sessions.
+
+make signoff runs side by side (fded954)
+----------------------------------------
+
+``make signoff`` ran its steps one after the other: the partition's sign-off waited for nothing but blocked the top's stages for about 15 minutes, and the partition's scripts waited for the top. From fded954, ``scripts/make_signoff.sh`` runs them in three phases: the partition's stages, then its sign-off and scripts (``-j 3``) beside the top's stages, then the top's sign-off (``-j 11``) beside its SLVT, channel, scan-shift and four-state scripts, and flat timing and the IR budget, which read both levels' sign-off folders, last. Each level's stages are steps of their own (``stages-port``, ``stages-top``), so the summary counts 13 steps. ``SIGNOFF_FLAGS=--record`` passes ``--record`` to both sign-off runs. The order was tried with a stand-in for ``make`` that ends each step after a short wait and fails one (``signoff: 12 passed, 1 failed``, exit 1, every step's status in the summary). The stages' inputs do not change, so the stages are the same as before.
+
+``make signoff SIGNOFF_FLAGS=--record`` started at 02:48 in the clean clone of fded954:
+
+.. code-block:: text
+
+   PASS stages-port (3890 s)
+   PASS signoff-port (2442 s)
+   PASS utilization-port (3 s)
+   PASS scan-shift-port (57 s)
+   PASS four-state-port (10 s)
+
+The partition
+-------------
+
+The partition's stages took 65 minutes at 10 threads, 37 of them in detailed routing (0 markers). Its figures differ from the rebuild of 053eee2 on the first machine, and equal those of the layout committed before the rebuilds:
+
+.. code-block:: text
+
+   [INFO DPL-0020] Mirrored 16354 instances            (tree stage, one thread; 16,355 twice on the first machine)
+   repair check: 0 cells returned to their masters     (tree stage and global route)
+   final slow: setup WNS 13.7 TNS 0.0, hold WNS 22.7 TNS 0.0 ps
+   final fast: setup WNS 271.4 TNS 0.0, hold WNS 6.9 TNS 0.0 ps
+
+Its sign-off, in the same ``make signoff``, at three cores beside the top's stages (``build/signoff/rbe_port/report.json``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rbe_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` passed in this clone. Setup +13.7 ps at SS, hold +22.7 ps at SS, +15.3 ps at TT and +6.9 ps at FF, the port skew figure 52.7 ps and clock slew 52.7 ps (both checks passed), 17.65 mW, IR drop 0.316% (2.21 mV), 29 of 30 and 18 of 20 mutants, 100% of lines and 99.6% of branches, utilization 51.1%, 28,641 cells without buffers and ties. The first machine's rebuild gave +15.5 ps of setup and +7.0 ps of hold at FF. Legalization and mirroring run on one thread since 053eee2 and repeated twice on the first machine; on the second, the same flow gives the other result. One machine repeats its own build; two machines of one kind need not (design review E35). The top built on this partition therefore differs from the top of the first machine, whose twelfth round listed endpoints by name.
+
+Sign-off's view in the twelfth round (dff471b)
+----------------------------------------------
+
+Design review E37 had left the cause open: the flow's timing read the top's outputs about 45 ps looser than sign-off. A scratch session on this build's tree-stage database (``build/lead/e37_probe.tcl``, not committed; OpenSTA in OpenROAD, slow corner, ``report_checks -format full_clock_expanded``) timed ``host_rsp_data[83]`` with each SDC:
+
+.. code-block:: text
+
+   flow's SDC (reference register g_port_regs[0].u_dev_req.out_data[0])
+      launch:  31.09   45.72 ^ core_clk_root/Y (BUFx12_ASAP7_75t_L)
+      capture: 31.09  954.72 ^ core_clk_root/Y (BUFx12_ASAP7_75t_L)   ... 1722.71 reference register CLK
+                0.00 1695.71   clock reconvergence pessimism
+             -590.00 1105.71   output external delay               slack 225.73
+   sign-off SDC (mean as a number)
+                0.00  909.00   clock network delay (propagated)
+             -164.84  717.16   output external delay               slack -162.82
+   a register-to-register path in the flow's session
+      launch:  31.09   45.72 ^ core_clk_root/Y
+      capture: 27.12  948.35 ^ core_clk_root/Y
+               26.65 1325.58   clock reconvergence pessimism
+
+The capture path to the reference register carries the launch's late-derated delays and no reconvergence credit, where a register's capture path gets the early derate and its credit. OpenSTA takes the reference register's arrival at the path's own side of the derate: late for setup, early for hold. On an output that side is the capture, and it favours the check; on an input it is the launch, and it hurts it. (On this unbalanced tree-stage database the two SDCs lie far apart; the final layout's difference was about 45 ps.)
+
+The twelfth round therefore also reads sign-off's view of its own layout. ``flow/settle_view.tcl`` reads the eleventh round's database and extraction with ``constraints/rbe_top_signoff.sdc``, one mode and one corner a session (func and shift, setup at SS and hold at FF, four sessions of three threads side by side), and writes the endpoints under 4 ps. ``flow/eco_settle.tcl`` adds them to its list, worst first, up to 40, and mends them as before. Its list keeps only the flat-timing endpoint ``u_port7/coord_gen``; the six endpoints of the first machine's sign-off are dropped. The mechanics were tried in a scratch copy on this build's first-ECO database (route before the ECO, its extraction):
+
+.. code-block:: text
+
+   settle view func fast: 61 endpoints under 4.0 ps of hold, worst -38.0 ps
+   settle view func slow: 8 endpoints under 4.0 ps of setup, worst -31.5 ps
+   settle view shift fast: 61 endpoints under 4.0 ps of hold, worst -38.0 ps
+   settle view shift slow: 0 endpoints under 4.0 ps of setup, worst 612.2 ps
+   settle: 7 listed endpoints, 5 more from sign-off's view, 64 under the margin left out
+   settle: 10 cells took another flavour, 12 endpoints, 7 short of what was asked
+
+(That trial had the old list of seven and a limit of five.) On that database the input hold paths read -66.8 ps in the flow's timing and -38.0 ps in sign-off's view, the other side of E37. About 10 s went to each endpoint.
+
+The ``make signoff`` of fded954 was stopped when the top's first routed ECO had ended (05:43), the clone was moved to dff471b, which changes the twelfth round and documents only, and ``make signoff SIGNOFF_FLAGS=--record`` was started again there. Its stages up to the first ECO have the same inputs at both commits and were taken as built (``PASS stages-port (1 s)``); the partition's sign-off ran again.
