@@ -10,13 +10,17 @@ The picture is the routed top of the clean rebuild with its twelfth round at ffe
 
 ## Status
 
-Both levels pass sign-off on the committed layouts: `rbe_port` and `rbe_top` are each **SIGNOFF PASS**, and flat timing of the nine netlists passes in every mode and corner. The block is still **not released**. `make signoff` has not run as one command from a clean checkout, and a rebuild from a clean clone does not repeat the committed layout (`signoff/pending` row `clean_rebuild`, design review E35 and E36), so version 1.0 is open.
+The block is **not released**: version 1.0 is open, and `signoff/pending` holds the row `clean_rebuild`.
+
+- On the first machine of the project, both levels passed sign-off, **SIGNOFF PASS** each: the layouts committed before the rebuilds (the figures in the table below), and then a rebuild by `make signoff` from a clean clone of 053eee2, resumed, with the top's twelfth routed round (top SIGNOFF PASS, 30 passed, at ffe294f; `runs/release_rebuild.rst`). That machine and its build folders have been replaced, and no `--release` run of the top was made there.
+- On the new machine, `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of fded954 with an empty build folder, and was started again at dff471b after the top's first routed ECO (`runs/release_new_machine.rst`). The partition passed sign-off (**SIGNOFF PASS**, 28 passed: setup +13.7 ps at SS, hold +6.9 ps at FF, IR drop 0.316%), with the figures of the layout committed before the rebuilds. The tree stage mirrored 16,354 cells where the first machine's rebuilds mirrored 16,355, so two machines of one kind do not repeat each other's layout (design review E35), and the top built on this partition is a new layout. Its stages were running when this was written.
+- The twelfth round now adds every endpoint under 4 ps in sign-off's view of its own layout (`flow/settle_view.tcl`, dff471b), since the flow's SDC reads outputs looser than sign-off: OpenSTA takes the reference register's arrival at the path's own side of the derate with no reconvergence credit (design review E37, cause found on this build).
 
 The top's sign-off, flat timing and hand-off count the port budgets from the mean clock arrival at the top's port registers as a number at each corner (`constraints/rbe_top_signoff.sdc`, `runs/top_budget_number.rst`). With a reference register in its place, as the flow's own SDC keeps it, the same layout missed setup by 1.4 ps at SS and hold by 8.5 ps at FF on host inputs (design review E33 and C3).
 
 The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing ran at 72b883e on that sign-off's extraction, and the hand-off views on the working tree committed as 50796b7 (its hand-off rule); the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
-The flow of 053eee2 on legalizes on one thread and checks every timing repair for swaps between buffers and hold buffers (design review E35 and E36). `make signoff` from a clean clone of 053eee2 rebuilt both levels to GDS (`runs/release_rebuild.rst`). The partition passed sign-off, also with `--release` (29 passed). The top passed every check but slack, which missed on six endpoints: output setup by 9.5 ps at SS, three scan links and one output by up to 4.8 ps of hold at FF. The flow's own timing had put the two outputs at +35.7 and +37.7 ps, about 45 ps looser than sign-off (design review E37). The twelfth routed round (`flow/eco_settle.tcl`, d29f79d) takes these endpoints to their slack plus 4 ps by threshold flavours, with no wire moved. On that layout the top's sign-off passes in the resumed `make signoff` (30 passed, setup +0.7 ps at SS, output hold +0.3 ps at FF; `runs/release_rebuild.rst`). Flat timing then failed by 18.3 ps on the coordinator's broadcast into `u_port7`. With that pin added to the twelfth round (05cd80c), flat timing passes in all four sessions. That layout's whole sign-off, `--release` and version 1.0 have not run. No figure in the table below comes from the rebuild.
+The table gives the figures of the layouts committed before the rebuilds, on the first machine; the partition's sign-off figures of the new machine's build equal them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -102,7 +106,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make vt-top` | the top's fourth routed ECO round: clock buffers' threshold flavours, input hold padding, and a route of the changed nets with every other wire kept |
 | `make close-top`, `make swap-top` | the top's sixth round on the fourth's layout (long clock leaves split, slew repair, hold padding, the kept route and its seam passes, `CLOSE_SEAM_PASSES` = 6) and seventh round (data cells' threshold flavours, no wire moved; `runs/top_close_round.rst`) |
 | `make mend-top`, `make tune-top`, `make short-top`, `make repeat-top` | the top's eighth round (register flavours, hold padding, long nets on M4 and above, the router's own route of the changed nets among the others; `MEND_FROM=route` resumes at the route step), ninth round (register and data-cell flavours checked on a timing from scratch), tenth round (the eighth round's shorts routed again) and eleventh round (repeaters at the partition inputs over their slew limit); the top's final stage takes the eleventh (`make final-top` and `make gds-top` include them all; `runs/top_mend_round.rst`) |
-| `make settle-top` | the top's twelfth round: the endpoints that sign-off found short (`flow/rbe_top/settle_endpoints.tcl`) taken to their slack plus 4 ps by threshold flavours, no wire moved; the final stage takes it (`runs/release_rebuild.rst`) |
+| `make settle-top` | the top's twelfth round: the endpoints under 4 ps in sign-off's view of the eleventh round's extraction (`flow/settle_view.tcl`: the sign-off SDC, func and shift at SS and FF, one session each) and those that flat timing found short (`flow/rbe_top/settle_endpoints.tcl`), taken to their slack plus 4 ps by threshold flavours, no wire moved; the final stage takes it (`runs/release_rebuild.rst`, `runs/release_new_machine.rst`) |
 | `make pictures` | the routed layout pictures and the per-rail IR maps in `runs/`, from each level's final DEF and its last full sign-off run |
 | `make align-top`, `make trim-top`, `make fix-top` | the second, third and fifth routed ECO rounds, which the final stage does not take (`runs/top_clock_alignment.rst`, `runs/top_vt_round.rst`) |
 | `make abstract-port` | the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed partition (`VIEWS_FROM=grt` or `place` writes them from an earlier database) |
