@@ -475,8 +475,8 @@ Both levels are signed off (SIGNOFF PASS), and flat timing of the nine netlists 
      - item and figure
      - run
    * - block
-     - a rebuild from a clean checkout has not repeated these layouts. The partition's rebuild came out close (setup +15.5 ps against +13.7 ps at SS). The top's reached -249.3 ps of setup at SS in its sixth routed round, from a fault in the timing repair's handling of hold buffers, and was stopped. The flow now legalizes on one thread and checks each repair, and a rebuild with it has not run to its end.
-     - "Partition rebuilt from a clean clone, and the top on it"
+     - a rebuild from a clean checkout has not repeated these layouts, and the block has no release run. On the first machine, a rebuild by ``make signoff`` from a clean clone passed both levels' sign-off once the top's twelfth round had mended six endpoints that its sign-off found short (top SIGNOFF PASS, setup +0.7 ps at SS, output hold +0.3 ps at FF). On a new machine of the same kind the partition came out with the figures of the committed layout (setup +13.7 ps at SS, hold +6.9 ps at FF, SIGNOFF PASS), so the top built on it is a new layout; its sign-off had not run when this note was written.
+     - "Rebuild of both levels by make signoff from a clean clone, and the top's twelfth round"; "Rebuild on a new machine: make signoff at fded954 and dff471b"
    * - top
-     - the flow's own constraints count the port budgets from a reference register, about 35 ps at SS and 22 ps at FF stricter than the hand-off SDC on host inputs, because the flow's sessions hold two corners
+     - the flow's own constraints count the port budgets from a reference register, about 35 ps at SS and 22 ps at FF stricter than the hand-off SDC on host inputs and about 45 ps looser on outputs, because the flow's sessions hold two corners and the timer takes that register's arrival at the path's own side of the derate; the top's last round reads the sign-off SDC's view as well
      - "Top sign-off with the port budgets counted from the mean as a number"
