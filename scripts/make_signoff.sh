@@ -18,6 +18,17 @@ done
 step() {
   local name=$1 start
   start=$(date +%s)
+  # a step whose level's stages failed is not run, since its make would build those stages again,
+  # side by side with the other steps of that level
+  local needs
+  for needs in ${NEEDS[$name]:-}; do
+    if [ "$(cat "$out/$needs.status" 2>/dev/null)" != pass ]; then
+      echo fail > "$out/$name.status"
+      echo "$needs did not pass, so $name was not run" > "$out/$name.log"
+      echo "FAIL $name (not run: $needs did not pass)"
+      return
+    fi
+  done
   if $make --no-print-directory "$name" > "$out/$name.log" 2>&1; then
     echo pass > "$out/$name.status"
     echo "PASS $name ($(( $(date +%s) - start )) s)"
@@ -26,6 +37,15 @@ step() {
     echo "FAIL $name ($(( $(date +%s) - start )) s)"
   fi
 }
+
+# the stages that each step reads
+declare -A NEEDS=(
+  [signoff-port]=stages-port [utilization-port]=stages-port [scan-shift-port]=stages-port
+  [four-state-port]=stages-port [stages-top]=stages-port [signoff-top]=stages-top
+  [slvt-final]="stages-port stages-top" [channels-top]=stages-top [scan-shift-top]="stages-port stages-top"
+  [four-state-top]="stages-port stages-top" [flat-timing]="signoff-port signoff-top"
+  [ir-budget]="signoff-port signoff-top"
+)
 
 # the partition's stages first, in one make, so that no stage is built by two makes at once
 step stages-port
