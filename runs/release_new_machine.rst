@@ -74,3 +74,10 @@ The twelfth round therefore also reads sign-off's view of its own layout. ``flow
 (That trial had the old list of seven and a limit of five.) On that database the input hold paths read -66.8 ps in the flow's timing and -38.0 ps in sign-off's view, the other side of E37. About 10 s went to each endpoint.
 
 The ``make signoff`` of fded954 was stopped when the top's first routed ECO had ended (05:43), the clone was moved to dff471b, which changes the twelfth round and documents only, and ``make signoff SIGNOFF_FLAGS=--record`` was started again there. Its stages up to the first ECO have the same inputs at both commits and were taken as built (``PASS stages-port (1 s)``); the partition's sign-off ran again.
+
+An out-of-memory stop, and a fault of the side-by-side steps
+------------------------------------------------------------
+
+In the run at dff471b the partition's sign-off passed again (``PASS signoff-port (2492 s)``, its three scripts too). The top's fourth round ended, and its sixth round's router was stopped at 06:11 by the kernel (``Out of memory: Killed process 30274 (openroad.bin) ... anon-rss:36499792kB``). It held 36.5 GB while the partition's sign-off and a CI run of the project (``.ci/run`` from a clean clone at the lowest priority, 1,568 s, ``ci: 6 passed, 0 failed``) ran beside it on the 48 GB machine. ``stages-top`` failed. The top's sign-off step and its scripts' step then both started the sixth round again, in two makes on one build folder: one removed the other's folder, and the second router was stopped for memory too (``Killed process 31005 ... anon-rss:19044476kB``). The round's third start, by the SLVT step's make, ran alone. That run will end with its top's sign-off, flat timing and IR budget failed, since they ran before the top was built.
+
+From a2db733, a step whose level's stages did not pass is reported failed without running (``stages-top did not pass, so signoff-top was not run``), so no two makes build one stage. Tried with the stand-in for ``make``, failing ``stages-top``: ``signoff: 5 passed, 8 failed``, each top step named with the step that it waited for. The top's routing rounds need up to 37 GB, so nothing larger than the partition's sign-off may run beside them.

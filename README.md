@@ -110,7 +110,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make pictures` | the routed layout pictures and the per-rail IR maps in `runs/`, from each level's final DEF and its last full sign-off run |
 | `make align-top`, `make trim-top`, `make fix-top` | the second, third and fifth routed ECO rounds, which the final stage does not take (`runs/top_clock_alignment.rst`, `runs/top_vt_round.rst`) |
 | `make abstract-port` | the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed partition (`VIEWS_FROM=grt` or `place` writes them from an earlier database) |
-| `make signoff` | every level to GDS, `signoff run` of both, then the project's own scripts, independent steps side by side (`scripts/make_signoff.sh`); it prints `signoff: N passed, N failed`; `SIGNOFF_FLAGS=--record` passes an option to both sign-off runs |
+| `make signoff` | every level to GDS, `signoff run` of both, then the project's own scripts, independent steps side by side (`scripts/make_signoff.sh`; a step whose level's stages failed is reported failed without running; the top's routing rounds need up to 37 GB, so run nothing large beside it); it prints `signoff: N passed, N failed`; `SIGNOFF_FLAGS=--record` passes an option to both sign-off runs |
 | `make own-negative` | each of the project's own scripts on its bad input, which must fail |
 | `make flat-timing`, `make scan-shift-port`, `make scan-shift-top`, `make four-state-port`, `make four-state-top` | the project's own scripts one at a time |
 | `make model` | both Murphi models (outside CI) |
