@@ -81,3 +81,8 @@ An out-of-memory stop, and a fault of the side-by-side steps
 In the run at dff471b the partition's sign-off passed again (``PASS signoff-port (2492 s)``, its three scripts too). The top's fourth round ended, and its sixth round's router was stopped at 06:11 by the kernel (``Out of memory: Killed process 30274 (openroad.bin) ... anon-rss:36499792kB``). It held 36.5 GB while the partition's sign-off and a CI run of the project (``.ci/run`` from a clean clone at the lowest priority, 1,568 s, ``ci: 6 passed, 0 failed``) ran beside it on the 48 GB machine. ``stages-top`` failed. The top's sign-off step and its scripts' step then both started the sixth round again, in two makes on one build folder: one removed the other's folder, and the second router was stopped for memory too (``Killed process 31005 ... anon-rss:19044476kB``). The round's third start, by the SLVT step's make, ran alone. That run will end with its top's sign-off, flat timing and IR budget failed, since they ran before the top was built.
 
 From a2db733, a step whose level's stages did not pass is reported failed without running (``stages-top did not pass, so signoff-top was not run``), so no two makes build one stage. Tried with the stand-in for ``make``, failing ``stages-top``: ``signoff: 5 passed, 8 failed``, each top step named with the step that it waited for. The top's routing rounds need up to 37 GB, so nothing larger than the partition's sign-off may run beside them.
+
+The partition's pictures of this build
+--------------------------------------
+
+``make runs/rbe_port_ir_VDD.png runs/rbe_port_ir_VSS.png runs/rbe_port_routed.png`` in the clone (dff471b), from the final DEF and the voltage tables of the partition's sign-off at dff471b: the two IR maps came out byte for byte equal to the committed ones, which were drawn from the layout committed before the rebuilds, and the routed picture replaces the one of the first machine's rebuild.
