@@ -6,7 +6,7 @@ It is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) as a top level, `r
 
 <img src="runs/rbe_top_routed.png" alt="rbe_top routed" height="500">
 
-The picture is the routed top of the clean rebuild with its twelfth round at ffe294f (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`, `runs/release_rebuild.rst`; 05cd80c changed only three cells' flavours): the eight partitions in blue in one column, the host port registers, the coordinator, the reset controller and the clock trunk in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple, with the M7 power straps every 5.4 um over the partitions. `runs/rbe_port_routed.png` shows the partition of the same build. The per-rail IR maps, still those of the earlier committed layout, at virus power, `runs/rbe_top_ir_VDD.png`, `runs/rbe_top_ir_VSS.png`, `runs/rbe_port_ir_VDD.png` and `runs/rbe_port_ir_VSS.png`, are drawn by `scripts/ir_map.py` from the sign-off runs of this layout (top) and of the partition of the same build.
+The picture is the routed top of the clean rebuild with its twelfth round at ffe294f (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`, `runs/release_rebuild.rst`; 05cd80c changed only three cells' flavours): the eight partitions in blue in one column, the host port registers, the coordinator, the reset controller and the clock trunk in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple, with the M7 power straps every 5.4 um over the partitions. `runs/rbe_port_routed.png` shows the partition of the new machine's build (`runs/release_new_machine.rst`). The per-rail IR maps at virus power, those of the layout committed before the rebuilds (the partition's maps of the new machine's build are byte for byte the same), `runs/rbe_top_ir_VDD.png`, `runs/rbe_top_ir_VSS.png`, `runs/rbe_port_ir_VDD.png` and `runs/rbe_port_ir_VSS.png`, are drawn by `scripts/ir_map.py` from the sign-off runs of this layout (top) and of the partition of the same build.
 
 ## Status
 
