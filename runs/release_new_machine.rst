@@ -86,3 +86,19 @@ The partition's pictures of this build
 --------------------------------------
 
 ``make runs/rbe_port_ir_VDD.png runs/rbe_port_ir_VSS.png runs/rbe_port_routed.png`` in the clone (dff471b), from the final DEF and the voltage tables of the partition's sign-off at dff471b: the two IR maps came out byte for byte equal to the committed ones, which were drawn from the layout committed before the rebuilds, and the routed picture replaces the one of the first machine's rebuild.
+
+The top's rounds, as far as they had run
+----------------------------------------
+
+The flow's own report after each round of this build (the flow's SDC, slow and fast corners in one session):
+
+.. code-block:: text
+
+   routed ECO after slow: setup WNS -47.8 TNS -6528.7, hold WNS -43.1 TNS -11855.0 ps        (first ECO)
+   routed ECO vt_after slow: setup WNS -9.3 TNS -415.8, hold WNS -5.1 TNS -26.3 ps           (fourth round)
+   routed ECO vt_after fast: setup WNS 107.9 TNS 0.0, hold WNS -12.3 TNS -502.6 ps
+   routed ECO close_after slow: setup WNS -47.1 TNS -73.4, hold WNS -1.9 TNS -1.9 ps         (sixth round)
+   routed ECO swap_pass3 slow: setup WNS -2.2 TNS -12.0, hold WNS 3.7 TNS 0.0 ps             (seventh round)
+   routed ECO swap_pass3 fast: setup WNS 105.2 TNS 0.0, hold WNS -12.0 TNS -397.2 ps
+
+The sixth round's seam passes went from 312 to 110 to 66 markers not in the first ECO's layout in their first three passes. In the eighth round the router stopped on three pins without access point (``u_ring.answer_data[16]/D``, ``u_coord.batch_dpa[98]/D``, ``g_port_regs[5].u_host_birsp.skid_data[23]/SI``), the same three pins as on the first machine, and the round's second attempt routed those nets again; it was running at 08:20. The tenth to twelfth rounds, the final stage, the top's sign-off, flat timing and ``--release`` of both levels had not run when this section was written, and at the rounds' pace (about 35 minutes a routed round) the top's sign-off could not end within this working session. The build folder is outside the repository; if it is lost, ``make signoff`` from a clean clone rebuilds it in about 7 hours on this machine (65 minutes for the partition, about 5 hours for the top's rounds, 45 minutes for the top's sign-off).
