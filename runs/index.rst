@@ -1425,3 +1425,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - the first machine's rebuild gave -35.4 ps and -73.5 and -55.9 ps; make signoff stopped here and started again at dff471b
      - release_new_machine
+   * - top's seventh round on the new machine, make signoff at dff471b
+     - dff471b
+     - routed ECO
+     - -2.2
+     - -12.0
+     - +3.7 SS, -12.0 FF
+     - 0
+     - not measured
+     - the sixth round's router was first stopped for memory beside a CI run; the eighth round was running at 08:20, sign-off not reached
+     - release_new_machine
