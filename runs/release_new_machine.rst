@@ -100,5 +100,8 @@ The flow's own report after each round of this build (the flow's SDC, slow and f
    routed ECO close_after slow: setup WNS -47.1 TNS -73.4, hold WNS -1.9 TNS -1.9 ps         (sixth round)
    routed ECO swap_pass3 slow: setup WNS -2.2 TNS -12.0, hold WNS 3.7 TNS 0.0 ps             (seventh round)
    routed ECO swap_pass3 fast: setup WNS 105.2 TNS 0.0, hold WNS -12.0 TNS -397.2 ps
+   routed ECO tune_pass2 slow: setup WNS -1.8 TNS -5.3, hold WNS -1.0 TNS -1.0 ps           (ninth round)
+   routed ECO short_after slow: setup WNS -1.8 TNS -5.3, hold WNS -1.0 TNS -1.0 ps          (tenth round)
+   routed ECO short_after fast: setup WNS 107.8 TNS 0.0, hold WNS -8.6 TNS -225.4 ps
 
-The sixth round's seam passes went from 312 to 110 to 66 markers not in the first ECO's layout in their first three passes. In the eighth round the router stopped on three pins without access point (``u_ring.answer_data[16]/D``, ``u_coord.batch_dpa[98]/D``, ``g_port_regs[5].u_host_birsp.skid_data[23]/SI``), the same three pins as on the first machine, and the round's second attempt routed those nets again; it was running at 08:20. The tenth to twelfth rounds, the final stage, the top's sign-off, flat timing and ``--release`` of both levels had not run when this section was written, and at the rounds' pace (about 35 minutes a routed round) the top's sign-off could not end within this working session. The build folder is outside the repository; if it is lost, ``make signoff`` from a clean clone rebuilds it in about 7 hours on this machine (65 minutes for the partition, about 5 hours for the top's rounds, 45 minutes for the top's sign-off).
+The sixth round's seam passes went from 312 to 110 to 66 markers not in the first ECO's layout in their first three passes. In the eighth round the router stopped on three pins without access point (``u_ring.answer_data[16]/D``, ``u_coord.batch_dpa[98]/D``, ``g_port_regs[5].u_host_birsp.skid_data[23]/SI``), the same three pins as on the first machine, and the round's second attempt routed those nets again. The eleventh round was running at 09:20. The twelfth round, the final stage, the top's sign-off, flat timing and ``--release`` of both levels had not run when this section was written, and at the rounds' pace (about 35 minutes a routed round) the top's sign-off could not end within this working session. The build folder is outside the repository; if it is lost, ``make signoff`` from a clean clone rebuilds it in about 7 hours on this machine (65 minutes for the partition, about 5 hours for the top's rounds, 45 minutes for the top's sign-off).
