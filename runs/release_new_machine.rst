@@ -105,3 +105,26 @@ The flow's own report after each round of this build (the flow's SDC, slow and f
    routed ECO short_after fast: setup WNS 107.8 TNS 0.0, hold WNS -8.6 TNS -225.4 ps
 
 The sixth round's seam passes went from 312 to 110 to 66 markers not in the first ECO's layout in their first three passes. In the eighth round the router stopped on three pins without access point (``u_ring.answer_data[16]/D``, ``u_coord.batch_dpa[98]/D``, ``g_port_regs[5].u_host_birsp.skid_data[23]/SI``), the same three pins as on the first machine, and the round's second attempt routed those nets again. The eleventh round was running at 09:20. The twelfth round, the final stage, the top's sign-off, flat timing and ``--release`` of both levels had not run when this section was written, and at the rounds' pace (about 35 minutes a routed round) the top's sign-off could not end within this working session. The build folder is outside the repository; if it is lost, ``make signoff`` from a clean clone rebuilds it in about 7 hours on this machine (65 minutes for the partition, about 5 hours for the top's rounds, 45 minutes for the top's sign-off).
+
+The twelfth round with sign-off's view, and the top's sign-off started
+----------------------------------------------------------------------
+
+The eleventh round ended with the flow's view at setup -0.3 ps at SS and hold -7.7 ps at FF, and 0 slew violations. The twelfth round of dff471b (``build/rbe_top/5_14_settle*.log``):
+
+.. code-block:: text
+
+   settle view func fast: 4 endpoints under 4.0 ps of hold, worst 2.2 ps
+   settle view func slow: 2 endpoints under 4.0 ps of setup, worst -6.9 ps
+   settle view shift fast: 4 endpoints under 4.0 ps of hold, worst 2.2 ps
+   settle view shift slow: 0 endpoints under 4.0 ps of setup, worst 599.2 ps
+   settle: 1 listed endpoints, 6 more from sign-off's view, 0 under the margin left out
+   settle: setup u_port7/coord_gen, sign-off -18.3 ps; here 56.3 -> 79.8 ps, asked 78.6 ps; place8138 BUFx24_ASAP7_75t_L>SL, place8139 BUFx2_ASAP7_75t_L>SL, place8140 BUFx3_ASAP7_75t_L>SL
+   settle: setup host_rsp_data[45], sign-off -6.9 ps; here 37.7 -> 63.5 ps, asked 48.5 ps; _21541_ INVx1_ASAP7_75t_R>L
+   settle: hold g_port_regs[5].u_dev_req.skid_data[71]$_DFF_P_/SI, sign-off 2.2 ps; here 2.2 -> 12.9 ps, asked 6.2 ps; g_port_regs\[6\].u_dev_rsp.out_data\[28\]$_DFF_P_ SDFHx1_ASAP7_75t_L>R
+   settle: hold g_port_regs[5].u_dev_req.skid_data[54]$_DFF_P_/SI, sign-off 2.5 ps; here 2.5 -> 13.0 ps, asked 6.5 ps; g_port_regs\[6\].u_dev_rsp.out_data\[5\]$_DFF_P_ SDFHx1_ASAP7_75t_L>R
+   settle: setup host_rsp_data[11], sign-off 2.7 ps; here 47.2 -> 76.7 ps, asked 51.2 ps; _22992_ INVx1_ASAP7_75t_R>L
+   settle: hold g_port_regs[2].u_host_bisnp.out_data[52]$_DFF_P_/SI, sign-off 2.7 ps; here 2.7 -> 2.7 ps, asked 6.7 ps; no swap
+   settle: hold g_port_regs[3].u_host_rsp.out_data[5]$_DFF_P_/SI, sign-off 3.1 ps; here 3.1 -> 3.1 ps, asked 7.1 ps; no swap
+   settle: 7 cells took another flavour, 7 endpoints, 2 short of what was asked
+
+(In these lines "sign-off" is the slack in sign-off's view, on the flow's extraction.) The view found the output ``host_rsp_data[45]`` at -6.9 ps, where the flow's own timing read +37.7 ps: the same 45 ps of design review E37, on an output that no hand list named. Two scan links stayed at +2.7 and +3.1 ps in the view, since no flavour swap on their paths gained. The final stage and GDS ended at 09:32. A watcher then started ``make signoff SIGNOFF_FLAGS=--record`` in the clone at 557fba8, whose stages are those of dff471b (its move to the head of main stopped on a changed picture in the clone): ``stages-top (14 s)``, ``slvt-final``, ``channels-top`` and ``scan-shift-top`` passed, and the top's sign-off was running when this section was written (09:40). Its verdict, flat timing, the IR budget and ``--release`` are not in this record.
