@@ -128,3 +128,5 @@ The eleventh round ended with the flow's view at setup -0.3 ps at SS and hold -7
    settle: 7 cells took another flavour, 7 endpoints, 2 short of what was asked
 
 (In these lines "sign-off" is the slack in sign-off's view, on the flow's extraction.) The view found the output ``host_rsp_data[45]`` at -6.9 ps, where the flow's own timing read +37.7 ps: the same 45 ps of design review E37, on an output that no hand list named. Two scan links stayed at +2.7 and +3.1 ps in the view, since no flavour swap on their paths gained. The final stage and GDS ended at 09:32. A watcher then started ``make signoff SIGNOFF_FLAGS=--record`` in the clone at 557fba8, whose stages are those of dff471b (its move to the head of main stopped on a changed picture in the clone): ``stages-top (14 s)``, ``slvt-final``, ``channels-top`` and ``scan-shift-top`` passed, and the top's sign-off was running when this section was written (09:40). Its verdict, flat timing, the IR budget and ``--release`` are not in this record.
+
+At 10:00 the top's sign-off in that run (``build/signoff/signoff-top.log``) had passed 25 checks, none failed: lock, design, size, placement, structure, equiv, grid, bench, parasitics, electrical, slack (36 of 36 items), corners, crossings, coverage, macros, rtl, power, lvs, routing, gatesim, ir, exceptions, clocks, constrained and sdc. drc, mutants and the rest were still running, and the verdict is not in this record.
