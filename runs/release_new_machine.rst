@@ -130,3 +130,8 @@ The eleventh round ended with the flow's view at setup -0.3 ps at SS and hold -7
 (In these lines "sign-off" is the slack in sign-off's view, on the flow's extraction.) The view found the output ``host_rsp_data[45]`` at -6.9 ps, where the flow's own timing read +37.7 ps: the same 45 ps of design review E37, on an output that no hand list named. Two scan links stayed at +2.7 and +3.1 ps in the view, since no flavour swap on their paths gained. The final stage and GDS ended at 09:32. A watcher then started ``make signoff SIGNOFF_FLAGS=--record`` in the clone at 557fba8, whose stages are those of dff471b (its move to the head of main stopped on a changed picture in the clone): ``stages-top (14 s)``, ``slvt-final``, ``channels-top`` and ``scan-shift-top`` passed, and the top's sign-off was running when this section was written (09:40). Its verdict, flat timing, the IR budget and ``--release`` are not in this record.
 
 At 10:00 the top's sign-off in that run (``build/signoff/signoff-top.log``) had passed 25 checks, none failed: lock, design, size, placement, structure, equiv, grid, bench, parasitics, electrical, slack (36 of 36 items), corners, crossings, coverage, macros, rtl, power, lvs, routing, gatesim, ir, exceptions, clocks, constrained and sdc. drc, mutants and the rest were still running, and the verdict is not in this record.
+
+The top's verdict, and a fault of the side-by-side steps
+--------------------------------------------------------
+
+The top's sign-off ended ``SIGNOFF FAIL rbe_top (not signed off): 28 passed; failed: levels`` (2,429 s), with ``fail rbe_port: no run of its own has judged this GDS``. Every other check passed, drc and mutants included: setup +5.8 ps and hold +2.7 ps, 21.68 mW as recorded, 49,884 timed endpoints. ``levels`` failed because the partition's sign-off of the same ``make signoff`` ran beside it and had emptied its own folder, so no finished partition run was there to read. From this commit, the top's sign-off waits for the partition's steps. ``make signoff`` ended ``signoff: 10 passed, 3 failed`` (top sign-off, flat timing and the IR budget not run). The top's row in ``runs/signoff.csv`` is from this run. Flat timing, the IR budget, ``--release`` and version 1.0 have not run on this layout.

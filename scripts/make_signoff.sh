@@ -52,12 +52,14 @@ step stages-port
 ( step signoff-port; step utilization-port; step scan-shift-port; step four-state-port ) &
 port_group=$!
 step stages-top
+# the top's sign-off judges the partition's GDS by the partition's own finished run (its levels
+# check), which an unfinished run beside it has emptied: the partition's steps end first
+wait $port_group
 step signoff-top &
 top_signoff=$!
 ( step slvt-final; step channels-top; step scan-shift-top; step four-state-top ) &
 top_scripts=$!
 wait $top_signoff
-wait $port_group
 step flat-timing &
 flat=$!
 step ir-budget

@@ -13,7 +13,7 @@ The picture is the routed top of the clean rebuild with its twelfth round at ffe
 The block is **not released**: version 1.0 is open, and `signoff/pending` holds the row `clean_rebuild`.
 
 - On the first machine of the project, both levels passed sign-off, **SIGNOFF PASS** each: the layouts committed before the rebuilds (the figures in the table below), and then a rebuild by `make signoff` from a clean clone of 053eee2, resumed, with the top's twelfth routed round (top SIGNOFF PASS, 30 passed, at ffe294f; `runs/release_rebuild.rst`). That machine and its build folders have been replaced, and no `--release` run of the top was made there.
-- On the new machine, `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of fded954 with an empty build folder, and was started again at dff471b after the top's first routed ECO (`runs/release_new_machine.rst`). The partition passed sign-off (**SIGNOFF PASS**, 28 passed: setup +13.7 ps at SS, hold +6.9 ps at FF, IR drop 0.316%), with the figures of the layout committed before the rebuilds. The tree stage mirrored 16,354 cells where the first machine's rebuilds mirrored 16,355, so two machines of one kind do not repeat each other's layout (design review E35), and the top built on this partition is a new layout. Its twelfth round, with sign-off's view, mended the output `host_rsp_data[45]` (-6.9 ps in that view, +37.7 ps in the flow's) and four more endpoints; the top's sign-off had passed 25 checks with none failed, slack 36 of 36 items among them, and drc and mutants were still running when this was written (10:00); its sign-off, flat timing, `--release` of both levels and version 1.0 have not run. A `make signoff` from a clean clone takes about 7 hours on this machine.
+- On the new machine, `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of fded954 with an empty build folder, and was started again at dff471b after the top's first routed ECO (`runs/release_new_machine.rst`). The partition passed sign-off (**SIGNOFF PASS**, 28 passed: setup +13.7 ps at SS, hold +6.9 ps at FF, IR drop 0.316%), with the figures of the layout committed before the rebuilds. The tree stage mirrored 16,354 cells where the first machine's rebuilds mirrored 16,355, so two machines of one kind do not repeat each other's layout (design review E35), and the top built on this partition is a new layout. Its twelfth round, with sign-off's view, mended the output `host_rsp_data[45]` (-6.9 ps in that view, +37.7 ps in the flow's) and four more endpoints; the top's sign-off passed every check but `levels` (setup +5.8 ps, hold +2.7 ps), which failed because the partition's sign-off ran beside it and had emptied its folder; `make signoff` now orders them; its sign-off, flat timing, `--release` of both levels and version 1.0 have not run. A `make signoff` from a clean clone takes about 7 hours on this machine.
 - The twelfth round now adds every endpoint under 4 ps in sign-off's view of its own layout (`flow/settle_view.tcl`, dff471b), since the flow's SDC reads outputs looser than sign-off: OpenSTA takes the reference register's arrival at the path's own side of the derate with no reconvergence credit (design review E37, cause found on this build).
 
 The top's sign-off, flat timing and hand-off count the port budgets from the mean clock arrival at the top's port registers as a number at each corner (`constraints/rbe_top_signoff.sdc`, `runs/top_budget_number.rst`). With a reference register in its place, as the flow's own SDC keeps it, the same layout missed setup by 1.4 ps at SS and hold by 8.5 ps at FF on host inputs (design review E33 and C3).
