@@ -1435,3 +1435,13 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - the sixth round's router was first stopped for memory beside a CI run; the eighth round was running at 08:20, sign-off not reached
      - release_new_machine
+   * - top sign-off on the new machine, twelfth round with sign-off's view, in make signoff
+     - 557fba8
+     - sign-off
+     - +5.8
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - SIGNOFF FAIL on levels alone (the partition's sign-off ran beside it and emptied its folder); 28 checks passed; make signoff 10 passed, 3 failed
+     - release_new_machine
