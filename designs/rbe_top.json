@@ -61,13 +61,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=latency",
-      "+test=opcodes +ring_ns=2.5",
-      "+test=backpressure +ring_ns=2.5",
-      "+test=tag_exhaustion +ring_ns=2.5",
-      "+test=bi_snoop +ring_ns=2.5",
-      "+test=rebind +ring_ns=2.5",
-      "+test=batch +ring_ns=2.5",
-      "+test=local +ring_ns=2.5",
+      "+test=opcodes",
+      "+test=backpressure",
+      "+test=tag_exhaustion",
+      "+test=bi_snoop",
+      "+test=rebind",
+      "+test=batch",
+      "+test=local",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=power_virus"

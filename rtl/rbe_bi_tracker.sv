@@ -3,6 +3,7 @@ module rbe_bi_tracker
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  ready_rst_n,
   input  logic                  test_mode,
   input  logic                  port_open,
   input  logic [19:0]           host_base,
@@ -400,7 +401,7 @@ module rbe_bi_tracker
                           + (REPLY_CW + 1)'(birsp_valid) + (REPLY_CW + 1)'(birsp_accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ready_rst_n) begin
       dev_bisnp_ready  <= 1'b0;
       host_birsp_ready <= 1'b0;
     end else begin

@@ -197,14 +197,21 @@ module rbe_coordinator
   end
 
   always_ff @(posedge clk) begin
-    if (write_move_a)
-      move[move_index] <= reg_wdata[23:1];
-    if (write_move_b)
-      move_dpa[move_index] <= reg_wdata[16:0];
-    if (write_load_a)
-      load <= reg_wdata[18:0];
-    if (load_issue)
-      load_dpa <= reg_wdata[16:0];
+    if (!rst_n) begin
+      move     <= '{default: '0};
+      move_dpa <= '{default: '0};
+      load     <= '0;
+      load_dpa <= '0;
+    end else begin
+      if (write_move_a)
+        move[move_index] <= reg_wdata[23:1];
+      if (write_move_b)
+        move_dpa[move_index] <= reg_wdata[16:0];
+      if (write_load_a)
+        load <= reg_wdata[18:0];
+      if (load_issue)
+        load_dpa <= reg_wdata[16:0];
+    end
   end
 
   // moves are copied at the start, so software can stage the next batch while one runs

@@ -125,20 +125,20 @@ package rbe_pkg;
   localparam logic [2:0] CMD_FENCE = 3'd2;
   localparam logic [2:0] CMD_ABORT = 3'd3;
 
-  // M2S Req opcodes
+  // M2S Req opcodes (CXL 3.0); 5 is reserved
   localparam logic [3:0] OP_MEM_INV = 4'd0;
   localparam logic [3:0] OP_MEM_RD = 4'd1;
   localparam logic [3:0] OP_MEM_RD_DATA = 4'd2;
   localparam logic [3:0] OP_MEM_RD_FWD = 4'd3;
-  localparam logic [3:0] OP_BI_CONFLICT = 4'd4;
-  localparam logic [3:0] OP_MEM_WR_FWD = 4'd5;
+  localparam logic [3:0] OP_MEM_WR_FWD = 4'd4;
   localparam logic [3:0] OP_MEM_SPEC_RD = 4'd8;
   localparam logic [3:0] OP_MEM_INV_NT = 4'd9;
   localparam logic [3:0] OP_MEM_CLN_EVCT = 4'd10;
 
-  // M2S RwD opcodes
+  // M2S RwD opcodes (CXL 3.0)
   localparam logic [3:0] OP_MEM_WR = 4'd1;
   localparam logic [3:0] OP_MEM_WR_PTL = 4'd2;
+  localparam logic [3:0] OP_BI_CONFLICT = 4'd4;
 
   // S2M NDR opcodes
   localparam logic [2:0] NDR_CMP = 3'd0;

@@ -62,7 +62,8 @@ module rbe_port
   output logic [PORT_SCAN_CHAINS-1:0] scan_out
 );
 
-  // core-domain resets, registered at the pins
+  // core-domain resets, registered at the pins. The input readies are cleared from the pin itself,
+  // so that none is high on the first edge at which the logic behind it is in reset.
   logic                 core_reset_n;
   logic                 ring_reset_core_n;
 
@@ -205,6 +206,7 @@ module rbe_port
   rbe_req_pipe u_req (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .ready_rst_n       (core_rst_n),
     .test_mode         (test_mode),
     .host_req_valid    (host_req_valid),
     .host_req_ready    (host_req_ready),
@@ -251,6 +253,7 @@ module rbe_port
   rbe_bi_tracker u_bi (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .ready_rst_n         (core_rst_n),
     .test_mode           (test_mode),
     .port_open           (port_open),
     .host_base           (host_base),
@@ -308,6 +311,7 @@ module rbe_port
   rbe_rsp_pipe u_rsp (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .ready_rst_n    (core_rst_n),
     .port_open      (port_open),
     .dev_rsp_valid  (dev_rsp_valid),
     .dev_rsp_ready  (dev_rsp_ready),

@@ -3,6 +3,7 @@ module rbe_req_pipe
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  ready_rst_n,
   input  logic                  test_mode,
   input  logic                  host_req_valid,
   output logic                  host_req_ready,
@@ -179,7 +180,7 @@ module rbe_req_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!ready_rst_n)
       host_req_ready <= 1'b0;
     else
       host_req_ready <= port_open && !skid_valid_next;
@@ -273,7 +274,7 @@ module rbe_req_pipe
   assign fenced          = fenced_table[s3_gen];
 
   // outcome
-  assign biconflict = !s3_hdr.rwd && s3_hdr.opcode == OP_BI_CONFLICT;
+  assign biconflict = s3_hdr.rwd && s3_hdr.opcode == OP_BI_CONFLICT;
   assign tracked    = s3_drs || s3_ndr;
   assign counted    = !s3_hit || s3_hit_masked;
   assign local_cpl  = !s3_hit && (!entry_valid || (!biconflict && fenced));

@@ -7,6 +7,7 @@ module rbe_reset_ctrl
   input  logic           ring_rst_async_n,
   input  logic           test_mode,
   output logic [PORTS:0] core_rst_n,
+  output logic [PORTS-1:0] core_ready_rst_n,
   output logic [PORTS:0] ring_rst_core_n,
   output logic           ring_rst_n,
   output logic           core_rst_ring_n
@@ -15,6 +16,8 @@ module rbe_reset_ctrl
   // Every consumer taps the last stage, so all partitions leave reset on one edge.
   // The last core stage has one flop for each port and one for the top's own logic,
   // each placed beside what it resets, because the column is 940 um long.
+  // core_ready_rst_n is each port's last stage one edge earlier: it clears the input readies of the
+  // port registers, so that none is high on an edge at which the registers behind it are in reset.
   localparam int STAGES = 3;
 
   logic core_sync_n;
@@ -25,6 +28,7 @@ module rbe_reset_ctrl
   logic [STAGES-2:0] core_pipe;
   logic [STAGES-2:0] ring_core_pipe;
   logic [PORTS:0]    core_branch;
+  logic [PORTS-1:0]  ready_branch;
   logic [PORTS:0]    ring_core_branch;
   logic [STAGES-1:0] ring_pipe;
   logic [STAGES-1:0] core_ring_pipe;
@@ -71,6 +75,14 @@ module rbe_reset_ctrl
       .q   (core_branch[b])
     );
 
+    if (b < PORTS) begin : g_ready
+      rbe_reset_stage u_ready (
+        .clk (core_clk),
+        .d   (core_pipe[STAGES-3]),
+        .q   (ready_branch[b])
+      );
+    end
+
     rbe_reset_stage u_ring_core (
       .clk (core_clk),
       .d   (ring_core_pipe[STAGES-2]),
@@ -85,6 +97,7 @@ module rbe_reset_ctrl
   end
 
   assign core_rst_n      = core_branch;
+  assign core_ready_rst_n = ready_branch;
   assign ring_rst_core_n = ring_core_branch;
   assign ring_rst_n      = ring_pipe[STAGES-1];
   assign core_rst_ring_n = core_ring_pipe[STAGES-1];

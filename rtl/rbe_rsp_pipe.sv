@@ -3,6 +3,7 @@ module rbe_rsp_pipe
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               ready_rst_n,
   input  logic               port_open,
   input  logic               dev_rsp_valid,
   output logic               dev_rsp_ready,
@@ -147,7 +148,7 @@ module rbe_rsp_pipe
                           + (DEVICE_CW + 1)'(in_valid) + (DEVICE_CW + 1)'(accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!ready_rst_n)
       dev_rsp_ready <= 1'b0;
     else
       dev_rsp_ready <= port_open && device_committed < (DEVICE_CW + 1)'(DEVICE_DEPTH);

@@ -3,6 +3,7 @@ module rbe_skid_in #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ready_rst_n,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [W-1:0] in_data,
@@ -26,12 +27,18 @@ module rbe_skid_in #(
     if (!rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
     end else begin
       out_valid  <= head_load ? skid_valid || push : 1'b1;
       skid_valid <= skid_valid_next;
-      in_ready   <= !skid_valid_next && out_ready;
     end
+  end
+
+  // ready_rst_n is rst_n one edge earlier, so in_ready is low on every edge at which the entries are in reset
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= !skid_valid_next && out_ready;
   end
 
   always_ff @(posedge clk) begin

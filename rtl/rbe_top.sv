@@ -91,6 +91,7 @@ module rbe_top
 
   // resets
   logic [PORTS:0]           core_reset_n;
+  logic [PORTS-1:0]         core_ready_rst_n;
   logic                     ring_reset_n;
   logic                     core_reset_ring_n;
   logic [PORTS:0]           ring_reset_core_n;
@@ -117,6 +118,7 @@ module rbe_top
     .ring_rst_async_n (ring_rst_n),
     .test_mode        (test_mode),
     .core_rst_n       (core_reset_n),
+    .core_ready_rst_n (core_ready_rst_n),
     .ring_rst_core_n  (ring_reset_core_n),
     .ring_rst_n       (ring_reset_n),
     .core_rst_ring_n  (core_reset_ring_n)
@@ -127,6 +129,7 @@ module rbe_top
     rbe_skid_in #(.W(REQ_W)) u_host_req (
       .clk       (core_clk),
       .rst_n     (core_reset_n[p]),
+      .ready_rst_n (core_ready_rst_n[p]),
       .in_valid  (host_req_valid[p]),
       .in_ready  (host_req_ready[p]),
       .in_data   (host_req_data[p*REQ_W +: REQ_W]),
@@ -160,6 +163,7 @@ module rbe_top
     rbe_skid_in #(.W(BIRSP_W)) u_host_birsp (
       .clk       (core_clk),
       .rst_n     (core_reset_n[p]),
+      .ready_rst_n (core_ready_rst_n[p]),
       .in_valid  (host_birsp_valid[p]),
       .in_ready  (host_birsp_ready[p]),
       .in_data   (host_birsp_data[p*BIRSP_W +: BIRSP_W]),
@@ -182,6 +186,7 @@ module rbe_top
     rbe_skid_in #(.W(RSP_W)) u_dev_rsp (
       .clk       (core_clk),
       .rst_n     (core_reset_n[p]),
+      .ready_rst_n (core_ready_rst_n[p]),
       .in_valid  (dev_rsp_valid[p]),
       .in_ready  (dev_rsp_ready[p]),
       .in_data   (dev_rsp_data[p*RSP_W +: RSP_W]),
@@ -193,6 +198,7 @@ module rbe_top
     rbe_skid_in #(.W(BISNP_W)) u_dev_bisnp (
       .clk       (core_clk),
       .rst_n     (core_reset_n[p]),
+      .ready_rst_n (core_ready_rst_n[p]),
       .in_valid  (dev_bisnp_valid[p]),
       .in_ready  (dev_bisnp_ready[p]),
       .in_data   (dev_bisnp_data[p*BISNP_W +: BISNP_W]),

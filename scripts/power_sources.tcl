@@ -53,8 +53,9 @@ proc write_sources { path header points } {
 }
 
 # top: bumps over M9
-# Bump columns stand over every second pair of M9 straps, so that each pad covers one strap of
-# each net; rows are centred on the die.
+# Bump columns stand on the bump pitch, each over a pair of M9 straps so that each pad covers one
+# strap of each net; of the column sets on the pitch, the one with the most columns and then the
+# most even margins is taken. Rows are centred on the die.
 set vdd_straps [strap_centres $block VDD M9 vertical]
 set vss_straps [strap_centres $block VSS M9 vertical]
 set pair_centres {}
@@ -67,13 +68,22 @@ foreach strap $vdd_straps {
   }
 }
 set best {}
-foreach start {0 1} {
-  set candidate [lmap {first second} [lrange $pair_centres $start end] { set first }]
+foreach start $pair_centres {
+  set candidate [list $start]
+  foreach centre $pair_centres {
+    if { abs($centre - ([lindex $candidate end] + $bump_pitch)) < 0.5 } {
+      lappend candidate $centre
+    }
+  }
   set balance [expr { abs([lindex $candidate 0] - ($die_width - [lindex $candidate end])) }]
-  if { $best == {} || $balance < $best_balance } {
+  if { $best == {} || [llength $candidate] > [llength $best]
+       || ([llength $candidate] == [llength $best] && $balance < $best_balance) } {
     set best $candidate
     set best_balance $balance
   }
+}
+if { [llength $best] < 2 } {
+  utl::error FLW 704 "no two strap pairs on M9 stand $bump_pitch um apart"
 }
 set columns [llength $best]
 set rows [expr { int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1 }]
