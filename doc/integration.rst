@@ -209,9 +209,9 @@ Both resets are active low, asserted asynchronously and released synchronously i
    * - ``core_rst_n`` alone
      - recovers the traffic logic while the devices and hosts keep running. Every core port closes, and software must rebuild the mapping.
    * - ``ring_rst_n`` alone
-     - recovers the register ring. Traffic and every core register are unaffected, but a frame on the ring at that time is lost and must be sent again.
+     - recovers the register ring. Traffic and every core register other than BATCH_CTRL.aborted are unaffected, but a frame on the ring at that time is lost and must be sent again.
 
-A write frame lost to a ring reset may or may not have reached its register. Rewriting a table load, a move or a counter clear is harmless. A batch start is not, so software reads BATCH_CTRL before it starts a batch again.
+A write frame lost to a ring reset may or may not have reached its register. Rewriting a table load, a move or a counter clear is harmless, but a batch start is not. BATCH_CTRL cannot tell a lost start from one that ran and finished, because done stays set after an earlier batch. Every batch flips GENERATION, so software reads GENERATION before each start. After a ring reset it takes busy set or a changed GENERATION as a start that landed, and neither as a lost one.
 
 After a core reset, software brings each device port back in this order:
 
@@ -280,7 +280,7 @@ Software sends a frame with status PENDING and waits until it returns before sen
    * - ERROR
      - unknown address, a refused load or batch start, or a core register while the core domain is in reset
    * - BUSY
-     - the frame met a node that was holding another frame, so more than one frame was on the ring
+     - the frame reached its node while that node held another frame, so more than one frame was on the ring
    * - PENDING
      - no node served the frame, because ``node`` named no node
 
@@ -324,9 +324,9 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. The top's supply pins are its M9 straps, 2 um wide at a 10 um pitch for each net, each VDD strap 1 um from a VSS strap, running the full height of the block. M8 carries power only, in straps of the same size. The top's M7 straps (0.544 um at a 5.4 um pitch) run over the partitions, whose supply pins are their own M6 straps, and the two grids meet in vias at every crossing. Every row stretch of the channels whose rails would run more than 10.8 um between straps is kept free of cells.
 
-Bumps stand on a 50 um grid, VDD and VSS in a checkerboard, with 16 um pads. Each pad covers straps of its own net only and feeds them. Sign-off feeds the top at 86 VDD and 85 VSS bumps, at the points where their pads cover the M9 straps (258 and 255 points, ``signoff/rbe_top.sources.toml``, written by ``scripts/power_sources.tcl``).
+Bumps stand on a 50 um pitch, VDD and VSS in a checkerboard, with 16 um pads, so each rail's bumps stand 100 um apart along a row. Across the top's 185.76 um width that is four bump columns (76 bumps). Each column is centred on a pair of M9 straps, and each bump feeds the M9 strap of its own net at points under its pad (``signoff/rbe_top.sources.toml``, written by ``scripts/power_sources.tcl``).
 
-The limit is a static drop of 3% per rail at 1.25 times the power of the power-virus run (the testbench run ``+test=power_virus``), shared between the levels as the Kingaroy-RBE specification, section Power and IR drop, sets out. Sign-off analyses the drop at the typical corner's 0.7 V, so every percentage below is of 0.7 V. The figures are those of the third closure build's full sign-off runs.
+The limit is a static drop of 3% per rail at 1.25 times the power of the power-virus run (the testbench run ``+test=power_virus``), shared between the levels as the Kingaroy-RBE specification, section Power and IR drop, sets out. Sign-off analyses the drop at the typical corner's 0.7 V, so every percentage below is of 0.7 V. The figures are those of the third closure build's full sign-off runs, which fed the top at 86 VDD and 85 VSS bumps.
 
 .. list-table::
    :header-rows: 1

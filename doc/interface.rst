@@ -1,7 +1,7 @@
 Kingaroy-RBE interface
 ======================
 
-This document defines what is seen at the ports and registers of ``rbe_top`` and of the ``rbe_port`` partition. Every channel is a valid/ready channel: a transfer takes place on a rising edge of ``core_clk`` at which both ``_valid`` and ``_ready`` are high. A valid channel holds its header stable until the transfer. Field positions are given by the packed types of ``rtl/rbe_pkg.sv``, most significant field first.
+This document defines what is seen at the ports and registers of ``rbe_top`` and of the ``rbe_port`` partition. Every channel is a valid/ready channel: a transfer takes place on a rising edge of ``core_clk`` at which both ``_valid`` and ``_ready`` are high. A valid channel holds its header stable until the transfer. Every format table lists its fields most significant first.
 
 Top-level ports
 ---------------
@@ -77,7 +77,7 @@ coord_open          out       1      the port is open
 scan_in, scan_out   in, out   12     the partition's scan chains; bits ``12 + 12p`` to ``23 + 12p`` of the top's
 =================== ========= ====== ===================================================================
 
-Every partition output comes from a flip flop.
+Every partition output comes from a flip flop. The partition registers ``core_rst_n`` at its pin, and its four input readies (``host_req_ready``, ``host_birsp_ready``, ``dev_rsp_ready`` and ``dev_bisnp_ready``) are low from the rising edge of ``core_clk`` after the one that samples ``core_rst_n`` low until the port opens.
 
 Header formats
 --------------
@@ -97,8 +97,8 @@ address       46    line address, bits 51 to 6 of the byte address
 host          4     requesting host on the host side; passed through on the device side
 traffic_class 2     passed through
 poison        1     passed through
-conflict      1     host side: ignored; device side: the request matched a live BI entry
-reserved      6     zero on the device side
+conflict      1     host side: ignored; forwarded: the request matched a live BI entry
+reserved      6     zero when forwarded
 ============= ===== =====================================================================
 
 S2M NDR and DRS (``rsp_hdr_t``, 32 bits)
@@ -111,8 +111,8 @@ opcode       3     NDR: 0 Cmp, 1 Cmp-S, 2 Cmp-E, 4 BIConflictAck; DRS: 0 MemData
 meta_field   2     passed through
 meta_value   2     passed through
 tag          16    device tag on the device side, host tag restored on the host side
-poison       1     passed through; set on a local DRS
-dev_load     2     passed through; zero on a local completion
+poison       1     passed through
+dev_load     2     passed through
 host         4     ignored on the device side; the requesting host on the host side
 error        1     ignored on the device side; set on a local completion
 ============ ===== =====================================================================
@@ -144,13 +144,15 @@ Req     0      MemInv          NDR                          Req (0 to 255)
 Req     1      MemRd           DRS, and NDR if snp_type≠0   Req
 Req     2      MemRdData       DRS                          Req
 Req     3      MemRdFwd        none                         none
-Req     4      BIConflict      NDR (BIConflictAck)          Req
-Req     5      MemWrFwd        none                         none
+Req     4      MemWrFwd        none                         none
 Req     8      MemSpecRd       none                         none
 Req     9      MemInvNT        NDR                          Req
 Req     10     MemClnEvct      NDR                          Req
 Req     other  reserved        NDR                          Req
-RwD     any    MemWr, MemWrPtl NDR                          RwD (256 to 383)
+RwD     1      MemWr           NDR                          RwD (256 to 383)
+RwD     2      MemWrPtl        NDR                          RwD
+RwD     4      BIConflict      NDR (BIConflictAck)          RwD
+RwD     other  reserved        NDR                          RwD
 ======= ====== =============== ============================ ==================
 
 The device tag of a tracked request is ``{epoch[6:0], index[8:0]}``, where index 0 to 255 is a Req tag and 256 to 383 an RwD tag. A request without completions is forwarded with its host tag unchanged, takes no tag and is not counted.
@@ -165,14 +167,14 @@ case                                    outcome
 ======================================= ==========================================================================
 same host and line as a live BI entry   forwarded with the entry's slice and DPA offset and with ``conflict`` set, whatever the fence, the generation or the decoder entry; tagged and counted when it expects completions; counted in BI_MATCHES
 window invalid                          completed locally with an error; counted in LOCAL_CPLS
-BIConflict                              forwarded, never fenced
+RwD BIConflict                          forwarded, never fenced
 slice fenced                            completed locally with an error; counted in LOCAL_CPLS
 otherwise                               forwarded; tagged and counted against its slice when it expects completions
 ======================================= ==========================================================================
 
 The BI compare uses the host and all 46 bits of the host line address, so a request whose bits 45 to 26 differ from HOST_BASE does not match. Forwarded requests and drop beats leave on ``dev_req_`` in the order in which their headers were accepted.
 
-A local completion sends exactly the responses that the opcode expects, with ``error`` set and ``host_rsp_local`` high: a DRS with ``poison`` set for a read, and an NDR with opcode Cmp for the rest. A BIConflict to an invalid window therefore ends with Cmp and ``error`` set, which the host takes as the end of that conflict. A local RwD also sends one beat with ``dev_req_drop`` high on ``dev_req_``, carrying the host's header. A local request that expects no completion is discarded and only counted. Local completions and device responses share ``host_rsp_``, and their order is free.
+A local completion sends exactly the responses that the opcode expects, with ``error`` set and ``host_rsp_local`` high: a DRS for a read, and an NDR with opcode Cmp for the rest. In these beats ``meta_field``, ``meta_value`` and ``dev_load`` are zero, and ``poison`` is set on a DRS only. A local RwD also sends one beat with ``dev_req_drop`` high on ``dev_req_``. The drop beat carries the host's header unchanged, conflict and reserved included. A BIConflict to an invalid window therefore ends with an NDR Cmp with ``error`` set, which the host takes as the end of that conflict, and, being an RwD, also sends a drop beat. A local request that expects no completion is discarded and only counted. Local completions and device responses share ``host_rsp_``, and their order is free.
 
 A fenced slice is the fence of the generation that the request read. A request that read the table of the previous generation is checked against the fence bits as they were before the flip.
 
@@ -191,7 +193,7 @@ Device responses leave on ``host_rsp_`` in the order in which they were accepted
 Back-invalidate
 ---------------
 
-A BISnp whose slice (DPA bits 28 to 22) is below ``SLICES`` and has an owner takes a free entry (``dev_bisnp_ready`` is low while all 32 are live), is translated through the reverse map, and goes to the owner on ``host_bisnp_`` with ``bi_tag = {host, epoch[2:0], entry}``. A BISnp for a slice with no owner, or at or above ``SLICES``, takes no entry: it is answered at once with a BIRspI carrying the device's tag on ``dev_birsp_`` and counted in BI_NO_OWNER. A BIRsp whose entry is live, whose epoch is current and whose host is the entry's owner retires the entry and goes to the device with the device's tag. Any other BIRsp is dropped and counted in BIRSP_DROPS. The device must never have two snoops live to one line. ``host_bisnp_`` carries the owned snoops in the order in which they were accepted, and the order on ``dev_birsp_`` is free. Every request is compared against the entries live when it enters the compare stage, and is never held by a match.
+A BISnp whose slice (DPA bits 28 to 22) is below ``SLICES`` and has an owner takes a free entry, is translated through the reverse map, and goes to the owner on ``host_bisnp_`` with ``bi_tag = {host, epoch[2:0], entry}``. While all 32 entries are live, the partition's ``dev_bisnp_ready`` is low, and the top's two-entry port register takes up to two more snoops, which wait there for an entry. A BISnp for a slice with no owner, or at or above ``SLICES``, takes no entry. It is answered at once on ``dev_birsp_`` with a BIRspI that carries the device's tag and has ``low_addr`` zero, and it is counted in BI_NO_OWNER. A BIRsp whose entry is live, whose epoch is current and whose host is the entry's owner retires the entry and goes to the device with the device's tag. Any other BIRsp is dropped and counted in BIRSP_DROPS. The device must never have two snoops live to one line. ``host_bisnp_`` carries the owned snoops in the order in which they were accepted, and the order on ``dev_birsp_`` is free. Every request is compared against the entries live when it enters the compare stage, and is never held by a match.
 
 Resets
 ------
@@ -199,35 +201,57 @@ Resets
 ============================= ===================================================================================================
 reset                         effect
 ============================= ===================================================================================================
-``core_rst_n`` alone          every core channel not ready while held and until the port opens; tables cleared to invalid (256 cycles), reverse map to no owner, fences and counters cleared, BI entries and tags freed, batch reported aborted, epoch advanced; ``dev_flush_req`` raised until ``dev_flush_ack``
-``ring_rst_n`` alone          ring nodes and both halves of every crossing reset; traffic continues; core registers keep their values
-both together                 as both, but the epoch is set to zero and advanced to one as the core reset ends; this is a power-on reset and must come with the devices' reset
+``core_rst_n`` alone          No input channel of the top (``host_req_``, ``host_birsp_``, ``dev_rsp_``, ``dev_bisnp_``) is ready
+                              from the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls until its port opens, and
+                              transfers on the first three edges are discarded by the reset. Tables are cleared to invalid (256
+                              cycles) and the reverse map is set to no owner. The fences, the counters and the top's MOVE, LOAD
+                              and GENERATION registers are cleared, and BI entries and tags are freed. A batch in progress ends
+                              with busy clear and aborted set. The epoch advances, and ``dev_flush_req`` is raised until
+                              ``dev_flush_ack``.
+``ring_rst_n`` alone          The ring nodes and both halves of every crossing reset. Traffic continues, and the core registers
+                              other than BATCH_CTRL.aborted keep their values.
+both together                 As both. The epoch returns to zero whenever both resets are low on one rising edge of ``core_clk``,
+                              and advances to one as the core reset ends. It may also return to zero when one reset is asserted
+                              within two ``core_clk`` cycles after the other is released. This is a power-on reset and must come
+                              with the devices' reset.
 ============================= ===================================================================================================
 
-A port opens when its clear sequence is done, its flush has been acknowledged, and PORT_CTRL.enable is set. The flush is a four-phase handshake: ``dev_flush_req`` rises after the reset, stays high until ``dev_flush_ack`` is high, and then falls, and ``dev_flush_ack`` must fall before the next request. A reset must be held for at least four cycles of each clock. Each domain leaves reset on the sixth rising edge of its clock after its reset port rises (two synchronizer stages and three pipeline stages), so the first ring frame may be sampled on that edge of ``ring_clk``. The core channels stay not ready until their port opens. Every register resets to zero. Software must reload the tables and cancel or reissue every snoop that the device had outstanding before it sets the enable.
+A port opens when its clear sequence is done, its flush has been acknowledged, and PORT_CTRL.enable is set. The flush is a four-phase handshake: ``dev_flush_req`` rises after the reset, stays high until ``dev_flush_ack`` is high, and then falls, and ``dev_flush_ack`` must fall before the next request. A reset must be held for at least four cycles of each clock. Each domain leaves reset on the sixth rising edge of its clock after its reset port rises (two synchronizer stages and three pipeline stages), so the first ring frame may be sampled on that edge of ``ring_clk``. After a core reset, frames for core registers are answered with ERROR until the sixth rising edge of ``ring_clk`` after ``core_rst_n`` rises. Every register resets to zero, except the epoch field of PORT_STATUS and BATCH_CTRL.aborted, which follow their own rules. Software must reload the tables and cancel or reissue every snoop that the device had outstanding before it sets the enable.
 
 Register ring
 -------------
 
-A frame (``ring_frame_t``) enters on ``ring_in_`` and visits the top's node (number 0) and then ``u_port0`` to ``u_port7`` (numbers 1 to 8). Each node passes a frame on with ``node`` one less, and serves the frame that arrives with ``node`` zero and status PENDING. Only one frame may be on the ring at a time. The serving node holds the frame until the core-domain access ends and then sends it on with status DONE, with the read data in ``data``, or ERROR for an unknown address or while the core domain is in reset. A frame that arrives while a node holds another passes with status BUSY. A frame for a node number above 8 returns with status PENDING.
+A frame (``ring_frame_t``, 49 bits) enters on ``ring_in_`` and visits the top's node (number 0) and then ``u_port0`` to ``u_port7`` (numbers 1 to 8).
+
+====== ===== ====================================================================
+field  bits  meaning
+====== ===== ====================================================================
+write  1     1 for a write, 0 for a read
+node   4     number of the target node, one less at each node passed
+addr   10    register address
+data   32    write data, or the read data in a returned read frame
+status 2     0 PENDING, 1 DONE, 2 ERROR, 3 BUSY
+====== ===== ====================================================================
+
+Each node passes a frame on with ``node`` one less, and serves the frame that arrives with ``node`` zero and status PENDING. Each node adds two ``ring_clk`` cycles, and a served frame also waits for its core access. Only one frame may be on the ring at a time. The serving node holds the frame until the core-domain access ends and then sends it on with status DONE, with the read data in ``data``, or ERROR for an unknown address or while the core domain is in reset. The data of a returned write frame is free. A write to a read-only register has no effect and returns DONE. A frame for a later node passes a node that holds another frame in the usual way and is served at its own node. Both accesses complete. A frame that reaches its own node while that node holds another frame passes with status BUSY. A frame for a node number above 8 returns with status PENDING.
 
 Partition registers (nodes 1 to 8)
 
-======= ============ ====== ====================================================================
+======= ============ ====== =====================================================================================================
 address name         access fields
-======= ============ ====== ====================================================================
+======= ============ ====== =====================================================================================================
 0x000   PORT_CTRL    RW     [0] enable
 0x001   PORT_STATUS  RO     [0] open, [1] clear done, [2] flush done, [3] no old-generation request, [4] generation, [11:5] epoch
-0x002   HOST_BASE    RW     [19:0] host line address bits 45 to 26 used for snoops
-0x003   RSP_DROPS    RW1C   [15:0] dropped device responses; any write clears
-0x004   BIRSP_DROPS  RW1C   [15:0] dropped host BIRsps
-0x005   BI_MATCHES   RW1C   [15:0] requests that matched a live BI entry
-0x006   BI_NO_OWNER  RW1C   [15:0] snoops answered locally
-0x007   LOCAL_CPLS   RW1C   [15:0] requests completed or discarded locally
+0x002   HOST_BASE    RW     [19:0] host line address bits 45 to 26 used for snoops. Write it only while the port is closed.
+0x003   RSP_DROPS    WC     [15:0] dropped device responses
+0x004   BIRSP_DROPS  WC     [15:0] dropped host BIRsps
+0x005   BI_MATCHES   WC     [15:0] requests that matched a live BI entry
+0x006   BI_NO_OWNER  WC     [15:0] snoops answered locally
+0x007   LOCAL_CPLS   WC     [15:0] requests completed or discarded locally
 0x008   BI_LIVE      RO     [31:0] live BI entries
-======= ============ ====== ====================================================================
+======= ============ ====== =====================================================================================================
 
-Counters saturate at 0xFFFF.
+Counters saturate at 0xFFFF. Any write clears a counter, whatever its data.
 
 Top registers (node 0)
 
@@ -242,4 +266,4 @@ address         name         access fields
 0x041           LOAD_B       RW     [16:0] DPA offset; a write issues the load into both tables and the reverse map
 =============== ============ ====== ===================================================================
 
-A load is refused with status ERROR while the device's port is open or a batch is busy. A start is refused while a batch is busy. Software must name only open ports in a batch, with the old host and window that own the slice. BATCH_CTRL.done clears at the next start. BATCH_CTRL.aborted is set by a core reset during a batch, survives the core reset, and clears by a write or a ring reset.
+A batch uses the MOVE registers as they are at its start, and writes while it runs apply to the next batch. A batch with no valid move flips GENERATION and sets done. A load is refused with status ERROR while the device's port is open or a batch is busy. A start is refused while a batch is busy. Software must name only open ports in a batch, with the old host and window that own the slice. BATCH_CTRL.done clears at the next start. BATCH_CTRL.aborted is set by a core reset during a batch, survives the core reset, and clears by a write with bit 2 set or by a ring reset.

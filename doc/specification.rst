@@ -50,7 +50,7 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 22 20 20
+   :widths: 14 14 18 16 20 18
 
    * - level
      - module
@@ -285,7 +285,7 @@ Rebinding
 
 The coordinator in ``rbe_top`` runs a batch of at most one move per device. A move names the slice, its old host and window, its new host and window, and the new DPA offset. The coordinator sends each affected partition these commands over ``coord_cmd_`` and runs the steps for all moves of the batch together.
 
-#. SHADOW commands write the new entry and invalidate the old window in the shadow table.
+#. SHADOW commands first invalidate the old window and then write the new entry in the shadow table, so a move that keeps its host and window changes only the DPA offset.
 #. A FENCE command sets the slice's fence bit, captures the flush mask, and stores the new owner as the pending move. The partition acknowledges on ``coord_ack`` once the fence bit is used by the check.
 #. Drain. From the acknowledge on, the coordinator waits a fixed four cycles and then samples ``coord_drained`` of every affected partition.
 #. Flush. The coordinator waits until ``coord_flushed`` and ``coord_drained`` are high together in every affected partition. Snoops that arrive after the fence still go to the current owner and stay live across the flip, so a stream of snoops cannot hold off the flip.
@@ -377,7 +377,7 @@ Resets
 
 A core reset frees every tag and BI entry, clears the fence bits, counters and flush mask, sets every reverse-map entry to no owner and clears PORT_CTRL.enable. When the reset ends, the clear sequencer runs, the epoch advances by one, and the port raises ``dev_flush_req`` until the data path acknowledges on ``dev_flush_ack``. The port opens only when the clear is done, the flush is acknowledged and software sets PORT_CTRL.enable again. Responses and BIRsps to tags from before the reset fail the epoch check and are dropped.
 
-The epoch takes no core reset. It returns to zero only when both resets are asserted at once, which is the power-on case. A ring reset alone resets the ring nodes and both halves of every crossing, and leaves every core register and all traffic as they are.
+The epoch takes no core reset. It returns to zero whenever both resets are low on one rising edge of ``core_clk``, which is the power-on case. It may also do so when one reset is asserted within two ``core_clk`` cycles after the other is released. A ring reset alone resets the ring nodes and both halves of every crossing, and leaves all traffic and every core register other than BATCH_CTRL.aborted as they are.
 
 Top
 ---
@@ -464,7 +464,7 @@ Host-side pins are on the top's west edge (8 x 218 pins and ``core_clk`` at mid-
 Routing layers
 ~~~~~~~~~~~~~~
 
-Partitions route on M1 to M6, with power straps up to M6 and their supply pins on M6. The top routes signals on M1 to M7, with M7 running over the partitions, and carries its grid on M7 to M9. M8 and M9 carry power only. Bumps stand on a 50 um grid over the whole block, VDD and VSS in a checkerboard, so each rail's bumps are 100 um apart along a row, and sign-off feeds each rail only at its own bumps.
+Partitions route on M1 to M6, with power straps up to M6 and their supply pins on M6. The top routes signals on M1 to M7, with M7 running over the partitions, and carries its grid on M7 to M9. M8 and M9 carry power only. Bumps stand on a 50 um pitch, VDD and VSS in a checkerboard, so each rail's bumps stand 100 um apart along a row. Across the top's 185.76 um width that is four bump columns (76 bumps), and sign-off feeds each rail only at its own bumps.
 
 Utilization
 -----------
