@@ -30,12 +30,22 @@ $(BUILD)/%/.drt.hash: $(BUILD)/%/.grt.hash pnr_always
 	@grep -E "^detailed route" $(BUILD)/$*/5_2_route.log
 
 # The top's routed layout is extracted and its clock lines re-cut (flow/eco_recut.tcl), then its
-# misses are repaired on the extracted wires and it is routed again (flow/eco.tcl). The partition
-# goes from detailed route straight to its final stage.
-final_source_rbe_port := drt
+# misses are repaired on the extracted wires and it is routed again (flow/eco.tcl). The partition's
+# routed layout takes data-cell threshold flavours for setup and hold on its extraction, no wire
+# moved (flow/rbe_port/flavour.tcl), and goes on to its final stage.
+final_source_rbe_port := flavour
 final_source_rbe_top := eco
 final_db_drt := 5_2_route.odb
 final_db_eco := 5_3_eco.odb
+final_db_flavour := 5_3_flavour.odb
+
+.PRECIOUS: $(BUILD)/%/.flavour.hash
+
+$(BUILD)/%/.flavour.hash: $(BUILD)/%/.drt.hash pnr_always
+	$(call run_stage,$@,$(call pnr_common,$*) flow/$*/flavour_extract.tcl flow/$*/flavour.tcl flow/eco_swap.tcl flow/eco_common.tcl \
+	  flow/port_skew.tcl flow/port_registers.tcl constraints/$*.sdc $<,$(BUILD)/$*/5_3_flavour.odb,\
+	  $(call run_openroad,$*,flow/$*/flavour_extract.tcl,5_3_flavour_extract) && $(call run_openroad,$*,flow/$*/flavour.tcl,5_3_flavour))
+	@grep -hE "^swap|^routed ECO" $(BUILD)/$*/5_3_flavour_extract.log $(BUILD)/$*/5_3_flavour.log
 
 $(BUILD)/%/.eco.hash: $(BUILD)/%/.drt.hash pnr_always
 	$(call run_stage,$@,$(call pnr_common,$*) flow/eco_recut.tcl flow/eco.tcl flow/eco_common.tcl flow/scan_common.tcl flow/port_skew.tcl flow/port_registers.tcl $(wildcard flow/$*/clock_recut.tcl) constraints/$*.sdc $<,$(BUILD)/$*/5_3_eco.odb,\
