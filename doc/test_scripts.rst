@@ -145,7 +145,7 @@ Each negative target corrupts a copy of a good netlist and requires the check to
 Surviving mutants
 -----------------
 
-Sign-off's mutant run of the top (``signoff run signoff/rbe_top.toml --only mutants``) catches 29 of the 30 mutants drawn over all modules and 19 of the 20 in control logic. It leaves two survivors, both in the pending move of ``rbe_port_ctrl`` and drawn in ``u_port2`` and ``u_port3``, and the argument below holds for every partition.
+Sign-off's mutant run of the top (``signoff run signoff/rbe_top.toml --only mutants``) was last made on the working tree after dffe72e, with the eleven runs of the top's testbench at the 10 ns ring clock: ``+test=latency``, ``+test=opcodes``, ``+test=backpressure``, ``+test=tag_exhaustion``, ``+test=bi_snoop``, ``+test=rebind``, ``+test=batch``, ``+test=local``, ``+test=core_reset``, ``+test=ring_reset`` and ``+test=power_virus``. It caught 29 of the 30 mutants drawn over all modules and 19 of the 20 in control logic. One more mutant of the first draw, ``access_start`` stuck at 1 in the ring node of ``u_port6``, was proved to change no output and was replaced. The run leaves two survivors, both in the pending move of ``rbe_port_ctrl`` and drawn in ``u_port2`` and ``u_port3``, and the argument below holds for every partition.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ Mutant 29 differs from the design only at a flip with ``pending_valid`` set. The
 
 Mutant 97 differs only in ``pending_owned``, which is read only at a flip with ``pending_valid`` set. From the partition's FENCE to the flip the coordinator sends it no command, because it waits in its drain and flush steps and refuses a LOAD while busy. By the third fact the command register holds the FENCE, with ``entry_valid`` set, over that whole stretch. The coordinator toggles the generation on the edge at which it starts the first resync command. The generation then passes one flop in the partition before the flip, and the resync command passes one flop in the coordinator and one in the partition, so it reaches the command register on the edge at which the flip writes the reverse map. The mutant's ``pending_owned`` is then 1, as in the design.
 
-A bench that drives ``rbe_port`` alone could catch both mutants, either with a FENCE whose ``entry_valid`` is clear or with a flip of a slice that has no owner. The coordinator never sends either, and sign-off tests the partition only inside the top.
+A bench that drives ``rbe_port`` alone could catch both mutants, either with a FENCE whose ``entry_valid`` is clear or with a flip of a slice that has no owner. The coordinator never sends either. The top's sign-off runs only the top's testbench, and the partition's own bench sends no coordinator command.
 
 Partition run
 ~~~~~~~~~~~~~

@@ -36,7 +36,7 @@ package rbe_model;
   endfunction
 
   function automatic bit is_bi_conflict(req_hdr_t hdr);
-    return !hdr.rwd && hdr.opcode == OP_BI_CONFLICT;
+    return hdr.rwd && hdr.opcode == OP_BI_CONFLICT;
   endfunction
 
   function automatic bit tracked(req_hdr_t hdr);
@@ -230,28 +230,48 @@ package rbe_model;
       return o;
     endfunction
 
+    // the three tables a request to either index of the move may read
+    function void move_outcomes(rbe_request r, logic [7:0] index);
+      map_t old_map;
+      map_t new_map;
+      bit   fenced;
+
+      r.move = move;
+      old_map = entries[index];
+      new_map = index == move.new_index() ? move.new_map() : map_t'('0);
+      fenced = old_map.valid && old_map.slice == move.slice;
+      r.table_outcomes.delete();
+      r.table_outcomes.push_back(table_outcome(r.hdr, old_map, 1'b0, 0));
+      r.table_outcomes.push_back(table_outcome(r.hdr, old_map, fenced, 1));
+      r.table_outcomes.push_back(table_outcome(r.hdr, new_map, 1'b0, 2));
+    endfunction
+
+    function bit in_move(logic [7:0] index);
+      return batch_active && move != null && (index == move.old_index() || index == move.new_index());
+    endfunction
+
     // table part of the prediction, fixed at acceptance
     function void accept(rbe_request r);
       logic [7:0] index;
-      map_t       old_map;
-      map_t       new_map;
-      bit         fenced;
 
       index = table_index(r.hdr);
       r.expect_drs = expects_drs(r.hdr.rwd, r.hdr.opcode);
       r.expect_ndr = expects_ndr(r.hdr.rwd, r.hdr.opcode, r.hdr.snp_type);
       r.table_outcomes.delete();
-      if (batch_active && move != null && (index == move.old_index() || index == move.new_index())) begin
-        r.move = move;
-        old_map = entries[index];
-        new_map = index == move.new_index() ? move.new_map() : map_t'('0);
-        fenced = old_map.valid && old_map.slice == move.slice;
-        r.table_outcomes.push_back(table_outcome(r.hdr, old_map, 1'b0, 0));
-        r.table_outcomes.push_back(table_outcome(r.hdr, old_map, fenced, 1));
-        r.table_outcomes.push_back(table_outcome(r.hdr, new_map, 1'b0, 2));
-      end else begin
+      if (in_move(index))
+        move_outcomes(r, index);
+      else
         r.table_outcomes.push_back(table_outcome(r.hdr, entries[index], 1'b0, -1));
-      end
+    endfunction
+
+    // A request that waits in the port for a tag while the batch starts reaches the
+    // check stage late, and may read any table of the move.
+    function void start_pending(rbe_request r);
+      logic [7:0] index;
+
+      index = table_index(r.hdr);
+      if (!r.resolved && r.move == null && in_move(index))
+        move_outcomes(r, index);
     endfunction
 
     // 2 the request must match a live entry, 1 it may, 0 it cannot; the compare falls

@@ -104,5 +104,11 @@ scheme = "qualified"
 from = ["u_ring.held_write", "u_ring.held_addr", "u_ring.held_data", "u_ring.answer_data", "u_ring.answer_error"]
 reason = "held in their own domain while the handshake is open and loaded on the synchronized request or acknowledge"
 
+# the top's bench cannot see the partition pins, so this one drives them and checks the input readies at a core reset
+[[extra_bench]]
+top = "rbe_port_reset_tb"
+files = ["tb/rbe_port_reset_tb.sv"]
+plusargs = ["+test=reset_readies"]
+
 [power]
 workload = "test=power_virus"

@@ -9,9 +9,21 @@ module rbe_tb;
   // the ring domain acts from this ring_clk edge after ring_rst_n rises
   localparam int RING_RESET_EDGES = 6;
 
+  // CXL 3.0 encodings written out, so that a wrong rbe_pkg constant cannot hide in both the design and the model
+  localparam logic [3:0] CXL_REQ_MEM_WR_FWD  = 4'd4;
+  localparam logic [3:0] CXL_REQ_RESERVED    = 4'd5;
+  localparam logic [3:0] CXL_RWD_BI_CONFLICT = 4'd4;
+  localparam logic [2:0] CXL_NDR_CMP         = 3'd0;
+  localparam logic [2:0] CXL_NDR_BI_CONFLICT_ACK = 3'd4;
+
+  // DPA offset of every move in the slice walk of +test=batch
+  localparam logic [16:0] WALK_OFFSET = 17'h0_3A5C;
+
   // every bit of the slice number is 0 on some ports and 1 on others
   localparam logic [6:0] MOVING_SLICE [PORTS] = '{7'd1, 7'd6, 7'd19, 7'd25, 7'd10, 7'd12, 7'd21, 7'd30};
   localparam logic [6:0] OTHER_SLICE [PORTS]  = '{7'd20, 7'd9, 7'd30, 7'd2, 7'd17, 7'd8, 7'd14, 7'd5};
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // run control
   string  test;
@@ -19,6 +31,7 @@ module rbe_tb;
   real    ring_ns;
   int     seed;
   int     errors;
+  int     shown;
   longint now;
   longint last_activity;
 
@@ -138,11 +151,20 @@ module rbe_tb;
   longint first_ready [PORTS];
   longint first_accept [PORTS];
 
+  // edges of a held core reset, counted from the fall of core_rst_n
+  bit     reset_held;
+  longint reset_at;
+  bit     flood;
+  bit     flooded;
+  int     edge3_ready;
+  int     held_edges;
+
   // channel drivers
   host_req_item hreq_q [PORTS][$];
   host_req_item hreq_cur [PORTS];
   bit           hreq_on [PORTS];
   dev_rsp_item  drsp_pool [PORTS][$];
+  longint       drsp_due [PORTS];
   dev_rsp_item  drsp_cur [PORTS];
   bit           drsp_on [PORTS];
   bisnp_item    dbisnp_q [PORTS][$];
@@ -178,6 +200,9 @@ module rbe_tb;
   int         dev_mem [PORTS][logic [45:0]];
   int         read_value [int];
   rbe_request uid_request [int];
+  bit         watched [int];
+  rsp_hdr_t   watch_rsp [int][$];
+  bit         watch_local [int][$];
   int         next_uid;
   int         next_tag [PORTS][16];
   int         next_snoop_tag [PORTS];
@@ -251,7 +276,7 @@ module rbe_tb;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= 40)
+    if (errors <= shown)
       $display("ERROR cycle %0d: %s", now, msg);
   endfunction
 
@@ -336,12 +361,12 @@ module rbe_tb;
     logic [3:0] opcode;
     logic [2:0] snp_type;
     logic [3:0] ops [13] = '{OP_MEM_INV, OP_MEM_RD, OP_MEM_RD, OP_MEM_RD, OP_MEM_RD_DATA, OP_MEM_RD_DATA,
-                             OP_MEM_RD_FWD, OP_BI_CONFLICT, OP_MEM_WR_FWD, OP_MEM_SPEC_RD, OP_MEM_INV_NT,
+                             OP_MEM_RD_FWD, OP_MEM_WR_FWD, CXL_REQ_RESERVED, OP_MEM_SPEC_RD, OP_MEM_INV_NT,
                              OP_MEM_CLN_EVCT, 4'd13};
     k = $urandom_range(99);
     rwd = k < 30;
     if (rwd)
-      opcode = k < 22 ? OP_MEM_WR : (k < 28 ? OP_MEM_WR_PTL : 4'($urandom));
+      opcode = k < 21 ? OP_MEM_WR : (k < 26 ? OP_MEM_WR_PTL : (k < 28 ? OP_BI_CONFLICT : 4'($urandom)));
     else
       opcode = ops[$urandom_range(12)];
     if (!rwd && opcode == 4'd13)
@@ -492,6 +517,7 @@ module rbe_tb;
     it.not_before = now + $urandom_range(dev_lat_max, dev_lat_min);
     it.held = dev_hold[p] || (hold_slice_on[p] && r.dev_hdr.address[28:22] == hold_slice[p] && !r.bi);
     drsp_pool[p].push_back(it);
+    drsp_due[p] = 0;
   endfunction
 
   // injected response that the port must drop
@@ -505,6 +531,7 @@ module rbe_tb;
     it.request = null;
     it.not_before = now;
     drsp_pool[p].push_back(it);
+    drsp_due[p] = 0;
   endfunction
 
   function automatic void device_schedule(int p, rbe_request r);
@@ -716,6 +743,10 @@ module rbe_tb;
       return;
     end
     r = by_key[p][{got.host, got.tag}];
+    if (watched.exists(r.uid)) begin
+      watch_rsp[r.uid].push_back(got);
+      watch_local[r.uid].push_back(is_local);
+    end
     if (is_local) begin
       if (!r.resolved) begin
         pm[p].outcomes(r, now, list);
@@ -782,7 +813,7 @@ module rbe_tb;
       send(p, it);
       b.wait_uid = it.uid;
     end else if (k < wb_pct + bic_pct) begin
-      it = make_at(p, s.host, s.host_address, 1'b0, OP_BI_CONFLICT);
+      it = make_at(p, s.host, s.host_address, 1'b1, OP_BI_CONFLICT);
       send(p, it);
       b.wait_uid = it.uid;
       b.wait_done = 1;
@@ -902,16 +933,29 @@ module rbe_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    bit ignore;
-    bit strict;
-    int pick;
+    bit          ignore;
+    bit          strict;
+    int          pick;
+    dev_rsp_item pending;
     now++;
     if (live_on)
       live_samples++;
+    if (reset_held && now - reset_at >= 4)
+      held_edges++;
     for (int p = 0; p < PORTS; p++) begin
       closed[p] = !(enable_sent[p] && flush_done[p]);
       ignore = now <= lag_until;
       strict = closed[p] && !ignore;
+
+      // input readies from the fourth edge after core_rst_n falls
+      if (reset_held && now - reset_at == 3)
+        edge3_ready += int'(host_req_ready[p]) + int'(host_birsp_ready[p]) + int'(dev_rsp_ready[p])
+                       + int'(dev_bisnp_ready[p]);
+      if (reset_held && now - reset_at >= 4
+          && (host_req_ready[p] || host_birsp_ready[p] || dev_rsp_ready[p] || dev_bisnp_ready[p]))
+        fail($sformatf("port %0d ready on edge %0d of a held core reset (req %0b birsp %0b rsp %0b bisnp %0b)", p,
+                       now - reset_at, host_req_ready[p], host_birsp_ready[p], dev_rsp_ready[p],
+                       dev_bisnp_ready[p]));
 
       // closed port
       if (strict) begin
@@ -996,14 +1040,24 @@ module rbe_tb;
         hreq_cur[p] = hreq_q[p].pop_front();
         hreq_on[p] = 1;
       end
-      if (!drsp_on[p] && (virus_on || $urandom_range(99) >= gap_pct)) begin
-        for (int i = 0; i < drsp_pool[p].size(); i++)
-          if (!drsp_on[p] && !drsp_pool[p][i].held && drsp_pool[p][i].not_before <= now) begin
-            drsp_cur[p] = drsp_pool[p][i];
+      // The pool is scanned again only when its earliest free response falls due. Every change
+      // to the pool sets drsp_due back to zero.
+      if (!drsp_on[p] && (virus_on || $urandom_range(99) >= gap_pct) && now >= drsp_due[p]) begin
+        drsp_due[p] = NEVER;
+        for (int i = 0; i < drsp_pool[p].size(); i++) begin
+          pending = drsp_pool[p][i];
+          if (pending.held)
+            continue;
+          if (pending.not_before <= now) begin
+            drsp_cur[p] = pending;
             drsp_pool[p].delete(i);
             drsp_on[p] = 1;
+            drsp_due[p] = 0;
             break;
           end
+          if (pending.not_before < drsp_due[p])
+            drsp_due[p] = pending.not_before;
+        end
       end
       if (!dbisnp_on[p] && dbisnp_q[p].size() > 0 && (virus_on || $urandom_range(99) >= gap_pct)) begin
         dbisnp_cur[p] = dbisnp_q[p].pop_front();
@@ -1022,16 +1076,16 @@ module rbe_tb;
           hbirsp_on[p] = 1;
         end
       end
-      host_req_valid[p] <= hreq_on[p];
+      host_req_valid[p] <= hreq_on[p] || flood;
       if (hreq_on[p])
         hreq_hdr[p] <= hreq_cur[p].hdr;
-      dev_rsp_valid[p] <= drsp_on[p];
+      dev_rsp_valid[p] <= drsp_on[p] || flood;
       if (drsp_on[p])
         drsp_hdr[p] <= drsp_cur[p].hdr;
-      dev_bisnp_valid[p] <= dbisnp_on[p];
+      dev_bisnp_valid[p] <= dbisnp_on[p] || flood;
       if (dbisnp_on[p])
         dbisnp_hdr[p] <= dbisnp_cur[p].hdr;
-      host_birsp_valid[p] <= hbirsp_on[p];
+      host_birsp_valid[p] <= hbirsp_on[p] || flood;
       if (hbirsp_on[p])
         hbirsp_hdr[p] <= hbirsp_cur[p].hdr;
 
@@ -1251,10 +1305,21 @@ module rbe_tb;
     end
   endfunction
 
-  task automatic core_reset_assert();
+  // With flood set, every input valid is high from the first edge of the reset to its release,
+  // carrying stale headers that the reset discards.
+  task automatic core_reset_assert(bit flood_inputs = 0);
+    if (flood_inputs) begin
+      @(negedge core_clk);
+      flood = 1;
+    end
+    flooded = flood_inputs;
     @(posedge core_clk);
     #(period_ns / 4.0);
     core_rst_n = 1'b0;
+    reset_at = now;
+    reset_held = 1;
+    edge3_ready = 0;
+    held_edges = 0;
     lag_until = now + RESET_LAG;
     reset_bench_state();
     for (int p = 0; p < PORTS; p++)
@@ -1264,7 +1329,13 @@ module rbe_tb;
 
   task automatic core_reset_release();
     @(negedge core_clk);
+    flood = 0;
     core_rst_n = 1'b1;
+    reset_held = 0;
+    $display("core reset: %0d input readies high on edge 3, readies checked low on %0d edges from edge 4%s",
+             edge3_ready, held_edges, flooded ? string'(", every input valid high") : string'(""));
+    if (flooded && edge3_ready == 0)
+      fail("no input ready high on the third edge of the core reset, so the later edges tell nothing");
   endtask
 
   task automatic power_on();
@@ -1339,9 +1410,15 @@ module rbe_tb;
 
   // reset, then tables, base and enable for each port of the mask, and an owner for every
   // slice of each port of the spread mask
-  task automatic setup(int mask, bit with_b, bit with_base, int spread = 0);
+  task automatic setup(int mask, bit with_b, bit with_base, int spread = 0, bit read_status = 1);
     power_on();
     wait_clear();
+    bring_up(mask, with_b, with_base, spread, read_status);
+  endtask
+
+  // PORT_STATUS after the power-on setup reads the same in every run. The long runs that clear
+  // read_status leave it to +test=backpressure and start their traffic once the enables are back.
+  task automatic bring_up(int mask, bit with_b, bit with_base, int spread = 0, bit read_status = 1);
     for (int p = 0; p < PORTS; p++) begin
       if (!mask[p])
         continue;
@@ -1357,7 +1434,7 @@ module rbe_tb;
       ring_write(p + 1, 12'h000, 32'h1);
     end
     for (int p = 0; p < PORTS; p++)
-      if (mask[p])
+      if (mask[p] && read_status)
         wait_open(p);
   endtask
 
@@ -1419,21 +1496,28 @@ module rbe_tb;
     return m;
   endfunction
 
-  task automatic write_move(rbe_move m, bit valid);
+  task automatic write_move_a(rbe_move m, bit valid);
     ring_write(0, 12'h010 + 2 * m.device,
                {8'h0, m.new_window, m.new_host, m.old_window, m.old_host, m.slice, valid});
+  endtask
+
+  task automatic write_move(rbe_move m, bit valid);
+    write_move_a(m, valid);
     ring_write(0, 12'h011 + 2 * m.device, {15'h0, m.new_offset});
   endtask
 
   // start a batch of the given moves and wait for done; holds may be released by the caller meanwhile
   task automatic start_batch(rbe_move moves[$]);
-    foreach (moves[i])
+    foreach (moves[i]) begin
       pm[moves[i].device].start_move(moves[i]);
+      foreach (dev_order[moves[i].device][k])
+        pm[moves[i].device].start_pending(dev_order[moves[i].device][k]);
+    end
     batch_sent = now;
     ring_write(0, 12'h000, 32'h1);
   endtask
 
-  task automatic wait_batch(rbe_move moves[$], int limit = 15000);
+  task automatic wait_batch(rbe_move moves[$], int limit = 15000, bit read_generation = 1);
     logic [31:0] status;
     longint start;
     start = now;
@@ -1441,11 +1525,13 @@ module rbe_tb;
       ring_read(0, 12'h000, status);
     while (status[0] && now - start < limit);
     $display("batch of %0d moves seen done %0d cycles after the start was sent", moves.size(), now - batch_sent);
-    if (status[0] || !status[1] || status[2])
+    if (status != 32'h2)
       fail($sformatf("batch status %h, expected done", status));
     foreach (moves[i])
       pm[moves[i].device].finish_move();
     generation = !generation;
+    if (!read_generation)
+      return;
     ring_read(0, 12'h001, status);
     if (status[0] != generation)
       fail($sformatf("GENERATION reads %0d, expected %0d", status[0], generation));
@@ -1545,15 +1631,10 @@ module rbe_tb;
              pm[p].birsp_drops, pm[p].bi_no_owner);
   endtask
 
-  // any write clears an event counter
+  // Any write clears an event counter. The next check_counters shows each clear, so none is read back here.
   task automatic clear_counters(int p);
-    logic [31:0] value;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 5; i++)
       ring_write(p + 1, 12'h003 + i, 32'h1);
-      ring_read(p + 1, 12'h003 + i, value);
-      if (value[15:0] != 0)
-        fail($sformatf("port %0d event counter %h reads %0d after a write", p, 12'h003 + i, value[15:0]));
-    end
     pm[p].rsp_drops = 0;
     pm[p].birsp_drops = 0;
     pm[p].bi_matches = 0;
@@ -1592,6 +1673,89 @@ module rbe_tb;
       fail($sformatf("request uid %0d has no outcome", uid));
   endtask
 
+  // literal opcode checks
+
+  function automatic host_req_item watch(host_req_item it);
+    watched[it.uid] = 1;
+    return it;
+  endfunction
+
+  function automatic int host_beats(int uid);
+    return watch_rsp.exists(uid) ? watch_rsp[uid].size() : 0;
+  endfunction
+
+  // RwD opcode 4 forwarded with an RwD tag and answered by one BIConflictAck from the device
+  function automatic void check_conflict_ack(int uid, string where);
+    rbe_request r;
+    if (!uid_request.exists(uid) || !uid_done.exists(uid)) begin
+      fail($sformatf("%s: RwD opcode 4 (BIConflict) uid %0d never completed", where, uid));
+      return;
+    end
+    r = uid_request[uid];
+    if (r.kind != OUT_FORWARD)
+      fail($sformatf("%s: RwD opcode 4 (BIConflict) completed locally: %s", where, describe(r)));
+    else if (!r.dev_hdr.rwd || r.dev_hdr.opcode != CXL_RWD_BI_CONFLICT || r.dev_hdr.tag[8:7] != 2'b10
+             || r.dev_hdr.tag[15:9] != 7'(pm[r.port].epoch))
+      fail($sformatf("%s: RwD opcode 4 (BIConflict) left as %h, not with an RwD tag: %s", where, r.dev_hdr,
+                     describe(r)));
+    if (host_beats(uid) != 1 || watch_local[uid][0] || watch_rsp[uid][0].drs
+        || watch_rsp[uid][0].opcode != CXL_NDR_BI_CONFLICT_ACK)
+      fail($sformatf("%s: RwD opcode 4 (BIConflict) not answered by one BIConflictAck (%0d beats): %s", where,
+                     host_beats(uid), describe(r)));
+  endfunction
+
+  // Req opcode 4 forwarded with the host tag unchanged, or discarded when local, and never completed
+  function automatic void check_write_forward(int uid, bit forwarded, string where);
+    rbe_request r;
+    if (!uid_request.exists(uid) || !uid_request[uid].resolved) begin
+      fail($sformatf("%s: Req opcode 4 (MemWrFwd) uid %0d has no outcome", where, uid));
+      return;
+    end
+    r = uid_request[uid];
+    if (forwarded && (r.kind != OUT_FORWARD || r.dev_hdr.tag != r.hdr.tag || r.dev_hdr.rwd
+                      || r.dev_hdr.opcode != CXL_REQ_MEM_WR_FWD))
+      fail($sformatf("%s: Req opcode 4 (MemWrFwd) not forwarded with its host tag (device header %h): %s", where,
+                     r.dev_hdr, describe(r)));
+    if (!forwarded && r.kind != OUT_LOCAL)
+      fail($sformatf("%s: Req opcode 4 (MemWrFwd) forwarded: %s", where, describe(r)));
+    if (host_beats(uid) != 0)
+      fail($sformatf("%s: Req opcode 4 (MemWrFwd) sent %0d responses to the host: %s", where, host_beats(uid),
+                     describe(r)));
+  endfunction
+
+  // Req opcode 5 forwarded with a Req tag and completed by one NDR from the device
+  function automatic void check_reserved(int uid, string where);
+    rbe_request r;
+    if (!uid_request.exists(uid) || !uid_done.exists(uid)) begin
+      fail($sformatf("%s: Req opcode 5 (reserved) uid %0d never completed", where, uid));
+      return;
+    end
+    r = uid_request[uid];
+    if (r.kind != OUT_FORWARD || r.dev_hdr.tag[8] || r.dev_hdr.tag[15:9] != 7'(pm[r.port].epoch))
+      fail($sformatf("%s: Req opcode 5 (reserved) left as %h, not with a Req tag: %s", where, r.dev_hdr,
+                     describe(r)));
+    if (host_beats(uid) != 1 || watch_local[uid][0] || watch_rsp[uid][0].drs)
+      fail($sformatf("%s: Req opcode 5 (reserved) not completed by one NDR (%0d beats): %s", where,
+                     host_beats(uid), describe(r)));
+  endfunction
+
+  // RwD opcode 4 to an invalid window: one local Cmp with error, and a drop beat
+  function automatic void check_local_conflict(int uid, string where);
+    rbe_request r;
+    if (!uid_request.exists(uid) || !uid_done.exists(uid)) begin
+      fail($sformatf("%s: local RwD opcode 4 (BIConflict) uid %0d never completed", where, uid));
+      return;
+    end
+    r = uid_request[uid];
+    if (r.kind != OUT_LOCAL || !r.dev_seen)
+      fail($sformatf("%s: RwD opcode 4 (BIConflict) to an invalid window without a local completion and drop beat: %s",
+                     where, describe(r)));
+    if (host_beats(uid) != 1 || !watch_local[uid][0] || watch_rsp[uid][0].drs
+        || watch_rsp[uid][0].opcode != CXL_NDR_CMP || !watch_rsp[uid][0].error)
+      fail($sformatf("%s: RwD opcode 4 (BIConflict) to an invalid window not ended by one local Cmp with error: %s",
+                     where, describe(r)));
+  endfunction
+
   function automatic void release_rsp(int p, int count, int kind);
     // kind 0 any, 1 Req tags, 2 RwD tags
     for (int i = 0; i < drsp_pool[p].size(); i++) begin
@@ -1604,6 +1768,7 @@ module rbe_tb;
         continue;
       it.held = 0;
       it.not_before = now;
+      drsp_due[p] = 0;
       count--;
     end
   endfunction
@@ -1616,6 +1781,7 @@ module rbe_tb;
         drsp_pool[p][i].not_before = now + $urandom_range(dev_lat_max, dev_lat_min);
       drsp_pool[p][i].held = 0;
     end
+    drsp_due[p] = 0;
   endfunction
 
   function automatic void release_snoops(int p);
@@ -1645,7 +1811,7 @@ module rbe_tb;
       send_wait(0, make_req(0, host_b[0], win_b[0], 1'b0, OP_MEM_INV, 3'd0));
       send_wait(0, make_req(0, host_a[0], win_a[0], 1'b0, OP_MEM_SPEC_RD, 3'd0));
       send_wait(0, make_req(0, host_b[0], win_b[0], 1'b1, OP_MEM_WR, 3'd0));
-      send_wait(0, make_req(0, host_a[0], win_a[0], 1'b0, OP_BI_CONFLICT, 3'd0));
+      send_wait(0, make_req(0, host_a[0], win_a[0], 1'b1, OP_BI_CONFLICT, 3'd0));
       send_wait(0, make_req(0, host_a[0], win_u[0], 1'b1, OP_MEM_WR_PTL, 3'd0));
       cycles(rep * 7);
     end
@@ -1669,6 +1835,12 @@ module rbe_tb;
   endtask
 
   task automatic test_opcodes();
+    host_req_item write_forward [$];
+    host_req_item read;
+    host_req_item reserved;
+    host_req_item local_forward;
+    host_req_item local_conflict;
+    host_req_item conflict;
     setup(8'h03, 1'b1, 1'b0);
     dev_lat_min = 2;
     dev_lat_max = 50;
@@ -1687,6 +1859,37 @@ module rbe_tb;
     drain();
     check_counters(0);
     check_counters(1);
+
+    // CXL 3.0 encodings on port 0. The device holds every response, so MemWrFwds that took
+    // tags would empty the Req pool and hold back the read behind them.
+    dev_hold[0] = 1;
+    for (int i = 0; i < REQ_TAGS + 44; i++) begin
+      write_forward.push_back(watch(make_req(0, host_a[0], win_a[0], 1'b0, CXL_REQ_MEM_WR_FWD, 3'($urandom))));
+      send(0, write_forward[i]);
+    end
+    read = make_req(0, host_b[0], win_b[0], 1'b0, OP_MEM_RD_DATA, 3'd0);
+    send(0, read);
+    reserved = watch(make_req(0, host_b[0], win_b[0], 1'b0, CXL_REQ_RESERVED, 3'($urandom)));
+    send(0, reserved);
+    conflict = watch(make_req(0, host_a[0], win_a[0], 1'b1, CXL_RWD_BI_CONFLICT, 3'd0));
+    send(0, conflict);
+    local_forward = watch(make_req(0, host_a[0], win_u[0], 1'b0, CXL_REQ_MEM_WR_FWD, 3'd0));
+    send(0, local_forward);
+    local_conflict = watch(make_req(0, host_a[0], win_u[0], 1'b1, CXL_RWD_BI_CONFLICT, 3'd0));
+    send(0, local_conflict);
+    wait_resolved(local_conflict.uid, 4 * REQ_TAGS + 400);
+    if (!uid_request.exists(read.uid) || !uid_request[read.uid].resolved)
+      fail($sformatf("a tracked read waited behind %0d Req opcode 4 (MemWrFwd) with the device holding its responses",
+                     write_forward.size()));
+    release_all(0);
+    drain();
+    foreach (write_forward[i])
+      check_write_forward(write_forward[i].uid, 1'b1, "opcodes");
+    check_write_forward(local_forward.uid, 1'b0, "opcodes, invalid window");
+    check_reserved(reserved.uid, "opcodes");
+    check_conflict_ack(conflict.uid, "opcodes");
+    check_local_conflict(local_conflict.uid, "opcodes");
+    check_counters(0);
   endtask
 
   task automatic test_backpressure();
@@ -1715,13 +1918,13 @@ module rbe_tb;
   endtask
 
   // every tag of both pools taken on every port, the device holding the responses
-  task automatic fill_pools();
+  task automatic fill_pools(logic [2:0] snp_type);
     for (int p = 0; p < PORTS; p++) begin
       dev_hold[p] = 1;
       for (int i = 0; i < RWD_TAGS; i++)
         send(p, make_req(p, host_b[p], win_b[p], 1'b1, OP_MEM_WR, 3'd0));
       for (int i = 0; i < REQ_TAGS; i++)
-        send(p, make_req(p, host_a[p], win_a[p], 1'b0, OP_MEM_RD_DATA, 3'd0));
+        send(p, make_req(p, host_a[p], win_a[p], 1'b0, snp_type == 0 ? OP_MEM_RD_DATA : OP_MEM_RD, snp_type));
     end
     cycles(REQ_TAGS + RWD_TAGS + 100);
     for (int p = 0; p < PORTS; p++)
@@ -1733,8 +1936,11 @@ module rbe_tb;
   task automatic test_tag_exhaustion();
     longint       forwarded [PORTS];
     host_req_item waiting [PORTS];
-    setup(8'hFF, 1'b1, 1'b0);
-    fill_pools();
+    setup(8'hFF, 1'b1, 1'b0, 0, 1'b0);
+
+    // Every Req tag waits for both a DRS and an NDR, so that a tag that either kind fails to
+    // free is missing when the pools fill again.
+    fill_pools(3'd1);
 
     // no tag needed
     for (int p = 0; p < PORTS; p++) begin
@@ -1756,7 +1962,7 @@ module rbe_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (n_fwd[p] != forwarded[p])
         fail($sformatf("port %0d: a Req passed with no Req tag free", p));
-      release_rsp(p, 1, 1);
+      release_rsp(p, 2, 1);
     end
     for (int p = 0; p < PORTS; p++)
       wait_resolved(waiting[p].uid, 300);
@@ -1783,11 +1989,10 @@ module rbe_tb;
       release_all(p);
     end
     drain();
-    for (int p = 0; p < PORTS; p++)
-      check_counters(p);
 
-    // the pools fill again and the responses return oldest first, for the higher tags
-    fill_pools();
+    // The pools fill again and the responses return oldest first, for the higher tags. The
+    // counters are read once after both rounds, since nothing clears them in between.
+    fill_pools(3'd0);
     for (int p = 0; p < PORTS; p++)
       release_all(p);
     drain();
@@ -1851,11 +2056,12 @@ module rbe_tb;
         fail($sformatf("port %0d: a writeback to a snooped line was not forwarded with the conflict bit", p));
 
       // BIConflict while the BIRsp is held, then the BIRsp
-      it = make_at(p, s.host, s.host_address, 1'b0, OP_BI_CONFLICT);
+      it = watch(make_at(p, s.host, s.host_address, 1'b1, CXL_RWD_BI_CONFLICT));
       send(p, it);
       wait_uid_done(it.uid);
       if (!uid_request[it.uid].bi)
         fail($sformatf("port %0d: BIConflict was not forwarded with the conflict bit", p));
+      check_conflict_ack(it.uid, $sformatf("port %0d, snoop held", p));
       release_snoops(p);
     end
     cycles(100);
@@ -1982,7 +2188,7 @@ module rbe_tb;
   endtask
 
   task automatic test_bi_snoop();
-    setup(8'hFF, 1'b1, 1'b1);
+    setup(8'hFF, 1'b1, 1'b1, 0, 1'b0);
     dev_lat_min = 3;
     dev_lat_max = 40;
     snoop_lat_min = 3;
@@ -2086,7 +2292,7 @@ module rbe_tb;
     logic [11:0]  kept_tag [PORTS];
     longint       bi_before [PORTS];
     logic [31:0]  value;
-    setup(8'hFF, 1'b1, 1'b1);
+    setup(8'hFF, 1'b1, 1'b1, 0, 1'b0);
     dev_lat_min = 4;
     dev_lat_max = 50;
     snoop_lat_min = 6;
@@ -2225,9 +2431,9 @@ module rbe_tb;
 
     // odd ports move the slice back while even ports hold their device requests
     for (int p = 0; p < PORTS; p++) begin
-      write_move(moves[p], 1'b0);
       targets(p, 1, 1, 0, 1);
       if (p % 2 == 0) begin
+        write_move_a(moves[p], 1'b0);
         hold_dev_req[p] = 1;
         continue;
       end
@@ -2276,6 +2482,8 @@ module rbe_tb;
     bisnp_item    sn;
     rbe_snoop     s;
     host_req_item it;
+    host_req_item conflict;
+    host_req_item write_forward;
     longint       fence_cycle;
     logic [31:0]  value;
     owner = pm[p].rmap[slice];
@@ -2286,9 +2494,9 @@ module rbe_tb;
     m.old_window = owner.window;
     m.new_host = 4'(12 + slice / 16);
     m.new_window = 4'(slice % 16);
-    m.new_offset = 17'h3000 + 17'(slice);
+    m.new_offset = WALK_OFFSET;
     moves.push_back(m);
-    write_move(m, 1'b1);
+    write_move_a(m, 1'b1);
 
     // owner before the move
     sn = make_snoop(p, slice, pm[p].entries[m.old_index()].dpa_offset);
@@ -2303,12 +2511,25 @@ module rbe_tb;
     wait_resolved(it.uid);
     start_batch(moves);
     wait_fence_at(p, m.old_host, m.old_window, fence_cycle);
+
+    // at the fence, RwD opcode 4 (BIConflict) passes and Req opcode 4 (MemWrFwd) is completed locally
+    write_forward = watch(make_req(p, m.old_host, m.old_window, 1'b0, CXL_REQ_MEM_WR_FWD, 3'd0));
+    conflict = watch(make_req(p, m.old_host, m.old_window, 1'b1, CXL_RWD_BI_CONFLICT, 3'd0));
+    send(p, write_forward);
+    send(p, conflict);
+    wait_resolved(conflict.uid);
+    if (uid_request.exists(conflict.uid) && uid_request[conflict.uid].resolved
+        && uid_request[conflict.uid].kind != OUT_FORWARD)
+      fail($sformatf("port %0d: RwD opcode 4 (BIConflict) to fenced slice %0d completed locally", p, slice));
     cycles(100);
     ring_read(0, 12'h000, value);
     if (!value[0])
       fail($sformatf("batch moving slice %0d of port %0d done with a read open on the slice", slice, p));
     release_all(p);
-    wait_batch(moves);
+    wait_batch(moves, 15000, slice == SLICES - 1);
+    wait_uid_done(conflict.uid);
+    check_conflict_ack(conflict.uid, $sformatf("port %0d, slice %0d fenced", p, slice));
+    check_write_forward(write_forward.uid, 1'b0, $sformatf("port %0d, slice %0d fenced", p, slice));
 
     // owner after the move
     sn = make_snoop(p, slice, m.new_offset);
@@ -2317,6 +2538,13 @@ module rbe_tb;
     if (s != null && (s.host != m.new_host || s.window != m.new_window))
       fail($sformatf("port %0d: snoop to slice %0d after its move went to host %0d window %0d", p, slice,
                      s.host, s.window));
+
+    // the new owner's read reaches the slice at the walk's offset
+    it = make_req(p, m.new_host, m.new_window, 1'b0, OP_MEM_RD_DATA, 3'd0);
+    send(p, it);
+    wait_resolved(it.uid);
+    if (uid_request.exists(it.uid) && uid_request[it.uid].resolved && uid_request[it.uid].kind != OUT_FORWARD)
+      fail($sformatf("port %0d: read of the new owner of slice %0d completed locally", p, slice));
   endtask
 
   task automatic test_batch();
@@ -2325,7 +2553,8 @@ module rbe_tb;
     owner_t       owners [SLICES];
     logic [16:0]  offsets [SLICES];
     host_req_item reads [$];
-    setup(8'hFF, 1'b1, 1'b1, 8'h01);
+    int           walk_errors;
+    setup(8'hFF, 1'b1, 1'b1, 8'h01, 1'b0);
     dev_lat_min = 4;
     dev_lat_max = 40;
     snoop_lat_min = 4;
@@ -2338,8 +2567,7 @@ module rbe_tb;
       write_move(moves[p], 1'b1);
     end
 
-    // top registers read back before and after the batch
-    check_move_registers(moves, 1'b1);
+    // top registers, with the MOVE registers read back after the batch
     ring_read(0, 12'h040, value);
     if (value != load_a_value)
       fail($sformatf("LOAD_A reads %h, expected %h", value, load_a_value));
@@ -2370,9 +2598,6 @@ module rbe_tb;
     cycles(300);
     start_batch(moves);
     wait_batch(moves);
-    ring_read(0, 12'h000, value);
-    if (value != 32'h2)
-      fail($sformatf("BATCH_CTRL reads %h after the batch, done expected", value));
     check_move_registers(moves, 1'b1);
     cycles(800);
     drain();
@@ -2405,8 +2630,11 @@ module rbe_tb;
     release_all(0);
 
     // Back-to-back batches of port 0 alone then move each of its slices in turn. The walk stops
-    // at the first error, because a batch that never ends refuses every later start.
-    for (int k = 0; k < SLICES && errors == 0; k++)
+    // at its first error, because a batch that never ends refuses every later start. GENERATION
+    // is read after the last batch only, and MOVE_B(0) is written once.
+    walk_errors = errors;
+    ring_write(0, 12'h011, {15'h0, WALK_OFFSET});
+    for (int k = 0; k < SLICES && errors == walk_errors; k++)
       move_slice(0, 7'(k));
     drain();
     check_counters(0);
@@ -2499,6 +2727,25 @@ module rbe_tb;
     check_counters(4);
   endtask
 
+  // MOVE_A, MOVE_B, LOAD_A and LOAD_B of node 0
+  task automatic check_top_cleared(string when);
+    logic [31:0] value;
+    for (int d = 0; d < PORTS; d++) begin
+      ring_read(0, 12'h010 + 2 * d, value);
+      if (value != 0)
+        fail($sformatf("MOVE_A(%0d) reads %h %s", d, value, when));
+      ring_read(0, 12'h011 + 2 * d, value);
+      if (value != 0)
+        fail($sformatf("MOVE_B(%0d) reads %h %s", d, value, when));
+    end
+    ring_read(0, 12'h040, value);
+    if (value != 0)
+      fail($sformatf("LOAD_A reads %h %s", value, when));
+    ring_read(0, 12'h041, value);
+    if (value != 0)
+      fail($sformatf("LOAD_B reads %h %s", value, when));
+  endtask
+
   task automatic test_core_reset();
     rbe_move      moves [$];
     logic [31:0]  value;
@@ -2507,7 +2754,22 @@ module rbe_tb;
     bit           lost;
     host_req_item first;
     bisnp_item    sn;
-    setup(8'h8F, 1'b1, 1'b1);
+    power_on();
+    wait_clear();
+    check_top_cleared("after the power-on reset");
+    bring_up(8'h8F, 1'b1, 1'b1);
+
+    // Top registers that the reset must clear. Devices 2 and 7 take the batch's moves below, and
+    // LOAD_B names port 4, which stays closed, because a write to it issues the load.
+    for (int d = 0; d < PORTS; d++)
+      if (d != 2 && d != 7) begin
+        ring_write(0, 12'h010 + 2 * d, 32'hFF_FFFE);
+        ring_write(0, 12'h011 + 2 * d, 32'h1_FFFF);
+      end
+    load(4, host_a[4], win_a[4], slice_a[4], 17'h1_FFFF);
+    ring_write(0, 12'h040, 32'h7_FFFF);
+    ring_write(0, 12'h041, 32'h1_FFFF, RING_ERROR);
+
     dev_lat_min = 20;
     dev_lat_max = 90;
     snoop_lat_min = 5;
@@ -2545,7 +2807,7 @@ module rbe_tb;
     join_none
     repeat (6)
       @(posedge ring_clk);
-    core_reset_assert();
+    core_reset_assert(1'b1);
     wait (background_done);
     if (background_lost || !(background_status == RING_DONE || background_status == RING_ERROR))
       fail($sformatf("ring access across the core reset ended with status %0d", background_status));
@@ -2565,6 +2827,7 @@ module rbe_tb;
     ring_read(0, 12'h001, value);
     if (value[0] != 1'b0)
       fail("GENERATION not cleared by the core reset");
+    check_top_cleared("after the core reset");
 
     // reload while closed; a request waits at port 0 for the port to open
     for (int p = 0; p < 4; p++) begin
@@ -2603,6 +2866,7 @@ module rbe_tb;
         drsp_pool[p][i].held = 0;
         drsp_pool[p][i].not_before = now + $urandom_range(60, 1);
       end
+      drsp_due[p] = 0;
       release_snoops(p);
     end
     for (int p = 0; p < 4; p++) begin
@@ -2866,6 +3130,8 @@ module rbe_tb;
       ring_ns = 10.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("shown=%d", shown))
+      shown = 40;
     void'($urandom(seed));
 
     errors = 0;
@@ -2874,6 +3140,9 @@ module rbe_tb;
     next_uid = 0;
     generation = 0;
     flush_hold = 0;
+    reset_held = 0;
+    flood = 0;
+    flooded = 0;
     gap_pct = 0;
     virus_on = 0;
     live_on = 0;
@@ -2925,6 +3194,7 @@ module rbe_tb;
       flush_wait[p] = 5;
       flush_req_seen[p] = 0;
       first_ready[p] = -1;
+      drsp_due[p] = 0;
       next_snoop_tag[p] = 0;
       virus_count[p] = 0;
       virus_birsp_count[p] = 0;
