@@ -146,7 +146,7 @@ The two modes are func and shift. Scan is full scan with mux-D scan flops, each 
 
 The flow times a third mode of its own, which is func with the scan ports free. Placement then buffers ``scan_en`` like any other net, and hold repair sees the chain links and the scan ports. Once the clock tree is built, each chain keeps its flops and is threaded again from the latest clock arrival to the earliest, leaf net by leaf net within windows of 50 um, so that a link is rarely launched before its capturing flop is clocked.
 
-Each reset port (``core_rst_n``, ``ring_rst_n``) is asserted asynchronously into a two-flop synchronizer of its own domain and of the other domain, and released synchronously. Every other flop takes a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset controller synchronizes each reset once and sends it through a pipelined reset tree of equal depth to every partition, so all eight partitions leave reset on the same edge. The flops of every synchronizer, for resets and for the ring crossing, stay out of the scan chains.
+Each reset port (``core_rst_n``, ``ring_rst_n``) is asserted asynchronously into a two-flop synchronizer of its own domain and of the other domain, and released synchronously. Every other flop takes a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset controller synchronizes each reset once and sends it through a pipelined reset tree of equal depth to every partition, so all eight partitions leave reset on the same edge. An input ready must be low on every edge at which the logic behind it is in reset, so the input readies of the top's port registers take their reset from a stage of their own, one edge ahead of the port registers' stage, and the partition's input readies take theirs from its ``core_rst_n`` pin, one edge ahead of the registered reset. The flops of every synchronizer, for resets and for the ring crossing, stay out of the scan chains.
 
 ``test_mode`` is held high for the whole scan test. It forces every reset synchronizer output to the released state, so the scan flops are controlled from the chains alone, and it holds the enable inputs of every SRAM low, so the macros are neither written nor read during scan and their contents and outputs stay unchanged.
 

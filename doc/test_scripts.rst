@@ -192,6 +192,9 @@ Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --on
    * - commit f3aba4e
      - 29 of 30
      - 18 of 20
+   * - commit f5c6830, every run at the 10 ns ring clock
+     - 29 of 30
+     - 18 of 20
 
 .. list-table::
    :header-rows: 1

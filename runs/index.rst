@@ -1445,3 +1445,23 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - SIGNOFF FAIL on levels alone (the partition's sign-off ran beside it and emptied its folder); 28 checks passed; make signoff 10 passed, 3 failed
      - release_new_machine
+   * - rbe_port from the RTL of dffe72e, clean build, detailed route
+     - dffe72e
+     - final
+     - -21.2
+     - -40.9
+     - +25.8 SS, +2.5 FF
+     - 0
+     - 0
+     - 30,398 cells in synthesis; seven endpoints from u_bi.birsp[9]; sign-off's slack check read -21.2 ps
+     - rtl_mends
+   * - rbe_port flavour round on that layout
+     - f7fe4d1
+     - final
+     - +5.1
+     - 0.0
+     - +25.8 SS, +2.5 FF
+     - 0
+     - 0
+     - six data cells to faster flavours, no wire moved
+     - rtl_mends

@@ -21,19 +21,19 @@ rbe_port,bench_requests_per_port_cycle,1
 rbe_port,bench_responses_per_port_cycle,1
 rbe_port,bench_virus_window_end_ns,23328.3
 rbe_port,bench_virus_window_start_ns,22005
-rbe_port,cell_area_um2,5616.17
+rbe_port,cell_area_um2,5561.89
 rbe_port,core_area_um2,15726.6
 rbe_port,die_area_um2,16003
 rbe_port,excepted_endpoints,361
 rbe_port,exceptions,11
-rbe_port,hold_slack_ns,0.006857
+rbe_port,hold_slack_ns,0.002535
 rbe_port,max_delays_ns,0.909
 rbe_port,period_ns,0.909
-rbe_port,power_mw,17.649
-rbe_port,setup_slack_ns,0.013716
-rbe_port,synth_cells,30706
+rbe_port,power_mw,17.5755
+rbe_port,setup_slack_ns,0.005088
+rbe_port,synth_cells,30398
 rbe_port,timed_endpoints,36441
-rbe_port,wire_length_um,251952
+rbe_port,wire_length_um,250537
 rbe_top,bench_bi_live_mean_port0,32
 rbe_top,bench_bi_live_mean_port1,32
 rbe_top,bench_bi_live_mean_port2,32

@@ -1,0 +1,126 @@
+RTL mends of dffe72e, the ring clock of the testbench, and the bump pitch
+========================================================================
+
+Commit dffe72e changes the RTL of both levels in three places and the top's IR feed in one. None of the changes could be made as an ECO on a routed database, because the machine had been replaced once more and every build folder was gone. Both levels are therefore built afresh from a clean clone of dffe72e (``/work/rel``, ``build`` a link to ``/var/cache/kingaroy/rel/build``), by ``make stages-port`` and then ``make stages-top``, with the flow unchanged.
+
+The faults
+----------
+
+Opcodes. The package took Req opcode 4 as BIConflict and 5 as MemWrFwd. In CXL 3.0, Req 4 is MemWrFwd, which has no completion, Req 5 is reserved, and BIConflict is RwD opcode 4 (CXL 3.0, tables M2S Req memory opcodes and M2S RwD memory opcodes). A MemWrFwd therefore took a Req tag that no device ever frees, and after 256 of them the port stopped forwarding reads. ``OP_MEM_WR_FWD`` is now Req 4, ``OP_BI_CONFLICT`` RwD 4, and ``rbe_req_pipe`` takes the never-fenced BIConflict from RwD headers. Req 5 falls under the reserved codes (NDR, Req pool).
+
+MOVE and LOAD registers. ``rbe_coordinator`` wrote ``move``, ``move_dpa``, ``load`` and ``load_dpa`` in a block without a reset, so they read random values after power-on and the old values after a core reset. They now reset with the core reset.
+
+Input readies at a core reset. ``rbe_skid_in`` cleared its ready flop with the same synchronous reset as its entries, so the ready was still high on the edge at which the entries were cleared (the fourth ``core_clk`` edge after ``core_rst_n`` falls), and a header taken on that edge was lost. Its ready flop now has a reset of its own one stage earlier, from a per-port stage of ``rbe_reset_ctrl`` fed by the pipeline's second stage. A gate on the ready output would have added a reset path to the host-side output budget. In the partition, the four input readies were cleared by the registered reset together with the logic behind them, and are now cleared from the ``core_rst_n`` pin, one edge earlier.
+
+Bump pitch. ``scripts/power_sources.tcl`` placed a bump column over every second pair of M9 straps, so the columns stood 20 um apart, nine across the top with 86 VDD and 85 VSS bumps. The specification puts the bumps on a 50 um pitch. The script now places its columns 50 um apart, four across the top (76 bumps), each over a strap pair.
+
+The ring clock
+--------------
+
+Seven of the eleven testbench runs set ``ring_clk`` to 2.5 ns. From dffe72e every run uses the specified 10 ns. Before the testbench was brought to the new opcodes, the eleven runs of the top took 46 s together at 10 ns, against the 40 s that sign-off allows for all runs.
+
+The partition
+-------------
+
+``make stages-port`` at dffe72e, 10 threads, from an empty build folder, took from 21:19 to 00:18, two hours of it in detailed routing, whose last markers needed six passes of about six minutes each on one thread:
+
+.. code-block:: text
+
+   worst slack at placement: 39.7 ps, target -45 ps
+   [INFO DPL-0020] Mirrored 16101 instances            (tree stage)
+   global route slow: setup WNS 17.2 TNS 0.0, hold WNS 32.6 TNS 0.0 ps
+   detailed route, markers by pass: 13446 2855 2166 84 21 15 14 14 0
+   final slow: setup WNS -21.2 TNS -40.9, hold WNS 25.8 TNS 0.0 ps
+   final fast: setup WNS 240.7 TNS 0.0, hold WNS 2.5 TNS 0.0 ps
+
+Seven endpoints missed setup at SS, all from ``u_bi.birsp[9]`` (the entry field of the registered BIRsp) through a BUFx10 that drives 47 loads. The wire from that buffer to one OA211x2 added about 170 ps, where global route had estimated a shorter one. Sign-off's slack check on this layout (``signoff run signoff/rbe_port.toml --only parasitics,slack``) read the same figure:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 244 s
+           fail setup/func/SS: -0.021208 ns (at least 0), u_bi.birsp[9]$_DFF_P_/QN to u_bi.free_count[3]$_SDFF_PN0_/D; 7 of 14372 endpoints miss, by 0.04086 ns in all
+
+A flavour round was added between detailed route and the final stage (f7fe4d1). It extracts the routed partition and runs ``flow/eco_swap.tcl`` on it with a setup target of +5 ps: the cells of each short path are taken to a faster threshold flavour, one at a time from the endpoint back, no wire moves, and hold is kept. It swapped six cells. Within the round, the timer's incremental update after the swaps read -439.8 ps on one endpoint, the misread of design review E32. The final stage, which extracts and times from scratch, reads the layout as met:
+
+.. code-block:: text
+
+   swap pass 1: 6 cells faster for setup, 0 cells slower for hold
+   final slow: setup WNS 5.1 TNS 0.0, hold WNS 25.8 TNS 0.0 ps
+   final fast: setup WNS 240.7 TNS 0.0, hold WNS 2.5 TNS 0.0 ps
+
+The bump pitch
+--------------
+
+``scripts/power_sources.tcl`` ran on the top's floorplan of this build and wrote 38 VDD and 38 VSS bumps in four columns (48f512b), against nine columns with 86 and 85 before. The partition's feed points did not change. Sign-off's IR analysis of the top has not run on the new feed, because the top was not finished. ``scripts/strap_ir_estimate.py`` models the two strap layers alone, with every node under a pad held and the rail's 0.233 A drawn evenly:
+
+.. code-block:: text
+
+   columns 20 um apart, straps 2 um every 10 um: 2.01 mV worst, 172 nodes held
+   columns 50 um apart, straps 2 um every 10 um: 5.40 mV worst, 76 nodes held
+   columns 50 um apart, straps 1.5 um every 5 um: 2.79 mV worst, 456 nodes held
+
+On this model the drop across M8 and M9 rises by about 3.4 mV. Added to the 5.74 mV that sign-off measured on VSS with the old feed, that is about 9.1 mV, or 1.3% of 0.7 V, under the top's 2.0%. The model leaves out M7, the vias and the cells, so the figure only guides. The grid was not changed ahead of sign-off's figure. If sign-off finds the top over its share, straps of 1.5 um every 5 um on M8 and M9 (the spacing rule for 1 um wires is 1 um) put three straps of each net under every pad, which the model puts at about half the drop of the present straps.
+
+The partition's sign-off at f5c6830, with the testbench brought to the new opcodes and every run at the 10 ns ring clock (``signoff run signoff/rbe_port.toml -j 5 --record`` in the clean clone, beside the top's build):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1166 s
+   PASS  ir           2 of 2 items passed, 3259 s
+   PASS  gatesim      22 of 22 items passed, 3385 s
+   PASS  mutants      2 of 2 items passed, 3719 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS rbe_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL before dffe72e (new machine, fded954)
+     - RTL of dffe72e (f5c6830)
+   * - setup at SS
+     - +13.7 ps
+     - +5.1 ps
+   * - hold at SS and FF
+     - +22.7 ps, +6.9 ps
+     - +25.8 ps, +2.5 ps
+   * - IR drop (VDD)
+     - 0.316% (2.21 mV)
+     - 0.348% (2.44 mV)
+   * - power under the virus
+     - 17.65 mW
+     - 17.58 mW
+   * - cells in synthesis
+     - 30,706
+     - 30,398
+   * - mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - lines and branches
+     - 100%, 99.6%
+     - 100%, 100% (100%, 99.6% by the top's testbench alone)
+
+The survivors are the three of the earlier runs (6, 108 and 109), argued in the Kingaroy-RBE test scripts document, section Surviving mutants. The partition's own bench (``tb/rbe_port_reset_tb.sv``) is an extra bench of this configuration, so a release run does not count it, and at a release the partition's input readies at a core reset are checked by no bench.
+
+CI at f5c6830
+-------------
+
+``.ci/run`` from a clean clone of f5c6830 with an empty HOME, at the lowest priority beside the partition's sign-off and the top's build:
+
+.. code-block:: text
+
+   PASS ci-function (2113 s)
+   PASS ci-coverage (2811 s)
+   PASS ci-mutants (3440 s)
+   PASS ci-flow-port (609 s)
+   PASS ci-floorplan-negative (13 s)
+   ci: 6 passed, 0 failed
+   rc=0 seconds=3727
+
+Its time is far over the 20-minute aim. The partition's bench check alone took 1,746 s under that load, most of it in building the bench. Sign-off notes a bench whose runs take over 40 s together, and none of this session's sign-off runs gave that note. CI was not timed on an idle machine.
+
+What did not run
+----------------
+
+The top was not finished with the new RTL. Its clean build on the partition of f7fe4d1 started at 00:30 and had reached detailed routing at the landing. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, and ``--release`` of both levels have not run on this RTL.

@@ -6,21 +6,22 @@ It is built in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) as a top level, `r
 
 <img src="runs/rbe_top_routed.png" alt="rbe_top routed" height="500">
 
-The picture is the routed top of the clean rebuild with its twelfth round at ffe294f (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`, `runs/release_rebuild.rst`; 05cd80c changed only three cells' flavours): the eight partitions in blue in one column, the host port registers, the coordinator, the reset controller and the clock trunk in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple, with the M7 power straps every 5.4 um over the partitions. `runs/rbe_port_routed.png` shows the partition of the new machine's build (`runs/release_new_machine.rst`). The per-rail IR maps at virus power, those of the layout committed before the rebuilds (the partition's maps of the new machine's build are byte for byte the same), `runs/rbe_top_ir_VDD.png`, `runs/rbe_top_ir_VSS.png`, `runs/rbe_port_ir_VDD.png` and `runs/rbe_port_ir_VSS.png`, are drawn by `scripts/ir_map.py` from the sign-off runs of this layout (top) and of the partition of the same build.
+The picture is the routed top of the clean rebuild with its twelfth round at ffe294f (`scripts/layout_picture.py` on `build/rbe_top/6_final.def`, `runs/release_rebuild.rst`; 05cd80c changed only three cells' flavours): the eight partitions in blue in one column, the host port registers, the coordinator, the reset controller and the clock trunk in the west strip, the device port registers in the east strip, and M5, M6 and M7 in orange, red and purple, with the M7 power straps every 5.4 um over the partitions. It is the layout of the RTL before dffe72e, fed from bumps 20 um apart. `runs/rbe_port_routed.png` shows the partition built from the RTL of dffe72e with the flavour round of f7fe4d1 (`runs/rtl_mends.rst`). The per-rail IR maps at virus power are drawn by `scripts/ir_map.py`: `runs/rbe_port_ir_VDD.png` and `runs/rbe_port_ir_VSS.png` from the partition's sign-off at f5c6830, and `runs/rbe_top_ir_VDD.png` and `runs/rbe_top_ir_VSS.png` from the sign-off of the top in the picture, with the old bump feed.
 
 ## Status
 
-The block is **not released**: version 1.0 is open, and `signoff/pending` holds the row `clean_rebuild`.
+The block is **not released**: version 1.0 is open, and `signoff/pending` lists what stands between it and a release.
 
-- On the first machine of the project, both levels passed sign-off, **SIGNOFF PASS** each: the layouts committed before the rebuilds (the figures in the table below), and then a rebuild by `make signoff` from a clean clone of 053eee2, resumed, with the top's twelfth routed round (top SIGNOFF PASS, 30 passed, at ffe294f; `runs/release_rebuild.rst`). That machine and its build folders have been replaced, and no `--release` run of the top was made there.
-- On the new machine, `make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of fded954 with an empty build folder, and was started again at dff471b after the top's first routed ECO (`runs/release_new_machine.rst`). The partition passed sign-off (**SIGNOFF PASS**, 28 passed: setup +13.7 ps at SS, hold +6.9 ps at FF, IR drop 0.316%), with the figures of the layout committed before the rebuilds. The tree stage mirrored 16,354 cells where the first machine's rebuilds mirrored 16,355, so two machines of one kind do not repeat each other's layout (design review E35), and the top built on this partition is a new layout. Its twelfth round, with sign-off's view, mended the output `host_rsp_data[45]` (-6.9 ps in that view, +37.7 ps in the flow's) and four more endpoints; the top's sign-off passed every check but `levels` (setup +5.8 ps, hold +2.7 ps), which failed because the partition's sign-off ran beside it and had emptied its folder; `make signoff` now orders them; its sign-off, flat timing, `--release` of both levels and version 1.0 have not run. A `make signoff` from a clean clone takes about 7 hours on this machine.
-- The twelfth round now adds every endpoint under 4 ps in sign-off's view of its own layout (`flow/settle_view.tcl`, dff471b), since the flow's SDC reads outputs looser than sign-off: OpenSTA takes the reference register's arrival at the path's own side of the derate with no reconvergence credit (design review E37, cause found on this build).
+- The RTL changed at dffe72e: the opcodes follow CXL 3.0 (Req 4 MemWrFwd with no completion, Req 5 reserved, BIConflict on RwD 4), the MOVE and LOAD registers reset, and no input of the top is ready from the fourth `core_clk` edge after `core_rst_n` falls (the partition's from the edge after the one that samples its pin low). The top's IR feed moved to the specified 50 um bump pitch (four columns, 76 bumps; 48f512b). Every testbench run uses the specified 10 ns ring clock. `runs/rtl_mends.rst` records the build of this RTL.
+- Partition: built afresh from a clean clone (`make stages-port`, 10 threads). Detailed routing left -21.2 ps of setup at SS on seven endpoints from `u_bi.birsp[9]`, and sign-off's slack check read the same. A flavour round on the routed partition (`flow/rbe_port/flavour.tcl`, f7fe4d1) took six data cells to faster flavours, no wire moved: the final stage reads setup +5.1 ps at SS and hold +2.5 ps at FF. Its sign-off at f5c6830 (`signoff run signoff/rbe_port.toml -j 5 --record`, the row in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28 passed: setup +5.1 ps at SS, hold +25.8 ps at SS and +2.5 ps at FF, IR drop 0.348% (2.44 mV on VDD), 17.58 mW, utilization 50.8%, mutants 29 of 30 and 18 of 20, 100% of lines and branches (100% and 99.6% by the top's testbench alone). `runs/rbe_port_routed.png` and the partition's IR maps are drawn from this layout and run.
+- Top: its stages on this partition were running at the landing and had reached global routing; it has not been routed, signed off or analysed for IR drop with the new RTL and bump pitch. A clean build of the top takes about 5 hours and its sign-off about 45 minutes on this machine, which did not fit in the session that made these changes.
+- The figures in the table below are of the layouts committed before the rebuilds, on the first machine, with the RTL before dffe72e and the top fed from bumps 20 um apart. The testbench, coverage and mutant rows are from the runs at the 10 ns ring clock on the RTL of dffe72e. The scripts of the earlier ECO rounds stay in the flow, and every one of them runs on a rebuild.
 
 The top's sign-off, flat timing and hand-off count the port budgets from the mean clock arrival at the top's port registers as a number at each corner (`constraints/rbe_top_signoff.sdc`, `runs/top_budget_number.rst`). With a reference register in its place, as the flow's own SDC keeps it, the same layout missed setup by 1.4 ps at SS and hold by 8.5 ps at FF on host inputs (design review E33 and C3).
 
 The layouts come from the fourth closure build: the partition and the top up to its fourth routed ECO round rebuilt from an empty build folder (the partition with the flow of 21efbda, `make abstract-port gds-port THREADS=10`; the top with the flow of 21efbda to its first ECO, `make eco-top THREADS=12`, and of 8e1171b for its fourth round), the top's sixth and seventh rounds with the flow of f042efa, its eighth to tenth rounds with the flow of 974ba00 (`runs/top_mend_round.rst`), and its eleventh round, final stage and GDS with the flow of b9737a0 (`make repeat-top`, `make gds-top`). Sign-off: `signoff run signoff/rbe_port.toml -j 3 --record` on the working tree committed as 21efbda, and `signoff run signoff/rbe_top.toml -j 11 --record` on the working tree of 72b883e. Flat timing ran at 72b883e on that sign-off's extraction, and the hand-off views on the working tree committed as 50796b7 (its hand-off rule); the IR budget, the SLVT count, the channel check and the top's scan-shift and four-state simulations ran on the same layout at e585961 and d13e844; the partition's rows are from its sign-off run and the runs at 8b9b2dd. The steps of `make signoff` were run one by one, and `make signoff` as one command has not run on this build. The runs and their commits are in `runs/index.rst`.
 
-The table gives the figures of the layouts committed before the rebuilds, on the first machine; the partition's sign-off figures of the new machine's build equal them.
+The table gives the figures of the layouts committed before the rebuilds, on the first machine, with the RTL before dffe72e, except the rows for the testbench, mutants and coverage, which are from runs on the RTL of dffe72e and the testbench of f5c6830 with the ring clock at 10 ns.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,18 +43,18 @@ The table gives the figures of the layouts committed before the rebuilds, on the
 | throughput | 0.99 request and response per port and cycle | 1.0 and 1.0 | `+test=power_virus`, same runs |
 | every SRAM accessed each cycle of the virus | all 48 | 0 idle macro cycles | `+test=power_virus` |
 | back-invalidate entries live in the virus | all 32 | 32 of 32 on every port, least and mean, over the 1,323-ns window | `+test=power_virus`, same runs |
-| testbench | every run passes | 11 of 11 runs, 15 of 15 items of the bench check at both levels; gate-level runs pass on the synthesized and final netlists of both levels (22 of 22 at the top) | the full runs of this build |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition 29 of 30 and 18 of 20 with the extended bench (26 and 15 before); every survivor is caught or argued in `doc/test_scripts.rst`, section Surviving mutants | the top's full run; the partition's second full run (`--out build/scratch/so_port_tb`, SIGNOFF PASS at e8a8d8d) |
-| coverage | 90% of lines and branches | 99.8% and 98.9% at `rbe_top`; 100% and 99.6% at `rbe_port` | same |
+| testbench | every run passes | 11 of 11 runs at the 10 ns ring clock, 15 of 15 items of the bench check at both levels; the partition's own bench (`tb/rbe_port_reset_tb.sv`, its input readies at a core reset) passes; gate-level runs pass on the synthesized and final netlists of the partition (22 of 22) | `.ci/run` at f5c6830; the partition's sign-off at f5c6830 |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition 29 of 30 and 18 of 20; each survivor is caught or argued in `doc/test_scripts.rst`, section Surviving mutants, or listed there as open | `signoff run signoff/rbe_top.toml --only design,bench,coverage,mutants` on f5c6830's tree (scratch folder); the partition's sign-off at f5c6830 |
+| coverage | 90% of lines and branches | 99.8% (817 of 819) and 98.9% (351 of 355) at `rbe_top`; 100% and 100% at `rbe_port` (100% and 99.6% by the top's testbench alone, which is what a release run counts) | `.ci/run` at f5c6830; the partition's sign-off at f5c6830 |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top known 400 cycles after reset is released | `make four-state-port four-state-top` on this build's synthesized netlists (the rules take `1_synth.v`; the top's run again at d13e844) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
-| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | partition 0.316% (VDD, 2.21 mV) and 0.243% (VSS); top 0.694% (VDD, 4.86 mV at `u_port4`) and 0.820% (VSS, 5.74 mV at `u_port5`); `scripts/ir_budget.py` passes, worst sum 1.329% on VSS at `u_port5` at 1.25 times | the sign-off runs above; `make ir-budget` on the eleventh round's sign-off |
+| static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | partition 0.316% (VDD, 2.21 mV) and 0.243% (VSS), 0.348% (VDD, 2.44 mV) in the partition built from dffe72e's RTL; top, fed from bumps 20 um apart, 0.694% (VDD, 4.86 mV at `u_port4`) and 0.820% (VSS, 5.74 mV at `u_port5`); `scripts/ir_budget.py` passes, worst sum 1.329% on VSS at `u_port5` at 1.25 times | the sign-off runs above; `make ir-budget` on the eleventh round's sign-off |
 | power under the virus | none | partition 17.65 mW; top 162.9 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | passes in all four sessions: func setup +2.6 ps at SS (-10.8 ps on 1,044 host input endpoints with the budgets counted from a reference register), hold +2.2 ps at FF; the coordinator's broadcast into `u_port7` +34.5 ps; boundary hold +15.6 ps; `make flat-timing-negative` still fails its bad cases | `make flat-timing` at 72b883e on the top's sign-off extraction |
 | hand-off views | built from the routed databases and read by their tools | built from the eleventh round's layout; the top's SDC files count the budgets from the mean as a number (core_clk 697.1, 528.5 and 430.9 ps at SS, TT and FF, equal to sign-off's); OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with sign-off's slacks (func setup +2.6 ps at SS, hold +2.2 ps at FF), and KLayout reads the top's GDS (eight `rbe_port` placements) and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff HANDOFF_STAGES= THREADS=4` on the working tree committed as 50796b7 |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 8 min 54 s from a clean clone of 50796b7 with an empty HOME (the release rebuild ran beside it at a lower priority) | `.ci/run` |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed` in 62 min from a clean clone of f5c6830 with an empty HOME, at the lowest priority beside the partition's sign-off (5 jobs) and the top's build (12 threads), over the 20-minute aim; the 10 ns ring clock lengthens every testbench run, and CI was not timed alone | `.ci/run` |
 
-The rows for the testbench, mutants and coverage keep the figures of the third build's runs; this build's sign-off runs passed the same checks (bench 15 of 15, gate-level 22 of 22, mutants and coverage) at both levels, and their counts were not read again. The Murphi row is from an earlier session.
+The Murphi row is from an earlier session, on the RTL before dffe72e; the models were not run again.
 
 The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
 
@@ -68,10 +69,13 @@ Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, d
 - earlier closures stand: the top's clock checks (port skew, clock slew), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
 
 Open:
+- the top with the RTL of dffe72e: its build had reached detailed routing at the landing (global route +9.5 ps of setup at SS, hold -47.0 ps at SS and -38.4 ps at FF ahead of the ECO rounds), and its sign-off, IR drop on the 50 um bump feed, flat timing, the project's scripts on the top and `--release` of both levels have not run (`signoff/pending`, row `top_rtl_mends`);
+- CI's time: 62 min at the lowest priority beside two builds, over the 20-minute aim (`signoff/pending`, row `ci_time`);
+- at a release, sign-off counts no extra bench, so the partition's input readies at a core reset are then checked by no bench;
 - a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
 - `make signoff` as one command from a clean checkout: the rebuild of 053eee2 ran to its end and the top's sign-off failed slack on six endpoints (above); the twelfth round's layout is in sign-off. The release run, `signoff run --release` of the top and version 1.0 wait on it;
 - the flow's SDC counts the top's budgets from a reference register, stricter than sign-off by about 35 ps at SS and 22 ps at FF on host inputs, because its sessions hold two corners;
-- the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds; the rounds check their register choices on a timing from scratch, and the cause was not looked into (E32);
+- the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds and by 445 ps in the partition's flavour round (f7fe4d1); the rounds check their register choices on a timing from scratch, and the cause was not looked into (E32);
 - the shorter clock insertion of `doc/clock_insertion.rst`, reviewed and revised, not built.
 
 ## Layout of the repository
@@ -83,7 +87,7 @@ Open:
 | `constraints/` | SDC of each level, for the modes `func` and `shift`; the top's sign-off, flat timing and hand-off read `rbe_top_signoff.sdc`, its flow `rbe_top.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | `mk/` | make rules, included by the `Makefile` |
-| `scripts/` | the project's own checks (SLVT share, floorplan, scan and chain targets, scan shift and four-state simulations, flat timing, routed utilization, channel widths), the IR feed points and the layout picture |
+| `scripts/` | the project's own checks (SLVT share, floorplan, scan and chain targets, scan shift and four-state simulations, flat timing, routed utilization, channel widths), the IR feed points, a rough IR estimate of the top's M8 and M9 straps (`scripts/strap_ir_estimate.py`) and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits, the generated IR feed points, and `signoff/pending`: every check that has not passed, and the project's own open items, each with its figure or reason |
 | `doc/` | specification, interface, design review, integration notes, model checking, test scripts |
 | `runs/` | table of decisive runs and a record of each |
@@ -101,7 +105,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make synth-port`, `make synth-top` | synthesis of a level into `build/LEVEL/1_synth.v` |
 | `make place-port`, `make place-top` | floorplan, power grid, placement and scan stitching; the top needs the partition's views first |
 | `make check-port` | the floorplan, scan and chain check of the placed partition |
-| `make cts-port`, `make groute-port`, `make route-port`, `make final-port`, `make gds-port` | clock tree with chain reorder and repair, global route, detailed route, final netlist and SPEF, GDS; the same targets end in `-top` for the top |
+| `make cts-port`, `make groute-port`, `make route-port`, `make final-port`, `make gds-port` | clock tree with chain reorder and repair, global route, detailed route, final netlist and SPEF, GDS; the same targets end in `-top` for the top; the partition's final stage takes a round of data-cell flavours on its routed, extracted layout (`flow/rbe_port/flavour.tcl`, no wire moved) |
 | `make eco-top` | the top's routed ECO: extraction, feed balancing and clock re-cut, output-port buffers, repair and hold padding, and a fresh global and detailed route |
 | `make vt-top` | the top's fourth routed ECO round: clock buffers' threshold flavours, input hold padding, and a route of the changed nets with every other wire kept |
 | `make close-top`, `make swap-top` | the top's sixth round on the fourth's layout (long clock leaves split, slew repair, hold padding, the kept route and its seam passes, `CLOSE_SEAM_PASSES` = 6) and seventh round (data cells' threshold flavours, no wire moved; `runs/top_close_round.rst`) |
