@@ -584,7 +584,7 @@ A reference model (``model/rbe_model.sv``) written from this document and the in
    * - ``+test=latency``
      - single requests on idle ports, each opcode class, prints ``FIGURE request_latency_cycles``
    * - ``+test=opcodes``
-     - every opcode, forwarded and local, with the completions and tag pool of each
+     - every opcode, forwarded and local, with the completions and tag pool of each, and the CXL 3.0 codes checked as written (Req 4 forwarded with its host tag and no tag taken, Req 5 tracked, RwD 4 answered with BIConflictAck and completed locally to an invalid window)
    * - ``+test=backpressure``
      - random ready on all four output channels, no header repeated or lost
    * - ``+test=tag_exhaustion``
@@ -592,17 +592,19 @@ A reference model (``model/rbe_model.sv``) written from this document and the in
    * - ``+test=bi_snoop``
      - snoops, the owner's requests racing their own snoop, BIConflict, snoops to unowned slices, stale and foreign BIRsps, a full tracker
    * - ``+test=rebind``
-     - one move under traffic on every edge around the fence, the owner's writeback during the flush, a continuous snoop stream on the moving slice, and after the flip a snoop to every slice without an owner
+     - one move under traffic on every edge around the fence, the owner's writeback during the flush, a continuous snoop stream on the moving slice, an RwD BIConflict forwarded and a MemWrFwd completed locally at the fence, and after the flip a snoop to every slice without an owner
    * - ``+test=batch``
      - batches of up to eight moves, back-to-back batches, requests that read the old table at the flip; then a core reset with two requests open on every slice of port 0, and each slice of port 0 moved in a batch of its own, whose flip must wait for a read left open on the slice
    * - ``+test=local``
      - unmapped and fenced requests of every class, data-beat alignment after local completions and drops
    * - ``+test=core_reset``
-     - a core reset alone in mid-traffic and mid-rebind, late responses and BIRsps, the flush handshake, an access in the first cycle after
+     - a core reset alone in mid-traffic and mid-rebind, the input readies on each edge after ``core_rst_n`` falls, late responses and BIRsps, the flush handshake, the MOVE and LOAD registers read back as zero after the power-on reset and after the core reset, an access in the first cycle after
    * - ``+test=ring_reset``
      - a ring reset alone in mid-access, traffic running, an access in the first cycle after
    * - ``+test=power_virus``
      - the power-virus workload above
+
+Every run uses the specified 10 ns ``ring_clk``. The partition's sign-off adds a bench of its own (``tb/rbe_port_reset_tb.sv``, ``+test=reset_readies``) that drives the partition's pins and checks its input readies at a core reset, which the top's bench cannot see.
 
 The ordering and ownership rules of rebinding and back-invalidate are model-checked in Murphi, in a message model and a cycle-by-cycle pipeline model. What they check and what they leave out is in the Kingaroy-RBE model checking document, and each counterexample they found is a case in one of the runs above. Sign-off runs coverage and mutants on the testbench. The project's own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, flat timing across the nine netlists, the SLVT count and the utilization of the routed partition.
 
