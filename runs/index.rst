@@ -5,6 +5,7 @@ One row for each run that decided something. Slack at placement is setup slack a
 
 .. list-table::
    :header-rows: 1
+
    * - run
      - commit
      - stage

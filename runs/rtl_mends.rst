@@ -1,5 +1,5 @@
 RTL mends of dffe72e, the ring clock of the testbench, and the bump pitch
-========================================================================
+=========================================================================
 
 Commit dffe72e changes the RTL of both levels in three places and the top's IR feed in one. None of the changes could be made as an ECO on a routed database, because the machine had been replaced once more and every build folder was gone. Both levels are therefore built afresh from a clean clone of dffe72e (``/work/rel``, ``build`` a link to ``/var/cache/kingaroy/rel/build``), by ``make stages-port`` and then ``make stages-top``, with the flow unchanged.
 
