@@ -103,6 +103,14 @@ The partition's sign-off at f5c6830, with the testbench brought to the new opcod
 
 The survivors are the three of the earlier runs (6, 108 and 109), argued in the Kingaroy-RBE test scripts document, section Surviving mutants. The partition's own bench (``tb/rbe_port_reset_tb.sv``) is an extra bench of this configuration, so a release run does not count it, and at a release the partition's input readies at a core reset are checked by no bench.
 
+The project's own checks of the partition on the same layout, in the clean clone at f5c6830 (``make utilization-port scan-shift-port four-state-port``):
+
+.. code-block:: text
+
+   routed_utilization PASS: 50.8% (7988.5 of 15726.6 um2, 40800 instances, 52226 fill cells left out), target 52% within 1.5 points
+   scan_shift rbe_port: PASS, 12 chains, 6995 scan flops of rbe_port, 2128 shift cycles, 83 s
+   four_state rbe_port: PASS, 15 control outputs, 400 cycles after release, 21 s
+
 CI at f5c6830
 -------------
 
