@@ -110,6 +110,7 @@ The project's own checks of the partition on the same layout, in the clean clone
    routed_utilization PASS: 50.8% (7988.5 of 15726.6 um2, 40800 instances, 52226 fill cells left out), target 52% within 1.5 points
    scan_shift rbe_port: PASS, 12 chains, 6995 scan flops of rbe_port, 2128 shift cycles, 83 s
    four_state rbe_port: PASS, 15 control outputs, 400 cycles after release, 21 s
+   slvt_share: PASS: SLVT 11.0%, limit 25.0%          (tclsh scripts/slvt_share.tcl on build/rbe_port/6_final.v)
 
 CI at f5c6830
 -------------

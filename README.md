@@ -13,7 +13,7 @@ The picture is the routed top of the clean rebuild with its twelfth round at ffe
 The block is **not released**: version 1.0 is open, and `signoff/pending` lists what stands between it and a release.
 
 - The RTL changed at dffe72e: the opcodes follow CXL 3.0 (Req 4 MemWrFwd with no completion, Req 5 reserved, BIConflict on RwD 4), the MOVE and LOAD registers reset, and no input of the top is ready from the fourth `core_clk` edge after `core_rst_n` falls (the partition's from the edge after the one that samples its pin low). The top's IR feed moved to the specified 50 um bump pitch (four columns, 76 bumps; 48f512b). Every testbench run uses the specified 10 ns ring clock. `runs/rtl_mends.rst` records the build of this RTL.
-- Partition: built afresh from a clean clone (`make stages-port`, 10 threads). Detailed routing left -21.2 ps of setup at SS on seven endpoints from `u_bi.birsp[9]`, and sign-off's slack check read the same. A flavour round on the routed partition (`flow/rbe_port/flavour.tcl`, f7fe4d1) took six data cells to faster flavours, no wire moved: the final stage reads setup +5.1 ps at SS and hold +2.5 ps at FF. Its sign-off at f5c6830 (`signoff run signoff/rbe_port.toml -j 5 --record`, the row in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28 passed: setup +5.1 ps at SS, hold +25.8 ps at SS and +2.5 ps at FF, IR drop 0.348% (2.44 mV on VDD), 17.58 mW, utilization 50.8%, mutants 29 of 30 and 18 of 20, 100% of lines and branches (100% and 99.6% by the top's testbench alone). The project's utilization, scan-shift and four-state checks pass on this layout (50.8% routed; 12 chains, 6,995 scan flops; 15 control outputs known). `runs/rbe_port_routed.png` and the partition's IR maps are drawn from this layout and run.
+- Partition: built afresh from a clean clone (`make stages-port`, 10 threads). Detailed routing left -21.2 ps of setup at SS on seven endpoints from `u_bi.birsp[9]`, and sign-off's slack check read the same. A flavour round on the routed partition (`flow/rbe_port/flavour.tcl`, f7fe4d1) took six data cells to faster flavours, no wire moved: the final stage reads setup +5.1 ps at SS and hold +2.5 ps at FF. Its sign-off at f5c6830 (`signoff run signoff/rbe_port.toml -j 5 --record`, the row in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28 passed: setup +5.1 ps at SS, hold +25.8 ps at SS and +2.5 ps at FF, IR drop 0.348% (2.44 mV on VDD), 17.58 mW, utilization 50.8%, mutants 29 of 30 and 18 of 20, 100% of lines and branches (100% and 99.6% by the top's testbench alone). The project's utilization, scan-shift and four-state checks pass on this layout (50.8% routed; 12 chains, 6,995 scan flops; 15 control outputs known), and its final netlist is 11.0% SLVT. `runs/rbe_port_routed.png` and the partition's IR maps are drawn from this layout and run.
 - Top: its clean build on this partition was running at the landing and had reached detailed routing (global route: setup +9.5 ps at SS, hold -47.0 ps at SS and -38.4 ps at FF, ahead of its ECO rounds); it has not been finished, signed off or analysed for IR drop with the new RTL and bump pitch. A clean build of the top takes about 5 hours and its sign-off about 45 minutes on this machine, which did not fit in the session that made these changes.
 - The figures in the table below are of the layouts committed before the rebuilds, on the first machine, with the RTL before dffe72e and the top fed from bumps 20 um apart. The testbench, coverage and mutant rows are from the runs at the 10 ns ring clock on the RTL of dffe72e. The top's flow, its ECO rounds included, is unchanged.
 
