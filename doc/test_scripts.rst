@@ -176,6 +176,8 @@ Partition run
 
 Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --only mutants``) runs the top's testbench on the mutated partition and numbers its own draw. Although the design file names ``u_port0``, the mutated ``rbe_port`` stands in for all eight partitions, and the failures of its runs show on every port. Against the bench of commit 6ea3108 it left nine survivors. Six of them are caught by the runs named below, which were extended for them in commits a638b5e, fc54bc8 and 8e8cb44. Commit f3aba4e adds a second round to ``+test=tag_exhaustion`` that returns the responses oldest first, the order its single round had before.
 
+The partition's run also takes a bench of the partition alone, ``tb/rbe_port_reset_tb.sv`` with ``+test=reset_readies``, which sign-off counts for coverage and mutants but not at a release. It drives the pins of ``rbe_port``, opens the port through a ring frame, and applies three core resets with every input valid high. No input ready may be high on an edge at which the registered core reset is low, nor until the port opens again. On the working tree after dffe72e the run first left mutants 15 and 22 as well, both of which keep one Req tag waiting for its NDR after the NDR has arrived. From commit f5c6830 the first round of ``+test=tag_exhaustion`` fills the Req pool with MemRd requests that expect both a DRS and an NDR, so every Req tag is freed by both kinds once before the second round fills the pool again. The table below lists both beside the six caught before.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -209,6 +211,12 @@ Sign-off's mutant run of the partition (``signoff run signoff/rbe_port.toml --on
    * - 10
      - bit 5 of the count of slice 9 stuck at 1 in the idle decode, so the slice is never idle
      - ``+test=batch``, whose move of slice 9 of port 0 never flips
+   * - 15
+     - ``!lookup_drs`` stuck at 0 in the NDR clear of tag 17, so an NDR never frees the tag
+     - ``+test=tag_exhaustion``, whose second round finds one Req tag missing
+   * - 22
+     - ``lookup_drs`` stuck at 1 in the NDR clear of tag 83, so an NDR never frees the tag
+     - ``+test=tag_exhaustion``, as mutant 15
    * - 27
      - bit 2 of ``lookup_index`` stuck at 0 in the select of tag 184, so a response to tag 188 also frees tag 184
      - ``+test=tag_exhaustion``, which returns the held responses newest first, so that the response to tag 184 comes late and is dropped
