@@ -1466,3 +1466,33 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0
      - six data cells to faster flavours, no wire moved
      - rtl_mends
+   * - rbe_port sign-off, RTL of dffe72e, flavour round, testbench at the 10 ns ring clock
+     - f5c6830
+     - sign-off
+     - +5.1
+     - 0.0
+     - +25.8 SS, +2.5 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; IR 0.348%, 17.58 mW, utilization 50.8%
+     - rtl_mends
+   * - CI from a clean clone with an empty HOME, beside two builds at the lowest priority
+     - f5c6830
+     - CI
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ci: 6 passed, 0 failed in 3,727 s, over the 20-minute aim
+     - rtl_mends
+   * - rbe_top clean build on the partition of f7fe4d1, stopped with the session
+     - f5c6830
+     - detailed route
+     - +9.5 (global route)
+     - 0.0
+     - -47.0 SS, -38.4 FF (global route)
+     - not measured
+     - 10,098 after the first pass
+     - not finished; no sign-off
+     - rtl_mends
