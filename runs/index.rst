@@ -1486,13 +1486,63 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - ci: 6 passed, 0 failed in 3,727 s, over the 20-minute aim
      - rtl_mends
-   * - rbe_top clean build on the partition of f7fe4d1, stopped with the session
+   * - rbe_port sign-off again in make signoff, same layout
+     - 9ada18e
+     - sign-off
+     - +5.1
+     - 0.0
+     - +25.8 SS, +2.5 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; utilization, scan-shift and four-state scripts passed; figures unchanged
+     - rtl_mends
+   * - rbe_port sign-off with --release, same layout
+     - 9ada18e
+     - sign-off
+     - +5.1
+     - 0.0
+     - +25.8 SS, +2.5 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed (record 37 of 37)
+     - rtl_mends
+   * - rbe_top clean build on the partition of f7fe4d1, detailed route
      - f5c6830
      - detailed route
      - +9.5 (global route)
      - 0.0
      - -47.0 SS, -38.4 FF (global route)
-     - not measured
-     - 10,098 after the first pass
+     - 0
+     - 0
+     - 1 h 26 min at 12 threads
+     - rtl_mends
+   * - rbe_top first routed ECO, resumed in make signoff
+     - 9ada18e
+     - routed ECO
+     - -34.6
+     - -6158.3
+     - -55.9 SS, -41.1 FF
+     - 0
+     - 0
+     - 1,425 cells added, every net routed again
+     - rtl_mends
+   * - rbe_top fourth round on that layout
+     - 9ada18e
+     - routed ECO
+     - -18.9
+     - -574.9
+     - -4.1 SS, -13.9 FF
+     - 0
+     - 0 (kept route)
+     - 3,624 cells added, 6,511 nets routed
+     - rtl_mends
+   * - rbe_top sixth round, stopped with the session
+     - 9ada18e
+     - routed ECO
+     - -4.3 (before its route)
+     - -45.3
+     - +1.9 SS, -13.9 FF (before its route)
+     - 0
+     - 49 seam markers after the fourth pass
      - not finished; no sign-off
      - rtl_mends

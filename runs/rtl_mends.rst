@@ -129,7 +129,51 @@ CI at f5c6830
 
 Its time is far over the 20-minute aim. The partition's bench check alone took 1,746 s under that load, most of it in building the bench. Sign-off notes a bench whose runs take over 40 s together, and none of this session's sign-off runs gave that note. CI was not timed on an idle machine.
 
+The partition's release run
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started in the clean clone at 9ada18e (03:07), on the same build folder. Its partition steps found their stages unchanged and ran sign-off and the partition's scripts again on the layout above, beside the top's build. A run with the release bars followed in the same clone, into a folder of its own (``signoff run signoff/rbe_port.toml -j 3 --release --out build/signoff/rbe_port_release``):
+
+.. code-block:: text
+
+   PASS signoff-port (4726 s)          SIGNOFF PASS rbe_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS utilization-port (4 s)
+   PASS scan-shift-port (9 s)
+   PASS four-state-port (27 s)
+   PASS  mutants      2 of 2 items passed, 4921 s     (release run)
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS rbe_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The recorded figures did not move (``runs/signoff.csv`` unchanged). With the release bars, mutants and coverage count the top's testbench alone, and both pass.
+
+The top
+-------
+
+The top's clean build on this partition started at 00:30 in the clean clone, and the resumed ``make signoff`` took it on from its first ECO. Detailed routing ended clean in 1 h 26 min at 12 threads, and the rounds of the flow followed, unchanged. The flow's own report after each stage (its SDC, SS and FF in one session, budgets counted from a reference register):
+
+.. code-block:: text
+
+   worst slack at placement: 44.6 ps, target -45 ps
+   repaired slow: setup WNS 4.9 TNS 0.0, hold WNS -207.6 TNS -3328.0 ps          (tree stage)
+   global route slow: setup WNS 9.5 TNS 0.0, hold WNS -47.0 TNS -16181.7 ps
+   global route fast: setup WNS 137.1 TNS 0.0, hold WNS -38.4 TNS -38077.6 ps
+   detailed route: 0 markers
+   routed ECO after slow: setup WNS -34.6 TNS -6158.3, hold WNS -55.9 TNS -13679.4 ps
+   routed ECO after fast: setup WNS 95.2 TNS 0.0, hold WNS -41.1 TNS -23460.0 ps
+   routed ECO: 0 markers
+   routed ECO vt_after slow: setup WNS -18.9 TNS -574.9, hold WNS -4.1 TNS -7.4 ps     (fourth round)
+   routed ECO vt_after fast: setup WNS 106.4 TNS 0.0, hold WNS -13.9 TNS -352.3 ps
+   kept route: 0 markers after the last pass
+   routed ECO close_padded slow: setup WNS -4.3 TNS -45.3, hold WNS 1.9 TNS 0.0 ps    (sixth round, before its route)
+   routed ECO close_padded fast: setup WNS 108.2 TNS 0.0, hold WNS -13.9 TNS -318.5 ps
+   routed close, seam check of pass 1: 328 markers not in the first ECO's layout, on 520 signal nets
+   routed close, seam check of pass 2: 119 markers not in the first ECO's layout, on 132 signal nets
+   routed close, seam check of pass 3: 70 markers not in the first ECO's layout, on 73 signal nets
+   routed close, seam check of pass 4: 49 markers not in the first ECO's layout, on 39 signal nets
+
+These figures are close to those of the last clean build of the old RTL (first ECO -47.8 ps of setup, hold -43.1 and -32.6 ps; ``runs/release_new_machine.rst``). Its sixth round's seam passes went from 312 to 110 to 66 markers, and here from 328 to 119 to 70, each pass taking about 15 minutes.
+
 What did not run
 ----------------
 
-The top was not finished with the new RTL. Its clean build on the partition of f7fe4d1 started at 00:30 and had reached detailed routing at the landing. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, and ``--release`` of both levels have not run on this RTL.
+The top was not finished with the new RTL: at the landing its sixth round was in its fifth seam pass, with the seventh to twelfth rounds, the final stage and GDS still to run (about three hours at this pace). The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL.
