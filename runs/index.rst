@@ -1536,13 +1536,33 @@ One row for each run that decided something. Slack at placement is setup slack a
      - 0 (kept route)
      - 3,624 cells added, 6,511 nets routed
      - rtl_mends
-   * - rbe_top sixth round, stopped with the session
+   * - rbe_top sixth round
      - 9ada18e
      - routed ECO
-     - -4.3 (before its route)
-     - -45.3
-     - +1.9 SS, -13.9 FF (before its route)
+     - -12.7
+     - -147.9
+     - +0.8 SS, -13.8 FF
      - 0
-     - 49 seam markers after the fourth pass
+     - 26 seam markers after the seventh pass
+     - register clock pins' slew up to 328.9 ps at SS, 4 over 50 ps
+     - rtl_mends
+   * - rbe_top seventh round
+     - 9ada18e
+     - routed ECO
+     - -7.8
+     - -27.3
+     - +2.9 SS, -13.8 FF
+     - 0
+     - no wire moved
+     - 67 cells faster for setup, 71 slower for hold
+     - rtl_mends
+   * - rbe_top eighth round, stopped with the session
+     - 9ada18e
+     - routed ECO
+     - -3.1 (before its route)
+     - -16.5
+     - +1.9 SS, -11.9 FF (before its route)
+     - 0
+     - not measured
      - not finished; no sign-off
      - rtl_mends

@@ -170,10 +170,17 @@ The top's clean build on this partition started at 00:30 in the clean clone, and
    routed close, seam check of pass 2: 119 markers not in the first ECO's layout, on 132 signal nets
    routed close, seam check of pass 3: 70 markers not in the first ECO's layout, on 73 signal nets
    routed close, seam check of pass 4: 49 markers not in the first ECO's layout, on 39 signal nets
+   routed close, seam check of pass 7: 26 markers not in the first ECO's layout, on 11 signal nets
+   routed ECO close_after slow: setup WNS -12.7 TNS -147.9, hold WNS 0.8 TNS 0.0 ps     (sixth round, routed)
+   routed ECO close_after fast: setup WNS 104.7 TNS 0.0, hold WNS -13.8 TNS -288.2 ps
+   routed ECO swap_pass2 slow: setup WNS -7.8 TNS -27.3, hold WNS 2.9 TNS 0.0 ps       (seventh round, no wire moved)
+   routed ECO swap_pass2 fast: setup WNS 104.6 TNS 0.0, hold WNS -13.8 TNS -273.4 ps
+   routed ECO mend_long slow: setup WNS -3.1 TNS -16.5, hold WNS 1.9 TNS 0.0 ps        (eighth round, before its route)
+   routed ECO mend_long fast: setup WNS 105.2 TNS 0.0, hold WNS -11.9 TNS -133.1 ps
 
-These figures are close to those of the last clean build of the old RTL (first ECO -47.8 ps of setup, hold -43.1 and -32.6 ps; ``runs/release_new_machine.rst``). Its sixth round's seam passes went from 312 to 110 to 66 markers, and here from 328 to 119 to 70, each pass taking about 15 minutes.
+These figures are close to those of the last clean build of the old RTL (first ECO -47.8 ps of setup, hold -43.1 and -32.6 ps; ``runs/release_new_machine.rst``). Its sixth round's seam passes went from 312 to 110 to 66 markers, and here from 328 to 119 to 70, each pass taking about 15 minutes; after the seventh pass 26 markers stood on 11 nets, left to the later rounds as in the earlier builds. In the seventh round's first pass the timer's incremental update read -958.5 ps at SS after the swaps, which its second pass, timed again, put at -7.8 ps (design review E32).
 
 What did not run
 ----------------
 
-The top was not finished with the new RTL: at the landing its sixth round was in its fifth seam pass, with the seventh to twelfth rounds, the final stage and GDS still to run (about three hours at this pace). The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL.
+The top was not finished with the new RTL: at the landing its eighth round was in its route, with the ninth to twelfth rounds, the final stage and GDS still to run. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL.
