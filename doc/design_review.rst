@@ -403,7 +403,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
    * - E32
      - The timer's incremental update right after ``swapMaster`` is not to be trusted: reports read -1,092.9 and -1,496.5 ps of setup where the next report read -2.3 and -5.1 ps, and the eighth round's register step, which read slacks after each swap, took 280 registers to RVT and left setup at -5.0 ps at SS.
      - medium
-     - The ninth round (``flow/eco_tune.tcl``) checks its register choices on a timing from scratch (``sta::delays_invalid``) and returns any that lost; it kept all 79 and took setup at SS to -1.4 ps. The cause in the timer was not looked into. The partition's flavour round (``flow/rbe_port/flavour.tcl``) read -439.8 ps after its six swaps, and its final stage, timed from scratch, +5.1 ps; that round's choices rest on the misread too, and the final stage and sign-off judge its result.
+     - The ninth round (``flow/eco_tune.tcl``) checks its register choices on a timing from scratch (``sta::delays_invalid``) and returns any that lost; it kept all 79 and took setup at SS to -1.4 ps. The cause in the timer was not looked into. The partition's flavour round (``flow/rbe_port/flavour.tcl``) read -439.8 ps after its six swaps, and its final stage, timed from scratch, +5.1 ps; that round's choices rest on the misread too, and the final stage and sign-off judge its result. In the top's clean build with the RTL of dffe72e, the seventh round's first pass read -958.5 ps at SS after its swaps, and its second pass, timed again, -7.8 ps (``runs/rtl_mends.rst``).
      - ``tune:`` lines
    * - E33
      - The timer removes no common-path pessimism between an input budget's reference register and the capturing register: the worst host input hold path at FF shows 0.0 ps of clock reconvergence pessimism, though both clock paths share the root and the first split's upward branch (about 128 ps at FF), while a register-to-register path from the same capturing register gets 53.9 ps. The 5% derates thus act on the whole insertion of both registers on every host input path, about 70 ps at SS and 44 ps at FF, and not only below the tap as the section Top clock trees of the specification assumes.
