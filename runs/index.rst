@@ -1566,3 +1566,33 @@ One row for each run that decided something. Slack at placement is setup slack a
      - not measured
      - not finished; no sign-off
      - rtl_mends
+   * - CI from a clean clone with an empty HOME, beside the top's route at the lowest priority
+     - a305d56
+     - CI
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ci: 6 passed, 0 failed in 2,390 s; the project's CI on the landing of a305d56 passed in 836 s
+     - rtl_mends
+   * - rbe_top eighth round, resumed at its route on the same build folder
+     - a305d56
+     - routed ECO
+     - -2.0
+     - -10.2
+     - +1.8 SS, -11.2 FF
+     - 0
+     - 628 router markers after its last iteration
+     - third attempt routed; two attempts stopped on DRT-1231 at SE pins
+     - rtl_mends
+   * - rbe_top ninth round
+     - a305d56
+     - routed ECO
+     - -1.9
+     - -3.6
+     - +1.8 SS, -11.2 FF
+     - 0
+     - no wire moved
+     - 3 registers took another flavour
+     - rtl_mends

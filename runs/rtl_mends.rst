@@ -180,7 +180,61 @@ The top's clean build on this partition started at 00:30 in the clean clone, and
 
 These figures are close to those of the last clean build of the old RTL (first ECO -47.8 ps of setup, hold -43.1 and -32.6 ps; ``runs/release_new_machine.rst``). Its sixth round's seam passes went from 312 to 110 to 66 markers, and here from 328 to 119 to 70, each pass taking about 15 minutes; after the seventh pass 26 markers stood on 11 nets, left to the later rounds as in the earlier builds. In the seventh round's first pass the timer's incremental update read -958.5 ps at SS after the swaps, which its second pass, timed again, put at -7.8 ps (design review E32).
 
+The top's eighth round, resumed
+-------------------------------
+
+The checkout that held the clean clone was replaced between two working sessions, and the build folder under ``/var/cache`` was kept. A new clone of a305d56, whose changes since 9ada18e are documents only, was linked to the same build folder. ``make stages-top`` found every stage up to the seventh round unchanged by content and started the eighth round again at its edit step. That step empties the round's folder, so the list of nets that the earlier run's attempts had named (``mend/access.txt``) was lost. The edit step repeated its figures (-3.1 ps of setup at SS and hold +1.9 and -11.9 ps before the route).
+
+With that list empty, the route would have repeated the earlier run's three attempts of about an hour each. The run was stopped, the list was written with the three nets that the earlier run's log names (``_11223_``, ``scan_enable_net_west3_leaf143`` and ``scan_enable_net_west5_leaf278``), and the route step was resumed on the new edit database (``make mend-top MEND_FROM=route``), which gives the input of the earlier run's third attempt. Two more attempts stopped in the router's second repair iteration, each on the scan-enable pin of a port register's scan flop, about 50 minutes into the attempt. The third attempt, with five nets routed again, ran through its iterations:
+
+.. code-block:: text
+
+   routed mend: 3 nets of earlier attempts' pins without access point routed again
+   [ERROR DRT-1231] Pin g_port_regs\[4\].u_dev_req.out_data\[30\]$_DFF_P_/SE does not have access point
+   routed mend: 4 nets of earlier attempts' pins without access point routed again
+   [ERROR DRT-1231] Pin g_port_regs\[6\].u_dev_rsp.skid_data\[15\]$_DFF_P_/SE does not have access point
+   routed mend: 5 nets of earlier attempts' pins without access point routed again
+   markers after the router's iterations 0 to 5: 4849 860 669 628 628 628
+
+Every pin that the router named in both runs but the first is the SE pin of an ``SDFHx1_ASAP7_75t_L`` on a scan-enable leaf net, a net that the round did not change and that the router's repair tried to route again. In a scratch session on the edit step's database, ``pin_access`` alone (two threads, 16 minutes) gave each of the three SE pins named here and in the earlier run one preferred access point, and left 4,992 of 144,751 signal pins with none. The cause of the router's stop was not found. The 628 markers that the repair leaves are those that the round's comment describes (metal spacing on M1 and M2 that the repair does not reduce), and sign-off's routing and drc checks judge the layout.
+
+The round ended at 15:19:
+
+.. code-block:: text
+
+   routed ECO mend_after slow: setup WNS -2.0 TNS -10.2, hold WNS 1.8 TNS 0.0 ps
+   routed ECO mend_after fast: setup WNS 106.0 TNS 0.0, hold WNS -11.2 TNS -116.9 ps
+   routed ECO mend_after: 4 slew and 0 capacitance violations
+   port registers of core_clk, eco_mend_after round 1: 5196, mean 683.9 ps, from -14.8 to +13.4 ps
+   routed mend: register clock pins' slew at SS up to 328.9 ps
+
+The ninth round (``flow/eco_tune.tcl``, no route) took three registers to another flavour in six minutes, and the tenth round (``flow/eco_short.tcl``) started at 15:25 with one driver changed and four nets to route again. Its router took about 20 minutes an iteration on the whole layout (725 markers after the first, 627 after the second):
+
+.. code-block:: text
+
+   tune: 63 registers within 1.0 ps of a miss at the data pin, 3 took another flavour
+   routed ECO tune_pass1 slow: setup WNS -1.9 TNS -3.6, hold WNS 1.8 TNS 0.0 ps
+   routed ECO tune_pass1 fast: setup WNS 106.0 TNS 0.0, hold WNS -11.2 TNS -117.0 ps
+   routed short: driver place8827 of net8826 back to BUFx3_ASAP7_75t_L
+   routed short: 1 drivers changed, 4 nets to route again
+
+CI at a305d56
+-------------
+
+The project's CI run on the landing of a305d56 passed in 836 s, within the 20-minute aim. On the build machine, ``.ci/run`` from a clean clone of a305d56 with an empty HOME, at the lowest priority beside the top's 13-thread route, took 2,390 s:
+
+.. code-block:: text
+
+   PASS ci-function (2063 s)
+   PASS ci-coverage (2340 s)
+   PASS ci-mutants (2374 s)
+   PASS ci-flow-port (1128 s)
+   PASS ci-floorplan-negative (6 s)
+   PASS ci-early (1256 s)
+   ci: 6 passed, 0 failed
+   rc=0 elapsed=2390 s
+
 What did not run
 ----------------
 
-The top was not finished with the new RTL: at the landing its eighth round was in its route, with the ninth to twelfth rounds, the final stage and GDS still to run. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL.
+The top was not finished with the new RTL: at the landing its tenth round was in its route, with the eleventh and twelfth rounds, the final stage and GDS still to run. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL. If the build folder is kept, ``make stages-top`` in the clone resumes at the first unfinished stage. The top's steps of ``make signoff`` can then run one by one (``make signoff-top SIGNOFF_FLAGS=--record``, then ``slvt-final``, ``channels-top``, ``scan-shift-top``, ``four-state-top``, ``flat-timing`` and ``ir-budget``), since ``make signoff`` as one command also runs the partition's sign-off again (about 80 minutes) before the top's.
