@@ -1596,3 +1596,23 @@ One row for each run that decided something. Slack at placement is setup slack a
      - no wire moved
      - 3 registers took another flavour
      - rtl_mends
+   * - rbe_top tenth round
+     - a305d56
+     - routed ECO
+     - -1.9
+     - -3.6
+     - +1.8 SS, -11.2 FF
+     - 0
+     - 626 router markers after its last iteration
+     - 1 driver changed, 4 nets routed again
+     - rtl_mends
+   * - rbe_top eleventh round
+     - a305d56
+     - routed ECO
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - stopped (FLW-0730): 4 ring-clock pins over 320 ps at SS, up to 338.9 ps, behind clock gates copied in the tree stage
+     - rtl_mends

@@ -218,6 +218,34 @@ The ninth round (``flow/eco_tune.tcl``, no route) took three registers to anothe
    routed short: driver place8827 of net8826 back to BUFx3_ASAP7_75t_L
    routed short: 1 drivers changed, 4 nets to route again
 
+The tenth round ended at 16:40 with setup -1.9 ps at SS, hold +1.8 ps at SS and -11.2 ps at FF, and 626 router markers after its last iteration.
+
+The eleventh round stopped
+--------------------------
+
+The eleventh round (``flow/eco_repeat.tcl``) stopped at its edit step. Of the four input pins over their slew limit at SS on the tenth round's extraction, none is a partition input, and all four are on the ring clock's gated branch in the west strip. The round gives the driver of such a pin the SLVT flavour, and this driver already has it:
+
+.. code-block:: text
+
+   clone_1__38695_/CLK                   320.00  338.92  -18.92 (VIOLATED)
+   u_ring.in_frame[1]$_DFF_P_/CLK        320.00  328.86   -8.86 (VIOLATED)
+   u_ring.in_frame[25]$_DFF_P_/CLK       320.00  328.45   -8.45 (VIOLATED)
+   clone_1__38648_/GCLK                  320.00  325.79   -5.79 (VIOLATED)
+   routed repeat: 4 input pins over their slew limit
+   [ERROR FLW-0730] routed repeat: driver ring_clk_ring0_7_gates0 of clone_1__38695_/CLK is BUFx12_ASAP7_75t_SL, with no faster flavour
+
+``clone_1__38648_`` and ``clone_1__38695_`` are copies of clock gates made in the tree stage. They are not in the synthesized netlist or the placement log, the project's own copies of clock gates are named after their group, and the stage's ``repair_timing`` cloned no gate, so they come from the tree builder. A scratch session on the tenth round's database found their nets:
+
+.. code-block:: text
+
+   clone_1__38648_/GCLK: ICGx1_ASAP7_75t_R at (11.7, 294.3) drives u_ring.in_frame[1] and [25], y 233.1 to 354.6 um
+   clone_1__38648_/CLK:  BUFx12_ASAP7_75t_L ring_clk_tap0_regates19, y 63.9 to 294.5 um
+   clone_1__38695_/CLK:  BUFx12_ASAP7_75t_SL ring_clk_ring0_7_gates0, y 48.7 to 294.1 um
+
+The tree stage's own report already had these pins over the limit (``clone_1__38648_/GCLK`` 348.7 ps, ``u_ring.in_frame[1]`` 350.1 ps at SS). The first ECO's clock re-cut then hung ``clone_1__38648_`` on the ring clock's first stage (``clock recut 1: gate clone_1__38648_, 2 port registers +224.9 / +125.4 ps (slow / fast), stage 7 to 0``), so that its two ring port registers come within the port-skew window, over 230 um of wire. The sixth round splits long clock leaves but leaves a net driven by a clock gate as it is (``routed close: clock net clonenet_1__21053_ (328.9 ps) is driven by ICGx1_ASAP7_75t_R, left as it is``). No round mends these pins, and sign-off's electrical check, whose limit is the same 320 ps, would fail them. The last clean build of the old RTL had no register clock pin over 58.1 ps at SS.
+
+A mend belongs in the eleventh round, which the final stage takes, so that only the rounds from the eleventh on run again: a stronger clock gate for ``clone_1__38648_`` (its two registers hang on 121 um of wire from an ICGx1), and a clock repeater near ``clone_1__38695_`` on its 245 um input wire, each checked against the ring clock's port-skew window (its port registers now stand -6.8 to +28.2 ps from their mean at SS). It was not written in this session.
+
 CI at a305d56
 -------------
 
@@ -237,4 +265,4 @@ The project's CI run on the landing of a305d56 passed in 836 s, within the 20-mi
 What did not run
 ----------------
 
-The top was not finished with the new RTL: at the landing its tenth round was in its route, with the eleventh and twelfth rounds, the final stage and GDS still to run. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL. If the build folder is kept, ``make stages-top`` in the clone resumes at the first unfinished stage. The top's steps of ``make signoff`` can then run one by one (``make signoff-top SIGNOFF_FLAGS=--record``, then ``slvt-final``, ``channels-top``, ``scan-shift-top``, ``four-state-top``, ``flat-timing`` and ``ir-budget``), since ``make signoff`` as one command also runs the partition's sign-off again (about 80 minutes) before the top's.
+The top was not finished with the new RTL: its build stopped at the eleventh round, as above, with the twelfth round, the final stage and GDS still to run. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL. If the build folder is kept, ``make stages-top`` in the clone resumes at the first unfinished stage once the eleventh round's mend is in. The top's steps of ``make signoff`` can then run one by one (``make signoff-top SIGNOFF_FLAGS=--record``, then ``slvt-final``, ``channels-top``, ``scan-shift-top``, ``four-state-top``, ``flat-timing`` and ``ir-budget``), since ``make signoff`` as one command also runs the partition's sign-off again (about 80 minutes) before the top's.
