@@ -244,7 +244,22 @@ The eleventh round (``flow/eco_repeat.tcl``) stopped at its edit step. Of the fo
 
 The tree stage's own report already had these pins over the limit (``clone_1__38648_/GCLK`` 348.7 ps, ``u_ring.in_frame[1]`` 350.1 ps at SS). The first ECO's clock re-cut then hung ``clone_1__38648_`` on the ring clock's first stage (``clock recut 1: gate clone_1__38648_, 2 port registers +224.9 / +125.4 ps (slow / fast), stage 7 to 0``), so that its two ring port registers come within the port-skew window, over 230 um of wire. The sixth round splits long clock leaves but leaves a net driven by a clock gate as it is (``routed close: clock net clonenet_1__21053_ (328.9 ps) is driven by ICGx1_ASAP7_75t_R, left as it is``). No round mends these pins, and sign-off's electrical check, whose limit is the same 320 ps, would fail them. The last clean build of the old RTL had no register clock pin over 58.1 ps at SS.
 
-A mend belongs in the eleventh round, which the final stage takes, so that only the rounds from the eleventh on run again: a stronger clock gate for ``clone_1__38648_`` (its two registers hang on 121 um of wire from an ICGx1), and a clock repeater near ``clone_1__38695_`` on its 245 um input wire, each checked against the ring clock's port-skew window (its port registers now stand -6.8 to +28.2 ps from their mean at SS). It was not written in this session.
+A mend belongs in the eleventh round, which the final stage takes, so that only the rounds from the eleventh on run again: a stronger clock gate for ``clone_1__38648_`` (its two registers hang on 121 um of wire from an ICGx1), and a clock repeater near ``clone_1__38695_`` on its 245 um input wire, each checked against the ring clock's port-skew window (its port registers now stand -6.8 to +28.2 ps from their mean at SS). A scratch session on the tenth round's database and extraction (the flow's SDC, SS, masters swapped in place and no wire changed) measured the two levers:
+
+.. code-block:: text
+
+   clone_1__38648_ as     in_frame[1]/CLK slew   arrival     ring_clk port registers from their mean
+   ICGx1 (as built)       328.9 ps               954.7 ps    -6.8 to +28.2 ps
+   ICGx2                  176.3 ps               892.0 ps    -57.2 to +29.4 ps
+   ICGx3                  127.9 ps               875.6 ps    -72.4 to +29.7 ps
+   ICGx4                  105.1 ps               870.0 ps    -77.6 to +29.8 ps
+
+   ring_clk_ring0_7_gates0 as    clone_1__38695_/CLK slew
+   BUFx12_ASAP7_75t_SL (as built)  338.9 ps
+   BUFx16f_ASAP7_75t_SL            332.9 ps
+   BUFx24_ASAP7_75t_SL             328.0 ps
+
+A stronger gate mends the slew of its two registers but brings them about 60 ps earlier, out of the 45.45 ps port-skew window, so it needs delay ahead of the gate as well. A stronger driver does not mend ``clone_1__38695_/CLK``, whose slew its 245 um wire sets, so that pin needs a repeater. The mend was not written in this session.
 
 CI at a305d56
 -------------
