@@ -259,7 +259,7 @@ A mend belongs in the eleventh round, which the final stage takes, so that only 
    BUFx16f_ASAP7_75t_SL            332.9 ps
    BUFx24_ASAP7_75t_SL             328.0 ps
 
-A stronger gate mends the slew of its two registers but brings them about 60 ps earlier, out of the 45.45 ps port-skew window, so it needs delay ahead of the gate as well. A stronger driver does not mend ``clone_1__38695_/CLK``, whose slew its 245 um wire sets, so that pin needs a repeater. The mend was not written in this session.
+A stronger gate mends the slew of its two registers but brings them about 60 ps earlier, out of the 45.45 ps port-skew window, so it needs delay ahead of the gate as well. A stronger driver does not mend ``clone_1__38695_/CLK``, whose slew its 245 um wire sets, so that pin needs a repeater. A second scratch trial, on placement estimates for every net (which put the gate's registers at 351.9 ps and 1,238.4 ps against 328.9 ps and 954.7 ps on the extraction), put a BUFx12f_ASAP7_75t_SL at the output of ``clone_1__38648_`` to drive both registers: their slew fell to 44.8 ps and their clock came 107 ps earlier, so that buffer needs delay ahead of it as well. The mend was not written in this session.
 
 CI at a305d56
 -------------
