@@ -393,7 +393,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
    * - E30
      - On a routed database the router can stop with ``DRT-1231`` (a pin without access point) on nets that the round did not touch, 33 min into the route.
      - medium
-     - The route step names those pins' nets in ``mend/access.txt`` and exits with 3; ``flow/mend_route.sh`` runs it again with their wires cleared too, up to three attempts. The retry ran once, from the first attempt's messages (``MEND_FROM=route``), and routed to the end.
+     - The route step names those pins' nets in ``mend/access.txt`` and exits with 3; ``flow/mend_route.sh`` runs it again with their wires cleared too, up to three attempts. In the top's build with the RTL of dffe72e the router stopped so in four attempts, each about 50 minutes in and on another pin, every one after the first the SE pin of an SDFHx1 on a scan-enable leaf net; a standalone ``pin_access`` gave those pins an access point. A start at the edit step empties ``mend/access.txt``, so a resume goes in at the route step (``MEND_FROM=route``). The cause is open (``runs/rtl_mends.rst``).
      - ``routed mend:`` lines of the route step
    * - E31
      - The SLVT flavour of the host input registers has less setup time at SS and less hold time at FF than the LVT one, so a swap gains on both sides of the window (+4.5 ps setup, +2.0 ps hold at ``g_port_regs[5].u_host_rsp.out_data[33]``); RVT gains hold and loses setup.
@@ -430,6 +430,11 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
      - high
      - A twelfth routed round, ``flow/eco_settle.tcl``, takes each endpoint that sign-off lists in ``flow/rbe_top/settle_endpoints.tcl`` to its session slack plus its sign-off miss plus 4 ps, by threshold flavours with no wire moved. Two output inverters went from RVT to LVT (+23.8 and +25.4 ps in the flow's timing), and four registers from LVT to RVT (+7.0 to +11.2 ps of hold). The list is read from a sign-off run of the layout that it mends, so it belongs to that build. Since the partition rebuilt at fded954 on a new machine came out with the other tree-stage mirroring (16,354 cells, E35), the round also reads sign-off's view of its own extraction: ``flow/settle_view.tcl`` times the eleventh round's layout with the sign-off SDC, one mode and one corner a session, and every endpoint under 4 ps joins the list, up to 40, worst first. The extraction is still the flow's, so sign-off's own figures can differ by a few ps.
      - sign-off's slack check on the twelfth round's layout, ``runs/release_rebuild.rst``
+   * - E38
+     - In the top's build with the RTL of dffe72e the tree builder copied two ring-clock gates in the west strip (``clone_1__38648_``, ``clone_1__38695_``). The ICGx1 copy drives two registers 121 um apart, and the other copy's clock input ends 245 um of wire from a BUFx12 SLVT driver. The first ECO's re-cut hung the first copy on the ring clock's first stage to bring its port registers into the skew window. Four pins stood at 325.8 to 338.9 ps against the 320 ps slew limit at SS from the tree stage on. The sixth round leaves nets driven by a clock gate as they are, and the eleventh round stopped (FLW-0730), since the driver had no faster flavour.
+     - high
+     - Open. Scratch trials on the tenth round's layout: ICGx2 took the registers to 176.3 ps but 62 ps earlier (ring port registers -57.2 ps against the 45.45 ps window), and a BUFx24 driver left the long wire at 328.0 ps. The eleventh round needs a mend for clock pins (drive at the gate with delay ahead of it, a repeater at the middle of the long wire) judged on a routed extraction.
+     - ``runs/rtl_mends.rst``, section The eleventh round stopped
 
 Review of the clock insertion change
 ------------------------------------

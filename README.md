@@ -14,7 +14,7 @@ The block is **not released**: version 1.0 is open, and `signoff/pending` lists 
 
 - The RTL changed at dffe72e: the opcodes follow CXL 3.0 (Req 4 MemWrFwd with no completion, Req 5 reserved, BIConflict on RwD 4), the MOVE and LOAD registers reset, and no input of the top is ready from the fourth `core_clk` edge after `core_rst_n` falls (the partition's from the edge after the one that samples its pin low). The top's IR feed moved to the specified 50 um bump pitch (four columns, 76 bumps; 48f512b). Every testbench run uses the specified 10 ns ring clock. `runs/rtl_mends.rst` records the build of this RTL.
 - Partition: built afresh from a clean clone (`make stages-port`, 10 threads). Detailed routing left -21.2 ps of setup at SS on seven endpoints from `u_bi.birsp[9]`, and sign-off's slack check read the same. A flavour round on the routed partition (`flow/rbe_port/flavour.tcl`, f7fe4d1) took six data cells to faster flavours, no wire moved: the final stage reads setup +5.1 ps at SS and hold +2.5 ps at FF. Its sign-off (`signoff run signoff/rbe_port.toml --record`, at f5c6830 and again in `make signoff` at 9ada18e; the row in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28 passed: setup +5.1 ps at SS, hold +25.8 ps at SS and +2.5 ps at FF, IR drop 0.348% (2.44 mV on VDD), 17.58 mW, utilization 50.8%, mutants 29 of 30 and 18 of 20, 100% of lines and branches (100% and 99.6% by the top's testbench alone). With the release bars (`--release` at 9ada18e) it gives **SIGNOFF PASS**, 29 passed. The project's utilization, scan-shift and four-state checks pass on this layout (50.8% routed; 12 chains, 6,995 scan flops; 15 control outputs known), and its final netlist is 11.0% SLVT. `runs/rbe_port_routed.png` and the partition's IR maps are drawn from this layout and run.
-- Top: its clean build on this partition is not finished. It ran through its tenth routed round (first ECO -34.6 ps of setup at SS with hold -55.9 ps at SS and -41.1 ps at FF, tenth round -1.9 ps with hold +1.8 and -11.2 ps, in the flow's own report; `runs/rtl_mends.rst`) and stopped in the eleventh: four pins of the ring clock's gated branch in the west strip are over the 320 ps slew limit at SS (up to 338.9 ps), behind clock gates copied in the tree stage, and no round mends them. The eighth round's router stopped on a pin without access point (DRT-1231) in four of its attempts, and its third attempt after a resume at the route step routed. The top has not been signed off or analysed for IR drop with the new RTL and bump pitch.
+- Top: its clean build on this partition is not finished. Started at 9ada18e and resumed at a305d56 on the same build folder, it ran through its tenth routed round (first ECO -34.6 ps of setup at SS with hold -55.9 ps at SS and -41.1 ps at FF, tenth round -1.9 ps with hold +1.8 and -11.2 ps, in the flow's own report; `runs/rtl_mends.rst`) and stopped in the eleventh: four pins of the ring clock's gated branch in the west strip are over the 320 ps slew limit at SS (up to 338.9 ps), behind clock gates copied in the tree stage, and no round mends them. The eighth round's router stopped on a pin without access point (DRT-1231) in four of its attempts, and its third attempt after a resume at the route step routed. The top has not been signed off or analysed for IR drop with the new RTL and bump pitch.
 - The figures in the table below are of the layouts committed before the rebuilds, on the first machine, with the RTL before dffe72e and the top fed from bumps 20 um apart. The testbench, coverage and mutant rows are from the runs at the 10 ns ring clock on the RTL of dffe72e. The top's flow, its ECO rounds included, is unchanged.
 
 The top's sign-off, flat timing and hand-off count the port budgets from the mean clock arrival at the top's port registers as a number at each corner (`constraints/rbe_top_signoff.sdc`, `runs/top_budget_number.rst`). With a reference register in its place, as the flow's own SDC keeps it, the same layout missed setup by 1.4 ps at SS and hold by 8.5 ps at FF on host inputs (design review E33 and C3).
@@ -69,8 +69,8 @@ Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, d
 - earlier closures stand: the top's clock checks (port skew, clock slew), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
 
 Open:
-- the top with the RTL of dffe72e: its build stopped in the eleventh of its twelve routed rounds on four ring-clock pins over their slew limit, which need a mend in that round (`runs/rtl_mends.rst`, section The eleventh round stopped), and its final stage, sign-off, IR drop on the 50 um bump feed, flat timing, the project's scripts on the top, the hand-off views and `--release` of the top have not run (`signoff/pending`, row `top_rtl_mends`);
-- the router's stop on pins without access point (DRT-1231) in the routed rounds: the eighth round's router stopped on the SE pins of four scan flops on scan-enable nets that the round did not change, one per attempt, about 50 minutes into each. The round routes those nets again in its next attempt, so it ends, but the cause was not found (`runs/rtl_mends.rst`);
+- the top with the RTL of dffe72e: its build stopped in the eleventh of its twelve routed rounds on four ring-clock pins over their slew limit, which need a mend in that round (`runs/rtl_mends.rst`, section The eleventh round stopped; design review E38), and its final stage, sign-off, IR drop on the 50 um bump feed, flat timing, the project's scripts on the top, the hand-off views and `--release` of the top have not run (`signoff/pending`, row `top_rtl_mends`);
+- the router's stop on pins without access point (DRT-1231) in the routed rounds: the eighth round's router stopped on the SE pins of four scan flops on scan-enable nets that the round did not change, one per attempt, about 50 minutes into each. The round routes those nets again in its next attempt, so it ends, but the cause was not found (`runs/rtl_mends.rst`, design review E30);
 - at a release, sign-off counts no extra bench, so the partition's input readies at a core reset are then checked by no bench;
 - a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
 - `make signoff` as one command from a clean checkout: the rebuild of 053eee2 ran to its end and the top's sign-off failed slack on six endpoints (above); the twelfth round's layout is in sign-off. The release run, `signoff run --release` of the top and version 1.0 wait on it;
