@@ -17,6 +17,27 @@ source flow/pnr_setup.tcl
 #   3. gives the driver of each other pin over its limit the SLVT flavour, which keeps the cell's
 #      outline and pins, so that no wire changes;
 #   4. legalizes the repeaters around the locked others.
+# Ahead of these, the clock nets (repeat_clock_mend): on the tenth round's extraction the tree
+# builder's copies of two ring-clock gates in the west strip left two gates (ICGx1) each driving
+# two registers 121 um apart (up to 328.9 ps of slew at SS on their clock pins, against the 320 ps
+# of the cells and the sign-off's 60 ps at TT on register clock pins) and one gate's clock input
+# at the end of 245 um of wire from its BUFx12 driver (338.9 ps). Neither a faster flavour nor a
+# stronger gate mends them: a scratch session that gave the gate ICGx2 left 176 ps at its
+# registers, and a BUFx24 driver left 328 ps at the end of the long wire. So, before step 2:
+#   0a. every net that drives a register clock pin over repeat_register_clock_slew ps at SS, and
+#       every clock net among the pins of step 1, is taken out of steps 2 and 3;
+#   0b. such a net driven by a clock gate gets one clock buffer (repeat_clock_cell) beside the
+#       gate's output, which drives all the gate's loads, so that the gate drives a few um of
+#       wire and the buffer the long one;
+#   0c. such a net driven by a buffer with one load gets clock repeaters evenly along the line from
+#       the driver to the load, one for each repeat_clock_span um beyond the first; a clock net of
+#       another kind stops the round (FLW-0734).
+#   The new nets longer than repeat_clock_long um are routed globally on repeat_long_bottom and
+#   above, as the long nets of step 2. The registers behind these nets are clocked earlier than
+#   before (about 110 ps at SS in the scratch session on placement estimates); on the tenth
+#   round's extraction their hold slack at FF was 59.8 ps or more on every path that they launch,
+#   the gate's own delay there being 58 ps, and the ring clock's port-register window is 5% of its
+#   10 ns period. The timing step reports the register clock pins still over the bound.
 # The route step clears the wires of the split nets, routes the long ones globally on the upper
 # layers and the rest on every routing layer, and runs the detailed router on the whole layout
 # (repeat_iterations); a pin without access point (DRT-1231) names its net in repeat/access.txt
@@ -25,7 +46,8 @@ source flow/pnr_setup.tcl
 
 foreach {name value} {repeat_source 5_12_short.odb repeat_parasitics 5_12_short_after repeat_output 5_13_repeat.odb
                       repeat_cell BUFx4f_ASAP7_75t_SL repeat_reach 4.0 repeat_long_bottom M4
-                      repeat_iterations 4} {
+                      repeat_iterations 4 repeat_clock_cell BUFx12f_ASAP7_75t_SL
+                      repeat_register_clock_slew 60.0 repeat_clock_span 130.0 repeat_clock_long 40.0} {
   if { ![info exists $name] } {
     set $name $value
   }
@@ -86,6 +108,47 @@ proc repeat_read_guides { path } {
     utl::error FLW 722 "routed repeat: guide of $net in $path has no end"
   }
   return $guides
+}
+
+# the register clock pins (not clock gates, not macros) over a slew at SS, as {pin slew net}
+proc repeat_register_clock_pins { bound } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if { $clk == "NULL" || [$clk getNet] == "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if { $pin == "NULL" || $pin eq "" } {
+      utl::error FLW 735 "routed repeat: the timer has no pin [$inst getName]/CLK"
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > $bound } {
+      lappend found [$inst getName]/CLK $slew [[$clk getNet] getName]
+    }
+  }
+  return $found
+}
+
+# half the perimeter of the pins of a net, in um
+proc repeat_net_span { net } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] < 2 } {
+    return 0.0
+  }
+  return [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
 }
 
 switch $repeat_step {
@@ -217,6 +280,17 @@ switch $repeat_step {
     eco_read_timing 5_13_repeat_after
     eco_report repeat_after
     report_check_types -max_slew -violators > $repeat_dir/slew_after.rpt
+    set still [repeat_register_clock_pins $repeat_register_clock_slew]
+    puts [format "routed repeat: %d register clock pins over %.1f ps at SS after the round" \
+      [expr { [llength $still] / 3 }] $repeat_register_clock_slew]
+    foreach {name slew net} $still {
+      puts [format "routed repeat: register clock pin %s at %.1f ps (net %s)" $name $slew $net]
+    }
+    foreach name [repeat_read_list $repeat_dir/clock_pins.txt] {
+      set pin [sta::find_pin $name]
+      puts [format "routed repeat: mended clock pin %s at %.1f ps of slew, arrival %.1f ps at SS" $name \
+        [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
+    }
     exit
   }
   edit {
@@ -247,12 +321,105 @@ foreach line [split $text "\n"] {
 }
 puts "routed repeat: [expr { [llength $over] / 3 }] input pins over their slew limit"
 
+# 0a. the clock nets to mend: those behind register clock pins over the bound, and those of the
+# pins over their limit that lie on a clock net
+set clock_nets {}
+set clock_pins {}
+foreach {name slew net_name} [repeat_register_clock_pins $repeat_register_clock_slew] {
+  dict lappend clock_nets $net_name $name
+  lappend clock_pins $name
+  puts [format "routed repeat: register clock pin %s at %.1f ps at SS (net %s)" $name $slew $net_name]
+}
+set rest {}
+foreach {name limit slew} $over {
+  set pin [get_pins $name]
+  set load [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$load findITerm [string range $name [expr { [string last / $name] + 1 }] end]]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    utl::error FLW 733 "routed repeat: no pin for $name"
+  }
+  if { [[$iterm getNet] getSigType] eq "CLOCK" } {
+    # the database's name, as the register pins above have it
+    set db_name [$load getName]/[[$iterm getMTerm] getName]
+    if { $db_name ni $clock_pins } {
+      dict lappend clock_nets [[$iterm getNet] getName] $db_name
+      lappend clock_pins $db_name
+    }
+  } else {
+    lappend rest $name $limit $slew
+  }
+}
+set over $rest
+puts "routed repeat: [dict size $clock_nets] clock nets to mend"
+
 remove_fillers
 set places_before [eco_cell_places]
 set split {}
 set long {}
 set swapped 0
 set repeated 0
+set clock_added 0
+dict for {net_name pins} $clock_nets {
+  set net [$block findNet $net_name]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $driver] != 1 || [llength [$net getBTerms]] > 0 } {
+    utl::error FLW 734 "routed repeat: clock net $net_name has [llength $driver] driving cells and [llength [$net getBTerms]] ports; no mend for it"
+  }
+  set driver_inst [[lindex $driver 0] getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  lassign [[lindex $driver 0] getAvgXY] found dx dy
+  set new_nets {}
+  if { [string match ICG* $driver_master] } {
+    # 0b. one clock buffer beside the gate's output
+    set load_pins [lmap iterm $loads { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeat_clock_cell -load_pins $load_pins \
+      -location [list [expr { double($dx) / $dbu }] [expr { double($dy) / $dbu }]] \
+      -buffer_name eco_repeat_clock_${clock_added}_ -net_name eco_repeat_clock_net_${clock_added}_]]
+    lappend new_nets [[[$buffer findITerm Y] getNet] getName]
+    puts [format "routed repeat: clock net %s (pins %s) driven by gate %s (%s): %s beside its output drives its %d loads" \
+      $net_name [join $pins " "] [$driver_inst getName] $driver_master [$buffer getName] [llength $loads]]
+    incr clock_added
+  } elseif { [llength $loads] == 1 && [regexp {^BUF} $driver_master] } {
+    # 0c. clock repeaters along the line from the driver to its one load
+    set load [lindex $loads 0]
+    lassign [$load getAvgXY] found lx ly
+    set length [expr { double(abs($lx - $dx) + abs($ly - $dy)) / $dbu }]
+    set count [expr { max(1, int(ceil($length / $repeat_clock_span)) - 1) }]
+    set target [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    for { set k $count } { $k >= 1 } { incr k -1 } {
+      set t [expr { double($k) / ($count + 1) }]
+      set px [expr { ($dx + $t * ($lx - $dx)) / double($dbu) }]
+      set py [expr { ($dy + $t * ($ly - $dy)) / double($dbu) }]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeat_clock_cell -load_pins $target \
+        -location [list $px $py] -buffer_name eco_repeat_clock_${clock_added}_ -net_name eco_repeat_clock_net_${clock_added}_]]
+      lappend new_nets [[[$buffer findITerm Y] getNet] getName]
+      puts [format "routed repeat: clock net %s (pins %s, %.1f um from %s, %s): repeater %s of %d at (%.2f, %.2f)" \
+        $net_name [join $pins " "] $length [$driver_inst getName] $driver_master [$buffer getName] $count $px $py]
+      set target [sta::find_pin [$buffer getName]/A]
+      incr clock_added
+    }
+  } else {
+    utl::error FLW 734 "routed repeat: clock net $net_name is driven by $driver_master with [llength $loads] loads; no mend for it"
+  }
+  foreach name [concat [list $net_name] $new_nets] {
+    lappend split $name
+    set span [repeat_net_span [$block findNet $name]]
+    if { $span > $repeat_clock_long } {
+      lappend long $name
+    }
+    puts [format "routed repeat: clock net %s spans %.1f um%s" $name $span \
+      [expr { $span > $repeat_clock_long ? ", routed on $repeat_long_bottom and above" : "" }]]
+  }
+}
+puts "routed repeat: $clock_added clock buffers and repeaters"
 foreach {name limit slew} $over {
   set pin [get_pins $name]
   # the instance through OpenSTA itself, since a name split at / misses escaped brackets
@@ -345,6 +512,7 @@ global_connect
 if { [open_supply_pins $block] > 0 } {
   utl::error FLW 732 "supply pins unconnected after the repeat round"
 }
+repeat_write_list $repeat_dir/clock_pins.txt $clock_pins
 repeat_write_list $repeat_dir/nets.txt $split
 repeat_write_list $repeat_dir/long.txt $long
 write_db $repeat_dir/edit.odb
