@@ -433,8 +433,8 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
    * - E38
      - In the top's build with the RTL of dffe72e the tree builder copied two ring-clock gates in the west strip (``clone_1__38648_``, ``clone_1__38695_``). The ICGx1 copy drives two registers 121 um apart, and the other copy's clock input ends 245 um of wire from a BUFx12 SLVT driver. The first ECO's re-cut hung the first copy on the ring clock's first stage to bring its port registers into the skew window. Four pins stood at 325.8 to 338.9 ps against the 320 ps slew limit at SS from the tree stage on. The sixth round leaves nets driven by a clock gate as they are, and the eleventh round stopped (FLW-0730), since the driver had no faster flavour.
      - high
-     - Open. Scratch trials on the tenth round's layout: ICGx2 took the registers to 176.3 ps but 62 ps earlier (ring port registers -57.2 ps against the 45.45 ps window), and a BUFx24 driver left the long wire at 328.0 ps. The eleventh round needs a mend for clock pins (drive at the gate with delay ahead of it, a repeater at the middle of the long wire) judged on a routed extraction.
-     - ``runs/rtl_mends.rst``, section The eleventh round stopped
+     - Mended in the eleventh round (``flow/eco_repeat.tcl``, 8654b2d): a net behind a register clock pin over 60 ps at SS, or a clock net with a pin over its limit, gets a clock buffer beside its gate's output or clock repeaters along its buffer's long wire. On the round's routed extraction the four registers stand at 44.0 to 49.7 ps of slew at SS and the gate's clock input at 131.9 ps, with no register clock pin over 60 ps and no slew violation; the registers came about 96 ps earlier at SS, within the ring clock's port-register window of 5% of its 10 ns period (the 45.45 ps window that the scratch trials were read against is ``core_clk``'s).
+     - ``runs/rtl_mends.rst``, sections The eleventh round stopped and The eleventh round with the clock mend; sign-off's clocks and electrical checks on the rebuilt top
 
 Review of the clock insertion change
 ------------------------------------

@@ -261,6 +261,117 @@ A mend belongs in the eleventh round, which the final stage takes, so that only 
 
 A stronger gate mends the slew of its two registers but brings them about 60 ps earlier, out of the 45.45 ps port-skew window, so it needs delay ahead of the gate as well. A stronger driver does not mend ``clone_1__38695_/CLK``, whose slew its 245 um wire sets, so that pin needs a repeater. A second scratch trial, on placement estimates for every net (which put the gate's registers at 351.9 ps and 1,238.4 ps against 328.9 ps and 954.7 ps on the extraction), put a BUFx12f_ASAP7_75t_SL at the output of ``clone_1__38648_`` to drive both registers: their slew fell to 44.8 ps and their clock came 107 ps earlier, so that buffer needs delay ahead of it as well. The mend was not written in this session.
 
+The eleventh round with the clock mend
+--------------------------------------
+
+Commit 8654b2d gives the eleventh round (``flow/eco_repeat.tcl``) a step ahead of its repeaters and flavours for clock nets: each net that drives a register clock pin over 60 ps of slew at SS, and each clock net among the pins over their slew limit, is mended by its driver's kind. A net driven by a clock gate gets one ``BUFx12f_ASAP7_75t_SL`` beside the gate's output, which drives all the gate's loads; a net from a buffer to one load gets clock repeaters evenly along the line between them, one for each 130 um beyond the first; any other clock net stops the round (FLW-0734). New clock nets longer than 40 um are routed globally on M4 and above. The 45.45 ps port-skew window in the section above is ``core_clk``'s: sign-off's clock check allows the port registers of a clock 5% of its period from their mean, which is 500 ps for the 10 ns ring clock, so the earlier clock of these registers needs no delay ahead of the new buffers.
+
+A scratch session on the tenth round's database and extraction, before the round ran, read the hold slack of every path launched by the four registers at FF: 59.8 ps or more (``u_ring.in_frame[1]`` to ``u_ring.holding``), with the gate's own delay at FF 58.4 ps. The edit step on placement estimates moved those registers 108 ps earlier at SS and 36.5 ps earlier at FF, and the worst of those hold paths lost 43 ps on the same estimates.
+
+The round resumed the build at a305d56's folder with the flow of 8654b2d (``make repeat-top``, 13 threads, then ``make stages-top``): the edit at 17:59, the route from 18:00 to 19:21 (its detailed route 75.7 minutes for three cleared nets, since the router runs over the whole layout), extraction and timing by 19:28. The route's first attempt routed; no pin was without access point. From the round's logs:
+
+.. code-block:: text
+
+   routed repeat: 3 clock nets to mend
+   routed repeat: clock net clonenet_1__21053_ (...) driven by gate clone_1__38648_ (ICGx1_ASAP7_75t_R): eco_repeat_clock_0_1 beside its output drives its 2 loads
+   routed repeat: clock net clonenet_1__21100_ (...) driven by gate clone_1__38695_ (ICGx1_ASAP7_75t_R): eco_repeat_clock_1_2 beside its output drives its 2 loads
+   routed repeat: clock net clknet_ring_clk_ring0_7_gates0 (pins clone_1__38695_/CLK, 253.9 um from ring_clk_ring0_7_gates0, BUFx12_ASAP7_75t_SL): repeater eco_repeat_clock_2_3 of 1 at (14.57, 171.44)
+   routed repeat: 3 cells added (eco_repeat_clock 3), 62826 cells kept in place
+   routed repeat: wires of 3 nets cleared
+   routed repeat: 137 nets routed globally, 4 of them on M4 and above
+   routed repeat: 626 markers after the detailed route, 0 of them shorts
+   routed ECO repeat_after slow: setup WNS -1.9 TNS -3.6, hold WNS 1.9 TNS 0.0 ps
+   routed ECO repeat_after fast: setup WNS 105.7 TNS 0.0, hold WNS -11.6 TNS -134.2 ps
+   routed ECO repeat_after: 0 slew and 0 capacitance violations
+   port registers of core_clk, eco_repeat_after round 1: 5196, mean 683.9 ps, from -14.9 to +13.4 ps
+   port registers of ring_clk, eco_repeat_after round 1: 101, mean 897.4 ps, from -89.8 to +30.1 ps
+   routed repeat: 0 register clock pins over 60.0 ps at SS after the round
+   routed repeat: mended clock pin u_ring.in_frame\[1\]$_DFF_P_/CLK at 47.5 ps of slew, arrival 859.5 ps at SS
+   routed repeat: mended clock pin u_ring.in_frame\[25\]$_DFF_P_/CLK at 44.0 ps of slew, arrival 857.7 ps at SS
+   routed repeat: mended clock pin u_ring.ring_out_data\[1\]$_DFF_P_/CLK at 44.7 ps of slew, arrival 1062.6 ps at SS
+   routed repeat: mended clock pin u_ring.ring_out_data\[25\]$_DFF_P_/CLK at 49.7 ps of slew, arrival 1065.1 ps at SS
+   routed repeat: mended clock pin clone_1__38695_/CLK at 131.9 ps of slew, arrival 974.8 ps at SS
+   routed repeat: mended clock pin clone_1__38648_/GCLK at 42.3 ps of slew, arrival 821.3 ps at SS
+
+The three registers whose clock arrival was read before the round came 95.2 to 97.8 ps earlier at SS on the extraction (``in_frame[1]`` and ``[25]`` from 954.7 and 953.5 ps, ``ring_out_data[1]`` from 1,160.4 ps), and the slew of all four fell from 291.5 to 328.9 ps to 44.0 to 49.7 ps. The round's hold at FF in the flow's view went from -11.2 to -11.6 ps (TNS -116.9 to -134.2 ps).
+
+The twelfth round, final stage and GDS
+--------------------------------------
+
+``make stages-top`` then ran the twelfth round (``flow/eco_settle.tcl``), the final stage and GDS, from 19:28 to 19:34. Sign-off's view of the eleventh round's extraction (the sign-off SDC, one mode and corner a session) had 4 endpoints under 4.0 ps of hold at FF, the worst at 0.4 ps, and none under 4.0 ps of setup at SS (worst 7.4 ps in func). The round gave seven cells another flavour, no wire moved:
+
+.. code-block:: text
+
+   settle: setup u_port7/coord_gen, sign-off -18.3 ps; here 9.4 -> 36.8 ps, asked 31.7 ps; wire26992 BUFx2_ASAP7_75t_L>SL, wire25568 BUFx2_ASAP7_75t_L>SL, place8478 BUFx3_ASAP7_75t_L>SL
+   settle: hold ring_out_data[45]$_DFF_P_/SI, sign-off 0.4 ps; here 0.4 -> 10.7 ps, asked 4.4 ps; ring_out_data\[19\]$_DFF_P_ SDFHx1_ASAP7_75t_L>R
+   settle: hold u_coord.batch_dpa[32]$_DFF_P_/D, sign-off 1.5 ps; here 1.5 -> 9.2 ps, asked 5.5 ps; u_coord.move_dpa\[32\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L>R
+   settle: hold u_coord.move_dpa[67]$_SDFF_PN0_/SI, sign-off 2.8 ps; here 2.8 -> 13.1 ps, asked 6.8 ps; u_coord.load\[13\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L>R
+   settle: hold u_coord.batch_dpa[25]$_DFF_P_/D, sign-off 3.5 ps; here 3.5 -> 11.4 ps, asked 7.5 ps; u_coord.move_dpa\[25\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L>R
+   settle: 7 cells took another flavour, 5 endpoints, 0 short of what was asked
+   final slow: setup WNS -1.9 TNS -3.6, hold WNS 1.9 TNS 0.0 ps
+   final fast: setup WNS 105.7 TNS 0.0, hold WNS -11.6 TNS -134.2 ps
+
+The first listed endpoint (``u_port7/coord_gen``, -18.3 ps at sign-off) is a sign-off miss of an earlier build in ``flow/rbe_top/settle_endpoints.tcl``. The flow's own view keeps -1.9 ps of setup at SS and -11.6 ps of hold at FF, where sign-off's view of the same extraction read +7.4 ps and +0.4 ps before the round (design review E37).
+
+The top's sign-off and the project's checks
+-------------------------------------------
+
+On the twelfth round's layout (the flow of 8654b2d), in the clone of 8654b2d with the build folder kept, the top's steps of ``make signoff`` ran one by one. ``make signoff-top SIGNOFF_FLAGS=--record`` (``signoff run signoff/rbe_top.toml -j 11 --record``) ran from 19:41 to 21:04, most of it the deck's drc over 361 windows:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 626 s
+   PASS  electrical   13 of 13 items passed, 623 s
+   PASS  lvs          7 of 7 items passed, 1281 s
+   PASS  power        4 of 4 items passed, 1315 s
+   PASS  routing      6 of 6 items passed, 1883 s
+   PASS  gatesim      22 of 22 items passed, 2037 s
+   PASS  ir           2 of 2 items passed, 2188 s
+   PASS  clocks       16 of 16 items passed, 2539 s
+   PASS  mutants      2 of 2 items passed, 3170 s
+   SIGNOFF PASS rbe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its items, from ``build/signoff/rbe_top/report.json``:
+
+.. code-block:: text
+
+   setup/func/SS        0.007352 ns, u_ring.reg_addr[9]$_DFF_P_/QN to _38708_/ENA
+   hold/func/SS         0.003258 ns, u_coord.batch_dpa[62]$_DFF_P_/QN to u_coord.cmd_data[4][23]$_DFF_P_/D
+   hold/func/FF         0.004171 ns, u_coord.flushed_q[5]$_DFF_P_/QN to u_coord.coord_cmd_valid[7]$_SDFF_PN0_/SI
+   output_setup/func/SS 0.033526 ns, g_port_regs[1].u_host_bisnp.out_data[42]$_DFF_P_/QN to host_bisnp_data[106]
+   output_hold/func/FF  0.0101 ns, g_port_regs[3].u_host_rsp.out_data[25]$_DFF_P_/QN to host_rsp_data[121]
+   port_skew/func/SS/core_clk | 0.014983 ns (at most 0.04545); 0 of 5192 port registers over
+   port_skew/func/SS/ring_clk | 0.091229 ns (at most 0.5), u_ring.in_frame[25]$_DFF_P_/CLK at 0.8076, mean 0.8988; 0 of 100 port registers over
+   slew/func/TT | 43.357 ps (at most 60), u_ring.ring_out_data[25]$_DFF_P_/CLK; 0 of 8252 pins over
+   electrical slew/func/SS | 0 pins over; worst place8582/A 0.2953 ns (at most 0.32)
+   electrical slew/func/TT | 0 pins over; worst u_port5/coord_cmd_data[21] 0.118 ns (at most 0.15)
+   drop/VDD | 1.1726 % (at most 2), 8.21 mV at u_port4 (97.2, 530.097)
+   drop/VSS | 1.2773 % (at most 2), 8.94 mV at u_port1 (97.2, 179.793)
+   power total | 162.3 mW on the run test=power_virus, mode func, corner TT
+   drc deck | ran 258 rules; 0 violations
+   routing | 0 violations, 0 shorts, 0 of 52604 signal nets open
+   mutants 96.7% (29 of 30), control 95.0% (19 of 20); lines 99.8%, branches 98.9%
+
+The IR drop is on the 50 um bump feed (sign-off's 114 source points a rail), against 0.694% and 0.820% on the old feed of bumps 20 um apart. The ring clock's port registers stand within 91.2 ps of their mean at SS, against the 500 ps that sign-off allows that clock; ``u_ring.in_frame[25]``, behind the eleventh round's clock buffer, is the earliest.
+
+The project's checks on the same layout, run beside sign-off in the same clone:
+
+.. code-block:: text
+
+   make slvt-final        slvt_share: PASS: SLVT 11.0% (partition), 10.8% (top), limit 25.0%
+   make channels-top      channel_widths PASS: 8 partitions in one column, widest channel 10.80 um, limit 12 um
+   make scan-shift-top    scan_shift rbe_top: PASS, 108 chains, 8214 scan flops of rbe_top, 6995 in each partition, 2128 shift cycles, 394 s
+   make four-state-top    four_state rbe_top: PASS, 10 control outputs, 400 cycles after release, 757 s
+   make flat-timing       flat timing: 4 passed, 0 failed
+                          func slow: setup worst 6.4 ps (u_coord.gen to u_port7/u_ctrl.gen_pin, top > u_port7), hold worst 3.3 ps
+                          func fast: setup worst 132.5 ps, hold worst 3.9 ps (boundary hold 16.2 ps, u_port3 > top)
+   make ir-budget         ir_budget PASS: 16 of 16 sums within 3%, worst 1.984% on VSS at u_port1
+   make handoff HANDOFF_STAGES= THREADS=4
+                          handoff_read_sta func slow: setup WNS 7.4 ps, hold WNS 3.3 ps; func fast: setup WNS 132.5 ps, hold WNS 4.2 ps
+                          all six mode and corner sessions PASS; handoff_read_layout PASS (rbe_top 185.76 x 943.92 um)
+
+``runs/rbe_top_routed.png`` (``make runs/rbe_top_routed.png``) and ``runs/rbe_top_ir_VDD.png`` and ``runs/rbe_top_ir_VSS.png`` (worst 8.03 mV and 8.94 mV on the map's grid) are drawn from this layout and run. ``runs/signoff.csv`` holds the record of this run.
+
 CI at a305d56
 -------------
 
@@ -280,4 +391,4 @@ The project's CI run on the landing of a305d56 passed in 836 s, within the 20-mi
 What did not run
 ----------------
 
-The top was not finished with the new RTL: its build stopped at the eleventh round, as above, with the twelfth round, the final stage and GDS still to run. The top's sign-off, its IR drop on the 50 um bump feed, the IR budget, flat timing, the top's scan-shift, four-state, SLVT and channel checks, the hand-off views and ``--release`` of the top have not run on this RTL. If the build folder is kept, ``make stages-top`` in the clone resumes at the first unfinished stage once the eleventh round's mend is in. The top's steps of ``make signoff`` can then run one by one (``make signoff-top SIGNOFF_FLAGS=--record``, then ``slvt-final``, ``channels-top``, ``scan-shift-top``, ``four-state-top``, ``flat-timing`` and ``ir-budget``), since ``make signoff`` as one command also runs the partition's sign-off again (about 80 minutes) before the top's.
+``make signoff`` as one command was not run on this build: its steps ran one by one, and the partition's sign-off stands from 9ada18e (``--record``) and its ``--release`` run. CI was not run again after 8654b2d, whose flow change reaches only the top's eleventh round, which CI does not build. The Murphi models were not run again.

@@ -56,16 +56,16 @@ rbe_top,bench_requests_per_port_cycle,1
 rbe_top,bench_responses_per_port_cycle,1
 rbe_top,bench_virus_window_end_ns,23328.3
 rbe_top,bench_virus_window_start_ns,22005
-rbe_top,cell_area_um2,6470.79
+rbe_top,cell_area_um2,6445.41
 rbe_top,core_area_um2,174124
 rbe_top,die_area_um2,175343
-rbe_top,excepted_endpoints,547
+rbe_top,excepted_endpoints,546
 rbe_top,exceptions,13
-rbe_top,hold_slack_ns,0.002696
+rbe_top,hold_slack_ns,0.003258
 rbe_top,max_delays_ns,0.909
 rbe_top,period_ns,0.909
-rbe_top,power_mw,21.6813
-rbe_top,setup_slack_ns,0.005802
-rbe_top,synth_cells,25946
-rbe_top,timed_endpoints,49884
-rbe_top,wire_length_um,522505
+rbe_top,power_mw,162.287
+rbe_top,setup_slack_ns,0.007352
+rbe_top,synth_cells,25923
+rbe_top,timed_endpoints,49909
+rbe_top,wire_length_um,531983
