@@ -423,7 +423,7 @@ Findings of the eighth and ninth routed ECO rounds of the top (``runs/top_mend_r
    * - E36
      - In the rebuild of E35, the sixth routed round's setup repair took the coordinator's broadcast into ``u_port7`` and ``u_port6`` to -249.3 and -110.0 ps at SS. ``repair_timing`` ended with two BUFx3 LVT repeaters on the broadcast (``place8135``, ``place8138``) on HB3xp67 SLVT hold-buffer masters, driving 24 and 18 fF at 403 and 303 ps of slew, and three HB3xp67 hold pads on BUFx2 masters. Its own table ended at -1.8 ps and its final line read -178.5 ps. ``report_equiv_cells`` lists no hold buffer among the cells equivalent to BUFx3, so the resizer gave masters across families that it does not treat as equivalent, which looks like a fault in restoring its own moves. The committed layout holds no such swap.
      - high
-     - Reproduced in a scratch session from the rebuild's fourth-round database (the same five swaps, the same -178.5 ps). Returning the five cells to their masters from before the repair gave +0.9 ps of setup at SS. Every stage now repairs through ``repair_timing_checked``, which compares masters before and after and returns each cell that moved between a buffer and a hold buffer; on the same database it returned the five cells and left +0.9 ps. The committed layouts predate it, and a rebuild with it has not run to its end.
+     - Reproduced in a scratch session from the rebuild's fourth-round database (the same five swaps, the same -178.5 ps). Returning the five cells to their masters from before the repair gave +0.9 ps of setup at SS. Every stage now repairs through ``repair_timing_checked``, which compares masters before and after and returns each cell that moved between a buffer and a hold buffer; on the same database it returned the five cells and left +0.9 ps. The build of the RTL of dffe72e (started at 9ada18e, finished at 8654b2d) ran with it to its end: in its logs the check returned 6 hold buffers in the top's first ECO and 9 cells in its sixth round (among them ``place8478``, ``wire25568`` and ``wire26992`` on the broadcast into ``u_port7``, from hold-buffer masters back to BUFx2 and BUFx3), and none in the other stages that repair, and the top signed off (``runs/rtl_mends.rst``).
      - ``runs/port_rebuild_repeat.rst``, section The top's setup miss
    * - E37
      - In the rebuild of both levels by ``make signoff`` from a clean clone of 053eee2, the top's sign-off failed slack on six endpoints: output setup on ``host_rsp_data[83]`` and ``host_bisnp_data[255]`` at SS by 9.5 and 7.6 ps, three scan links by up to 4.8 ps of hold at FF and ``host_bisnp_data[454]`` by 0.1 ps of output hold at FF. The flow's own timing had put the two outputs at +35.7 and +37.7 ps. The flow's SDC counts the output budgets from a reference register, sign-off's from the mean as a number (E33, C3). On these two outputs the flow's timing stood about 45 ps looser at SS than sign-off's, where on inputs it is the stricter. Cause, from a scratch OpenSTA session on the top's tree-stage database of the rebuild at fded954 (``report_checks -format full_clock_expanded`` with the flow's SDC, slow corner): for ``host_rsp_data[83]`` the capture clock path to the reference register ``g_port_regs[0].u_dev_req.out_data[0]`` carries the same late-derated delays as the launch path (``core_clk_root`` 31.09 ps in both) and no reconvergence credit (0.00), while a register-to-register path in the same session shows the early derate on its capture path (27.12 ps) and 26.65 ps of credit. OpenSTA thus takes the reference register's arrival at the path's own side of the derate: late for setup and early for hold. For an output that side is the capture and favours the check, for an input it is the launch and hurts it; sign-off takes the mean arrival as a number. No flow round sees such an output. In the sixth round the repair check of E36 returned 200 cells that ``repair_timing`` had moved between buffers and hold buffers, and setup went from the resizer's -13.0 ps to -7.2 ps.
