@@ -372,6 +372,25 @@ The project's checks on the same layout, run beside sign-off in the same clone:
 
 ``runs/rbe_top_routed.png`` (``make runs/rbe_top_routed.png``) and ``runs/rbe_top_ir_VDD.png`` and ``runs/rbe_top_ir_VSS.png`` (worst 8.03 mV and 8.94 mV on the map's grid) are drawn from this layout and run. ``runs/signoff.csv`` holds the record of this run.
 
+The top's release run
+---------------------
+
+``signoff run signoff/rbe_top.toml -j 11 --release --out build/signoff/rbe_top_release`` ran from 21:04 to 22:25 in the same clone (the tree of 8654b2d with the ``runs/signoff.csv`` of the record run above, as committed in 1358632), beside nothing else but the hand-off reads:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 563 s
+   PASS  bench        15 of 15 items passed, 740 s
+   PASS  coverage     3 of 3 items passed, 1636 s
+   PASS  ir           2 of 2 items passed, 2111 s
+   PASS  clocks       16 of 16 items passed, 2520 s
+   PASS  mutants      2 of 2 items passed, 3262 s
+   PASS  drc          3 of 3 items passed, 4470 s
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS rbe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the partition's ``--release`` run at 9ada18e (SIGNOFF PASS, 29 passed), both levels pass the release bars on this build.
+
 CI at a305d56
 -------------
 
@@ -391,4 +410,4 @@ The project's CI run on the landing of a305d56 passed in 836 s, within the 20-mi
 What did not run
 ----------------
 
-``make signoff`` as one command was not run on this build: its steps ran one by one, and the partition's sign-off stands from 9ada18e (``--record``) and its ``--release`` run. CI was not run again after 8654b2d, whose flow change reaches only the top's eleventh round, which CI does not build. The Murphi models were not run again.
+``make signoff`` as one command was not run on this build: its steps ran one by one over three sessions on one build folder, and the partition's sign-off stands from 9ada18e (``--record``) and its ``--release`` run. CI was not run again after 8654b2d, whose flow change reaches only the top's eleventh round, which CI does not build. The Murphi models were not run again.

@@ -10,7 +10,7 @@ The picture is the routed top built from the RTL of dffe72e, with its twelfth ro
 
 ## Status
 
-The block is **not released**: version 1.0 is open, and `signoff/pending` lists what stands between it and a release.
+The block is **released as version 1.0** (tag `v1.0`): both levels give SIGNOFF PASS with the release bars on the build of the RTL of dffe72e (`signoff run ... --release`: the partition at 9ada18e, 29 passed; the top at 8654b2d, 30 passed; `runs/rtl_mends.rst`), and `signoff/pending` is empty. The items under Open below are weaknesses of the flow and of its repeatability, none of them a failing check.
 
 - The RTL changed at dffe72e: the opcodes follow CXL 3.0 (Req 4 MemWrFwd with no completion, Req 5 reserved, BIConflict on RwD 4), the MOVE and LOAD registers reset, and no input of the top is ready from the fourth `core_clk` edge after `core_rst_n` falls (the partition's from the edge after the one that samples its pin low). The top's IR feed moved to the specified 50 um bump pitch (four columns, 76 bumps; 48f512b). Every testbench run uses the specified 10 ns ring clock. `runs/rtl_mends.rst` records the build of this RTL.
 - Partition: built afresh from a clean clone (`make stages-port`, 10 threads). Detailed routing left -21.2 ps of setup at SS on seven endpoints from `u_bi.birsp[9]`, and sign-off's slack check read the same. A flavour round on the routed partition (`flow/rbe_port/flavour.tcl`, f7fe4d1) took six data cells to faster flavours, no wire moved: the final stage reads setup +5.1 ps at SS and hold +2.5 ps at FF. Its sign-off (`signoff run signoff/rbe_port.toml --record`, at f5c6830 and again in `make signoff` at 9ada18e; the row in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28 passed: setup +5.1 ps at SS, hold +25.8 ps at SS and +2.5 ps at FF, IR drop 0.348% (2.44 mV on VDD), 17.58 mW, utilization 50.8%, mutants 29 of 30 and 18 of 20, 100% of lines and branches (100% and 99.6% by the top's testbench alone). With the release bars (`--release` at 9ada18e) it gives **SIGNOFF PASS**, 29 passed. The project's utilization, scan-shift and four-state checks pass on this layout (50.8% routed; 12 chains, 6,995 scan flops; 15 control outputs known), and its final netlist is 11.0% SLVT. `runs/rbe_port_routed.png` and the partition's IR maps are drawn from this layout and run.
@@ -23,7 +23,7 @@ The layouts come from one clean build of the RTL of dffe72e: the partition from 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS** (28 checks; 29 with `--release`); top **SIGNOFF PASS** (29 checks) | `runs/rtl_mends.rst` |
+| sign-off | SIGNOFF PASS at every level | partition **SIGNOFF PASS** (28 checks; 29 with `--release`); top **SIGNOFF PASS** (29 checks; 30 with `--release`) | `runs/rtl_mends.rst` |
 | clock | 909 ps at SS (1.1 GHz) | partition +5.1 ps setup at SS; top +7.4 ps in func at SS (`u_ring.reg_addr[9]` to a clock gate's enable), outputs +33.5 ps; met in shift | same |
 | hold at SS and FF | met | partition +25.8 ps at SS and +2.5 ps at FF; top +3.3 ps at SS, +4.0 ps at TT and +4.2 ps at FF, output hold +10.1 ps at FF | same |
 | port skew | port registers within 5% of the period of their mean (45.45 ps for `core_clk`, 500 ps for the 10 ns `ring_clk`) | partition passes; top `core_clk` 15.0 ps and `ring_clk` 91.2 ps at SS from their means | same |
@@ -71,7 +71,6 @@ Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, d
 - earlier closures stand: the top's clock checks (port skew, clock slew), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
 
 Open:
-- `signoff run signoff/rbe_top.toml --release` on this build and version 1.0 (`signoff/pending`, row `top_release`);
 - the router's stop on pins without access point (DRT-1231) in the routed rounds: the eighth round's router stopped on the SE pins of four scan flops on scan-enable nets that the round did not change, one per attempt, about 50 minutes into each. The round routes those nets again in its next attempt, so it ends, but the cause was not found (`runs/rtl_mends.rst`, design review E30);
 - at a release, sign-off counts no extra bench, so the partition's input readies at a core reset are then checked by no bench;
 - a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
