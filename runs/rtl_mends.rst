@@ -391,6 +391,22 @@ The top's release run
 
 With the partition's ``--release`` run at 9ada18e (SIGNOFF PASS, 29 passed), both levels pass the release bars on this build.
 
+CI at 0f991f3
+-------------
+
+``.ci/run`` from a clean clone of 0f991f3 with an empty HOME, on the build machine with nothing else running, took 890 s:
+
+.. code-block:: text
+
+   PASS ci-function (778 s)
+   PASS ci-coverage (844 s)
+   PASS ci-mutants (889 s)
+   PASS ci-flow-port (481 s)
+   PASS ci-floorplan-negative (8 s)
+   PASS ci-early (385 s)
+   ci: 6 passed, 0 failed
+   rc=0 elapsed=890 s
+
 CI at a305d56
 -------------
 
@@ -410,4 +426,4 @@ The project's CI run on the landing of a305d56 passed in 836 s, within the 20-mi
 What did not run
 ----------------
 
-``make signoff`` as one command was not run on this build: its steps ran one by one over three sessions on one build folder, and the partition's sign-off stands from 9ada18e (``--record``) and its ``--release`` run. CI was not run again after 8654b2d, whose flow change reaches only the top's eleventh round, which CI does not build. The Murphi models were not run again.
+``make signoff`` as one command was not run on this build: its steps ran one by one over three sessions on one build folder, and the partition's sign-off stands from 9ada18e (``--record``) and its ``--release`` run. The Murphi models were not run again.

@@ -50,7 +50,7 @@ The layouts come from one clean build of the RTL of dffe72e: the partition from 
 | power under the virus | none | partition 17.58 mW; top 162.3 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | passes in all four sessions: func setup +6.4 ps at SS (the coordinator's broadcast into `u_port7`), hold +3.3 ps at SS and +3.9 ps at FF, boundary hold +16.2 ps | `make flat-timing` at 8654b2d on the top's sign-off extraction |
 | hand-off views | built from the routed databases and read by their tools | built from this build's layouts; the top's SDC files count the budgets from the mean as a number; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with sign-off's slacks (func setup +7.4 ps at SS, hold +3.3 ps at SS and +4.2 ps at FF), and KLayout reads the top's GDS and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff HANDOFF_STAGES= THREADS=4` at 8654b2d |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed`; the project's CI on the landing of a305d56 passed in 836 s; from a clean clone of a305d56 with an empty HOME on the build machine, at the lowest priority beside the top's 13-thread route, 2,390 s | `.ci/run` (`runs/rtl_mends.rst`) |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed`; from a clean clone of 0f991f3 with an empty HOME on the build machine, 890 s; the project's CI on the landing of a305d56 passed in 836 s | `.ci/run` (`runs/rtl_mends.rst`) |
 
 The Murphi row is from an earlier session, on the RTL before dffe72e; the models were not run again.
 
