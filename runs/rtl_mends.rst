@@ -426,4 +426,4 @@ The project's CI run on the landing of a305d56 passed in 836 s, within the 20-mi
 What did not run
 ----------------
 
-``make signoff`` as one command was not run on this build: its steps ran one by one over three sessions on one build folder, and the partition's sign-off stands from 9ada18e (``--record``) and its ``--release`` run. The Murphi models were not run again.
+``make signoff`` as one command was not run on this build: its steps ran one by one, in several runs of make on one build folder, and the partition's sign-off stands from 9ada18e (``--record``) and its ``--release`` run. The Murphi models were not run again.

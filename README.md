@@ -74,7 +74,7 @@ Open:
 - the router's stop on pins without access point (DRT-1231) in the routed rounds: the eighth round's router stopped on the SE pins of four scan flops on scan-enable nets that the round did not change, one per attempt, about 50 minutes into each. The round routes those nets again in its next attempt, so it ends, but the cause was not found (`runs/rtl_mends.rst`, design review E30);
 - at a release, sign-off counts no extra bench, so the partition's input readies at a core reset are then checked by no bench;
 - a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
-- `make signoff` as one command from a clean checkout: the rebuild of 053eee2 ran to its end and the top's sign-off failed slack on six endpoints (above). This build of the RTL of dffe72e ran its steps one by one over three sessions on one build folder, and no single `make signoff` has run on it;
+- `make signoff` as one command from a clean checkout: the rebuild of 053eee2 ran to its end and the top's sign-off failed slack on six endpoints (above). This build of the RTL of dffe72e ran its steps one by one, in several runs of make on one build folder, and no single `make signoff` has run on it;
 - the flow's SDC counts the top's budgets from a reference register, stricter than sign-off by about 35 ps at SS and 22 ps at FF on host inputs, because its sessions hold two corners;
 - the timer's incremental update after a cell swap, which misread setup by over a nanosecond in three rounds and by 445 ps in the partition's flavour round (f7fe4d1); the rounds check their register choices on a timing from scratch, and the cause was not looked into (E32);
 - the shorter clock insertion of `doc/clock_insertion.rst`, reviewed and revised, not built.
