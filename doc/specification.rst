@@ -594,7 +594,7 @@ A reference model (``model/rbe_model.sv``) written from this document and the in
    * - ``+test=rebind``
      - one move under traffic on every edge around the fence, the owner's writeback during the flush, a continuous snoop stream on the moving slice, and after the flip a snoop to every slice without an owner
    * - ``+test=batch``
-     - batches of up to eight moves, back-to-back batches, requests that read the old table at the flip; then a core reset with two requests open on every slice of port 0, and each slice of port 0 moved in a batch of its own, whose flip must wait for a read left open on the slice, with RwD opcode 4 (BIConflict) forwarded to the fenced slice and answered by BIConflictAck, Req opcode 4 (MemWrFwd) completed locally there, and a read of the new owner after the flip
+     - batches of up to eight moves, back-to-back batches, requests that read the old table at the flip; then a core reset with two requests open on every slice of port 0, and each slice of port 0 moved in a batch of its own, whose flip must wait for a read left open on the slice, then for the BIRsp of a snoop taken before the fence (the flush mask), then for the old owner's write to that snooped line (counted against the slice), with RwD opcode 4 (BIConflict) forwarded to the fenced slice and answered by BIConflictAck, Req opcode 4 (MemWrFwd) completed locally there, and a read of the new owner after the flip
    * - ``+test=local``
      - unmapped and fenced requests of every class, data-beat alignment after local completions and drops
    * - ``+test=core_reset``

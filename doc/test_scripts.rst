@@ -142,6 +142,29 @@ Each negative target corrupts a copy of a good netlist and requires the check to
      - the register behind ``dev_flush_req`` takes its own output as D and loses its reset
      - ``dev_flush_req ... FAIL unknown after release``
 
+Named faults
+------------
+
+``scripts/bench_faults/bench_faults.py`` (``make bench-faults``, a step of CI) runs the top's testbench on copies of the RTL, each with one one-line fault of ``scripts/bench_faults/faults.json``. Each fault names a file of ``rtl/``, the line as it stands, the line that replaces it, the run that must catch it and a text that the run's error must hold. The script builds the bench with Verilator from the file lists of ``designs/rbe_top.json`` and the macro models of ``signoff/rbe_top.toml``, under ``build/checks/bench_faults``, and runs it with seed 1 and the 909 ps ``core_clk``. The RTL as it stands must give BENCH PASS in each named run, and each fault must give BENCH FAIL with an ERROR line holding its text. A line found other than once, a build error, a crash, a time-out (1,200 s a build or a run) or a run without a BENCH line fails the script. The repository's RTL is never written.
+
+The list holds the faults that sign-off's random draws may leave out and that a run is written to catch. Both faults below keep the flush of back-invalidate entries from holding off a flip, and both are caught by the walk of ``+test=batch`` over the slices of port 0: each move there keeps the BIRsp of a snoop that the old owner took before the fence, checks that the batch is still busy once the open read and the BIConflict have completed, then sends the old owner's write to the snooped line with its completion held at the device, returns the BIRsp, and checks that the batch is still busy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - fault
+     - change
+     - error of ``+test=batch``
+   * - ``flush_mask_and``
+     - ``rbe_bi_tracker``: ``flush_mask_next = (flush_mask & capture_select) & ~retire_select``. The flush mask never takes an entry, so ``coord_flushed`` stays high and no request through a captured entry is counted
+     - batch moving slice 0 of port 0 done with a snoop of the old owner unanswered
+   * - ``hit_never_counted``
+     - ``rbe_req_pipe``: ``counted = !s3_hit``. A request through a live BI entry is never counted against its slice, captured or not
+     - batch moving slice 0 of port 0 done with the old owner's write to its snooped line open
+
+On ``tests/cases/bench_fault_equivalent.json``, which swaps the operands of the OR in the flush mask, the run passes and the script must fail with ``flush_mask_swapped ...: FAIL, +test=batch passes the fault`` (``make bench-faults-negative``, a step of ``make own-negative``).
+
 Surviving mutants
 -----------------
 

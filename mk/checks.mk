@@ -61,3 +61,19 @@ four-state-negative: $(CELL_MODELS)
 	@grep -E "^dev_flush_req .* FAIL unknown after release" $(CHECKS_DIR)/four_state_negative/run.log \
 	  || { echo "four_state failed for another reason"; tail -n 20 $(CHECKS_DIR)/four_state_negative/run.log; exit 1; }
 	@grep -E "^four_state " $(CHECKS_DIR)/four_state_negative/run.log
+
+# the top's testbench on copies of the RTL, each with one named fault that a run must catch
+# (scripts/bench_faults/faults.json); the RTL as it stands must pass the same runs
+.PHONY: bench-faults bench-faults-negative
+bench-faults:
+	$(PYTHON_EXE) scripts/bench_faults/bench_faults.py --faults scripts/bench_faults/faults.json \
+	  --out $(CHECKS_DIR)/bench_faults --jobs $(CHECK_JOBS)
+
+# a rewrite that changes no behaviour is a fault that no run can catch, so the script must fail on it
+bench-faults-negative:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON_EXE) scripts/bench_faults/bench_faults.py --faults tests/cases/bench_fault_equivalent.json \
+	  --out $(CHECKS_DIR)/bench_faults_negative --jobs $(CHECK_JOBS) > $(CHECKS_DIR)/bench_faults_negative.log 2>&1; then \
+	  echo "bench_faults passed a fault that changes no behaviour"; exit 1; \
+	fi
+	grep -E "^flush_mask_swapped .*: FAIL, \+test=batch passes the fault" $(CHECKS_DIR)/bench_faults_negative.log

@@ -1,12 +1,12 @@
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-function ci-coverage ci-mutants ci-flow-port ci-floorplan-negative ci-early
+CI_STEPS := ci-function ci-coverage ci-mutants ci-bench-faults ci-flow-port ci-floorplan-negative ci-early
 
 .PHONY: ci ci-placed $(CI_STEPS)
 
 # The simulation steps and the partition's placement are independent, so they run side by side.
 # The floorplan check and the early sign-off read the placement and follow it in one lane. Every
 # step runs, and the summary line counts them.
-CI_LANES := ci-function ci-coverage ci-mutants ci-placed
+CI_LANES := ci-function ci-coverage ci-mutants ci-bench-faults ci-placed
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -45,6 +45,10 @@ ci-coverage:
 
 ci-mutants:
 	signoff run signoff/rbe_top.toml --only mutants --out $(CI_OUT)/top_mutants
+
+# the named faults of scripts/bench_faults/faults.json, each caught by its run of the top's testbench
+ci-bench-faults:
+	$(MAKE) --no-print-directory bench-faults
 
 # the partition through global placement; the place step fails on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an unconnected supply

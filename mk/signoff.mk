@@ -1,7 +1,7 @@
 SIGNOFF_STEPS := stages-port signoff-port utilization-port scan-shift-port four-state-port \
   stages-top signoff-top slvt-final channels-top scan-shift-top four-state-top flat-timing ir-budget
 OWN_NEGATIVE_STEPS := supply-negative utilization-negative channels-negative flat-timing-negative scan-shift-negative \
-  four-state-negative ir-budget-negative
+  four-state-negative ir-budget-negative bench-faults-negative
 # cores of each level's sign-off run: the partition's runs beside the top's stages
 SIGNOFF_PORT_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 11

@@ -2484,7 +2484,10 @@ module rbe_tb;
     host_req_item it;
     host_req_item conflict;
     host_req_item write_forward;
+    host_req_item writeback;
+    birsp_item    b;
     longint       fence_cycle;
+    longint       start;
     logic [31:0]  value;
     owner = pm[p].rmap[slice];
     m = new;
@@ -2498,8 +2501,9 @@ module rbe_tb;
     moves.push_back(m);
     write_move_a(m, 1'b1);
 
-    // owner before the move
+    // owner before the move; the host keeps its BIRsp, so the slice has a live BI entry at the fence
     sn = make_snoop(p, slice, pm[p].entries[m.old_index()].dpa_offset);
+    hold_dev_tag[p] = sn.hdr.bi_tag;
     dbisnp_q[p].push_back(sn);
     wait_snoop(p, sn.hdr.bi_tag, s);
 
@@ -2526,8 +2530,50 @@ module rbe_tb;
     if (!value[0])
       fail($sformatf("batch moving slice %0d of port %0d done with a read open on the slice", slice, p));
     release_all(p);
-    wait_batch(moves, 15000, slice == SLICES - 1);
+
+    // the drain ends, and the entry captured at the fence still holds off the flip (coord_flushed low)
+    wait_uid_done(it.uid);
     wait_uid_done(conflict.uid);
+    cycles(50);
+    ring_read(0, 12'h000, value);
+    if (!value[0])
+      fail($sformatf("batch moving slice %0d of port %0d done with a snoop of the old owner unanswered", slice, p));
+
+    // the old owner's write to the snooped line hits the captured entry and is counted against the
+    // slice, so with its completion held at the device it holds off the flip after the BIRsp
+    b = null;
+    writeback = null;
+    if (s != null) begin
+      b = held_birsp(p, {s.host, 3'(pm[p].epoch), s.entry});
+      if (b == null)
+        fail($sformatf("port %0d: no BIRsp waiting for the snoop to slice %0d before its move", p, slice));
+    end
+    if (b != null) begin
+      writeback = make_at(p, m.old_host, s.host_address, 1'b1, OP_MEM_WR);
+      dev_hold[p] = 1;
+      send(p, writeback);
+      wait_resolved(writeback.uid);
+      if (uid_request.exists(writeback.uid) && uid_request[writeback.uid].resolved
+          && !(uid_request[writeback.uid].kind == OUT_FORWARD && uid_request[writeback.uid].bi))
+        fail($sformatf("port %0d: the old owner's write to its snooped line of fenced slice %0d not forwarded through the entry",
+                       p, slice));
+      b.held = 0;
+      start = now;
+      while (!s.answered && now - start < 1000)
+        cycles(1);
+      if (!s.answered)
+        fail($sformatf("port %0d: BIRsp for the snoop to slice %0d never reached the device", p, slice));
+      cycles(50);
+      ring_read(0, 12'h000, value);
+      if (!value[0])
+        fail($sformatf("batch moving slice %0d of port %0d done with the old owner's write to its snooped line open",
+                       slice, p));
+    end
+    hold_dev_tag[p] = -1;
+    release_all(p);
+    wait_batch(moves, 15000, slice == SLICES - 1);
+    if (writeback != null)
+      wait_uid_done(writeback.uid);
     check_conflict_ack(conflict.uid, $sformatf("port %0d, slice %0d fenced", p, slice));
     check_write_forward(write_forward.uid, 1'b0, $sformatf("port %0d, slice %0d fenced", p, slice));
 
