@@ -12,6 +12,7 @@ The picture is the routed top built from the RTL of dffe72e, with its twelfth ro
 
 The block is **released as version 1.0** (tag `v1.0`): both levels give SIGNOFF PASS with the release bars on the build of the RTL of dffe72e (`signoff run ... --release`: the partition at 9ada18e, 29 passed; the top at 8654b2d, 30 passed; `runs/rtl_mends.rst`), and `signoff/pending` is empty. The items under Open below are weaknesses of the flow and of its repeatability, none of them a failing check.
 
+- The testbench changed after the release, at 312dcaf: each move of the walk in `+test=batch` must now wait for the BIRsp of a snoop taken before its fence and for the old owner's write through that entry (`runs/bench_faults.rst`). The RTL and the layouts are those of the release. Sign-off's design, bench, coverage and mutants groups pass at both levels on 312dcaf's tree (`--only` runs, PARTIAL); no full `signoff run` and no `--release` run has been made with this bench, because the layouts' build folder was not kept on this machine.
 - The RTL changed at dffe72e: the opcodes follow CXL 3.0 (Req 4 MemWrFwd with no completion, Req 5 reserved, BIConflict on RwD 4), the MOVE and LOAD registers reset, and no input of the top is ready from the fourth `core_clk` edge after `core_rst_n` falls (the partition's from the edge after the one that samples its pin low). The top's IR feed moved to the specified 50 um bump pitch (four columns, 76 bumps; 48f512b). Every testbench run uses the specified 10 ns ring clock. `runs/rtl_mends.rst` records the build of this RTL.
 - Partition: built afresh from a clean clone (`make stages-port`, 10 threads). Detailed routing left -21.2 ps of setup at SS on seven endpoints from `u_bi.birsp[9]`, and sign-off's slack check read the same. A flavour round on the routed partition (`flow/rbe_port/flavour.tcl`, f7fe4d1) took six data cells to faster flavours, no wire moved: the final stage reads setup +5.1 ps at SS and hold +2.5 ps at FF. Its sign-off (`signoff run signoff/rbe_port.toml --record`, at f5c6830 and again in `make signoff` at 9ada18e; the row in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28 passed: setup +5.1 ps at SS, hold +25.8 ps at SS and +2.5 ps at FF, IR drop 0.348% (2.44 mV on VDD), 17.58 mW, utilization 50.8%, mutants 29 of 30 and 18 of 20, 100% of lines and branches (100% and 99.6% by the top's testbench alone). With the release bars (`--release` at 9ada18e) it gives **SIGNOFF PASS**, 29 passed. The project's utilization, scan-shift and four-state checks pass on this layout (50.8% routed; 12 chains, 6,995 scan flops; 15 control outputs known), and its final netlist is 11.0% SLVT. `runs/rbe_port_routed.png` and the partition's IR maps are drawn from this layout and run.
 - Top: built from a clean build folder on this partition, started at 9ada18e, resumed at a305d56 and finished at 8654b2d on the same folder. Its eleventh round now mends clock nets (8654b2d): a clock buffer beside the output of each of two gates that the tree builder copied, and a repeater on a 254 um clock wire, which took four ring-clock registers from 291.5 to 328.9 ps of slew at SS to 44.0 to 49.7 ps. Its sign-off (`signoff run signoff/rbe_top.toml -j 11 --record`, in `make signoff-top` at 8654b2d; the rows in `runs/signoff.csv`) gives **SIGNOFF PASS**, 29 passed: setup +7.4 ps at SS, hold +3.3 ps at SS and +4.2 ps at FF, IR drop 1.173% on VDD and 1.277% on VSS (8.94 mV at `u_port1`) on the 50 um bump feed, 162.3 mW, drc 0 violations over 258 rules. Flat timing, the IR budget, the SLVT share, the channel check, the top's scan-shift and four-state simulations and the hand-off views pass on this layout (`runs/rtl_mends.rst`). The eighth round's router stopped on a pin without access point (DRT-1231) in four of its attempts, and its third attempt after a resume at the route step routed.
@@ -41,20 +42,23 @@ The layouts come from one clean build of the RTL of dffe72e: the partition from 
 | throughput | 0.99 request and response per port and cycle | 1.0 and 1.0 | `+test=power_virus`, same runs |
 | every SRAM accessed each cycle of the virus | all 48 | 0 idle macro cycles | `+test=power_virus` |
 | back-invalidate entries live in the virus | all 32 | 32 of 32 on every port, least and mean, over the 1,323-ns window | `+test=power_virus`, same runs |
-| testbench | every run passes | 11 of 11 runs at the 10 ns ring clock, 15 of 15 items of the bench check at both levels; the partition's own bench (`tb/rbe_port_reset_tb.sv`, its input readies at a core reset) passes; gate-level runs pass on the synthesized and final netlists of the partition (22 of 22) | `.ci/run` at f5c6830; the partition's sign-off at f5c6830 |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition 29 of 30 and 18 of 20; each survivor is caught or argued in `doc/test_scripts.rst`, section Surviving mutants, or listed there as open | `signoff run signoff/rbe_top.toml --only design,bench,coverage,mutants` on f5c6830's tree (scratch folder); the partition's sign-off at f5c6830 |
-| coverage | 90% of lines and branches | 99.8% (817 of 819) and 98.9% (351 of 355) at `rbe_top`; 100% and 100% at `rbe_port` (100% and 99.6% by the top's testbench alone, which is what a release run counts) | `.ci/run` at f5c6830; the partition's sign-off at f5c6830 |
+| testbench | every run passes | 11 of 11 runs at the 10 ns ring clock, 15 of 15 items of the bench check at both levels (at 312dcaf); the partition's own bench (`tb/rbe_port_reset_tb.sv`, its input readies at a core reset) passes; gate-level runs pass on the synthesized and final netlists of the partition (22 of 22) | `.ci/run` at 312dcaf; the partition's sign-off at f5c6830 for its own bench and the gate-level runs |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20; partition 29 of 30 and 18 of 20; each survivor is caught or argued in `doc/test_scripts.rst`, section Surviving mutants, or listed there as open; the named faults of `scripts/bench_faults/faults.json`, outside sign-off's draws, are caught (2 of 2) | `signoff run signoff/rbe_top.toml --only design,bench,coverage,mutants` and the same for `rbe_port` on 312dcaf's tree (scratch folders); `make bench-faults` in `.ci/run` at 312dcaf (`runs/bench_faults.rst`) |
+| coverage | 90% of lines and branches | 99.8% (817 of 819) and 99.2% (352 of 355) at `rbe_top`; 100% and 100% at `rbe_port` (100% and 99.6% by the top's testbench alone, which is what a release run counts) | `.ci/run` at 312dcaf; the same scratch runs (`runs/bench_faults.rst`) |
 | four-state simulation | no control output unknown after reset | 15 outputs of the partition and 10 of the top known 400 cycles after reset is released | `make four-state-port four-state-top` on this build's synthesized netlists (the rules take `1_synth.v`; the top's run again at d13e844) |
 | Murphi models | no error, under 5 minutes | 2,558,608 states in 45 s, 59,533 in 8 s | `make model` (`runs/index.rst`, earlier session) |
 | static IR drop | 0.4% in the partition, 2.0% at the top, at virus power; 3% across both at 1.25 times | partition 0.348% (VDD, 2.44 mV); top on the 50 um bump feed 1.173% (VDD, 8.21 mV at `u_port4`) and 1.277% (VSS, 8.94 mV at `u_port1`); `scripts/ir_budget.py` passes, worst sum 1.984% on VSS at `u_port1` at 1.25 times | the sign-off runs above; `make ir-budget` at 8654b2d |
 | power under the virus | none | partition 17.58 mW; top 162.3 mW with its eight partitions | same |
 | flat timing | met in every mode and corner | passes in all four sessions: func setup +6.4 ps at SS (the coordinator's broadcast into `u_port7`), hold +3.3 ps at SS and +3.9 ps at FF, boundary hold +16.2 ps | `make flat-timing` at 8654b2d on the top's sign-off extraction |
 | hand-off views | built from the routed databases and read by their tools | built from this build's layouts; the top's SDC files count the budgets from the mean as a number; OpenSTA reads the top's netlist, Liberty, SPEF and SDC in all six mode and corner sessions with sign-off's slacks (func setup +7.4 ps at SS, hold +3.3 ps at SS and +4.2 ps at FF), and KLayout reads the top's GDS and LEF; the partition's Liberty carries a 150 ps input slew limit | `make handoff HANDOFF_STAGES= THREADS=4` at 8654b2d |
-| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 6 passed, 0 failed`; from a clean clone of 0f991f3 with an empty HOME on the build machine, 890 s; the project's CI on the landing of a305d56 passed in 836 s | `.ci/run` (`runs/rtl_mends.rst`) |
+| CI | passes from a clean clone with an empty HOME, aim 20 minutes | `ci: 7 passed, 0 failed`; from a clean clone of 312dcaf with an empty HOME on the build machine, 880 s | `.ci/run` (`runs/bench_faults.rst`) |
 
 The Murphi row is from an earlier session, on the RTL before dffe72e; the models were not run again.
 
 The RTL is frozen at `SLICES` = 32, with a partition of 151.2 um by 105.84 um and a top of 185.76 um by 943.92 um (the specification's section RTL freeze), and the locked limits hold these outlines as die-area goals.
+
+Closed by the bench of 312dcaf (`runs/bench_faults.rst`, `doc/test_scripts.rst`, section Named faults):
+- a flush mask that never takes an entry (`rtl/rbe_bi_tracker.sv`, `&` for `|` in `flush_mask_next`) and a request through a live BI entry that is never counted (`rtl/rbe_req_pipe.sv`, `counted = !s3_hit`): both passed every run of the bench of 5608346, and `+test=batch` now fails on each; `make bench-faults` builds both into copies of the RTL and runs in CI.
 
 Closed by the rebuild of the RTL of dffe72e (`runs/rtl_mends.rst`, design review E38):
 - the top with the new RTL and the 50 um bump feed: built, signed off (**SIGNOFF PASS**, 29 checks, at 8654b2d) and analysed for IR drop (1.277% at most), with flat timing, the project's scripts on the top and the hand-off views passing on it;
@@ -71,6 +75,7 @@ Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, d
 - earlier closures stand: the top's clock checks (port skew, clock slew), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
 
 Open:
+- a full `signoff run` of either level, and a `--release` run, with the bench of 312dcaf: only the design, bench, coverage and mutants groups have run with it (above);
 - the router's stop on pins without access point (DRT-1231) in the routed rounds: the eighth round's router stopped on the SE pins of four scan flops on scan-enable nets that the round did not change, one per attempt, about 50 minutes into each. The round routes those nets again in its next attempt, so it ends, but the cause was not found (`runs/rtl_mends.rst`, design review E30);
 - at a release, sign-off counts no extra bench, so the partition's input readies at a core reset are then checked by no bench;
 - a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
@@ -88,7 +93,7 @@ Open:
 | `constraints/` | SDC of each level, for the modes `func` and `shift`; the top's sign-off, flat timing and hand-off read `rbe_top_signoff.sdc`, its flow `rbe_top.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
 | `mk/` | make rules, included by the `Makefile` |
-| `scripts/` | the project's own checks (SLVT share, floorplan, scan and chain targets, scan shift and four-state simulations, flat timing, routed utilization, channel widths), the IR feed points, a rough IR estimate of the top's M8 and M9 straps (`scripts/strap_ir_estimate.py`) and the layout picture |
+| `scripts/` | the project's own checks (SLVT share, floorplan, scan and chain targets, scan shift and four-state simulations, flat timing, routed utilization, channel widths, the named faults of the testbench), the IR feed points, a rough IR estimate of the top's M8 and M9 straps (`scripts/strap_ir_estimate.py`) and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits, the generated IR feed points, and `signoff/pending`: every check that has not passed, and the project's own open items, each with its figure or reason |
 | `doc/` | specification, interface, design review, integration notes, model checking, test scripts |
 | `runs/` | table of decisive runs and a record of each |
@@ -102,7 +107,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through global placement, the floorplan and chain check and its failure on a bad floorplan, `signoff run --early` of both levels); it prints `ci: N passed, N failed` |
+| `bash .ci/run` | the test command: `make ci` (lock, design and bench at both levels, coverage at both levels, mutants, the partition's flow through global placement, the named faults of the top's bench (`make bench-faults`), the floorplan and chain check and its failure on a bad floorplan, `signoff run --early` of both levels); it prints `ci: N passed, N failed` |
 | `make synth-port`, `make synth-top` | synthesis of a level into `build/LEVEL/1_synth.v` |
 | `make place-port`, `make place-top` | floorplan, power grid, placement and scan stitching; the top needs the partition's views first |
 | `make check-port` | the floorplan, scan and chain check of the placed partition |
@@ -117,6 +122,7 @@ The build needs the tools installed on the project's machines: Yosys with `read_
 | `make abstract-port` | the partition's LEF and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed partition (`VIEWS_FROM=grt` or `place` writes them from an earlier database) |
 | `make signoff` | every level to GDS, `signoff run` of both, then the project's own scripts, independent steps side by side (`scripts/make_signoff.sh`; a step whose level's stages failed is reported failed without running; the top's routing rounds need up to 37 GB, so run nothing large beside it); it prints `signoff: N passed, N failed`; `SIGNOFF_FLAGS=--record` passes an option to both sign-off runs |
 | `make own-negative` | each of the project's own scripts on its bad input, which must fail |
+| `make bench-faults` | the top's testbench on copies of the RTL, each with one fault of `scripts/bench_faults/faults.json` that its named run must catch (`doc/test_scripts.rst`, section Named faults) |
 | `make flat-timing`, `make scan-shift-port`, `make scan-shift-top`, `make four-state-port`, `make four-state-top` | the project's own scripts one at a time |
 | `make model` | both Murphi models (outside CI) |
 
