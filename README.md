@@ -16,7 +16,7 @@ The block is **released as version 1.0** (tag `v1.0`): both levels give SIGNOFF 
 - The RTL changed at dffe72e: the opcodes follow CXL 3.0 (Req 4 MemWrFwd with no completion, Req 5 reserved, BIConflict on RwD 4), the MOVE and LOAD registers reset, and no input of the top is ready from the fourth `core_clk` edge after `core_rst_n` falls (the partition's from the edge after the one that samples its pin low). The top's IR feed moved to the specified 50 um bump pitch (four columns, 76 bumps; 48f512b). Every testbench run uses the specified 10 ns ring clock. `runs/rtl_mends.rst` records the build of this RTL.
 - Partition: built afresh from a clean clone (`make stages-port`, 10 threads). Detailed routing left -21.2 ps of setup at SS on seven endpoints from `u_bi.birsp[9]`, and sign-off's slack check read the same. A flavour round on the routed partition (`flow/rbe_port/flavour.tcl`, f7fe4d1) took six data cells to faster flavours, no wire moved: the final stage reads setup +5.1 ps at SS and hold +2.5 ps at FF. Its sign-off (`signoff run signoff/rbe_port.toml --record`, at f5c6830 and again in `make signoff` at 9ada18e; the row in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28 passed: setup +5.1 ps at SS, hold +25.8 ps at SS and +2.5 ps at FF, IR drop 0.348% (2.44 mV on VDD), 17.58 mW, utilization 50.8%, mutants 29 of 30 and 18 of 20, 100% of lines and branches (100% and 99.6% by the top's testbench alone). With the release bars (`--release` at 9ada18e) it gives **SIGNOFF PASS**, 29 passed. The project's utilization, scan-shift and four-state checks pass on this layout (50.8% routed; 12 chains, 6,995 scan flops; 15 control outputs known), and its final netlist is 11.0% SLVT. `runs/rbe_port_routed.png` and the partition's IR maps are drawn from this layout and run.
 - Top: built from a clean build folder on this partition, started at 9ada18e, resumed at a305d56 and finished at 8654b2d on the same folder. Its eleventh round now mends clock nets (8654b2d): a clock buffer beside the output of each of two gates that the tree builder copied, and a repeater on a 254 um clock wire, which took four ring-clock registers from 291.5 to 328.9 ps of slew at SS to 44.0 to 49.7 ps. Its sign-off (`signoff run signoff/rbe_top.toml -j 11 --record`, in `make signoff-top` at 8654b2d; the rows in `runs/signoff.csv`) gives **SIGNOFF PASS**, 29 passed: setup +7.4 ps at SS, hold +3.3 ps at SS and +4.2 ps at FF, IR drop 1.173% on VDD and 1.277% on VSS (8.94 mV at `u_port1`) on the 50 um bump feed, 162.3 mW, drc 0 violations over 258 rules. Flat timing, the IR budget, the SLVT share, the channel check, the top's scan-shift and four-state simulations and the hand-off views pass on this layout (`runs/rtl_mends.rst`). The eighth round's router stopped on a pin without access point (DRT-1231) in four of its attempts, and its third attempt after a resume at the route step routed.
-- The figures in the table below are of this build: the partition of f7fe4d1 and the top of 8654b2d, both from the RTL of dffe72e. The Murphi row is older, as it says.
+- The figures in the table below are of this build: the partition of f7fe4d1 and the top of 8654b2d, both from the RTL of dffe72e. The testbench, mutant, coverage and CI rows are of the bench of 312dcaf on the same RTL. The Murphi row is older, as it says.
 
 The top's sign-off, flat timing and hand-off count the port budgets from the mean clock arrival at the top's port registers as a number at each corner (`constraints/rbe_top_signoff.sdc`, `runs/top_budget_number.rst`). With a reference register in its place, as the flow's own SDC keeps it, the same layout missed setup by 1.4 ps at SS and hold by 8.5 ps at FF on host inputs (design review E33 and C3).
 
