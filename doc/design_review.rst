@@ -31,7 +31,7 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - The device snoops the moving slice every cycle and the owner answers each snoop some 20 cycles later. Some entry of the slice is always live, so a flush that waits for none never ends.
      - high
      - The flush waits only for the entries live when the fence took effect, held in a mask that never grows. Later snoops keep their recorded owner across the flip.
-     - message model (liveness with a continuous snoop stream), ``+test=rebind``
+     - message model (liveness with a continuous snoop stream), ``+test=rebind``; ``+test=batch``, whose moves of port 0 each wait for the BIRsp of a snoop taken before the fence
      - bench runs pass, models pass
    * - R4
      - A MemSpecRd takes a tag and a count but never completes, so the tag leaks and the slice never drains. A MemInv and a MemWr with equal host tags collide, and a snooping read frees its tag on the first of its two responses.
@@ -91,7 +91,7 @@ Every finding is covered by a testbench run, a Murphi model or a flow check. The
      - During a flush the owner answers a snoop for a dirty line with its writeback. The slice is fenced, so the writeback is completed locally and its data discarded, and the line is lost when the slice changes hands.
      - high
      - A request from the recorded owner of a live BI entry to that entry's line is forwarded through the entry's slice and DPA offset whatever the fence, generation or decoder entry. The flip waits for drain and flush to hold together.
-     - message model, ``+test=rebind``
+     - message model, ``+test=rebind``; ``+test=batch``, whose moves of port 0 each wait for the old owner's write through the entry captured at the fence
      - bench runs pass, models pass
    * - R14
      - A request stalls under back-pressure between its table read and its fence check while two batches flip. It is then checked against a fence it never read, passes, and reaches a slice its host has lost.

@@ -10,7 +10,7 @@ The picture is the routed top built from the RTL of dffe72e, with its twelfth ro
 
 ## Status
 
-The block is **released as version 1.0** (tag `v1.0`): both levels give SIGNOFF PASS with the release bars on the build of the RTL of dffe72e (`signoff run ... --release`: the partition at 9ada18e, 29 passed; the top at 8654b2d, 30 passed; `runs/rtl_mends.rst`), and `signoff/pending` is empty. The items under Open below are weaknesses of the flow and of its repeatability, none of them a failing check.
+The block is **released as version 1.0** (tag `v1.0`): both levels give SIGNOFF PASS with the release bars on the build of the RTL of dffe72e (`signoff run ... --release`: the partition at 9ada18e, 29 passed; the top at 8654b2d, 30 passed; `runs/rtl_mends.rst`), and `signoff/pending` was then empty. It now holds one project row, `bench_312dcaf_signoff`: the testbench changed at 312dcaf, and no full or `--release` sign-off run has been made with it (below). The other items under Open are weaknesses of the flow and of its repeatability, none of them a failing check.
 
 - The testbench changed after the release, at 312dcaf: each move of the walk in `+test=batch` must now wait for the BIRsp of a snoop taken before its fence and for the old owner's write through that entry (`runs/bench_faults.rst`). The RTL and the layouts are those of the release. Sign-off's design, bench, coverage and mutants groups pass at both levels on 312dcaf's tree (`--only` runs, PARTIAL); no full `signoff run` and no `--release` run has been made with this bench, because the layouts' build folder was not kept on this machine.
 - The RTL changed at dffe72e: the opcodes follow CXL 3.0 (Req 4 MemWrFwd with no completion, Req 5 reserved, BIConflict on RwD 4), the MOVE and LOAD registers reset, and no input of the top is ready from the fourth `core_clk` edge after `core_rst_n` falls (the partition's from the edge after the one that samples its pin low). The top's IR feed moved to the specified 50 um bump pitch (four columns, 76 bumps; 48f512b). Every testbench run uses the specified 10 ns ring clock. `runs/rtl_mends.rst` records the build of this RTL.
@@ -75,7 +75,7 @@ Closed by the eighth to eleventh routed ECO rounds (`runs/top_mend_round.rst`, d
 - earlier closures stand: the top's clock checks (port skew, clock slew), the data-cell flavour round (`flow/eco_swap.tcl`), the partition's sign-off with its 150 ps view input slew limit, the `levels` check, output-port buffers, structure and netlist equivalence, the project's own scripts and their failure on bad inputs.
 
 Open:
-- a full `signoff run` of either level, and a `--release` run, with the bench of 312dcaf: only the design, bench, coverage and mutants groups have run with it (above);
+- a full `signoff run` of either level, and a `--release` run, with the bench of 312dcaf: only the design, bench, coverage and mutants groups have run with it (above; `signoff/pending` row bench_312dcaf_signoff);
 - the router's stop on pins without access point (DRT-1231) in the routed rounds: the eighth round's router stopped on the SE pins of four scan flops on scan-enable nets that the round did not change, one per attempt, about 50 minutes into each. The round routes those nets again in its next attempt, so it ends, but the cause was not found (`runs/rtl_mends.rst`, design review E30);
 - at a release, sign-off counts no extra bench, so the partition's input readies at a core reset are then checked by no bench;
 - a clean rebuild does not repeat the committed layout (`runs/port_rebuild_repeat.rst`, design review E35 and E36). The threaded legalization and mirroring of the tree stage follow thread scheduling, so the partition rebuilt from a clean clone came out close to, not equal to, the committed one. The top built on it reached -249.3 ps of setup at SS in its sixth round, on the coordinator's broadcast into `u_port7`: that round's setup repair (`repair_timing`) ended by giving two BUFx3 repeaters on it HB3xp67 hold-buffer masters and three hold buffers BUFx2 masters, against its own last iteration at -1.8 ps. The rebuild was stopped before its final stage. Both causes need flow changes that rebuild both levels;
